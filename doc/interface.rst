@@ -1,0 +1,277 @@
+Readout slice interface
+=======================
+
+This is what is seen at the ports and registers of ``readout_slice``, fully
+enough to verify the block from. Where two requests can meet on one address or
+resource, the outcome is given, or the order is stated to be free.
+
+Ports
+-----
+
+Bond side (north, clk_bond)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== === ===== ===========================================================
+port               dir width meaning
+================== === ===== ===========================================================
+clk_bond           in  1     500 MHz from the pixel die's timing generator
+bond_valid         in  1     the beat on the bus is valid; one beat per clk_bond cycle
+bond_code          in  192   lane k in bits 12k + 11 to 12k, cluster 16g + k of group g
+bond_parity        in  16    even parity of lane k's code: ``^{bond_code lane k, bond_parity[k]} == 0``
+bond_row_start     in  1     with a valid beat: beat 0 of a new cluster row
+bond_frame_start   in  1     with a valid beat: beat 0 of row 0 of a new frame (implies a row start)
+================== === ===== ===========================================================
+
+There is no ready on the bond side. Beats that the slice cannot take are
+dropped and counted (``DROP_COUNT``).
+
+Raster side (south, clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== === ===== ===========================================================
+port               dir width meaning
+================== === ===== ===========================================================
+raster_valid       out 1     a raster beat is on the bus
+raster_ready       in  1     the ISP takes the beat in this cycle when valid is high
+raster_data        out 192   lane j in bits 12j + 11 to 12j: pixel x = 16t + j of the line
+raster_frame_start out 1     first beat of a frame's first line
+raster_line_start  out 1     beat 0 of a line
+raster_line_end    out 1     beat 255 of a line
+================== === ===== ===========================================================
+
+A beat is transferred in a cycle where ``raster_valid`` and ``raster_ready`` are
+both high. While ``raster_valid`` is high and ``raster_ready`` low, the data and
+markers hold. Every output comes from a flop.
+
+APB (west, pclk)
+~~~~~~~~~~~~~~~~
+
+================== === ===== ===========================================================
+port               dir width meaning
+================== === ===== ===========================================================
+pclk               in  1     100 MHz APB clock
+apb_psel           in  1     APB select
+apb_penable        in  1     APB access phase
+apb_pwrite         in  1     write when high
+apb_paddr          in  12    byte address; bits 1:0 are ignored
+apb_pwdata         in  32    write data
+apb_prdata         out 32    read data, valid with apb_pready in a read's access phase
+apb_pready         out 1     ends the access phase
+apb_pslverr        out 1     with apb_pready: the access failed and had no effect
+apb_irq            out 1     level interrupt: any enabled sticky status bit is set
+================== === ===== ===========================================================
+
+An access to the APB side's own registers ends in its first access cycle. An
+access to a pixel-side register waits for the crossing, typically 8 to 12 pclk
+cycles. ``apb_prdata`` is zero outside a read's last access cycle.
+
+Clocks, resets and test (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== === ===== ===========================================================
+port               dir width meaning
+================== === ===== ===========================================================
+clk_pix            in  1     1,062.5 MHz from the logic die's PLL
+scan_clk           in  1     100 MHz tester clock, shift and pclk-domain capture
+rst_pix_n          in  1     asynchronous reset of the clk_pix domain, active low
+rst_bond_n         in  1     asynchronous reset of the clk_bond domain, active low
+rst_apb_n          in  1     asynchronous reset of the pclk domain, active low
+test_mode          in  1     0 in functional use
+test_se            in  1     scan enable, with test_mode
+test_occ_pix       in  1     capture: clk_pix domain gets its two pulses
+test_occ_bond      in  1     capture: clk_bond domain gets its two pulses
+test_si            in  16    scan chain inputs
+test_so            out 16    scan chain outputs
+================== === ===== ===========================================================
+
+Scan chains 0 to 13 are in the clk_pix domain, 14 in clk_bond and 15 in pclk.
+Their order and polarity are written out with the netlist.
+
+Bond beats and rows
+-------------------
+
+The beat number counts from the last row start. A row is complete when beats
+0 to 1,023 have all arrived. A row start before beat 1,023 ends the row short;
+the missing words are read as stale (code 0, flagged). A beat past 1,023 is
+dropped. After a reset of the bond domain, beats are dropped until a frame
+start. Cluster rows are numbered from the frame start, 0 to 1,535. A frame may
+end early with the next frame start, and rows past 2,047 wrap.
+
+Raster stream
+-------------
+
+A cluster row leaves as four lines, ``cy`` = 0 to 3, of 256 beats each. Beat
+``t`` of line ``cy`` carries pixels ``x = 16t`` to ``16t + 15`` of line
+``4 × row + cy``. For each pixel:
+
+* If the pixel is flagged and correction was enabled when its row closed, its
+  code is the median of the codes of its three same-color neighbors in the
+  cluster, at ``(cy, cx ^ 2)``, ``(cy ^ 2, cx)`` and ``(cy ^ 2, cx ^ 2)``, as
+  stored, whatever their own flags.
+* Otherwise it is the code as received.
+
+A pixel is flagged when its code had a parity error, when an entry of the
+defect table names it while the walker is active, or when its beat was lost
+(stale word, code 0).
+
+Rows leave in the order they were received. Within a frame, a row lost as a
+whole is sent in its place as four lines of stale words (all codes 0 unless
+corrected from other stale words, which also gives 0). Rows before the first
+received row of a frame are sent the same way. After a pixel-domain reset the
+slice waits for a frame start before it takes any entry.
+
+With ``raster_ready`` held high and no beat lost, a row's 1,024 beats leave in
+1,024 consecutive cycles, and its first beat leaves at most 32 clk_pix cycles
+after the clk_bond edge that samples its last beat.
+
+Defect table entries
+--------------------
+
+================ =================================================================
+bits             content
+================ =================================================================
+31:30            ignored (write zero)
+29:19            cluster row, ``y[12:2]``
+18:15            pixel index ``{cy, cx}``, ``{y[1:0], x[1:0]}``
+14:9             group, ``x[11:6]``
+8                half, ``x[5]``: lanes 0 to 7 or 8 to 15
+7:0              lane mask: bit j flags lane ``8 × half + j``, ``x[4:2] = j``
+================ =================================================================
+
+The key is bits 29:8. Each entry is stored with seven Hsiao check bits computed
+over bits 31:0.
+
+Registers
+---------
+
+Byte addresses on ``apb_paddr``; every register is 32 bits, unused bits read 0.
+An access to an address not listed ends with ``apb_pslverr``. A write to a
+read-only register has no effect and no error.
+
+============ ================== ====== ==========================================================
+address      name               side   access and meaning
+============ ================== ====== ==========================================================
+0x000        ID                 APB    RO 0x5244_0100
+0x004        IRQ_ENABLE         APB    RW [7:0], reset 0: enables of STATUS[7:0] onto apb_irq
+0x100        CONTROL            pixel  RW [0] walker_enable (reset 0), [1] correction_enable (reset 1)
+0x104        STATUS             pixel  [7:0] sticky, write 1 to clear; [18:16] read-only
+0x108        TABLE_COUNT        pixel  RO [12:0] entries loaded, 0 to 4,096; any write sets it to 0
+0x10C        TABLE_DATA         pixel  W: append an entry; R: the entry at TABLE_INDEX, then index + 1
+0x110        TABLE_INDEX        pixel  RW [11:0], reset 0: read index for TABLE_DATA
+0x114        ECC_INJECT_DATA    pixel  RW [31:0], reset 0: flipped in the stored data bits of each table write
+0x118        ECC_INJECT_CHECK   pixel  RW [6:0], reset 0: flipped in the stored check bits of each table write
+0x120        PARITY_COUNT       pixel  RO [15:0]: codes received with a parity error; any write clears
+0x124        DROP_COUNT         pixel  RO [15:0]: bond beats dropped; any write clears
+0x128        STALE_COUNT        pixel  RO [15:0]: stale words sent; any write clears
+0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears
+============ ================== ====== ==========================================================
+
+Counters saturate at 65,535.
+
+STATUS bits:
+
+===== ===================== ==================================================================
+bit   name                  set by
+===== ===================== ==================================================================
+0     parity_error          a code received with a parity error
+1     dropped_beat          a bond beat dropped (FIFO full, long row, or waiting for a frame start)
+2     short_row             a row closed before its beat 1,023
+3     long_row              a beat past 1,023 dropped
+4     stale_word            a stale word sent, lost rows included
+5     skipped_entry         a table entry skipped behind the stream
+6     uncorrectable_entry   a table entry read with a double-bit error, and skipped
+7     pixel_reset           a reset of the clk_pix domain (reset value 1)
+16    walker_active         RO: the walker's effective state
+17    table_full            RO: TABLE_COUNT is 4,096
+18    bank_clear            RO: the banks are being cleared after a reset
+===== ===================== ==================================================================
+
+Sticky bits and counters are reset by a pixel-domain reset only (``pixel_reset``
+is set by it).
+
+Table access
+~~~~~~~~~~~~
+
+A write to TABLE_DATA appends the written entry at index TABLE_COUNT and
+increments TABLE_COUNT. It ends with ``apb_pslverr`` and has no effect when:
+
+* the walker is active (STATUS.walker_active),
+* TABLE_COUNT is 4,096, or
+* TABLE_COUNT is not 0 and the key is not above the key of the last entry
+  appended.
+
+A read of TABLE_DATA returns the corrected 32 data bits of the entry at
+TABLE_INDEX and increments TABLE_INDEX (wrapping at 4,096). It ends with
+``apb_pslverr`` while the walker is active. A write to TABLE_COUNT sets it to 0
+and ends with ``apb_pslverr`` while the walker is active. Table contents survive
+every reset; TABLE_COUNT returns to 0 on a pixel-domain reset, so the table must
+be loaded again.
+
+Walker enable
+~~~~~~~~~~~~~
+
+Clearing CONTROL.walker_enable makes the walker inactive at once: from the next
+beat that it takes, no table flags are applied, and table accesses are
+accepted as soon as STATUS.walker_active reads 0 (the same access that cleared
+the bit completes first). Setting the bit makes the walker active at the next
+beat with a frame start, from entry 0 of the table. Until then, table accesses
+are still accepted; a table write that completes before the frame start beat
+is taken is used by that frame.
+
+Correction enable
+~~~~~~~~~~~~~~~~~
+
+CONTROL.correction_enable is latched for a row when the row closes. A change
+applies to the rows that close after the write completes; a row already closed
+keeps its value.
+
+Collisions and their outcome
+----------------------------
+
+================================================== ============================================================
+case                                               outcome
+================================================== ============================================================
+table write while the walker reads the tables      refused with apb_pslverr; the walker owns the tables while active
+table write and a walker enable in flight          writes are serialized through the one crossing: the order
+                                                   of the APB accesses is the order of effect
+APB access to a pixel register during a pixel      ends with apb_pslverr and no effect
+reset
+APB access in flight when a pixel reset asserts    order free: it either completes before the reset, or ends with
+                                                   apb_pslverr; a reset clears all pixel registers in either case
+APB access in the first cycle after rst_apb_n      taken normally
+rises
+FIFO full when a beat arrives                      the beat is dropped; DROP_COUNT and dropped_beat count it
+row ends while the read side still sends the       the next row's entries wait in the FIFO; beats that overflow it
+other buffer                                       are dropped and later read as stale words
+configuration written mid-frame                    walker enable as above; correction enable per closed row;
+                                                   IRQ_ENABLE at once
+status bit set and cleared in the same cycle       the set wins; the bit stays 1
+counter incremented and cleared in the same cycle  the clear wins: the counter reads 0 and that cycle's
+                                                   increment is lost
+================================================== ============================================================
+
+Resets
+------
+
+Each reset acts on its own domain only, asserts asynchronously and releases
+after two edges of its domain's clock. In test mode the ports act directly.
+
+* rst_bond_n. The bond receiver drops every beat while in reset and, after it,
+  until a frame start. Both FIFO pointers are reset, so entries not yet read are
+  lost. The pixel side keeps its state: its open row is closed by the next
+  frame's first entry (a short row).
+* rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
+  reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
+  set, and an APB access to a pixel register ends with ``apb_pslverr``. After
+  the release, the banks are cleared for 256 cycles, and entries are then
+  discarded until one with a frame start.
+* rst_apb_n. IRQ_ENABLE returns to 0 and an access in flight is abandoned with
+  no response. The pixel side and the defect table are untouched.
+
+Interrupt
+---------
+
+``apb_irq`` is high while ``STATUS[7:0] & IRQ_ENABLE[7:0]`` is not zero, seen
+through two-flop synchronizers in pclk. It falls within four pclk cycles after
+the status bits are cleared. During a pixel-domain reset the synchronized
+status reads ``pixel_reset`` only.

@@ -1,0 +1,421 @@
+Readout slice specification
+===========================
+
+The readout slice takes the hybrid-bond stream of one 4,096-column half of the
+8,192 × 6,144 pixel array and sends it to the ISP as raster lines. Two slices
+sit on the logic die of the stacked sensor. Each slice buffers one cluster row,
+flags the pixels that the defect table or the bond parity marks as bad, and
+replaces every flagged pixel by the median of its three same-color neighbors in
+its 4×4 Bayer cluster. The block is implemented flat in ASAP7 at 1,062.5 MHz
+(SS, 0.63 V, 100 C), with one top module ``readout_slice`` and one sign-off level
+of the same name.
+
+Ports, registers and the exact outcome of colliding requests are given in the
+interface description (``doc/interface.rst``). This document covers the
+function, the units, memories, clocks, floorplan, power and the budgets that
+follow from them.
+
+Pixel geometry
+--------------
+
+Each 4×4 Bayer cluster on the pixel die has its own ADC. A cluster row is four
+pixel lines of 4,096 columns, 1,024 clusters, 16,384 pixels. A pixel at column
+``x`` and line ``y`` belongs to cluster ``c = x / 4`` of cluster row ``y / 4``,
+at pixel index ``{cy, cx} = {y[1:0], x[1:0]}``. Clusters are grouped 16 at a
+time into 64 groups, ``g = c / 16``, lane ``k = c % 16``.
+
+One bond beat carries one 12-bit code from each of the 16 clusters of one
+group, all at the same pixel index. Beat ``n`` of a row (0 to 1,023) carries
+pixel index ``n / 64`` and group ``n % 64``, so a row arrives index by index.
+
+The pattern is plain Bayer, so same-color pixels are two lines and two columns
+apart. The three same-color neighbors of a pixel inside its cluster are at
+``(cy, cx ^ 2)``, ``(cy ^ 2, cx)`` and ``(cy ^ 2, cx ^ 2)``.
+
+Rates
+-----
+
+=========================================== ===================================
+figure                                      value
+=========================================== ===================================
+cluster rows per frame                      1,536
+row period at 240 frames/s                  2.713 µs
+bond time per row at 500 MHz                2.048 µs, 75% of the row period
+raster time per row at 1,062.5 MHz          1,024 cycles, 0.964 µs
+raster time per row, READ_WINDOW = 1        about 1,536 cycles (misses the goal)
+last beat to first raster pixel             at most 32 clk_pix cycles, ready high
+=========================================== ===================================
+
+A bond beat arrives every 2.125 clk_pix cycles on average, so the pixel side
+has 2.125 cycles per beat of which the walker needs one. The output needs 16
+pixels per clk_pix cycle to drain a row in 1,024 cycles, so the read side must
+run without a bubble between 64-pixel groups, lines and rows.
+
+Units and data flow
+-------------------
+
+Each unit is one module in one file. SRAMs, clock gates, synchronizers and the
+clock controllers' cells sit behind wrappers.
+
+Bond receiver (clk_bond)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bond bus is registered at the north edge with no logic ahead of the
+registers. One cycle later each code's even parity is checked (the 13 bits of a
+code and its parity bit have an even number of ones), the beat is numbered and
+an entry is written into the crossing FIFO.
+
+* ``bond_row_start`` on a valid beat makes that beat number 0 of a new row and
+  increments the row number.
+* ``bond_frame_start`` on a valid beat makes it beat 0 of row 0 of a new frame
+  and toggles the frame bit. It implies a row start.
+* Other valid beats count up. A beat past 1,023 (a long row) is dropped and
+  counted, and the next entry written carries the long-row mark.
+* After a reset of the bond domain, every beat is dropped and counted until a
+  beat with ``bond_frame_start``. The row numbers of a frame are only known from
+  its start.
+
+An entry holds the 16 codes, 16 parity-error flags, the beat number (10 bits),
+the cluster row number (11 bits), the frame toggle, the two markers, the number
+of beats dropped ahead of it (8 bits, saturating at 255) and the long-row mark,
+241 bits of the FIFO's 256. Every entry carries its own place in the frame, so a
+dropped beat never shifts the rest of the row or frame.
+
+Crossing FIFO (clk_bond to clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four ``fakeregfile_64x64`` side by side make one 64 × 256 FIFO with Gray
+pointers and two-flop synchronizers. A full FIFO drops the beat and the bond
+receiver counts it. The read side presents its head entry with a valid flag and
+pops on request. A reset of either domain resets both pointers: each side's
+reset is taken into the other domain by its own reset synchronizer.
+
+Defect walker (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two ``fakeram7_2048x39`` tables hold up to 4,096 defect entries in scan order.
+Entry ``k`` sits in table ``k % 2`` at address ``k / 2`` as 32 data bits and 7
+check bits of a Hsiao (39,32) SEC-DED code. An entry names one half beat and
+the defective pixels in it:
+
+============ ====================================================================
+bits         content
+============ ====================================================================
+31:30        zero
+29:8         key: {cluster row[10:0], pixel index[3:0], group[5:0], half}
+7:0          lane mask: bit j flags lane 8 × half + j
+============ ====================================================================
+
+The key is a rewiring of the pixel position: cluster row ``y[12:2]``, pixel
+index ``{y[1:0], x[1:0]}``, group ``x[11:6]``, half ``x[5]``, lane within the
+half ``x[4:2]``. Keys in the table are strictly increasing, which is arrival
+order, and the register interface refuses a write whose key is not above the
+previous one. A beat has at most two entries; they are consecutive and so lie in
+different tables. A dead line takes 512 entries.
+
+Both tables are read ahead every cycle into a short queue of decoded,
+corrected entries. Each cycle the walker compares the two head entries with the
+two half-beat keys of the FIFO's head entry and, in the same cycle, flags the
+matching lanes and advances the queue by zero, one or two:
+
+* A head entry whose key equals a half-beat key of the beat flags its lanes.
+* A head entry whose key is below the beat's first half-beat key is behind the
+  stream: it is skipped and counted, and the beat is held in the FIFO for that
+  cycle. Up to two entries are skipped a cycle, so the walker catches up at
+  twice the beat rate after beats were dropped.
+* An entry with a double-bit error is skipped and sets a sticky status bit; a
+  single-bit error is corrected.
+* Entries past the loaded count are never used.
+
+Without dropped beats the walker never holds a beat, whatever the defect
+density. A beat with a frame start rewinds the walker to entry 0: the beat is
+held for the few cycles that the queue needs to refill.
+
+The walker is active only while enabled. Clearing the enable takes effect on the
+next beat. Setting it takes effect at the next frame start. The effective state
+is a status bit, and table writes and reads are accepted only while it is clear.
+
+A beat's flag for lane ``k`` is its parity error OR the walker's mask bit for
+``k``.
+
+Frame-slice banks (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight ``fakeram7_256x256`` hold a double-buffered cluster row: ``bank[b][cx]``
+for buffer ``b`` (0, 1) and column offset ``cx`` (0 to 3). A beat with pixel
+index ``{cy, cx}`` and group ``g`` is written to ``bank[write buffer][cx]`` at
+address ``cy × 64 + g``.
+
+============ ====================================================================
+bits         content
+============ ====================================================================
+207:0        16 pixels, lane k in bits 13k + 12 to 13k as {flag, code[11:0]}
+223:208      fill tag of the row that wrote the word
+255:224      zero
+============ ====================================================================
+
+Every row that opens in a buffer takes a new 16-bit fill tag from a counter that
+counts 0 to 65,534 and wraps, so the value 65,535 is never a fill tag. When the
+read side reads a word whose tag differs from its buffer's, the word was not
+written in this row (its beat was lost): its 16 pixels are read as code 0 with
+the flag set, and the word is counted as stale. A one-bit row parity would not
+do here, because buffer 0 receives rows 10, 12, 14 and so on, which all have the
+same low bit.
+
+After a reset of the pixel domain, every word of all eight banks is written with
+tag 65,535 (256 cycles, all banks at once) before the first entry is taken, so
+no word from before the reset can match a later fill.
+
+A row opens in the write buffer with its first entry. It closes on its beat
+1,023 or on the first entry of another row (another row number or frame bit),
+whichever comes first. A row closed before beat 1,023 arrived is a short row.
+On closing, the buffer records the row number, the frame bit, whether the row
+was its frame's first received row, the fill tag and the correction enable at
+that moment, so a change of the enable never splits a row. The buffers swap when
+a row is closed and the read side has finished the other buffer; until then the
+next row's entries wait in the FIFO.
+
+Transpose and correction (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read side sends a full buffer as four raster lines, ``cy`` = 0 to 3, each of
+256 output beats of 16 pixels. Output beat ``t`` of a line carries pixels
+``x = 16t + j``, ``j`` = 0 to 15, on lane ``j``.
+
+A 64-pixel group ``g`` of line ``cy`` needs one read of the four banks of the
+read buffer at ``cy × 64 + g``, and one at ``(cy ^ 2) × 64 + g`` for the
+same-color partner line. In the read cycle all 1,664 read bits pass the buffer
+select into the group's window slot, with no logic after the slot's register
+input but the load enable. READ_WINDOW slots (planned 2, range 2 to 3) are
+fetched ahead, with no bubble between groups, lines or rows: a group takes four
+output beats and two read cycles, so a window of two keeps the reads ahead. A
+window of one would leave a gap for each refill, about 1,536 cycles a row.
+
+For each output pixel, its code and flag are taken from the slot with the codes
+of its three neighbors. A flagged pixel becomes the median of the three
+neighbor codes (whatever their flags) when the buffer's correction enable is
+set. Every other pixel leaves unchanged. Stale words take part with code 0.
+
+Lost rows. When a full buffer holds a row of the same frame as the previous row
+sent, and its row number is more than one above it, the rows between are sent
+first, each as four lines of code 0 with every word counted as stale. When it
+holds the first received row of a new frame and that row is not row 0 (the
+frame's first beats were lost), rows 0 up to it are sent first in the same way.
+After a reset of the pixel domain, entries are discarded until a frame start,
+so the first frame after a reset is sent whole. A frame whose last rows are lost
+ends short, because the next frame's start is what the ISP follows.
+
+Raster output (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A two-entry skid buffer on valid/ready, so that ``raster_ready`` only drives
+register enables and every output leaves a flop. Markers travel with the data:
+``raster_frame_start`` with the first beat of a frame's first line,
+``raster_line_start`` with beat 0 of each line and ``raster_line_end`` with beat
+255.
+
+Registers and the APB crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side (pclk) holds only the interface, the ID register, the interrupt
+enable and ``apb_irq``. Control, table count, table index and data, the ECC
+injection masks, sticky status and counters live on the clk_pix side and are
+reached through a four-phase request/acknowledge crossing, so a reset of either
+domain alone never leaves two copies that disagree. The sticky status bits are
+taken into pclk by two-flop synchronizers for the interrupt only. A reset of the
+pixel domain sets the sticky status bit ``pixel_reset``.
+
+Clock controllers and test clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``clock_controller`` at the root of each fast domain (clk_pix, clk_bond),
+and a ``test_clock_select`` for pclk. See Clocks and modes.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+One ``reset_synchronizer`` for each domain's reset, asserting at once and
+releasing after two clock edges. In test mode each is bypassed, so the reset
+ports drive the domain resets directly. Datapath and control registers take a
+synchronous reset from their domain's synchronizer, so every flop but the
+synchronizers' and the controllers' has a scan twin in ASAP7.
+
+Memories
+--------
+
+================= ================= ===== ============== ===========================
+use               macro             count size (µm)      clocks
+================= ================= ===== ============== ===========================
+crossing FIFO     fakeregfile_64x64 4     8.36 × 28.0    wclk clk_bond, rclk clk_pix
+defect table      fakeram7_2048x39  2     20.33 × 166.6  clk_pix
+frame-slice banks fakeram7_256x256  8     33.25 × 84.0   clk_pix
+================= ================= ===== ============== ===========================
+
+The macros take 30,054 µm². The kit's views are typical only, so sign-off
+derates them by 10% and every figure that rests on them is an estimate. The FIFO
+macro's shipped model does not match its LEF, so we write our own models of all
+three macros with the LEF's pins (``macros/``). All macro pins are on the left
+edge on M4. A bank's read pins are the bottom 37 µm of that edge, its write pins
+the middle and its address and controls the top.
+
+Clocks and modes
+----------------
+
+========= ========================== =========== ======================= ==========================
+clock     source                     period      uncertainty setup/hold  insertion target
+========= ========================== =========== ======================= ==========================
+clk_pix   west port, logic-die PLL   0.941176 ns 28 / 10 ps              280 to 350 ps, mean near 320
+clk_bond  north port, with bond bus  2.0 ns      60 / 10 ps              at most 350 ps
+pclk      west port                  10 ns       300 / 10 ps             none
+scan_clk  west port, tester          10 ns       300 / 10 ps             none
+========= ========================== =========== ======================= ==========================
+
+Skew is at most 80 ps in each domain. The clocks are asynchronous to each other.
+Every SDC names its clocks as the ports above, in every mode.
+
+========= ========= ======= ===============================================================
+mode      test_mode test_se what runs
+========= ========= ======= ===============================================================
+func      0         0       clk_pix, clk_bond and pclk
+shift     1         1       every domain on scan_clk through its controller or select
+capture   1         0       the domain chosen by test_occ_pix or test_occ_bond gets two
+                            clk_pix or clk_bond pulses; the pclk domain is captured by scan_clk
+========= ========= ======= ===============================================================
+
+A ``clock_controller`` gates the fast clock and scan_clk each with an ICG cell
+and joins the two gated clocks in one OR gate. Each gate's enable comes from a
+flop of the controller, so a mode's case analysis stops at that flop and never
+holds an ICG enable at a constant (the timer then passes no edge through an
+ASAP7 ICG).
+
+* In func the fast gate is open, whatever the domain's reset.
+* In shift only the scan_clk gate is open.
+* In capture, when the domain is selected, a counter on the free-running fast
+  clock opens the fast gate for exactly two cycles, once, after test_se falls.
+  test_se high re-arms it. An unselected domain gets no pulse.
+* In test mode the controller ignores the domain's reset, so a pattern that
+  holds a reset low still gets exactly two pulses in capture and none in shift.
+
+The controller's flops are not scanned and hang on an ungated branch that is
+balanced into the insertion window like every other flop. Functional and
+capture clocks take the same path from the port, so the window holds in both.
+``test_clock_select`` is a multiplexer on test_mode: pclk in func, scan_clk in
+test modes.
+
+Insertion budget. The controller's cells are budgeted at 70 ps (LVT or SLVT),
+and the tree below it is built in LVT or SLVT buffers on M5 and M6. Banks and
+tables are clocked at 300 ± 15 ps and flops at 325 ± 20 ps. The 25 ps offset
+helps the 50 ps hold of the macro inputs; one or two hold buffers per macro
+input are still expected at FF. Both ranges lie inside 280 to 350 ps, and the
+largest spread between any two sinks, 285 to 345 ps, is 60 ps, under the 80 ps
+skew limit.
+
+Port timing
+-----------
+
+================= ====== ========================================== =============================
+interface         edge   ports                                      budget
+================= ====== ========================================== =============================
+bond              north  clk_bond, bond_valid, bond_code, bond_parity, input 0.1 to 0.9 ns
+                         bond_row_start, bond_frame_start
+raster            south  raster_valid, raster_data, markers; ready  output 0.42 ns, ready 0.47 ns
+APB               west   pclk, apb_*                                4.0 ns each way
+clocks and resets west   clk_pix, scan_clk, rst_pix_n, rst_bond_n,  resets asynchronous
+                         rst_apb_n
+test              west   test_mode, test_se, test_occ_pix,          4.0 ns each way
+                         test_occ_bond, test_si, test_so
+================= ====== ========================================== =============================
+
+Port delays count from the mean clock arrival at the registers, with one
+exception. clk_bond arrives with the bond bus from the pixel die, whose timing
+generator launches data on the clock edge at the port and does not launch later
+to match our tree. The bond inputs are therefore timed against the clk_bond
+edge at its port: a beat may change 100 ps after the port edge, so with a tree
+of 300 ps the input registers need about 200 ps of hold padding. Setup has
+about 1 ns to spare for it. Every port has a driver of BUFx4_ASAP7_75t_R and
+every output a 10 fF load.
+
+Latency budget
+--------------
+
+From the clk_bond edge that samples a row's last beat to its first raster beat,
+with ready high and the read side idle:
+
+========================================= ===================
+step                                      clk_pix cycles
+========================================= ===================
+entry built and written (2 clk_bond)      4.3
+Gray pointer synchronizer                 3
+FIFO read and head register               2
+walker compare and bank write             3
+row close and buffer swap                 2
+bank read into the window slot            2
+pixel pick and median                     2
+skid buffer to the port                   1
+margin                                    12.7
+total                                     32
+========================================= ===================
+
+Floorplan
+---------
+
+The core is about 3:2 with the long edges north and south, sized at 53%
+utilization from the first synthesis. With the macros' 30,054 µm² and about
+8,000 µm² of cells, (30,054 + 8,000) / 0.53 = 71,800 µm², about 330 × 220 µm.
+
+* West band. The two defect tables stand face to face (the west one MY, so its
+  pins face east, and the east one R0), with the walker and ECC logic in the
+  channel between them. The four FIFO macros stand in a row above the tables,
+  spaced so that each pin edge has a channel. A quad column of two banks and a
+  FIFO row would be 226 µm tall with keep-outs, over the core's 220, so the FIFO
+  row sits over the tables, where 43 µm are free. The APB registers, resets,
+  clock ports and test ports are at the west edge.
+* Two bank quads in the middle. Quad A holds the banks of cx 0 and 2, quad B
+  those of cx 1 and 3, because a pixel's neighbors are at cx ^ 2. In each quad
+  the four banks face one vertical logic channel of 40 µm between bank edges
+  (30 µm of rows inside the keep-outs). The upper west bank is MY, the lower
+  west R180, the upper east R0 and the lower east MX, so all pins face the
+  channel and all read pins meet near the quad's middle. The buffer select,
+  window slots and median lanes of that quad sit in its channel. At READ_WINDOW
+  = 2 the slots and their muxes alone take about 35% of a 14 µm channel, so
+  the channel is 30 µm of rows.
+* North band. The bond receiver's registers lie under the north pins, and the
+  entry bus runs west to the FIFO. The bank write bus runs from the walker
+  channel into both quads, since every bond lane reaches every bank.
+* South band. The skid buffer and output registers lie above the south pins.
+  Raster pins are in bus order, so even lanes come from quad A and odd lanes
+  from quad B and interleave in this band.
+
+Keep-outs of about 5 µm surround each macro, and soft blockages keep logic from
+the mouths of the channels.
+
+Power
+-----
+
+Rails on M1 and M2, straps on M5 and M6, and a top mesh on M8 and M9. Signals
+use M1 to M7 only. Each macro's M4 supply pins are crossed by straps. The static
+drop must stay under 3% of the supply on each rail (21 mV at 0.7 V), with each
+bank at 3.0 mW, each table at 1.5 mW and each FIFO macro at 1.0 mW, 31 mW of
+macros in all. The grid is fed as the die's supply bumps would feed it, at M9
+points under bumps on a 50 µm pitch for each rail, never over every strap.
+
+Margins
+-------
+
+* Setup at SS with a 5% derate on cells and nets and 10% on the typical-only
+  macros; hold at SS and FF. SLVT at most 25% of cells.
+* Placed timing is judged at SS with scan flops, clock gates, derates and
+  uncertainty in. Repair is kept for what the RTL cannot fix.
+* The known risks each get an early run or test of their own: the bank read
+  into the window slots, each controller's delay inside the insertion window,
+  the walker's compare and advance, and the row latency.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain: fourteen on clk_pix, one on
+clk_bond and one on pclk, balanced within each domain. Flops are swapped to SDFH
+after the floorplan and stitched by location after global placement. SDFH has
+only QN, so chains invert. No chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL, with ``test_so`` tied low until the chains are
+stitched.
