@@ -1,0 +1,83 @@
+# TOOLS
+# gatesyn synthesizes, laypnr places and routes (as OpenROAD for the flow
+# scripts), poppy simulates and eqcheck proves equivalence.
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= /usr/local/bin/laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+TOOL_THREADS ?= 8
+
+# Versions enter the stage sums, so a new tool reruns its stages.
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1)
+PNR_VERSION = $(shell $(PNR_TOOL) -version 2>&1 | tail -1)
+
+# SYNTHESIS
+# Runs tools/synth.tcl with the flow's resolved settings, then lists the
+# instance paths of PATH_MODULES; the results go to $(SYNTH_DIR).
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_SETTINGS=$(SYNTH_DIR)/settings.txt \
+	SYNTH_TOP=$(DESIGN) \
+	SYNTH_FILE_LIST=$(RTL_LIST) \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_SETTINGS=$(SYNTH_DIR)/settings.txt \
+	SYNTH_TOP=$(DESIGN) \
+	SYNTH_FILE_LIST=$(RTL_LIST) \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	$(SYNTH_TOOL) tools/module_paths.tcl > $(SYNTH_DIR)/module_paths.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/module_paths.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+endef
+
+# PLACE AND ROUTE
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL)
+PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
+
+# EQUIVALENCE
+# The last netlist of the flow, after placement, against the RTL. Scan enable
+# is held low, and test_so, which the RTL ties low and the stitched netlist
+# drives from the chains, is taken off both. eqcheck refuses paths through
+# symbolic links and inputs in its own folder, so it runs in the real folder
+# of build/ with its inputs one level down.
+EQ_DIR = $(realpath build)/flow/eqcheck
+EQ_LIBS = $(shell sed -n 's/^SLOW_LIB_FILES: //p' $(SYNTH_DIR)/settings.txt)
+EQ_CLOCKS = clk_pix, clk_bond, pclk, scan_clk
+eq_comma := ,
+eq_space := $(eq_comma:,=) $(eq_comma:,=)
+
+EQUIV_TARGET := eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(PLACE_DIR)/$(DESIGN).v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/reference $(EQ_DIR)/netlist
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/stages
+	$(SYNTH_TOOL) ref --top $(DESIGN) --remove-port test_so \
+	  $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  --findings $(EQ_DIR)/reference/findings.txt -o $(EQ_DIR)/reference/$(DESIGN).v \
+	  -f $(RTL_LIST) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	perl -0777 -pe 's/(module $(DESIGN) \([^;]*?)\s*,\s*test_so\)/$$1)/; s/(module $(DESIGN) \([^;]*?)\btest_so,\s*/$$1/; \
+	  s/\boutput \[15:0\] test_so;/wire [15:0] test_so;/' $(PLACE_DIR)/$(DESIGN).v > $(EQ_DIR)/netlist/$(DESIGN).v
+	{ echo "input_paths:"; \
+	  echo "  - ['reference/$(DESIGN).v', 'reference/$(DESIGN).v.boxes']"; \
+	  echo "  - ['netlist/$(DESIGN).v', 'reference/$(DESIGN).v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQ_CLOCKS)]"; \
+	  echo "constants: {test_se: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: [TAPCELL*]"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
