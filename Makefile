@@ -1,0 +1,148 @@
+DESIGN := readout_slice
+RTL_LIST := rtl/files.f
+FLOW_SDC ?= constraints/func.sdc
+
+FLOW_DIR := build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+ORFS_DIR := $(FLOW_DIR)/orfs
+RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
+REPORTS := $(ORFS_DIR)/reports/asap7/$(DESIGN)/base
+PLACE_DIR := $(FLOW_DIR)/place
+SUMS := $(FLOW_DIR)/sums
+NOTES := $(FLOW_DIR)/notes
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+# ORFS runs every stage from synthesis on, reading flow/config.mk.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
+  NUM_CORES=$(TOOL_THREADS) \
+  SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
+  MODULE_PATHS=$(CURDIR)/$(SYNTH_DIR)/module_paths.tsv \
+  $(ORFS_TOOLS)
+
+SDC_SOURCES = $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl))
+RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*+/d' $(RTL_LIST))
+
+# STAGE SUMS
+# A stage runs again when the sum of its inputs' contents changes, whatever
+# their dates. Each sum file is only rewritten when its content changes, so
+# its date marks the last change. Later stages take the earlier stage's sum
+# or netlist among their inputs.
+define update_sum
+	@mkdir -p $(SUMS)
+	@{ sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+config_section = awk '/^\# [A-Z]+$$/ { keep = ($$2 == "DESIGN" || $$2 == "$(1)") } keep' flow/config.mk
+
+stage_start = @mkdir -p $(NOTES) && date +%s > $(NOTES)/$(1).start
+stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(NOTES)/$(1).start) )) s" | tee -a $(NOTES)/stage_times.txt
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_SETTINGS = SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_DONT_USE PATH_MODULES
+
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(ORFS) $(addprefix print-,$(SYNTH_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SUMS)/synth.sum: $(SYNTH_DIR)/settings.txt FORCE
+	$(call update_sum,$@,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) tools/synth.tcl tools/module_paths.tcl tools/inputs.tcl $<,"$(SYNTH_VERSION)")
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SUMS)/synth.sum
+	$(call stage_start,synthesis)
+	$(run_synthesis)
+	$(call stage_end,synthesis)
+	cp $(SYNTH_DIR)/figures.txt $(NOTES)/synthesis.txt
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# FLOORPLAN
+# Outline, macros, pins, scan swap, taps and power grid.
+FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/tapcell.tcl flow/pdn.tcl
+
+$(SUMS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call update_sum,$@,$< $(SYNTH_DIR)/module_paths.tsv $(FLOW_SDC) $(SDC_SOURCES) $(FLOORPLAN_SCRIPTS),\
+	  "$(PNR_VERSION)" "$$($(call config_section,FLOORPLAN))")
+
+$(RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(call stage_start,floorplan)
+	$(ORFS) do-1_synth do-floorplan
+	$(call stage_end,floorplan)
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# Global placement, scan stitching, repair and detailed placement.
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/report_place.tcl
+
+$(SUMS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call update_sum,$@,$(SUMS)/floorplan.sum $(PLACE_SCRIPTS),\
+	  "$(PNR_VERSION)" "$$($(call config_section,PLACEMENT))")
+
+$(PLACE_DIR)/$(DESIGN).v: $(SUMS)/place.sum
+	$(call stage_start,placement)
+	$(ORFS) do-place
+	$(call stage_end,placement)
+	mkdir -p $(PLACE_DIR)
+	cp $(RESULTS)/3_place.def $(PLACE_DIR)/$(DESIGN).def
+	cp $(RESULTS)/scan_chains.tsv $(PLACE_DIR)/scan_chains.tsv
+	cp $(REPORTS)/3_place_summary.txt $(REPORTS)/3_place_paths.rpt $(PLACE_DIR)/
+	cp $(REPORTS)/3_place_summary.txt $(NOTES)/placement.txt
+	cp $(RESULTS)/3_place.v $@
+
+.PHONY: place
+place: $(PLACE_DIR)/$(DESIGN).v
+
+# FLOW SETTINGS
+# As ORFS resolves them, for the scripts that run outside its stages
+FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_KEEPOUT MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES PLATFORM_DIR
+export_settings = eval "$$(sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' $(FLOW_DIR)/settings.txt)"
+
+$(FLOW_DIR)/settings.txt: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-floorplan
+check-floorplan: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
+	CHECK_DB=$(RESULTS)/3_place.odb \
+	CHECK_SDC=$(RESULTS)/3_place.sdc \
+	CHECK_SETTINGS=$(FLOW_DIR)/settings.txt \
+	CHECK_SYNTH_FIGURES=$(SYNTH_DIR)/figures.txt \
+	CHECK_MODULE_PATHS=$(SYNTH_DIR)/module_paths.tsv \
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+# GLOBAL ROUTE ESTIMATE
+.PHONY: congestion
+congestion: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
+	$(export_settings); RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+	  $(PNR_RUN) flow/congestion.tcl > $(PLACE_DIR)/congestion.log 2>&1
+	grep -A12 'Final congestion report' $(PLACE_DIR)/congestion.log
+	grep -E 'GRT-9011' $(PLACE_DIR)/congestion.log
+
+.PHONY: flow
+flow: place check-floorplan $(EQUIV_TARGET)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)
