@@ -1,0 +1,175 @@
+Verification
+============
+
+The readout slice is checked by one self-checking testbench,
+``tb/readout_slice_tb.sv``, against a reference model, ``model/readout_model.sv``.
+Both were written from the specification and the interface description, not
+from the RTL. The bench instantiates the design once as ``dut`` with its
+default parameters and drives it only at its ports.
+
+Reference model
+---------------
+
+The model is a SystemVerilog class that follows the stream rather than the
+clock. It takes every valid bond beat in order, numbers it as the bond receiver
+does, and passes the accepted entries to a model of the pixel side: parity
+check, defect walker, row assembly and close, lost rows, and correction at row
+close. Every closed row becomes 1,024 expected raster beats with their markers.
+The model also keeps CONTROL, STATUS, the table, its count and index, the ECC
+injection masks and the four counters, and gives the expected outcome of every
+register access when the access completes.
+
+Timing is left out on purpose. The bench compares the order and content of the
+raster beats, not the cycle they leave in, so the model needs no latency. What
+the model cannot know is which beats a full FIFO drops. The runs are therefore
+built so that no beat is dropped, or so that the drops follow from DROP_COUNT:
+
+* The bond driver paces new rows on the expected raster backlog, so the read
+  side always frees a buffer before the FIFO fills.
+* The overflow run holds ``raster_ready`` low until the FIFO is certainly full.
+  Every later beat is then dropped until ready rises, so DROP_COUNT gives the
+  number of beats that the FIFO held. The bench holds these beats back from
+  the model until it has read DROP_COUNT.
+
+A few outcomes depend on timing that the specification leaves open. The model
+then gives a range for a counter or leaves a status bit open:
+
+* Beats that a bond reset may take out of the FIFO. The bench sends the last
+  40 beats before the reset with zero codes, in a row closed without
+  correction, so only STALE_COUNT depends on them.
+* A beat in the first clk_bond cycle after ``rst_bond_n`` rises, which may or
+  may not be counted as dropped.
+* Drops around a pixel reset, which are open until the bench clears
+  DROP_COUNT and STATUS.dropped_beat at the next quiet point.
+
+Testbench
+---------
+
+The bond bus, the APB master and the raster ready each have a process of
+their own, and the runs call the first two through small tasks. A raster
+monitor takes every transferred beat, compares it with the model's next
+expected beat and reports the run, time, frame bit, row, line, beat, lane and
+both codes on a mismatch. It also checks that data and markers hold while
+``raster_valid`` is high and ``raster_ready`` low, that ``raster_valid`` is low
+during a pixel reset, and that ``apb_prdata`` is zero outside a read's last
+access cycle.
+
+At quiet points (bond idle, all expected beats received) the bench reads
+STATUS, CONTROL, TABLE_COUNT and the four counters and compares them with the
+model, and checks ``apb_irq`` against the enabled status bits. A run stops
+after 20 errors, and fails on an APB access without ``apb_pready`` within 200 pclk
+cycles, when no raster beat arrives for 20,000 cycles while beats are expected,
+and after 1 ms of simulated time. It passes when its last line is
+``BENCH PASS``.
+
+The bench builds with ``verilator --binary --timing`` from the repository root
+and is run once per run name, with ``+period_ns`` giving the clk_pix period.
+clk_bond runs at 2.0 ns and pclk and scan_clk at 10 ns. ``+seed=N`` changes the
+random codes, defects and ready pattern of a run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run (``+test=``)
+     - stimulus
+     - checked beyond every raster beat
+   * - ``workload``
+     - Two frames of three full rows, ready high, 44 defects and parity
+       errors at 1 in 2,048 codes.
+     - Prints ``FIGURE row_cycles`` (worst row, first to last raster beat) and
+       ``FIGURE row_latency_cycles`` (clk_bond edge that samples beat 1,023 to
+       the row's first raster beat).
+   * - ``random_ready``
+     - Six rows over two frames, ready in random runs at 35 to 80% high, gaps
+       in the bond stream, correction cleared and set again within rows.
+     - Beats hold while ready is low; correction is taken at row close.
+   * - ``dense_defects``
+     - 16 defects in one beat, a 256-pixel segment at a row's end and a dead
+       line on cy 3 (512 entries). A second table holds the keys of cluster
+       row 1535, including x = 4095, y = 6143, and one of row 1026.
+     - No beat dropped or entry skipped; the high-row keys are never applied to
+       rows 0 to 3. Prints ``FIGURE row_latency_cycles``.
+   * - ``table_order``
+     - Equal and falling keys, unlisted addresses, table access while the
+       walker is active, 4,096 entries (every half beat of two rows), a 4,097th
+       write, a short table over the old contents.
+     - pslverr and TABLE_COUNT on each write, table_full, TABLE_DATA and
+       TABLE_INDEX read-back with wrap, entries past the count unused.
+   * - ``ecc``
+     - Twelve entries written with ECC_INJECT_DATA and ECC_INJECT_CHECK: single
+       errors in key, mask, bit 31 and check bits, double errors first, in the
+       middle and last.
+     - Single errors read back and apply corrected; double errors are skipped
+       and set uncorrectable_entry without SKIP_COUNT.
+   * - ``parity``
+     - Random parity errors, all 16 lanes of a beat, all four same-color
+       pixels of a cluster, a defect on a failing pixel, and four rows with
+       every code failing.
+     - PARITY_COUNT saturates at 65,535; ``apb_irq`` falls within four pclk
+       cycles of clearing parity_error; correction off for one row.
+   * - ``overflow``
+     - Ready low over two rows: the held row is cut short by the full FIFO and
+       the next two rows are lost whole; then the same across a frame start,
+       whose beat is lost.
+     - Stale words, lost rows sent as zeros, frame start on the stale row 0,
+       DROP_COUNT, STALE_COUNT and SKIP_COUNT; no walker rewind without the
+       frame start beat.
+   * - ``rows``
+     - Beats ahead of the first frame start, a short row, long rows by 100,
+       150 and 300 beats, a lost row start, a one-beat row, a lost frame start,
+       frames ended early by the next frame start, markers with valid low.
+     - short_row, long_row, DROP_COUNT with 255 carried for 300 beats.
+   * - ``resets``
+     - Each reset alone in mid-traffic: rst_pix_n while a row arrives and
+       another leaves, with an APB read in flight; rst_bond_n with beats,
+       frame starts included, presented during it; rst_apb_n during an access.
+     - An APB read of CONTROL and STATUS, a bond beat and ``raster_ready`` in
+       the first cycle after each reset; pslverr during the pixel reset;
+       pixel_reset and its interrupt; table contents kept and TABLE_COUNT
+       cleared; IRQ_ENABLE cleared by the APB reset only.
+   * - ``table_reload``
+     - A reload with the sensor stopped, and one while frames run: clear the
+       enable, read walker_active as 0, reload, set the enable.
+     - The old table stops at once, the new one starts at the next frame start,
+       and a write after the enable but before the frame start is used.
+
+Assumptions
+-----------
+
+Where the specification leaves a choice, the model takes the following, and
+the runs agree with the RTL on each:
+
+* STALE_COUNT counts each stale word once per row, at its own line, and 1,024
+  words for each lost row.
+* DROP_COUNT grows by the dropped count of each entry taken, which saturates at
+  255, so a longer burst counts as 255.
+* A double-error entry sets uncorrectable_entry only; SKIP_COUNT counts entries
+  left behind the stream.
+* A frame's first received row is the first row whose frame bit differs from
+  the previous row's, and only a beat with a frame start rewinds the walker.
+* TABLE_DATA reads are allowed past TABLE_COUNT while the walker is inactive.
+
+The bench does not depend on the following, which the specification leaves
+open: the frame bit after a bond reset, the parity and drop counts of entries
+discarded after a pixel reset, and when the read-ahead of the tables reports
+a double error. An APB access to a pixel register may end with pslverr for a
+few pclk cycles after ``rst_pix_n`` rises; the bench retries it and notes it.
+
+Results
+-------
+
+All ten runs pass with Verilator 5.046 and with the four-state
+simulator, on the default seeds and on seeds 1 to 20 (``table_order`` on
+seeds 1 and 2).
+
+=================== ===============
+figure              value
+=================== ===============
+row_cycles          1,024
+row_latency_cycles  20 to 21
+all runs, Verilator about 7 s
+=================== ===============
