@@ -87,6 +87,29 @@ test_so            out 16    scan chain outputs
 Scan chains 0 to 13 are in the clk_pix domain, 14 in clk_bond and 15 in pclk.
 Their order and polarity are written out with the netlist.
 
+Test protocol
+~~~~~~~~~~~~~
+
+``test_mode`` is static during a test. ``test_se``, ``test_occ_pix`` and
+``test_occ_bond`` change within 4.0 ns after a rising edge of ``scan_clk``, so
+they are stable at the falling edge that follows, and ``scan_clk`` idles low.
+
+* Shift. With ``test_se`` high, every domain is clocked by ``scan_clk``; the
+  fast clocks do not reach the domains.
+* Capture of a fast domain. ``test_se`` falls in the high phase of a
+  ``scan_clk`` pulse; that pulse's falling edge closes the scan_clk gates. Within
+  16 ns after that falling edge, each fast domain whose ``test_occ_*`` is high
+  gets exactly two pulses of its own clock, on consecutive edges, and no other
+  pulse. ``scan_clk`` must not pulse again until ``test_se`` has risen.
+* Capture of the pclk domain. The pclk domain is clocked by ``scan_clk``
+  whenever ``test_mode`` is high; its capture pulses are ``scan_clk`` pulses
+  with ``test_se`` low, with both ``test_occ_*`` low.
+* Back to shift. ``test_se`` rises in the high phase of a ``scan_clk`` pulse at
+  least 16 ns after the closing edge; that pulse's falling edge opens the
+  scan_clk gates, so shifting starts with the next pulse.
+* In test mode the domain resets follow their ports directly and have no effect
+  on the clock controllers.
+
 Bond beats and rows
 -------------------
 
@@ -214,7 +237,8 @@ Clearing CONTROL.walker_enable makes the walker inactive at once: from the next
 beat that it takes, no table flags are applied, and table accesses are
 accepted as soon as STATUS.walker_active reads 0 (the same access that cleared
 the bit completes first). Setting the bit makes the walker active at the next
-beat with a frame start, from entry 0 of the table. Until then, table accesses
+beat that starts a frame (a frame start, or a frame bit that differs from the
+previous beat's), from entry 0 of the table. Until then, table accesses
 are still accepted; a table write that completes before the frame start beat
 is taken is used by that frame.
 
@@ -258,12 +282,15 @@ after two edges of its domain's clock. In test mode the ports act directly.
 
 * rst_bond_n. The bond receiver drops every beat while in reset and, after it,
   until a frame start. Both FIFO pointers are reset, so entries not yet read are
-  lost. The pixel side keeps its state: its open row is closed by the next
+  lost. Beats in the two clk_bond cycles of the release are ignored and not
+  counted. The pixel side keeps its state: its open row is closed by the next
   frame's first entry (a short row).
 * rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
   reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
-  set, and an APB access to a pixel register ends with ``apb_pslverr``. After
-  the release, the banks are cleared for 256 cycles, and entries are then
+  set, and an APB access to a pixel register ends with ``apb_pslverr``. An
+  access that starts within 12 pclk cycles after ``rst_pix_n`` rises either
+  ends with ``apb_pslverr`` or is served (the order is free); a later one is
+  served. After the release, the banks are cleared for 256 cycles, and entries are then
   discarded until one with a frame start.
 * rst_apb_n. IRQ_ENABLE returns to 0 and an access in flight is abandoned with
   no response. The pixel side and the defect table are untouched.

@@ -77,8 +77,8 @@ an entry is written into the crossing FIFO.
 
 An entry holds the 16 codes, 16 parity-error flags, the beat number (10 bits),
 the cluster row number (11 bits), the frame toggle, the two markers, the number
-of beats dropped ahead of it (8 bits, saturating at 255) and the long-row mark,
-241 bits of the FIFO's 256. Every entry carries its own place in the frame, so a
+of beats dropped ahead of it (16 bits, saturating at 65,535) and the long-row mark,
+249 bits of the FIFO's 256. Every entry carries its own place in the frame, so a
 dropped beat never shifts the rest of the row or frame.
 
 Crossing FIFO (clk_bond to clk_pix)
@@ -128,11 +128,14 @@ matching lanes and advances the queue by zero, one or two:
 * Entries past the loaded count are never used.
 
 Without dropped beats the walker never holds a beat, whatever the defect
-density. A beat with a frame start rewinds the walker to entry 0: the beat is
+density. A beat that starts a frame rewinds the walker to entry 0: the beat is
 held for the few cycles that the queue needs to refill.
+A beat starts a frame when it carries ``bond_frame_start`` or when its frame
+bit differs from that of the beat before it, so a frame whose start beat was
+lost is still walked from entry 0.
 
 The walker is active only while enabled. Clearing the enable takes effect on the
-next beat. Setting it takes effect at the next frame start. The effective state
+next beat. Setting it takes effect at the next beat that starts a frame. The effective state
 is a status bit, and table writes and reads are accepted only while it is clear.
 
 A beat's flag for lane ``k`` is its parity error OR the walker's mask bit for
