@@ -1,0 +1,91 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+if len(sys.argv) != 3:
+    sys.exit("usage: layout_picture.py DEF PNG")
+def_file, png_file = sys.argv[1:]
+if not os.path.isfile(def_file):
+    sys.exit("layout_picture: no DEF at " + def_file)
+
+# LEF set
+lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+lefs = ["asap7_tech_1x_201209.lef"]
+lefs += ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
+lefs += ["fakeram7_256x256.lef", "fakeram7_2048x39.lef", "fakeregfile_64x64.lef"]
+
+# The LEF macros carry FOREIGN references, which would otherwise load as empty ghost cells.
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = [lef_dir + name for name in lefs]
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_cell_outlines = True
+
+view = lay.LayoutView()
+view.load_layout(def_file, options, False)
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+
+# Core area from the rows
+row_height = 270
+core = db.Box()
+for line in open(def_file):
+    row = re.match(r"ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", line)
+    if row:
+        x, y, count, step = (int(value) for value in row.groups())
+        core += db.Box(x, y, x + count * step, y + row_height)
+core_layer = layout.layer(db.LayerInfo(1000, 0, "CORE"))
+top.shapes(core_layer).insert(core)
+
+# Outlines hold the die at the top level and one box per placed cell below it.
+outline = layout.find_layer(db.LayerInfo(31, 0))
+macro = layout.find_layer(db.LayerInfo(18, 3))  # M4 obstruction, only the macros have it
+if outline is None or macro is None or core.empty():
+    sys.exit("layout_picture: no outline, macro or row found in " + def_file)
+macros = db.Region(top.begin_shapes_rec(macro)).count()
+cells = db.Region(top.begin_shapes_rec(outline)).count() - 1 - macros
+print("layout_picture: %d macros, %d cells" % (macros, cells))
+if macros == 0 or cells <= 0:
+    sys.exit("layout_picture: no placed macros or cells in " + def_file)
+
+# Layer styles, bottom to top
+def show(layer, fill, frame, pattern, width=1, low=None, high=None):
+    info = layout.get_info(layer)
+    node = lay.LayerPropertiesNode()
+    node.source = "%d/%d" % (info.layer, info.datatype)
+    node.fill_color, node.frame_color = fill, frame
+    node.dither_pattern, node.width = pattern, width
+    if low is not None:
+        node.set_lower_hier_level(low, False)
+    if high is not None:
+        node.set_upper_hier_level(high, False)
+    view.insert_layer(view.end_layers(), node)
+
+view.clear_layers()
+for name in ("M8", "M9"):
+    mesh = layout.find_layer(db.LayerInfo(name))
+    if mesh is not None:
+        show(mesh, 0xe6e6e6, 0xe6e6e6, 1)
+show(outline, 0x7fa7d4, 0x7fa7d4, 0, low=1)
+show(macro, 0xe07b39, 0x8c3d10, 0)
+show(core_layer, 0x606060, 0x606060, 1)
+show(outline, 0x202020, 0x202020, 1, width=2, high=1)
+
+# Render
+for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "false")):
+    view.set_config(key, value)
+view.max_hier()
+view.zoom_box(top.dbbox().enlarged(4, 4))
+
+# Three-fold oversampling averages the sub-pixel cells into a density shade.
+width, height = 900, 600
+image = view.get_pixels_with_options(width, height, 0, 3, 0, db.DBox())
+blank = lay.PixelBuffer(width, height)
+blank.fill(image.pixel(0, 0))
+if image == blank:
+    sys.exit("layout_picture: nothing drawn for " + def_file)
+image.write_png(png_file)
+print("layout_picture: wrote " + png_file)
