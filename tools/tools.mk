@@ -81,3 +81,11 @@ eqcheck: $(PLACE_DIR)/$(DESIGN).v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# CONTROLLER SIMULATION
+# Pulse counts of both clock controllers, with the broken controllers of
+# tests/cases that must fail.
+.PHONY: controller-sim
+controller-sim:
+	SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CURDIR)/build/clock_controller \
+	  tests/run_clock_controller.sh --self-test
