@@ -146,3 +146,27 @@ flow: place check-floorplan $(EQUIV_TARGET)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+# Lock, design, bench and mutants: what needs only the sources
+.PHONY: check-function
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
+
+# Constraints and taps on the placed layout, in every mode and corner
+.PHONY: check-early
+check-early: $(PLACE_DIR)/$(DESIGN).v
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	$(MAKE) check-function
+	$(MAKE) controller-sim
+	$(MAKE) flow
+	$(MAKE) check-early
