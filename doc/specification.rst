@@ -170,8 +170,9 @@ tag 65,535 (256 cycles, all banks at once) before the first entry is taken, so
 no word from before the reset can match a later fill.
 
 A row opens in the write buffer with its first entry. It closes on its beat
-1,023 or on the first entry of another row (another row number or frame bit),
-whichever comes first. A row closed before beat 1,023 arrived is a short row.
+1,023 or on the first entry of another row (another row number or frame bit,
+or a frame start), whichever comes first. A frame start begins a new frame
+whatever its frame bit, which a bond reset can leave equal to the open row's. A row closed before beat 1,023 arrived is a short row.
 On closing, the buffer records the row number, the frame bit, whether the row
 was its frame's first received row, the fill tag and the correction enable at
 that moment, so a change of the enable never splits a row. The buffers swap when
@@ -422,3 +423,154 @@ after the floorplan and stitched by location after global placement. SDFH has
 only QN, so chains invert. No chain ends on a synchronizer's first stage. The
 scan ports stand in the RTL, with ``test_so`` tied low until the chains are
 stitched.
+
+Pixel pipeline details
+----------------------
+
+The pixel pipeline is three units in a row. ``frame_banks`` holds the eight
+banks, the write side and a record of each buffer's closed row.
+``transpose_correct`` schedules the reads, holds the window slots and picks and
+corrects the pixels. ``raster_output`` is the skid buffer in front of the port.
+Between the first two we pass a closed-row record for each buffer and the raw
+bank read port, so that the buffer select sits next to the slots it feeds.
+
+================ ========= ================= ====================================================
+signal           from      width             meaning
+================ ========= ================= ====================================================
+``row_closed``   banks     [1:0]             buffer b holds a closed row not yet released
+``row_number``   banks     [1:0][10:0]       row number of buffer b's row
+``row_first``    banks     [1:0]             the row was its frame's first received row
+``row_tag``      banks     [1:0][15:0]       fill tag of buffer b's row
+``row_correct``  banks     [1:0]             correction enable latched when the row closed
+``row_release``  read side [1:0]             one-cycle pulse, the last read of buffer b is issued
+``read_enable``  read side 1                 read the four banks of ``read_buffer``
+``read_buffer``  read side 1                 buffer read
+``read_address`` read side [7:0]             ``cy × 64 + g``
+``read_data``    banks     [1:0][3:0][223:0] bits 223:0 of every bank output, ``[b][cx]``
+================ ========= ================= ====================================================
+
+Every signal of the table leaves a flop, except ``read_data``, which comes
+straight from the macros. The read side only reads a buffer while
+``row_closed`` holds it and the write side only writes the other one, so a bank
+never sees a read and a write in one cycle (the banks check this with an
+assertion). Both sides take the buffers in the order 0, 1, 0 and so on.
+
+Write side
+~~~~~~~~~~
+
+Beats enter a two-entry buffer, so that ``beat_ready`` comes from a flop. Each
+cycle the head entry is compared with the open row (row number and frame bit):
+
+* An entry of the open row, or the first entry while no row is open and the
+  write buffer is released, is written. Its word goes into the write registers
+  and reaches the bank pins in the next cycle.
+* An entry of another row while a row is open closes that row as short and
+  stays at the head. In a later cycle it opens the next row, once the read side
+  has released the buffer.
+* The entry with beat 1,023 closes its row after its write.
+
+The markers of a beat are not used. A row is its frame's first received row
+when its frame bit differs from that of the row opened before it, or when it is
+the first row after a reset. After a reset the write registers clear one
+address of all eight banks per cycle. ``bank_clear`` is high in reset and for
+the 256 cycles after it, and ``beat_ready`` rises with its fall.
+
+Read schedule
+~~~~~~~~~~~~~
+
+The read side works in jobs. A job fills one window slot with group ``g`` of
+line ``cy``, reading ``cy × 64 + g`` in one cycle and ``(cy ^ 2) × 64 + g`` in
+the next, and the slot then gives four output beats. A job starts when its slot
+is free and a row is being sent, so reads run two cycles in four. Slots are
+used in turn.
+
+With READ_WINDOW = 2 and cycles counted from the edge at which a slot's last
+beat is picked:
+
+===== =====================================================================
+edge  step
+===== =====================================================================
+0     beat 3 of the slot picked, slot freed
+1     line read request at the bank pins
+2     partner read request, line data at the bank outputs
+3     line half loaded into the slot
+4     partner half loaded, slot complete
+5     beat 0 of the slot picked (the other slot gave edges 1 to 4)
+===== =====================================================================
+
+At READ_WINDOW = 2 the schedule has no cycle to spare, so a job must start in
+the cycle its slot is freed. READ_WINDOW = 3 leaves one group of slack. The
+slot load enables and the buffer select come from flops of the read-return
+stage, and nothing else lies between a bank output and its slot flop. The flags
+of the partner words are never used and are not stored.
+
+At the end of a row the last job's partner request releases the buffer, and the
+next closed row is taken one cycle later. Jobs start only every fourth cycle, so
+the change of row costs no output beat, and a row drains in exactly 1,024
+cycles while ``raster_ready`` is high.
+
+Lost rows and markers
+~~~~~~~~~~~~~~~~~~~~~
+
+When the read side takes a row R, it sends from row 0 if R is its frame's first
+received row. Otherwise it sends from the previous row taken plus one, when R
+is above that, and else from R. The rows before R are lost rows. They run the
+same jobs with the banks idle, and every word of them reads as stale.
+
+A slot carries its row's fill tag, correction enable and markers. The frame
+start is set on beat 0 of the first job after a take of a frame's first
+received row, which is that of row 0 when rows were lost. The line start is set
+on beat 0 of group 0, the line end on beat 3 of group 63.
+
+Pick, stale words and median
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pick stage takes lanes ``4q`` to ``4q + 3`` of the eight words of the slot
+for beat ``q`` of a group. A word whose tag differs from the slot's, and every
+word of a lost row, is read as code 0 with the flag set. The pick register
+holds, for each output pixel, its own code and flag and the code of its partner
+pixel at ``(cy ^ 2, cx)``. The neighbors at ``cx ^ 2`` are the registers of
+output pixel ``j ^ 2`` of the same beat. At beat 0 of each group the stale
+words of the line being sent (up to four) are counted into ``event_stale``, so
+that each word of a line is counted once and partner words are not counted.
+
+The median stage makes the three comparisons side by side and picks the median
+in one stage with the correction select. Its register is ``pixel_data``.
+
+Latency
+~~~~~~~
+
+With ``raster_ready`` high and the read side idle, counted from the edge that
+takes a row's last beat into the input buffer:
+
+===== =====================================================================
+edge  step
+===== =====================================================================
+0     beat 1,023 in the input buffer
+1     word in the write registers, row closed
+2     word written, row taken by the read side
+3     line read request of group 0
+4     partner read request
+5     line half loaded
+6     partner half loaded
+7     beat 0 picked
+8     median and correction, ``pixel_valid``
+9     ``raster_valid``
+===== =====================================================================
+
+The first raster beat is on the port nine cycles after the beat is taken, ten
+after the walker first presents it.
+
+Registers
+~~~~~~~~~
+
+======================================= ============== ==============
+stage                                   READ_WINDOW 2  READ_WINDOW 3
+======================================= ============== ==============
+input buffer (two entries)              460            460
+write registers                         240            240
+window slots, with tags                 3,456          5,184
+pick register                           400            400
+output register                         195            195
+skid buffer (two entries)               390            390
+======================================= ============== ==============
