@@ -543,8 +543,19 @@ foreach {clock count} $chain_targets {
       set last $inst
       set inst [expr {[dict exists $next_of $inst] ? [dict get $next_of $inst] : ""}]
     }
+    # The chain's end reaches its port through an AND with test_se.
     set out [[$block findBTerm "test_so\[$chain\]"] getNet]
-    if {$out eq "NULL" || [lindex [source_of $out] 0] ne $last} {
+    set end ""
+    if {$out ne "NULL"} {
+      set end [lindex [source_of $out] 0]
+    }
+    if {$end ne "" && ![catch {$end getMaster} end_master] && [string match "AND2*" [$end_master getName]]} {
+      if {[lindex [source_of [[$end findITerm B] getNet]] 0] ne "test_se"} {
+        fail "the output gate of chain $chain is not enabled by test_se"
+      }
+      set end [lindex [source_of [[$end findITerm A] getNet]] 0]
+    }
+    if {$out eq "NULL" || $end ne $last} {
       fail "chain $chain does not end on test_so\[$chain\]"
     }
     lappend lengths $length
