@@ -81,7 +81,8 @@
       "+test=overflow",
       "+test=rows",
       "+test=resets",
-      "+test=table_reload"
+      "+test=table_reload",
+      "+test=test_modes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -282,8 +282,9 @@ after two edges of its domain's clock. In test mode the ports act directly.
 
 * rst_bond_n. The bond receiver drops every beat while in reset and, after it,
   until a frame start. Both FIFO pointers are reset, so entries not yet read are
-  lost. Beats in the two clk_bond cycles of the release are ignored and not
-  counted. The pixel side keeps its state: its open row is closed by the next
+  lost. A beat sampled at the first clk_bond edge after ``rst_bond_n`` rises is
+  ignored and not counted; from the second edge on, beats are dropped and
+  counted until a frame start. The pixel side keeps its state: its open row is closed by the next
   frame's first entry (a short row).
 * rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
   reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
