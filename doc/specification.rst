@@ -190,10 +190,13 @@ A 64-pixel group ``g`` of line ``cy`` needs one read of the four banks of the
 read buffer at ``cy × 64 + g``, and one at ``(cy ^ 2) × 64 + g`` for the
 same-color partner line. In the read cycle all 1,664 read bits pass the buffer
 select into the group's window slot, with no logic after the slot's register
-input but the load enable. READ_WINDOW slots (planned 2, range 2 to 3) are
+input but the load enable. READ_WINDOW slots (range 2 to 3, built with 3) are
 fetched ahead, with no bubble between groups, lines or rows: a group takes four
 output beats and two read cycles, so a window of two keeps the reads ahead. A
 window of one would leave a gap for each refill, about 1,536 cycles a row.
+We build with a window of 3. It comes nearest the planned size of the block
+(36,910 placed cells against 30,992 at 2, run place04), and it leaves the read
+schedule one group of slack where 2 leaves none.
 
 For each output pixel, its code and flag are taken from the slot with the codes
 of its three neighbors. A flagged pixel becomes the median of the three
@@ -469,6 +472,11 @@ cycle the head entry is compared with the open row (row number and frame bit):
   has released the buffer.
 * The entry with beat 1,023 closes its row after its write.
 
+The compare is made as an entry enters the head, against the row that is open
+from then on, and kept in a flop. The open row only changes when the head is
+written, so the flop always matches the head, and the buffer's load enable does
+not wait for a compare.
+
 The markers of a beat are not used. A row is its frame's first received row
 when its frame bit differs from that of the row opened before it, or when it is
 the first row after a reset. After a reset the write registers clear one
@@ -501,8 +509,12 @@ edge  step
 At READ_WINDOW = 2 the schedule has no cycle to spare, so a job must start in
 the cycle its slot is freed. READ_WINDOW = 3 leaves one group of slack. The
 slot load enables and the buffer select come from flops of the read-return
-stage, and nothing else lies between a bank output and its slot flop. The flags
-of the partner words are never used and are not stored.
+stage, and nothing else lies between a bank output's pixel bits and their slot
+flops. The flags of the partner words are never used and are not stored.
+
+The fill tag of the row travels with each request, and in the read cycle the
+tag bits of each returned word are compared with it. The slot stores the result
+as one stale bit per word in place of the 16-bit tag.
 
 At the end of a row the last job's partner request releases the buffer, and the
 next closed row is taken one cycle later. Jobs start only every fourth cycle, so
@@ -517,22 +529,24 @@ received row. Otherwise it sends from the previous row taken plus one, when R
 is above that, and else from R. The rows before R are lost rows. They run the
 same jobs with the banks idle, and every word of them reads as stale.
 
-A slot carries its row's fill tag, correction enable and markers. The frame
-start is set on beat 0 of the first job after a take of a frame's first
-received row, which is that of row 0 when rows were lost. The line start is set
-on beat 0 of group 0, the line end on beat 3 of group 63.
+A slot carries its row's correction enable and markers. The frame start is set
+on beat 0 of the first job after a take of a frame's first received row, which
+is that of row 0 when rows were lost. The line start is set on beat 0 of group
+0, the line end on beat 3 of group 63.
 
 Pick, stale words and median
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pick stage takes lanes ``4q`` to ``4q + 3`` of the eight words of the slot
-for beat ``q`` of a group. A word whose tag differs from the slot's, and every
-word of a lost row, is read as code 0 with the flag set. The pick register
-holds, for each output pixel, its own code and flag and the code of its partner
-pixel at ``(cy ^ 2, cx)``. The neighbors at ``cx ^ 2`` are the registers of
-output pixel ``j ^ 2`` of the same beat. At beat 0 of each group the stale
-words of the line being sent (up to four) are counted into ``event_stale``, so
-that each word of a line is counted once and partner words are not counted.
+for beat ``q`` of a group. A word with its stale bit set, and every word of a
+lost row, is read as code 0 with the flag set. Each bank column selects the
+slot with its own copy of the slot pointer, so that one select flop serves the
+100 picked bits of one column. The pick register holds, for each output pixel,
+its own code and flag and the code of its partner pixel at ``(cy ^ 2, cx)``. The
+neighbors at ``cx ^ 2`` are the registers of output pixel ``j ^ 2`` of the same
+beat. At beat 0 of each group the stale words of the line being sent (up to
+four) are counted into ``event_stale``, so that each word of a line is counted
+once and partner words are not counted.
 
 The median stage makes the three comparisons side by side and picks the median
 in one stage with the correction select. Its register is ``pixel_data``.
@@ -569,7 +583,7 @@ stage                                   READ_WINDOW 2  READ_WINDOW 3
 ======================================= ============== ==============
 input buffer (two entries)              460            460
 write registers                         240            240
-window slots, with tags                 3,456          5,184
+window slots, with stale bits           3,216          4,824
 pick register                           400            400
 output register                         195            195
 skid buffer (two entries)               390            390
