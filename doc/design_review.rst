@@ -131,7 +131,8 @@ Second review
      - serious
      - A 16-bit fill tag per row in bits 223:208, a reserved tag for cleared
        words, and a bank clear after a pixel-domain reset.
-     - bench run ``overflow`` (beats lost in two successive rows of one buffer)
+     - bench run ``overflow`` (a row cut short by the full FIFO, whose buffer
+       last held a row of the same low bit)
    * - S3
      - After a bond-only reset the rest of the frame carries wrong row numbers,
        so the walker misapplies the table.
@@ -151,7 +152,9 @@ Second review
      - serious
      - While the head entry is behind the beat, the beat is held in the FIFO and
        two entries are skipped each cycle.
-     - bench run ``overflow`` with a dead line in the lost part
+     - bench run ``overflow``: 80 entries on beats that the full FIFO drops,
+       then a dead segment on the first 40 beats received after the gap, all
+       corrected, with SKIP_COUNT exact
    * - S6
      - A reset held low in test mode opens the fast gate, so the free-running
        clock reaches the chains in shift and capture.

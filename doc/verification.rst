@@ -120,20 +120,24 @@ Runs
        cycles of clearing parity_error; correction off for one row.
    * - ``overflow``
      - Ready low over two rows: the held row is cut short by the full FIFO and
-       the next two rows are lost whole. The same across a frame start, whose
-       beat is lost. Thirty one-beat rows and the same stall at rows 32 to 37,
-       so rows 35 and 36 are lost. The first again, with the walker enable set
-       during the stall.
+       the next two rows are lost whole. The lost part of the held row has 80
+       table entries on beats 100 to 139, and beats 0 to 39 of the next row
+       received have every lane in the table. The same across a frame start,
+       whose beat is lost. Thirty one-beat rows and the same stall at rows 32
+       to 37, so row 35 is lost and row 36 receives its beat 1,023 alone. The
+       first again, with the walker enable set during the stall.
      - Stale words, lost rows sent as zeros above row 31 too, frame start on
        the stale row 0, DROP_COUNT, STALE_COUNT and SKIP_COUNT; the walker
-       rewound by the change of the frame bit, and a set enable taking effect
-       there from entry 0.
+       catching up after the gap (below), a row opened and closed by one entry,
+       the walker rewound by the change of the frame bit, and a set enable
+       taking effect there from entry 0.
    * - ``rows``
      - Beats ahead of the first frame start, a short row, long rows by 100,
        150 and 1,300 beats, a lost row start, a one-beat row, a lost frame
        start, frames ended early by the next frame start, markers with valid
-       low.
-     - short_row, long_row, DROP_COUNT with all 1,300 beats counted.
+       low. Last, a row 65,540 beats too long.
+     - short_row, long_row, DROP_COUNT with all 1,300 beats counted, and
+       65,535 from the one entry after the longest row.
    * - ``resets``
      - Each reset alone in mid-traffic: rst_pix_n while a row arrives and
        another leaves, with an APB read in flight; rst_bond_n with beats,
@@ -163,6 +167,26 @@ Runs
        while it is parked. Two changes of the raster outputs in the pixel
        capture and none in the bond capture; the bond beat taken twice by the
        bond capture and not at all by the pixel capture.
+
+Walker catch-up
+~~~~~~~~~~~~~~~
+
+The first stall of ``overflow`` checks that the walker holds a beat while it
+skips entries behind the stream. The FIFO holds 68 beats of row 2, so beats
+100 to 139 and their 80 entries are certainly lost, together with one entry
+at beats 190 and 195 and one in each of the lost rows 3 and 4. Beat 0 of row
+5 then finds 84 entries behind it. At two a cycle the walker needs 42 cycles,
+in which about 20 beats arrive, well inside the FIFO's 64. The bench checks
+that no further beat is dropped (DROP_COUNT exact), that SKIP_COUNT equals the
+number of loaded keys between the first lost beat of row 2 and row 5, counted
+by the bench itself, and that every lane of beats 0 to 39 of row 5 is
+corrected.
+
+A walker that does not hold the beat takes at most two entries per beat, so it
+would still be skipping when beats 0 to 39 pass, and their entries would fall
+behind and be skipped in turn. A copy of the model with that walker fails the
+run at the first pixel of row 5 (x 0, y 20), and the same copy passes the
+``overflow`` run as it stood before this test was added.
 
 Assumptions
 -----------
@@ -209,19 +233,45 @@ row_latency_cycles  21        ``dense_defects``
 =================== ============= ========================
 run                 simulated     Verilator wall time
 =================== ============= ========================
-``workload``        18 µs         0.37 s
-``random_ready``    22 µs         0.29 s
-``dense_defects``   61 µs         0.70 s
-``table_order``     357 µs        4.44 s
-``ecc``             44 µs         0.58 s
-``parity``          23 µs         0.38 s
-``overflow``        89 µs         1.21 s
-``rows``            28 µs         0.46 s
-``resets``          27 µs         0.50 s
-``table_reload``    34 µs         0.52 s
-``test_modes``      13 µs         0.23 s
-all runs                          9.2 s
+``workload``        18 µs         0.28 s
+``random_ready``    22 µs         0.27 s
+``dense_defects``   61 µs         0.75 s
+``table_order``     357 µs        3.54 s
+``ecc``             44 µs         0.48 s
+``parity``          23 µs         0.26 s
+``overflow``        102 µs        1.21 s
+``rows``            165 µs        1.86 s
+``resets``          27 µs         0.32 s
+``table_reload``    34 µs         0.42 s
+``test_modes``      13 µs         0.15 s
+all runs                          9.5 s
 =================== ============= ========================
+
+The ``rows`` run spends 130 µs of its time on the row that is 65,540 beats
+too long, which is the shortest way to saturate an entry's drop count.
+
+Coverage
+~~~~~~~~
+
+The sign-off coverage check counts the lines and branches of the RTL reached
+by all runs together. Two additions raised the branches from 324 of 329
+(98.5%) to 328 of 329 (99.7%). Lines were already all reached (754 of 754).
+
+================================================ ============= ============
+branches reached                                 RTL unit      run
+================================================ ============= ============
+drop count saturated at 65,535 in one entry      bond receiver ``rows``
+record of a row opened and closed by one entry   frame banks   ``overflow``
+================================================ ============= ============
+
+The second line covers three branches, the row number, first-row mark and
+fill tag that a closing row takes from its entry when no row is open.
+
+The one branch left is the wrap of the fill tag from 65,534 to 0. A tag is
+taken by every row that opens, and every row closed takes 1,024 raster cycles,
+so the wrap needs about 65 ms of simulated time, far more than the runs can
+spend. It is reachable from the ports, so it is left open rather than
+excluded, and there are no coverage exclusions.
 
 The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
 control logic. Three more were proved equivalent and one was set aside as a
