@@ -28,8 +28,10 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports test_occ_bond]
 set_false_path -hold -from [get_ports {test_occ_pix test_occ_bond}]
 
 # RESET INPUTS
+# No input delay: a reset referred to any one clock would meet the exclusive
+# groups above on its paths into the other domains, which then lose their
+# bound. As unclocked inputs they keep the bound below on every path.
 set reset_inputs [get_ports {rst_pix_n rst_bond_n rst_apb_n}]
-set_input_delay -clock scan_clk 0 $reset_inputs
 
 # In test mode the reset synchronizers are bypassed and the ports drive the
 # domain resets. The tester sets them with the other test inputs, at most 4.0 ns
