@@ -367,13 +367,17 @@ Floorplan
 ---------
 
 The core is about 3:2 with the long edges north and south, sized at 53%
-utilization from the first synthesis. With the macros' 30,054 µm² and about
-8,000 µm² of cells, (30,054 + 8,000) / 0.53 = 71,800 µm², about 330 × 220 µm.
+utilization from the first synthesis. The plan assumed about 8,000 µm² of
+cells, (30,054 + 8,000) / 0.53 = 71,800 µm², about 330 × 220 µm. Synthesis gives
+4,900 µm² at READ_WINDOW = 3 (run place05), and with taps and the keep-outs the
+flow sizes the core at 314.3 × 209.2 µm.
 
 * West band. The two defect tables stand face to face (the west one MY, so its
   pins face east, and the east one R0), with the walker and ECC logic in the
-  channel between them. The four FIFO macros stand in a row above the tables,
-  spaced so that each pin edge has a channel. A quad column of two banks and a
+  25 µm channel between them. The tables stand on the south edge and the four
+  FIFO macros in a row on the north edge above them, spaced so that each pin
+  edge has a channel; 166.6 + 28.0 µm of macros and a keep-out fit the core's
+  209 µm. A quad column of two banks and a
   FIFO row would be 226 µm tall with keep-outs, over the core's 220, so the FIFO
   row sits over the tables, where 43 µm are free. The APB registers, resets,
   clock ports and test ports are at the west edge.

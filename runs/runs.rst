@@ -19,3 +19,53 @@ its own in this folder.
      - DRC
      - cells
      - area (µm²)
+   * - place01
+     - 90e3b29
+     - placement, READ_WINDOW 2
+     - −2.1
+     - −0.004
+     - not run
+     - 78 (estimate)
+     - not run
+     - 32,959
+     - 5,378
+   * - place02
+     - cef7d41
+     - placement, READ_WINDOW 2
+     - +8.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,037
+     - 5,213
+   * - place03
+     - cef7d41 with READ_WINDOW 3
+     - placement, READ_WINDOW 3
+     - −93.0
+     - −5.78
+     - not run
+     - not run
+     - not run
+     - 38,893
+     - 6,281
+   * - place04
+     - 5cc7b3e
+     - placement, READ_WINDOW 3
+     - +5.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,910
+     - not recorded
+   * - place05
+     - fa4d319
+     - placement, READ_WINDOW 3
+     - +40.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,059
+     - 6,036
