@@ -1,0 +1,27 @@
+# GATE-LEVEL SIMULATION
+# poppy runs both checks in four states, with the kit's cell models and their
+# specify blocks off, so every flop and macro starts unknown and no timing
+# check fires. NETLIST is the last netlist of the flow, and CHAIN_LIST its scan
+# chain file.
+SIM_TOOL ?= poppy
+SIM_THREADS ?= 4
+NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
+CHAIN_LIST ?= $(dir $(NETLIST))scan_chains.tsv
+SIM_DIR = $(CURDIR)/build/simulation
+GATE_SIMULATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
+
+# SCAN SHIFT
+# A random pattern through all 16 chains at once, checked at test_so and at every flop
+.PHONY: scan-shift-sim
+scan-shift-sim: $(NETLIST)
+	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/scan_shift \
+	  tests/run_scan_shift.sh $(NETLIST) $(CHAIN_LIST)
+
+# RESET FROM UNKNOWN
+# All three resets from an unknown start, on the netlist and on the RTL
+.PHONY: reset-x-sim
+reset-x-sim: $(NETLIST)
+	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x \
+	  tests/run_reset_x.sh $(NETLIST)
+	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x_rtl \
+	  tests/run_reset_x.sh --rtl
