@@ -12,6 +12,7 @@ SUMS := $(FLOW_DIR)/sums
 NOTES := $(FLOW_DIR)/notes
 
 include tools/tools.mk
+include tools/simulation.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -169,4 +170,5 @@ ci:
 	$(MAKE) check-function
 	$(MAKE) controller-sim
 	$(MAKE) flow
+	$(MAKE) scan-shift-sim reset-x-sim
 	$(MAKE) check-early

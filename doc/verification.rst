@@ -289,3 +289,95 @@ one data bit's correction inverted in table 1's decoder      ``ecc``
 bit 5 of the row sent stuck at 0 in the lost-row logic       ``overflow``
 FIFO macro read enable stuck at 1                            not drawn again
 ============================================================ ================
+
+Gate-level checks
+-----------------
+
+Two short checks run on the last netlist of the flow, now the placed one, with
+the kit's cell models and our macro models. Both simulate in four states with
+path delays and timing checks off, so every flop and macro word starts
+unknown. The kit ships models of its RVT cells only, so each LVT and SLVT cell
+of the netlist is simulated as a wrapper around its RVT twin, written at run
+time. They run as ``make scan-shift-sim`` and ``make reset-x-sim``, and
+``NETLIST`` names another netlist (``CHAIN_LIST`` its chain list).
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan_shift_tb.sv`` shifts one random pattern through all 16 chains at
+once, following the test protocol of the interface description: test_mode and
+test_se high, scan_clk at 10 ns, and test_si changing 1 ns after each rising
+edge of scan_clk. clk_pix, clk_bond and pclk run freely, and the functional
+inputs and the three resets take random values in every cycle, so nothing but
+the chains may move a scan flop. The chain lengths and each flop's polarity
+come from the chain list written with the netlist. The list must hold exactly
+16 chains, numbered from 0, with their positions in order.
+
+The shift lasts twice the longest chain plus 16 cycles, so every chain fills
+and then passes its first fill out at test_so. Each bit that reaches test_so is
+compared with the bit that entered the chain, inverted when the chain's length
+is odd. Before each rising edge the bench also compares the QN of every listed
+flop with the bit that the flop should hold. This checks the order of the list,
+which test_so cannot do alone: a chain in which every stage inverts gives the
+same output stream in any order of its flops.
+
+Reset from unknown
+~~~~~~~~~~~~~~~~~~
+
+``tests/reset_x_tb.sv`` starts in functional mode with every flop, macro word
+and input unknown and all clocks running. At 40 ns it checks that the run did
+start unknown, then asserts the three resets together for 300 ns and releases
+them between clock edges. After the release it reads ID, IRQ_ENABLE and four
+pixel-side registers, writes IRQ_ENABLE, reads an unlisted address and clears
+STATUS, while the bond side sends two short rows once the banks are cleared.
+raster_ready is high three cycles in four, at random.
+
+From 200 ns after the resets fall until 4 µs after their release, the bench
+samples each output in the middle of its clock's cycle. The following must be
+known:
+
+* raster_valid and the three raster markers, at every clk_pix cycle,
+* apb_pready, apb_pslverr and apb_irq, at every pclk cycle,
+* raster_data while raster_valid is high, and apb_prdata in the last cycle of
+  a read.
+
+test_so must be 0 from the first nanosecond on. The design's own assertions
+are switched on when the resets fall, because before that every state is
+unknown. The same bench also runs on the RTL.
+
+Gate-level results
+~~~~~~~~~~~~~~~~~~
+
+Both checks pass on the placed netlist, with four simulator threads.
+
+================== ============== ========= =====================================================
+check              design         wall time outcome
+================== ============== ========= =====================================================
+scan shift         placed netlist 8 to 11 s 1,194 shift cycles (12 µs). Chains 0 to 13 hold 588
+                                            or 589 flops, 14 holds 499 and 15 holds 85. 10,296
+                                            bits at test_so and 7,987,239 flop states compared,
+                                            no mismatch
+reset from unknown placed netlist 2 s       4.3 µs. Five control outputs unknown before the
+                                            reset, none after it in 4,353 clk_pix and 410 pclk
+                                            samples, with 2,048 raster beats and 9 reads
+reset from unknown RTL            0.3 s     the same figures
+================== ============== ========= =====================================================
+
+Each check was seen to fail on inputs broken on purpose, which are not kept.
+
+====================================================== ==========================================
+broken input                                           outcome
+====================================================== ==========================================
+netlist with the scan inputs of flops 100 and 300 of   298 mismatches at test_so on chain 0, and
+chain 0 exchanged (a chain of 388 and a loop of 200)   flops 100 to 299 stay unknown
+chain list with chain 3 one flop short                 301 mismatches at test_so on chain 3
+chain list with flops 100 and 102 of chain 0 exchanged none at test_so, 1,096 at the flops
+chain list without chain 15                            stops before simulation (15 chains)
+chain list naming an instance not in the netlist       stops at compilation
+no chain list, or no netlist                           stops before simulation
+netlist in which bit 7 of IRQ_ENABLE keeps its value   apb_irq unknown from 370 ns until IRQ_ENABLE
+in reset                                               is written at 705 ns, 36 samples in all
+====================================================== ==========================================
+
+Neither check times anything. Hold on the shift paths and the timing of the
+test inputs are left to the timing sign-off.

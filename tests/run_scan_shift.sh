@@ -1,0 +1,120 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(realpath -m "${1:?usage: $0 NETLIST [CHAIN_LIST]}")
+# The chain list is looked for beside the netlist as given, before links are resolved.
+chain_list=$(realpath -m "${2:-$(dirname "$1")/scan_chains.tsv}")
+out=$(realpath -m "${BUILD_DIR:-$root/build/simulation/scan_shift}")
+# SIMULATE is the simulator's command line, given by the make include in tools/. It takes
+# "-f LIST --top TOP +ARGS", compiles, runs and exits nonzero on an error.
+simulate=${SIMULATE:-}
+time_limit=${TIME_LIMIT:-300}
+chains_expected=16
+
+fail() {
+  echo "SCAN SHIFT FAIL: $*"
+  exit 1
+}
+
+if [ -z "$simulate" ] || ! command -v ${simulate%% *} >/dev/null 2>&1; then
+  fail "SIMULATE does not name a simulator command"
+fi
+[ -s "$netlist" ] || fail "no netlist at $netlist"
+[ -s "$chain_list" ] || fail "no chain list at $chain_list"
+
+rm -rf "$out"
+mkdir -p "$out"
+"$root/tests/cell_models.sh" "$out" "$netlist" || fail "no cell models for $netlist"
+
+# CHAIN LIST
+# Positions must run from 0 in order within each chain, and the chains from 0.
+awk -F '\t' -v out="$out" -v expected="$chains_expected" '
+  function bad(text) {
+    print "chain list line " NR ": " text > "/dev/stderr"
+    failed = 1
+    exit 1
+  }
+  NR == 1 {
+    if ($0 != "chain\tposition\tclock\tinverted\tinstance") {
+      bad("header is not chain, position, clock, inverted, instance")
+    }
+    next
+  }
+  NF == 0 { next }
+  {
+    if (NF != 5 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ || $4 !~ /^[01]$/ || $5 == "") {
+      bad("not a chain entry: " $0)
+    }
+    chain = $1 + 0
+    if (chain != chains - 1 && chain != chains) {
+      bad("chain " chain " out of order")
+    }
+    if (chain == chains) {
+      chains++
+      length_of[chain] = 0
+    }
+    if ($2 + 0 != length_of[chain]) {
+      bad("chain " chain " position " $2 " where " length_of[chain] " is due")
+    }
+    polarity[chain, length_of[chain]] = $4
+    name = $5
+    gsub(/\\/, "", name)
+    probes = probes sprintf("  assign flop_state[%d][%d] = dut.\\%s .QN;\n", chain, length_of[chain], name)
+    length_of[chain]++
+  }
+  END {
+    if (failed) {
+      exit 1
+    }
+    if (chains != expected) {
+      print "chain list has " chains " chains, not " expected > "/dev/stderr"
+      exit 1
+    }
+    longest = 0
+    for (chain = 0; chain < chains; chain++) {
+      if (length_of[chain] > longest) {
+        longest = length_of[chain]
+      }
+    }
+    file = out "/scan_chains.svh"
+    printf "localparam int LONGEST_CHAIN = %d;\n", longest > file
+    lengths = ""
+    polarities = ""
+    for (chain = 0; chain < chains; chain++) {
+      lengths = lengths (chain ? ", " : "") length_of[chain]
+      bits = ""
+      for (position = longest - 1; position >= 0; position--) {
+        bits = bits ((chain, position) in polarity ? polarity[chain, position] : "0")
+      }
+      polarities = polarities (chain ? ",\n    " : "    ") longest "'\''b" bits
+    }
+    printf "localparam int CHAIN_LENGTH [%d] = '\''{%s};\n", chains, lengths > file
+    printf "localparam bit [LONGEST_CHAIN-1:0] FLOP_POLARITY [%d] = '\''{\n%s\n  };\n", chains, polarities > file
+    printf "%s", probes > out "/scan_probes.svh"
+    for (chain = 0; chain < chains; chain++) {
+      printf "chain %d: %d flops\n", chain, length_of[chain]
+    }
+  }
+' "$chain_list" > "$out/chains.txt" || fail "chain list $chain_list is not usable"
+
+{
+  echo "+incdir+$out"
+  cat "$out/cells.f"
+  echo "$netlist"
+  echo "$root/tests/scan_shift_tb.sv"
+} > "$out/files.f"
+
+# SIMULATION
+log=$out/scan_shift.log
+status=0
+timeout "$time_limit" $simulate -f "$out/files.f" --top scan_shift_tb +seed=1 > "$log" 2>&1 || status=$?
+grep -E '^chain +[0-9]+:|flop states checked' "$log" || true
+if [ $status -eq 124 ]; then
+  fail "simulation took over $time_limit s, see $log"
+fi
+if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$log"; then
+  grep -m 10 -iE 'error|fail' "$log" || tail -20 "$log"
+  fail "see $log"
+fi
+echo "SCAN SHIFT PASS: $(grep -c . "$out/chains.txt") chains of $netlist"

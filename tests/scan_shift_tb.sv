@@ -1,0 +1,200 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam real PIX_PERIOD = 0.941176;
+  localparam real BOND_PERIOD = 2.0;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real INPUT_DELAY = 1.0;     // test inputs change after a scan_clk rising edge
+  localparam real SAMPLE_DELAY = 9.0;    // outputs are read just before the next one
+  localparam int CHAINS = 16;
+  localparam int WARM_UP = 8;            // scan_clk pulses before the pattern starts
+  localparam int REPORT_LIMIT = 10;
+
+  // CHAIN_LENGTH, LONGEST_CHAIN and FLOP_POLARITY, written by the runner from the chain list
+  `include "scan_chains.svh"
+
+  localparam int SHIFT_CYCLES = 2 * LONGEST_CHAIN + 16;
+
+  // PORTS
+  logic         clk_pix = 1'b0;
+  logic         clk_bond = 1'b0;
+  logic         pclk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_pix_n = 1'b1;
+  logic         rst_bond_n = 1'b1;
+  logic         rst_apb_n = 1'b1;
+  logic         test_mode = 1'b1;
+  logic         test_se = 1'b1;
+  logic         test_occ_pix = 1'b0;
+  logic         test_occ_bond = 1'b0;
+  logic [15:0]  test_si = '0;
+  wire  [15:0]  test_so;
+  logic         bond_valid = 1'b0;
+  logic [191:0] bond_code = '0;
+  logic [15:0]  bond_parity = '0;
+  logic         bond_row_start = 1'b0;
+  logic         bond_frame_start = 1'b0;
+  logic         raster_ready = 1'b0;
+  wire          raster_valid;
+  wire  [191:0] raster_data;
+  wire          raster_frame_start;
+  wire          raster_line_start;
+  wire          raster_line_end;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+
+  wire  [LONGEST_CHAIN-1:0] flop_state [CHAINS];
+
+  readout_slice dut (.*);
+
+  // Every flop's QN, by chain and position
+  `include "scan_probes.svh"
+
+  // FREE-RUNNING FUNCTIONAL CLOCKS
+  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  always #(BOND_PERIOD / 2.0) clk_bond = ~clk_bond;
+  always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+
+  // PATTERN
+  logic pattern [CHAINS][SHIFT_CYCLES];
+  int   so_errors [CHAINS];
+  int   flop_errors [CHAINS];
+  int   so_checked [CHAINS];
+  int   flops_checked;
+  int   reports;
+
+  // Functional inputs and resets take random values in every cycle, to show that
+  // nothing but the chains moves the scan flops in shift.
+  task automatic randomize_functional_inputs();
+    bond_valid = $urandom_range(1);
+    for (int word = 0; word < 6; word++) begin
+      bond_code[32 * word +: 32] = $urandom;
+    end
+    bond_parity = $urandom;
+    bond_row_start = $urandom_range(1);
+    bond_frame_start = $urandom_range(1);
+    raster_ready = $urandom_range(1);
+    apb_psel = $urandom_range(1);
+    apb_penable = $urandom_range(1);
+    apb_pwrite = $urandom_range(1);
+    apb_paddr = $urandom;
+    apb_pwdata = $urandom;
+    rst_pix_n = $urandom_range(1);
+    rst_bond_n = $urandom_range(1);
+    rst_apb_n = $urandom_range(1);
+  endtask
+
+  task automatic report(input string text);
+    if (reports < REPORT_LIMIT) begin
+      $error("%s", text);
+    end
+    reports++;
+  endtask
+
+  // Before the edge that ends cycle `cycle`, flop `position` of a chain holds the
+  // pattern bit of cycle `cycle - 1 - position`, inverted where its polarity is 1.
+  task automatic check_chains(input int cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length = CHAIN_LENGTH[chain];
+      int index = cycle - length;
+      logic expected;
+      if (index >= 0) begin
+        expected = pattern[chain][index] ^ ~FLOP_POLARITY[chain][length - 1];
+        so_checked[chain]++;
+        if (test_so[chain] !== expected) begin
+          so_errors[chain]++;
+          report($sformatf("chain %0d: test_so %b, expected %b, pattern bit %0d", chain,
+                           test_so[chain], expected, index));
+        end
+      end
+      for (int position = 0; position < length && position < cycle; position++) begin
+        expected = ~(pattern[chain][cycle - 1 - position] ^ FLOP_POLARITY[chain][position]);
+        flops_checked++;
+        if (flop_state[chain][position] !== expected) begin
+          flop_errors[chain]++;
+          report($sformatf("chain %0d: flop %0d QN %b, expected %b, pattern bit %0d", chain,
+                           position, flop_state[chain][position], expected, cycle - 1 - position));
+        end
+      end
+    end
+  endtask
+
+  task automatic scan_pulse();
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+  endtask
+
+  initial begin
+    int seed;
+    int total_errors;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+        pattern[chain][cycle] = $urandom_range(1);
+      end
+    end
+    $display("shift of %0d cycles, longest chain %0d flops", SHIFT_CYCLES, LONGEST_CHAIN);
+
+    // WARM-UP
+    // The controllers open their scan_clk gates at the first falling edge of scan_clk
+    // with test_se high and close their fast gates a few fast edges later.
+    #(3 * SCAN_PERIOD);
+    repeat (WARM_UP) begin
+      scan_pulse();
+    end
+
+    // SHIFT
+    // Cycle `cycle` starts at a rising edge of scan_clk, which captures the bit of
+    // the cycle before. Its own bit is driven 1 ns later.
+    for (int cycle = 0; cycle <= SHIFT_CYCLES; cycle++) begin
+      scan_clk = 1'b1;
+      #(INPUT_DELAY);
+      if (cycle < SHIFT_CYCLES) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          test_si[chain] = pattern[chain][cycle];
+        end
+      end
+      randomize_functional_inputs();
+      #(SCAN_PERIOD / 2.0 - INPUT_DELAY);
+      scan_clk = 1'b0;
+      #(SAMPLE_DELAY - SCAN_PERIOD / 2.0);
+      check_chains(cycle);
+      #(SCAN_PERIOD - SAMPLE_DELAY);
+    end
+
+    // SUMMARY
+    total_errors = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %2d: %4d flops, output %s, %5d bits checked at test_so, %0d mismatches at test_so, %0d at flops",
+               chain, CHAIN_LENGTH[chain], FLOP_POLARITY[chain][CHAIN_LENGTH[chain] - 1] ? "true" : "inverted",
+               so_checked[chain], so_errors[chain], flop_errors[chain]);
+      total_errors += so_errors[chain] + flop_errors[chain];
+      if (so_checked[chain] < LONGEST_CHAIN) begin
+        $error("chain %0d: only %0d bits reached test_so", chain, so_checked[chain]);
+        total_errors++;
+      end
+    end
+    $display("%0d flop states checked", flops_checked);
+    if (total_errors == 0) begin
+      $display("SCAN SHIFT PASS");
+    end else begin
+      $error("SCAN SHIFT FAIL: %0d mismatches", total_errors);
+    end
+    $finish;
+  end
+
+endmodule
