@@ -25,10 +25,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
   NUM_CORES=$(TOOL_THREADS) \
   SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
+  FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
   MODULE_PATHS=$(CURDIR)/$(SYNTH_DIR)/module_paths.tsv \
   $(ORFS_TOOLS)
 
 SDC_SOURCES = $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl))
+MODE_SDCS = $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*+/d' $(RTL_LIST))
 
 # STAGE SUMS
@@ -42,7 +44,7 @@ define update_sum
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-config_section = awk '/^\# [A-Z]+$$/ { keep = ($$2 == "DESIGN" || $$2 == "$(1)") } keep' flow/config.mk
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' flow/config.mk
 
 stage_start = @mkdir -p $(NOTES) && date +%s > $(NOTES)/$(1).start
 stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(NOTES)/$(1).start) )) s" | tee -a $(NOTES)/stage_times.txt
@@ -73,7 +75,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # FLOORPLAN
 # Outline, macros, pins, scan swap, taps and power grid.
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/tapcell.tcl flow/pdn.tcl
+  flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
 
 $(SUMS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call update_sum,$@,$< $(SYNTH_DIR)/module_paths.tsv $(FLOW_SDC) $(SDC_SOURCES) $(FLOORPLAN_SCRIPTS),\
@@ -92,7 +94,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement.
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/detail_place_setup.tcl flow/clock_roots.tcl flow/macro_ties.tcl \
+  flow/port_buffers.tcl flow/report_place.tcl
 
 $(SUMS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_sum,$@,$(SUMS)/floorplan.sum $(PLACE_SCRIPTS),\
@@ -112,10 +115,114 @@ $(PLACE_DIR)/$(DESIGN).v: $(SUMS)/place.sum
 .PHONY: place
 place: $(PLACE_DIR)/$(DESIGN).v
 
+# CLOCK TREE
+# Tree, macro clock pins and insertion, then setup and hold repair on
+# propagated clocks.
+CTS_DIR := $(FLOW_DIR)/cts
+CTS_SCRIPTS = flow/clock_tree_setup.tcl flow/clock_tree_balance.tcl flow/clock_arrivals.tcl \
+  flow/timing_modes.tcl
+
+$(SUMS)/cts.sum: $(PLACE_DIR)/$(DESIGN).v FORCE
+	$(call update_sum,$@,$(SUMS)/place.sum $(CTS_SCRIPTS) $(FLOW_SDC) $(SDC_SOURCES) $(MODE_SDCS),\
+	  "$(PNR_VERSION)" "$$($(call config_section,CLOCK TREE))")
+
+$(RESULTS)/4_cts.odb: $(SUMS)/cts.sum
+	$(call stage_start,clock_tree)
+	$(ORFS) do-cts
+	$(call stage_end,clock_tree)
+	mkdir -p $(CTS_DIR)
+	grep -E 'FLW-095[2-5]' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/4_1_cts.log | tee $(CTS_DIR)/insertion.txt
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+# Routes, then design and timing repair on the routes' parasitics.
+GRT_SCRIPTS = flow/global_route_setup.tcl flow/route_layers.tcl flow/timing_modes.tcl
+
+$(SUMS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call update_sum,$@,$(SUMS)/cts.sum $(GRT_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,GLOBAL ROUTE))")
+
+$(RESULTS)/5_1_grt.odb: $(SUMS)/grt.sum
+	$(call stage_start,global_route)
+	$(ORFS) do-5_1_grt
+	$(call stage_end,global_route)
+	grep -A12 'Final congestion report' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_1_grt.log | tail -13
+
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE
+# Routes, trims the clock insertion on the extracted routes, then fills the rows.
+ROUTE_SCRIPTS = flow/clock_trim.tcl flow/clock_arrivals.tcl
+
+$(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call update_sum,$@,$(SUMS)/grt.sum $(ROUTE_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,DETAILED ROUTE))")
+
+$(RESULTS)/5_route.odb: $(SUMS)/route.sum
+	$(call stage_start,detailed_route)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_end,detailed_route)
+	grep -E 'FLW-096[12]' $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_2_route.log
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+# FINISHING
+# Final netlist, DEF, parasitics and report, then the GDS.
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_SCRIPTS = flow/final_setup.tcl
+
+$(SUMS)/final.sum: $(RESULTS)/5_route.odb FORCE
+	$(call update_sum,$@,$(SUMS)/route.sum $(FINAL_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,FINISHING))")
+
+$(FINAL_DIR)/$(DESIGN).gds: $(SUMS)/final.sum
+	$(call stage_start,finishing)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(call stage_end,finishing)
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(PLACE_DIR)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
+	cp $(RESULTS)/6_final.gds $@
+
+.PHONY: final
+final: $(FINAL_DIR)/$(DESIGN).gds
+
+# CLOCK INSERTION
+# Insertion and skew of clk_pix and clk_bond in each mode, on the routed layout
+# with extracted parasitics. The self-test runs it on the placed layout, which
+# has no tree, and must see it fail.
+CLOCK_MODES = func shift capture
+clock_report = CLOCK_SETTINGS=$(FLOW_DIR)/settings.txt CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+  CLOCK_SDC=constraints/$(3).sdc CLOCK_MODE=$(3) CLOCK_REPORT=$(4) $(PNR_RUN) scripts/clock_report.tcl
+
+.PHONY: clock-report
+clock-report: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	failed=0; for mode in $(CLOCK_MODES); do \
+	  $(call clock_report,$(RESULTS)/6_final.odb,$(FINAL_DIR)/$(DESIGN).spef,$$mode,$(FINAL_DIR)/clock_$$mode.rpt) \
+	    > $(FINAL_DIR)/clock_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|ERROR)' $(FINAL_DIR)/clock_$$mode.log || true; \
+	done; \
+	cat $(foreach mode,$(CLOCK_MODES),$(FINAL_DIR)/clock_$(mode).rpt) > $(FINAL_DIR)/clock_insertion.rpt; \
+	cat $(FINAL_DIR)/clock_insertion.rpt; exit $$failed
+
+.PHONY: clock-report-self-test
+clock-report-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
+	mkdir -p build/clock_report
+	if $(call clock_report,$(RESULTS)/3_place.odb,,func,build/clock_report/placed.rpt) \
+	  > build/clock_report/placed.log 2>&1; then \
+	  echo "clock report passed a layout without a clock tree"; exit 1; \
+	fi
+	grep -E '^FAIL' build/clock_report/placed.log | head -5
+
 # FLOW SETTINGS
 # As ORFS resolves them, for the scripts that run outside its stages
 FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_KEEPOUT MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES PLATFORM_DIR
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES PLATFORM_DIR
 export_settings = eval "$$(sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' $(FLOW_DIR)/settings.txt)"
 
 $(FLOW_DIR)/settings.txt: FORCE
@@ -163,6 +270,20 @@ check-function:
 check-early: $(PLACE_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early
+
+# Every check on a fresh build to GDS: the sign-off command and the project's
+# own scripts. All of them run, and the target fails if any one failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
+	for check in clock-report clock-report-self-test check-floorplan controller-sim scan-shift-sim \
+	  reset-x-sim; do \
+	  $(MAKE) $$check NETLIST=$(FINAL_DIR)/$(DESIGN).v || { echo "$$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

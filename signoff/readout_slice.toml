@@ -6,6 +6,69 @@ synth = "build/flow/synth/readout_slice.v"
 def = "build/flow/final/readout_slice.def"
 gds = "build/flow/final/readout_slice.gds"
 
+# POWER
+# Supply bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
+# pitch in x and y, with a VSS row over the FIFO macros. Each bump is a 16 um
+# pad, fed at its middle and 8 um above and below on the two M9 straps of its
+# rail that it covers.
+[power]
+sources.VDD = [
+  ["M9", 29.052, 20.0], ["M9", 29.052, 28.0], ["M9", 29.052, 36.0], ["M9", 39.052, 20.0], ["M9", 39.052, 28.0], ["M9", 39.052, 36.0],
+  ["M9", 29.052, 70.0], ["M9", 29.052, 78.0], ["M9", 29.052, 86.0], ["M9", 39.052, 70.0], ["M9", 39.052, 78.0], ["M9", 39.052, 86.0],
+  ["M9", 29.052, 120.0], ["M9", 29.052, 128.0], ["M9", 29.052, 136.0], ["M9", 39.052, 120.0], ["M9", 39.052, 128.0], ["M9", 39.052, 136.0],
+  ["M9", 29.052, 170.0], ["M9", 29.052, 178.0], ["M9", 29.052, 186.0], ["M9", 39.052, 170.0], ["M9", 39.052, 178.0], ["M9", 39.052, 186.0],
+  ["M9", 79.052, 20.0], ["M9", 79.052, 28.0], ["M9", 79.052, 36.0], ["M9", 89.052, 20.0], ["M9", 89.052, 28.0], ["M9", 89.052, 36.0],
+  ["M9", 79.052, 70.0], ["M9", 79.052, 78.0], ["M9", 79.052, 86.0], ["M9", 89.052, 70.0], ["M9", 89.052, 78.0], ["M9", 89.052, 86.0],
+  ["M9", 79.052, 120.0], ["M9", 79.052, 128.0], ["M9", 79.052, 136.0], ["M9", 89.052, 120.0], ["M9", 89.052, 128.0], ["M9", 89.052, 136.0],
+  ["M9", 79.052, 170.0], ["M9", 79.052, 178.0], ["M9", 79.052, 186.0], ["M9", 89.052, 170.0], ["M9", 89.052, 178.0], ["M9", 89.052, 186.0],
+  ["M9", 129.052, 20.0], ["M9", 129.052, 28.0], ["M9", 129.052, 36.0], ["M9", 139.052, 20.0], ["M9", 139.052, 28.0], ["M9", 139.052, 36.0],
+  ["M9", 129.052, 70.0], ["M9", 129.052, 78.0], ["M9", 129.052, 86.0], ["M9", 139.052, 70.0], ["M9", 139.052, 78.0], ["M9", 139.052, 86.0],
+  ["M9", 129.052, 120.0], ["M9", 129.052, 128.0], ["M9", 129.052, 136.0], ["M9", 139.052, 120.0], ["M9", 139.052, 128.0], ["M9", 139.052, 136.0],
+  ["M9", 129.052, 170.0], ["M9", 129.052, 178.0], ["M9", 129.052, 186.0], ["M9", 139.052, 170.0], ["M9", 139.052, 178.0], ["M9", 139.052, 186.0],
+  ["M9", 179.052, 20.0], ["M9", 179.052, 28.0], ["M9", 179.052, 36.0], ["M9", 189.052, 20.0], ["M9", 189.052, 28.0], ["M9", 189.052, 36.0],
+  ["M9", 179.052, 70.0], ["M9", 179.052, 78.0], ["M9", 179.052, 86.0], ["M9", 189.052, 70.0], ["M9", 189.052, 78.0], ["M9", 189.052, 86.0],
+  ["M9", 179.052, 120.0], ["M9", 179.052, 128.0], ["M9", 179.052, 136.0], ["M9", 189.052, 120.0], ["M9", 189.052, 128.0], ["M9", 189.052, 136.0],
+  ["M9", 179.052, 170.0], ["M9", 179.052, 178.0], ["M9", 179.052, 186.0], ["M9", 189.052, 170.0], ["M9", 189.052, 178.0], ["M9", 189.052, 186.0],
+  ["M9", 229.052, 20.0], ["M9", 229.052, 28.0], ["M9", 229.052, 36.0], ["M9", 239.052, 20.0], ["M9", 239.052, 28.0], ["M9", 239.052, 36.0],
+  ["M9", 229.052, 70.0], ["M9", 229.052, 78.0], ["M9", 229.052, 86.0], ["M9", 239.052, 70.0], ["M9", 239.052, 78.0], ["M9", 239.052, 86.0],
+  ["M9", 229.052, 120.0], ["M9", 229.052, 128.0], ["M9", 229.052, 136.0], ["M9", 239.052, 120.0], ["M9", 239.052, 128.0], ["M9", 239.052, 136.0],
+  ["M9", 229.052, 170.0], ["M9", 229.052, 178.0], ["M9", 229.052, 186.0], ["M9", 239.052, 170.0], ["M9", 239.052, 178.0], ["M9", 239.052, 186.0],
+  ["M9", 279.052, 20.0], ["M9", 279.052, 28.0], ["M9", 279.052, 36.0], ["M9", 289.052, 20.0], ["M9", 289.052, 28.0], ["M9", 289.052, 36.0],
+  ["M9", 279.052, 70.0], ["M9", 279.052, 78.0], ["M9", 279.052, 86.0], ["M9", 289.052, 70.0], ["M9", 289.052, 78.0], ["M9", 289.052, 86.0],
+  ["M9", 279.052, 120.0], ["M9", 279.052, 128.0], ["M9", 279.052, 136.0], ["M9", 289.052, 120.0], ["M9", 289.052, 128.0], ["M9", 289.052, 136.0],
+  ["M9", 279.052, 170.0], ["M9", 279.052, 178.0], ["M9", 279.052, 186.0], ["M9", 289.052, 170.0], ["M9", 289.052, 178.0], ["M9", 289.052, 186.0],
+]
+sources.VSS = [
+  ["M9", 4.052, 45.0], ["M9", 4.052, 53.0], ["M9", 4.052, 61.0], ["M9", 14.052, 45.0], ["M9", 14.052, 53.0], ["M9", 14.052, 61.0],
+  ["M9", 4.052, 95.0], ["M9", 4.052, 103.0], ["M9", 4.052, 111.0], ["M9", 14.052, 95.0], ["M9", 14.052, 103.0], ["M9", 14.052, 111.0],
+  ["M9", 4.052, 145.0], ["M9", 4.052, 153.0], ["M9", 4.052, 161.0], ["M9", 14.052, 145.0], ["M9", 14.052, 153.0], ["M9", 14.052, 161.0],
+  ["M9", 4.052, 195.0], ["M9", 4.052, 203.0], ["M9", 4.052, 211.0], ["M9", 14.052, 195.0], ["M9", 14.052, 203.0], ["M9", 14.052, 211.0],
+  ["M9", 54.052, 45.0], ["M9", 54.052, 53.0], ["M9", 54.052, 61.0], ["M9", 64.052, 45.0], ["M9", 64.052, 53.0], ["M9", 64.052, 61.0],
+  ["M9", 54.052, 95.0], ["M9", 54.052, 103.0], ["M9", 54.052, 111.0], ["M9", 64.052, 95.0], ["M9", 64.052, 103.0], ["M9", 64.052, 111.0],
+  ["M9", 54.052, 145.0], ["M9", 54.052, 153.0], ["M9", 54.052, 161.0], ["M9", 64.052, 145.0], ["M9", 64.052, 153.0], ["M9", 64.052, 161.0],
+  ["M9", 54.052, 195.0], ["M9", 54.052, 203.0], ["M9", 54.052, 211.0], ["M9", 64.052, 195.0], ["M9", 64.052, 203.0], ["M9", 64.052, 211.0],
+  ["M9", 104.052, 45.0], ["M9", 104.052, 53.0], ["M9", 104.052, 61.0], ["M9", 114.052, 45.0], ["M9", 114.052, 53.0], ["M9", 114.052, 61.0],
+  ["M9", 104.052, 95.0], ["M9", 104.052, 103.0], ["M9", 104.052, 111.0], ["M9", 114.052, 95.0], ["M9", 114.052, 103.0], ["M9", 114.052, 111.0],
+  ["M9", 104.052, 145.0], ["M9", 104.052, 153.0], ["M9", 104.052, 161.0], ["M9", 114.052, 145.0], ["M9", 114.052, 153.0], ["M9", 114.052, 161.0],
+  ["M9", 104.052, 195.0], ["M9", 104.052, 203.0], ["M9", 104.052, 211.0], ["M9", 114.052, 195.0], ["M9", 114.052, 203.0], ["M9", 114.052, 211.0],
+  ["M9", 154.052, 45.0], ["M9", 154.052, 53.0], ["M9", 154.052, 61.0], ["M9", 164.052, 45.0], ["M9", 164.052, 53.0], ["M9", 164.052, 61.0],
+  ["M9", 154.052, 95.0], ["M9", 154.052, 103.0], ["M9", 154.052, 111.0], ["M9", 164.052, 95.0], ["M9", 164.052, 103.0], ["M9", 164.052, 111.0],
+  ["M9", 154.052, 145.0], ["M9", 154.052, 153.0], ["M9", 154.052, 161.0], ["M9", 164.052, 145.0], ["M9", 164.052, 153.0], ["M9", 164.052, 161.0],
+  ["M9", 154.052, 195.0], ["M9", 154.052, 203.0], ["M9", 154.052, 211.0], ["M9", 164.052, 195.0], ["M9", 164.052, 203.0], ["M9", 164.052, 211.0],
+  ["M9", 204.052, 45.0], ["M9", 204.052, 53.0], ["M9", 204.052, 61.0], ["M9", 214.052, 45.0], ["M9", 214.052, 53.0], ["M9", 214.052, 61.0],
+  ["M9", 204.052, 95.0], ["M9", 204.052, 103.0], ["M9", 204.052, 111.0], ["M9", 214.052, 95.0], ["M9", 214.052, 103.0], ["M9", 214.052, 111.0],
+  ["M9", 204.052, 145.0], ["M9", 204.052, 153.0], ["M9", 204.052, 161.0], ["M9", 214.052, 145.0], ["M9", 214.052, 153.0], ["M9", 214.052, 161.0],
+  ["M9", 204.052, 195.0], ["M9", 204.052, 203.0], ["M9", 204.052, 211.0], ["M9", 214.052, 195.0], ["M9", 214.052, 203.0], ["M9", 214.052, 211.0],
+  ["M9", 254.052, 45.0], ["M9", 254.052, 53.0], ["M9", 254.052, 61.0], ["M9", 264.052, 45.0], ["M9", 264.052, 53.0], ["M9", 264.052, 61.0],
+  ["M9", 254.052, 95.0], ["M9", 254.052, 103.0], ["M9", 254.052, 111.0], ["M9", 264.052, 95.0], ["M9", 264.052, 103.0], ["M9", 264.052, 111.0],
+  ["M9", 254.052, 145.0], ["M9", 254.052, 153.0], ["M9", 254.052, 161.0], ["M9", 264.052, 145.0], ["M9", 264.052, 153.0], ["M9", 264.052, 161.0],
+  ["M9", 254.052, 195.0], ["M9", 254.052, 203.0], ["M9", 254.052, 211.0], ["M9", 264.052, 195.0], ["M9", 264.052, 203.0], ["M9", 264.052, 211.0],
+  ["M9", 304.052, 45.0], ["M9", 304.052, 53.0], ["M9", 304.052, 61.0], ["M9", 314.052, 45.0], ["M9", 314.052, 53.0], ["M9", 314.052, 61.0],
+  ["M9", 304.052, 95.0], ["M9", 304.052, 103.0], ["M9", 304.052, 111.0], ["M9", 314.052, 95.0], ["M9", 314.052, 103.0], ["M9", 314.052, 111.0],
+  ["M9", 304.052, 145.0], ["M9", 304.052, 153.0], ["M9", 304.052, 161.0], ["M9", 314.052, 145.0], ["M9", 314.052, 153.0], ["M9", 314.052, 161.0],
+  ["M9", 304.052, 195.0], ["M9", 304.052, 203.0], ["M9", 304.052, 211.0], ["M9", 314.052, 195.0], ["M9", 314.052, 203.0], ["M9", 314.052, 211.0],
+]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
@@ -74,3 +137,9 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 scheme = "synchroniser"
 from = ["test_occ_pix", "test_occ_bond"]
 reason = "capture domain selects from the tester, held through a pattern and taken by the clock controller's synchronizer on the free-running fast clock"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word; the interface ignores the byte address bits"

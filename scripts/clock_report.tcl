@@ -1,0 +1,185 @@
+# TARGETS
+# From the specification's Clocks and modes section, at the slow corner. Each
+# is held in the modes named with it. The check exits 1 on a miss and 2 if it
+# cannot run.
+set targets {
+  clk_pix {modes {func capture} all {280 350} mean {310 330} flops {305 345} macros {285 315}}
+  clk_bond {modes {func shift capture} all {0 350}}
+}
+set max_skew 80.0
+set mode $::env(CLOCK_MODE)
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+
+proc read_settings {file} {
+  set settings [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\w+):?\s+(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $channel
+  return $settings
+}
+
+# Insertion at a clock pin: the mean of early and late arrival of the clock's
+# rising edge, which reaches the pin as a fall where the tree inverts.
+proc insertion {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    return ""
+  }
+  if {$rise_early eq "---"} {
+    set rise_early $fall_early
+    set rise_late $fall_late
+  }
+  if {$rise_early eq "---"} {
+    return ""
+  }
+  return [expr {($rise_early + $rise_late) / 2.0}]
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $values 0] $mean [lindex $values end]]
+}
+
+proc in_range {value range} {
+  lassign $range low high
+  return [expr {$value >= $low && $value <= $high}]
+}
+
+if {[catch {
+
+set settings [read_settings $::env(CLOCK_SETTINGS)]
+foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SDC) {*}$::env(CLOCK_SPEF)] {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+foreach lib [dict get $settings SLOW_LIB_FILES] {
+  read_liberty $lib
+}
+read_db $::env(CLOCK_DB)
+set block [ord::get_db_block]
+
+# Extracted parasitics; a layout without routes gets the placement estimate.
+if {$::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# The mode's constraints, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [format "%-8s %-9s %-6s %6s %8s %8s %8s %8s" mode clock kind sinks min mean max skew]
+
+dict for {clock target} $targets {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    fail "$mode: no clock $clock"
+    continue
+  }
+
+  # Flops, without clock gates and macros
+  set flops {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [llength [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] clocks]]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend flops $pin
+    }
+  }
+
+  # Macro clock pins that this clock reaches
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        lappend macros $pin
+      }
+    }
+  }
+
+  set times [dict create flops {} macros {}]
+  foreach kind {flops macros} {
+    foreach pin [set $kind] {
+      set time [insertion $pin $clock]
+      if {$time eq ""} {
+        fail "$mode: $clock has no arrival at [get_full_name $pin]"
+        continue
+      }
+      dict lappend times $kind $time
+    }
+  }
+  set all [concat [dict get $times flops] [dict get $times macros]]
+  if {![llength $all]} {
+    fail "$mode: $clock reaches no register"
+    continue
+  }
+  dict set times all $all
+
+  # Report and targets
+  set held [expr {$mode in [dict get $target modes]}]
+  foreach kind {flops macros all} {
+    if {![llength [dict get $times $kind]]} {
+      continue
+    }
+    lassign [summary [dict get $times $kind]] low mean high
+    set skew [expr {$high - $low}]
+    puts $report [format "%-8s %-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $mode $clock $kind \
+      [llength [dict get $times $kind]] $low $mean $high $skew]
+    if {$kind eq "all" && $skew > $max_skew} {
+      fail "$mode: $clock skew [format %.1f $skew] ps, over $max_skew ps"
+    }
+    if {!$held || ![dict exists $target $kind]} {
+      continue
+    }
+    foreach value [list $low $high] {
+      if {![in_range $value [dict get $target $kind]]} {
+        fail "$mode: $clock $kind insertion [format %.1f $value] ps, outside [dict get $target $kind] ps"
+      }
+    }
+    if {$kind eq "all" && [dict exists $target mean] && ![in_range $mean [dict get $target mean]]} {
+      fail "$mode: $clock mean insertion [format %.1f $mean] ps, outside [dict get $target mean] ps"
+    }
+  }
+}
+close $report
+
+} message]} {
+  puts "ERROR: clock report could not run: $message"
+  exit 2
+}
+
+puts [exec cat $::env(CLOCK_REPORT)]
+if {$failures} {
+  puts "clock report: $failures targets missed"
+  exit 1
+}
+puts "clock report: every target met"
+exit 0
