@@ -61,7 +61,8 @@ First review
        70 ps in LVT or SLVT, tree in LVT/SLVT on M5 and M6, controller flops
        balanced into the window.
      - insertion and skew report per domain and mode on the routed database
-       (not run yet: needs the clock tree)
+       (make clock-report); run route01: flops 304 to 326 ps, macros 269 to
+       304 ps, under the floor, so a trim after routing followed
    * - R7
      - The FIFO row does not fit above a bank quad (226 µm against 220 µm).
      - serious
@@ -71,7 +72,8 @@ First review
      - A 24 µm quad channel is too narrow for the window slots and median lanes.
      - serious
      - 40 µm between bank edges, 30 µm of rows.
-     - floorplan check in CI and the global-route congestion map (not run yet)
+     - floorplan check in CI and global routing with no overflow (route01,
+       route02)
    * - m1
      - READ_WINDOW = 1 gives about 1,536 cycles a row.
      - minor
@@ -124,7 +126,7 @@ Second review
      - Bond inputs are timed against the clk_bond edge at its port, with the
        tree propagated, and padded for hold at both corners.
      - bond input constraints in every mode's SDC; hold at FF and SS at
-       sign-off (not run yet: needs the clock tree)
+       sign-off, run route02: +7.6 ps worst
    * - S2
      - The one-bit row parity in bank words always matches in a buffer (rows
        10, 12, 14 share their low bit), so lost beats leave old pixels unflagged.

@@ -69,3 +69,23 @@ its own in this folder.
      - not run
      - 37,059
      - 6,036
+   * - route01
+     - working copy of fa4d319
+     - GDS, full sign-off
+     - +53.5 (SS, all modes)
+     - 0
+     - −91.6 (shift, capture)
+     - 0
+     - 437 (deck)
+     - 39,136 placed
+     - 6,042
+   * - route02
+     - working copy of fa4d319
+     - GDS, full sign-off
+     - +75.5 (SS, all modes)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 39,321 placed
+     - not recorded

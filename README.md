@@ -13,8 +13,7 @@ The block is flat: 37,059 placed cells and 14 SRAM macros in a 314 × 209 µm co
 
 The placed layout of run place05 (scripts/layout_picture.py draws it from the
 placed DEF): the defect tables and the FIFO row in the west band, and the two
-bank quads, each around its logic channel. The layout is not routed yet, so the
-block is **not signed off**.
+bank quads, each around its logic channel. The block is routed but **not signed off**.
 
 ## Targets
 
@@ -25,16 +24,16 @@ kit's typical-only SRAM views are estimates.
 |---|---|---|---|
 | clk_pix setup at SS, 5% OCV | 0 ps | +40.6 ps at placement, ideal clocks | place05 |
 | clk_bond, pclk setup at SS | 0 ps | met at placement, ideal clocks | place05 |
-| setup in shift and capture | 0 ps | not run: the flow is timed in func | — |
-| hold at SS and FF | 0 ps | not run: needs the clock tree | — |
-| clk_pix insertion, func and capture | 280 to 350 ps | not run: needs the clock tree | — |
-| clk_bond insertion | at most 350 ps | not run | — |
-| skew per domain | at most 80 ps | not run | — |
+| setup, every mode, SS, routed | 0 ps | +75.5 ps | route02 |
+| hold at SS and FF, routed | 0 ps | +7.6 ps (FF) | route02 |
+| clk_pix insertion, func and capture | 280 to 350 ps | 269.4 to 325.8 ps (macros below the floor) | route01 |
+| clk_bond insertion | at most 350 ps | 137.4 to 169.8 ps | route01 |
+| skew per domain | at most 80 ps | clk_pix 56.4 ps, clk_bond 32.3 ps | route01 |
 | SLVT share of cells | at most 25% | 6.1% | place05 |
 | outline | about 3:2 | 314.3 × 209.2 µm core, 1.50 | place05 |
 | starting utilization | 53% | 53.1% (54.9% placed) | place05 |
 | signal and supply layers | M1–M7, M8–M9 | held by the floorplan check | place05 |
-| static IR drop per rail | 3% | not run | — |
+| static IR drop per rail | 3% | 3.12% (VSS), missed | route02 |
 | raster time per row, ready high | 1,024 cycles | 1,024 | bench workload |
 | last beat to first raster pixel | 32 clk_pix cycles | 21 | bench workload |
 | controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | controller-sim |
@@ -51,9 +50,14 @@ Mutants: 30 of 30 and 20 of 20 caught; coverage: lines 100%, branches 99.7%
   func, shift and capture, and the flow through placement with scan chains,
   the floorplan and scan check, equivalence of the placed netlist, and the
   early sign-off in every mode and corner.
-- Open: clock trees, routing, GDS and the full sign-off with its reports,
-  the scan shift simulation on the routed netlist and the four-state reset
-  simulation. Hold, insertion, skew and IR drop are therefore not measured.
+- Routed: clock trees, routing, fill and GDS, and two full sign-off runs
+  (route01, route02), both SIGNOFF FAIL. The misses stand in signoff/pending
+  with their figures: the test_modes run on the final netlist, one reset
+  crossing, IR drop on VSS, two port buffers, the bond inputs' late budget,
+  shift and capture crossings, and the unrecorded figures.
+- Open: closing those misses, the scan shift and reset simulations on the
+  routed netlist (they run on the placed one), RTL freeze and the hand-off
+  views.
 - Known gaps: the fill-tag wrap after 65,535 rows is not reached by the bench;
   the row-1535 keys are tested against lower rows that share their low bits, not
   on row 1535 itself; setup is judged in the functional mode only during
@@ -65,8 +69,10 @@ Mutants: 30 of 30 and 20 of 20 caught; coverage: lines 100%, branches 99.7%
 
 It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants`,
 the controller simulation, the flow through placement with its floorplan and scan
-check and the equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed layout. `.ci/run` calls it.
+check and the equivalence of the placed netlist with the RTL, the scan shift and
+reset simulations on the placed netlist, and `signoff run --early` on the placed
+layout. `.ci/run` calls it. `make signoff` rebuilds to GDS from a clean build
+and runs the whole sign-off with the project's own checks; it runs outside CI.
 
 ## Layout of the repository
 
