@@ -50,6 +50,8 @@ $root/tests/clock_controller_tb.sv
 $dir/cell_flavours.v
 $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+$cells/asap7sc7p5t_AO_RVT_TT_201020.v
 $2/sync_bits.sv
 $2/clock_gate.sv
 $2/clock_controller.sv
