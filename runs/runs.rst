@@ -89,3 +89,13 @@ its own in this folder.
      - 0
      - 39,321 placed
      - not recorded
+   * - place06
+     - 42cf769
+     - placement, READ_WINDOW 3, with the routed flow's placement hooks
+     - +3.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,930
+     - 6,046

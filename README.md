@@ -22,14 +22,14 @@ kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_pix setup at SS, 5% OCV | 0 ps | +40.6 ps at placement, ideal clocks | place05 |
+| clk_pix setup at SS, 5% OCV, placed | 0 ps | +3.3 ps, ideal clocks | place06 |
 | clk_bond, pclk setup at SS | 0 ps | met at placement, ideal clocks | place05 |
 | setup, every mode, SS, routed | 0 ps | +75.5 ps | route02 |
 | hold at SS and FF, routed | 0 ps | +7.6 ps (FF) | route02 |
 | clk_pix insertion, func and capture | 280 to 350 ps | 269.4 to 325.8 ps (macros below the floor) | route01 |
 | clk_bond insertion | at most 350 ps | 137.4 to 169.8 ps | route01 |
 | skew per domain | at most 80 ps | clk_pix 56.4 ps, clk_bond 32.3 ps | route01 |
-| SLVT share of cells | at most 25% | 6.1% | place05 |
+| SLVT share of cells | at most 25% | 1.0% placed | place06 |
 | outline | about 3:2 | 314.3 × 209.2 µm core, 1.50 | place05 |
 | starting utilization | 53% | 53.1% (54.9% placed) | place05 |
 | signal and supply layers | M1–M7, M8–M9 | held by the floorplan check | place05 |
