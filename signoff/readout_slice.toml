@@ -8,65 +8,62 @@ gds = "build/flow/final/readout_slice.gds"
 
 # POWER
 # Supply bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
-# pitch in x and y, with a VSS row over the FIFO macros. Each bump is a 16 um
-# pad, fed at its middle and 8 um above and below on the two M9 straps of its
-# rail that it covers.
+# pitch in x and y, placed so that a bump of each rail lies over the FIFO
+# macros on the north edge. Each bump is a 16 um pad, fed at its middle and
+# 8 um above and below on the M9 straps of its rail that it covers, two where
+# it lies inside the die.
 [power]
 sources.VDD = [
-  ["M9", 29.052, 20.0], ["M9", 29.052, 28.0], ["M9", 29.052, 36.0], ["M9", 39.052, 20.0], ["M9", 39.052, 28.0], ["M9", 39.052, 36.0],
-  ["M9", 29.052, 70.0], ["M9", 29.052, 78.0], ["M9", 29.052, 86.0], ["M9", 39.052, 70.0], ["M9", 39.052, 78.0], ["M9", 39.052, 86.0],
-  ["M9", 29.052, 120.0], ["M9", 29.052, 128.0], ["M9", 29.052, 136.0], ["M9", 39.052, 120.0], ["M9", 39.052, 128.0], ["M9", 39.052, 136.0],
-  ["M9", 29.052, 170.0], ["M9", 29.052, 178.0], ["M9", 29.052, 186.0], ["M9", 39.052, 170.0], ["M9", 39.052, 178.0], ["M9", 39.052, 186.0],
-  ["M9", 79.052, 20.0], ["M9", 79.052, 28.0], ["M9", 79.052, 36.0], ["M9", 89.052, 20.0], ["M9", 89.052, 28.0], ["M9", 89.052, 36.0],
-  ["M9", 79.052, 70.0], ["M9", 79.052, 78.0], ["M9", 79.052, 86.0], ["M9", 89.052, 70.0], ["M9", 89.052, 78.0], ["M9", 89.052, 86.0],
-  ["M9", 79.052, 120.0], ["M9", 79.052, 128.0], ["M9", 79.052, 136.0], ["M9", 89.052, 120.0], ["M9", 89.052, 128.0], ["M9", 89.052, 136.0],
-  ["M9", 79.052, 170.0], ["M9", 79.052, 178.0], ["M9", 79.052, 186.0], ["M9", 89.052, 170.0], ["M9", 89.052, 178.0], ["M9", 89.052, 186.0],
-  ["M9", 129.052, 20.0], ["M9", 129.052, 28.0], ["M9", 129.052, 36.0], ["M9", 139.052, 20.0], ["M9", 139.052, 28.0], ["M9", 139.052, 36.0],
-  ["M9", 129.052, 70.0], ["M9", 129.052, 78.0], ["M9", 129.052, 86.0], ["M9", 139.052, 70.0], ["M9", 139.052, 78.0], ["M9", 139.052, 86.0],
-  ["M9", 129.052, 120.0], ["M9", 129.052, 128.0], ["M9", 129.052, 136.0], ["M9", 139.052, 120.0], ["M9", 139.052, 128.0], ["M9", 139.052, 136.0],
-  ["M9", 129.052, 170.0], ["M9", 129.052, 178.0], ["M9", 129.052, 186.0], ["M9", 139.052, 170.0], ["M9", 139.052, 178.0], ["M9", 139.052, 186.0],
-  ["M9", 179.052, 20.0], ["M9", 179.052, 28.0], ["M9", 179.052, 36.0], ["M9", 189.052, 20.0], ["M9", 189.052, 28.0], ["M9", 189.052, 36.0],
-  ["M9", 179.052, 70.0], ["M9", 179.052, 78.0], ["M9", 179.052, 86.0], ["M9", 189.052, 70.0], ["M9", 189.052, 78.0], ["M9", 189.052, 86.0],
-  ["M9", 179.052, 120.0], ["M9", 179.052, 128.0], ["M9", 179.052, 136.0], ["M9", 189.052, 120.0], ["M9", 189.052, 128.0], ["M9", 189.052, 136.0],
-  ["M9", 179.052, 170.0], ["M9", 179.052, 178.0], ["M9", 179.052, 186.0], ["M9", 189.052, 170.0], ["M9", 189.052, 178.0], ["M9", 189.052, 186.0],
-  ["M9", 229.052, 20.0], ["M9", 229.052, 28.0], ["M9", 229.052, 36.0], ["M9", 239.052, 20.0], ["M9", 239.052, 28.0], ["M9", 239.052, 36.0],
-  ["M9", 229.052, 70.0], ["M9", 229.052, 78.0], ["M9", 229.052, 86.0], ["M9", 239.052, 70.0], ["M9", 239.052, 78.0], ["M9", 239.052, 86.0],
-  ["M9", 229.052, 120.0], ["M9", 229.052, 128.0], ["M9", 229.052, 136.0], ["M9", 239.052, 120.0], ["M9", 239.052, 128.0], ["M9", 239.052, 136.0],
-  ["M9", 229.052, 170.0], ["M9", 229.052, 178.0], ["M9", 229.052, 186.0], ["M9", 239.052, 170.0], ["M9", 239.052, 178.0], ["M9", 239.052, 186.0],
-  ["M9", 279.052, 20.0], ["M9", 279.052, 28.0], ["M9", 279.052, 36.0], ["M9", 289.052, 20.0], ["M9", 289.052, 28.0], ["M9", 289.052, 36.0],
-  ["M9", 279.052, 70.0], ["M9", 279.052, 78.0], ["M9", 279.052, 86.0], ["M9", 289.052, 70.0], ["M9", 289.052, 78.0], ["M9", 289.052, 86.0],
-  ["M9", 279.052, 120.0], ["M9", 279.052, 128.0], ["M9", 279.052, 136.0], ["M9", 289.052, 120.0], ["M9", 289.052, 128.0], ["M9", 289.052, 136.0],
-  ["M9", 279.052, 170.0], ["M9", 279.052, 178.0], ["M9", 279.052, 186.0], ["M9", 289.052, 170.0], ["M9", 289.052, 178.0], ["M9", 289.052, 186.0],
+  ["M9", 9.052, 25.0], ["M9", 9.052, 33.0], ["M9", 9.052, 41.0], ["M9", 9.052, 75.0], ["M9", 9.052, 83.0], ["M9", 9.052, 91.0],
+  ["M9", 9.052, 125.0], ["M9", 9.052, 133.0], ["M9", 9.052, 141.0], ["M9", 9.052, 175.0], ["M9", 9.052, 183.0], ["M9", 9.052, 191.0],
+  ["M9", 49.052, 25.0], ["M9", 49.052, 33.0], ["M9", 49.052, 41.0], ["M9", 59.052, 25.0], ["M9", 59.052, 33.0], ["M9", 59.052, 41.0],
+  ["M9", 49.052, 75.0], ["M9", 49.052, 83.0], ["M9", 49.052, 91.0], ["M9", 59.052, 75.0], ["M9", 59.052, 83.0], ["M9", 59.052, 91.0],
+  ["M9", 49.052, 125.0], ["M9", 49.052, 133.0], ["M9", 49.052, 141.0], ["M9", 59.052, 125.0], ["M9", 59.052, 133.0], ["M9", 59.052, 141.0],
+  ["M9", 49.052, 175.0], ["M9", 49.052, 183.0], ["M9", 49.052, 191.0], ["M9", 59.052, 175.0], ["M9", 59.052, 183.0], ["M9", 59.052, 191.0],
+  ["M9", 99.052, 25.0], ["M9", 99.052, 33.0], ["M9", 99.052, 41.0], ["M9", 109.052, 25.0], ["M9", 109.052, 33.0], ["M9", 109.052, 41.0],
+  ["M9", 99.052, 75.0], ["M9", 99.052, 83.0], ["M9", 99.052, 91.0], ["M9", 109.052, 75.0], ["M9", 109.052, 83.0], ["M9", 109.052, 91.0],
+  ["M9", 99.052, 125.0], ["M9", 99.052, 133.0], ["M9", 99.052, 141.0], ["M9", 109.052, 125.0], ["M9", 109.052, 133.0], ["M9", 109.052, 141.0],
+  ["M9", 99.052, 175.0], ["M9", 99.052, 183.0], ["M9", 99.052, 191.0], ["M9", 109.052, 175.0], ["M9", 109.052, 183.0], ["M9", 109.052, 191.0],
+  ["M9", 149.052, 25.0], ["M9", 149.052, 33.0], ["M9", 149.052, 41.0], ["M9", 159.052, 25.0], ["M9", 159.052, 33.0], ["M9", 159.052, 41.0],
+  ["M9", 149.052, 75.0], ["M9", 149.052, 83.0], ["M9", 149.052, 91.0], ["M9", 159.052, 75.0], ["M9", 159.052, 83.0], ["M9", 159.052, 91.0],
+  ["M9", 149.052, 125.0], ["M9", 149.052, 133.0], ["M9", 149.052, 141.0], ["M9", 159.052, 125.0], ["M9", 159.052, 133.0], ["M9", 159.052, 141.0],
+  ["M9", 149.052, 175.0], ["M9", 149.052, 183.0], ["M9", 149.052, 191.0], ["M9", 159.052, 175.0], ["M9", 159.052, 183.0], ["M9", 159.052, 191.0],
+  ["M9", 199.052, 25.0], ["M9", 199.052, 33.0], ["M9", 199.052, 41.0], ["M9", 209.052, 25.0], ["M9", 209.052, 33.0], ["M9", 209.052, 41.0],
+  ["M9", 199.052, 75.0], ["M9", 199.052, 83.0], ["M9", 199.052, 91.0], ["M9", 209.052, 75.0], ["M9", 209.052, 83.0], ["M9", 209.052, 91.0],
+  ["M9", 199.052, 125.0], ["M9", 199.052, 133.0], ["M9", 199.052, 141.0], ["M9", 209.052, 125.0], ["M9", 209.052, 133.0], ["M9", 209.052, 141.0],
+  ["M9", 199.052, 175.0], ["M9", 199.052, 183.0], ["M9", 199.052, 191.0], ["M9", 209.052, 175.0], ["M9", 209.052, 183.0], ["M9", 209.052, 191.0],
+  ["M9", 249.052, 25.0], ["M9", 249.052, 33.0], ["M9", 249.052, 41.0], ["M9", 259.052, 25.0], ["M9", 259.052, 33.0], ["M9", 259.052, 41.0],
+  ["M9", 249.052, 75.0], ["M9", 249.052, 83.0], ["M9", 249.052, 91.0], ["M9", 259.052, 75.0], ["M9", 259.052, 83.0], ["M9", 259.052, 91.0],
+  ["M9", 249.052, 125.0], ["M9", 249.052, 133.0], ["M9", 249.052, 141.0], ["M9", 259.052, 125.0], ["M9", 259.052, 133.0], ["M9", 259.052, 141.0],
+  ["M9", 249.052, 175.0], ["M9", 249.052, 183.0], ["M9", 249.052, 191.0], ["M9", 259.052, 175.0], ["M9", 259.052, 183.0], ["M9", 259.052, 191.0],
+  ["M9", 299.052, 25.0], ["M9", 299.052, 33.0], ["M9", 299.052, 41.0], ["M9", 309.052, 25.0], ["M9", 309.052, 33.0], ["M9", 309.052, 41.0],
+  ["M9", 299.052, 75.0], ["M9", 299.052, 83.0], ["M9", 299.052, 91.0], ["M9", 309.052, 75.0], ["M9", 309.052, 83.0], ["M9", 309.052, 91.0],
+  ["M9", 299.052, 125.0], ["M9", 299.052, 133.0], ["M9", 299.052, 141.0], ["M9", 309.052, 125.0], ["M9", 309.052, 133.0], ["M9", 309.052, 141.0],
+  ["M9", 299.052, 175.0], ["M9", 299.052, 183.0], ["M9", 299.052, 191.0], ["M9", 309.052, 175.0], ["M9", 309.052, 183.0], ["M9", 309.052, 191.0],
 ]
 sources.VSS = [
-  ["M9", 4.052, 45.0], ["M9", 4.052, 53.0], ["M9", 4.052, 61.0], ["M9", 14.052, 45.0], ["M9", 14.052, 53.0], ["M9", 14.052, 61.0],
-  ["M9", 4.052, 95.0], ["M9", 4.052, 103.0], ["M9", 4.052, 111.0], ["M9", 14.052, 95.0], ["M9", 14.052, 103.0], ["M9", 14.052, 111.0],
-  ["M9", 4.052, 145.0], ["M9", 4.052, 153.0], ["M9", 4.052, 161.0], ["M9", 14.052, 145.0], ["M9", 14.052, 153.0], ["M9", 14.052, 161.0],
-  ["M9", 4.052, 195.0], ["M9", 4.052, 203.0], ["M9", 4.052, 211.0], ["M9", 14.052, 195.0], ["M9", 14.052, 203.0], ["M9", 14.052, 211.0],
-  ["M9", 54.052, 45.0], ["M9", 54.052, 53.0], ["M9", 54.052, 61.0], ["M9", 64.052, 45.0], ["M9", 64.052, 53.0], ["M9", 64.052, 61.0],
-  ["M9", 54.052, 95.0], ["M9", 54.052, 103.0], ["M9", 54.052, 111.0], ["M9", 64.052, 95.0], ["M9", 64.052, 103.0], ["M9", 64.052, 111.0],
-  ["M9", 54.052, 145.0], ["M9", 54.052, 153.0], ["M9", 54.052, 161.0], ["M9", 64.052, 145.0], ["M9", 64.052, 153.0], ["M9", 64.052, 161.0],
-  ["M9", 54.052, 195.0], ["M9", 54.052, 203.0], ["M9", 54.052, 211.0], ["M9", 64.052, 195.0], ["M9", 64.052, 203.0], ["M9", 64.052, 211.0],
-  ["M9", 104.052, 45.0], ["M9", 104.052, 53.0], ["M9", 104.052, 61.0], ["M9", 114.052, 45.0], ["M9", 114.052, 53.0], ["M9", 114.052, 61.0],
-  ["M9", 104.052, 95.0], ["M9", 104.052, 103.0], ["M9", 104.052, 111.0], ["M9", 114.052, 95.0], ["M9", 114.052, 103.0], ["M9", 114.052, 111.0],
-  ["M9", 104.052, 145.0], ["M9", 104.052, 153.0], ["M9", 104.052, 161.0], ["M9", 114.052, 145.0], ["M9", 114.052, 153.0], ["M9", 114.052, 161.0],
-  ["M9", 104.052, 195.0], ["M9", 104.052, 203.0], ["M9", 104.052, 211.0], ["M9", 114.052, 195.0], ["M9", 114.052, 203.0], ["M9", 114.052, 211.0],
-  ["M9", 154.052, 45.0], ["M9", 154.052, 53.0], ["M9", 154.052, 61.0], ["M9", 164.052, 45.0], ["M9", 164.052, 53.0], ["M9", 164.052, 61.0],
-  ["M9", 154.052, 95.0], ["M9", 154.052, 103.0], ["M9", 154.052, 111.0], ["M9", 164.052, 95.0], ["M9", 164.052, 103.0], ["M9", 164.052, 111.0],
-  ["M9", 154.052, 145.0], ["M9", 154.052, 153.0], ["M9", 154.052, 161.0], ["M9", 164.052, 145.0], ["M9", 164.052, 153.0], ["M9", 164.052, 161.0],
-  ["M9", 154.052, 195.0], ["M9", 154.052, 203.0], ["M9", 154.052, 211.0], ["M9", 164.052, 195.0], ["M9", 164.052, 203.0], ["M9", 164.052, 211.0],
-  ["M9", 204.052, 45.0], ["M9", 204.052, 53.0], ["M9", 204.052, 61.0], ["M9", 214.052, 45.0], ["M9", 214.052, 53.0], ["M9", 214.052, 61.0],
-  ["M9", 204.052, 95.0], ["M9", 204.052, 103.0], ["M9", 204.052, 111.0], ["M9", 214.052, 95.0], ["M9", 214.052, 103.0], ["M9", 214.052, 111.0],
-  ["M9", 204.052, 145.0], ["M9", 204.052, 153.0], ["M9", 204.052, 161.0], ["M9", 214.052, 145.0], ["M9", 214.052, 153.0], ["M9", 214.052, 161.0],
-  ["M9", 204.052, 195.0], ["M9", 204.052, 203.0], ["M9", 204.052, 211.0], ["M9", 214.052, 195.0], ["M9", 214.052, 203.0], ["M9", 214.052, 211.0],
-  ["M9", 254.052, 45.0], ["M9", 254.052, 53.0], ["M9", 254.052, 61.0], ["M9", 264.052, 45.0], ["M9", 264.052, 53.0], ["M9", 264.052, 61.0],
-  ["M9", 254.052, 95.0], ["M9", 254.052, 103.0], ["M9", 254.052, 111.0], ["M9", 264.052, 95.0], ["M9", 264.052, 103.0], ["M9", 264.052, 111.0],
-  ["M9", 254.052, 145.0], ["M9", 254.052, 153.0], ["M9", 254.052, 161.0], ["M9", 264.052, 145.0], ["M9", 264.052, 153.0], ["M9", 264.052, 161.0],
-  ["M9", 254.052, 195.0], ["M9", 254.052, 203.0], ["M9", 254.052, 211.0], ["M9", 264.052, 195.0], ["M9", 264.052, 203.0], ["M9", 264.052, 211.0],
-  ["M9", 304.052, 45.0], ["M9", 304.052, 53.0], ["M9", 304.052, 61.0], ["M9", 314.052, 45.0], ["M9", 314.052, 53.0], ["M9", 314.052, 61.0],
-  ["M9", 304.052, 95.0], ["M9", 304.052, 103.0], ["M9", 304.052, 111.0], ["M9", 314.052, 95.0], ["M9", 314.052, 103.0], ["M9", 314.052, 111.0],
-  ["M9", 304.052, 145.0], ["M9", 304.052, 153.0], ["M9", 304.052, 161.0], ["M9", 314.052, 145.0], ["M9", 314.052, 153.0], ["M9", 314.052, 161.0],
-  ["M9", 304.052, 195.0], ["M9", 304.052, 203.0], ["M9", 304.052, 211.0], ["M9", 314.052, 195.0], ["M9", 314.052, 203.0], ["M9", 314.052, 211.0],
+  ["M9", 24.052, 50.0], ["M9", 24.052, 58.0], ["M9", 24.052, 66.0], ["M9", 34.052, 50.0], ["M9", 34.052, 58.0], ["M9", 34.052, 66.0],
+  ["M9", 24.052, 100.0], ["M9", 24.052, 108.0], ["M9", 24.052, 116.0], ["M9", 34.052, 100.0], ["M9", 34.052, 108.0], ["M9", 34.052, 116.0],
+  ["M9", 24.052, 150.0], ["M9", 24.052, 158.0], ["M9", 24.052, 166.0], ["M9", 34.052, 150.0], ["M9", 34.052, 158.0], ["M9", 34.052, 166.0],
+  ["M9", 24.052, 200.0], ["M9", 24.052, 208.0], ["M9", 34.052, 200.0], ["M9", 34.052, 208.0], ["M9", 74.052, 50.0], ["M9", 74.052, 58.0],
+  ["M9", 74.052, 66.0], ["M9", 84.052, 50.0], ["M9", 84.052, 58.0], ["M9", 84.052, 66.0], ["M9", 74.052, 100.0], ["M9", 74.052, 108.0],
+  ["M9", 74.052, 116.0], ["M9", 84.052, 100.0], ["M9", 84.052, 108.0], ["M9", 84.052, 116.0], ["M9", 74.052, 150.0], ["M9", 74.052, 158.0],
+  ["M9", 74.052, 166.0], ["M9", 84.052, 150.0], ["M9", 84.052, 158.0], ["M9", 84.052, 166.0], ["M9", 74.052, 200.0], ["M9", 74.052, 208.0],
+  ["M9", 84.052, 200.0], ["M9", 84.052, 208.0], ["M9", 124.052, 50.0], ["M9", 124.052, 58.0], ["M9", 124.052, 66.0], ["M9", 134.052, 50.0],
+  ["M9", 134.052, 58.0], ["M9", 134.052, 66.0], ["M9", 124.052, 100.0], ["M9", 124.052, 108.0], ["M9", 124.052, 116.0], ["M9", 134.052, 100.0],
+  ["M9", 134.052, 108.0], ["M9", 134.052, 116.0], ["M9", 124.052, 150.0], ["M9", 124.052, 158.0], ["M9", 124.052, 166.0], ["M9", 134.052, 150.0],
+  ["M9", 134.052, 158.0], ["M9", 134.052, 166.0], ["M9", 124.052, 200.0], ["M9", 124.052, 208.0], ["M9", 134.052, 200.0], ["M9", 134.052, 208.0],
+  ["M9", 174.052, 50.0], ["M9", 174.052, 58.0], ["M9", 174.052, 66.0], ["M9", 184.052, 50.0], ["M9", 184.052, 58.0], ["M9", 184.052, 66.0],
+  ["M9", 174.052, 100.0], ["M9", 174.052, 108.0], ["M9", 174.052, 116.0], ["M9", 184.052, 100.0], ["M9", 184.052, 108.0], ["M9", 184.052, 116.0],
+  ["M9", 174.052, 150.0], ["M9", 174.052, 158.0], ["M9", 174.052, 166.0], ["M9", 184.052, 150.0], ["M9", 184.052, 158.0], ["M9", 184.052, 166.0],
+  ["M9", 174.052, 200.0], ["M9", 174.052, 208.0], ["M9", 184.052, 200.0], ["M9", 184.052, 208.0], ["M9", 224.052, 50.0], ["M9", 224.052, 58.0],
+  ["M9", 224.052, 66.0], ["M9", 234.052, 50.0], ["M9", 234.052, 58.0], ["M9", 234.052, 66.0], ["M9", 224.052, 100.0], ["M9", 224.052, 108.0],
+  ["M9", 224.052, 116.0], ["M9", 234.052, 100.0], ["M9", 234.052, 108.0], ["M9", 234.052, 116.0], ["M9", 224.052, 150.0], ["M9", 224.052, 158.0],
+  ["M9", 224.052, 166.0], ["M9", 234.052, 150.0], ["M9", 234.052, 158.0], ["M9", 234.052, 166.0], ["M9", 224.052, 200.0], ["M9", 224.052, 208.0],
+  ["M9", 234.052, 200.0], ["M9", 234.052, 208.0], ["M9", 274.052, 50.0], ["M9", 274.052, 58.0], ["M9", 274.052, 66.0], ["M9", 284.052, 50.0],
+  ["M9", 284.052, 58.0], ["M9", 284.052, 66.0], ["M9", 274.052, 100.0], ["M9", 274.052, 108.0], ["M9", 274.052, 116.0], ["M9", 284.052, 100.0],
+  ["M9", 284.052, 108.0], ["M9", 284.052, 116.0], ["M9", 274.052, 150.0], ["M9", 274.052, 158.0], ["M9", 274.052, 166.0], ["M9", 284.052, 150.0],
+  ["M9", 284.052, 158.0], ["M9", 284.052, 166.0], ["M9", 274.052, 200.0], ["M9", 274.052, 208.0], ["M9", 284.052, 200.0], ["M9", 284.052, 208.0],
 ]
 
 # MACROS
