@@ -219,10 +219,55 @@ clock-report-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 	fi
 	grep -E '^FAIL' build/clock_report/placed.log | head -5
 
+# SLVT SHARE AND UTILIZATION
+# On the routed layout; the self-test swaps its cells to SLVT and must fail.
+.PHONY: check-layout
+check-layout: $(FINAL_DIR)/$(DESIGN).gds
+	LAYOUT_DB=$(RESULTS)/6_final.odb $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(FINAL_DIR)/check_layout.log
+
+.PHONY: check-layout-self-test
+check-layout-self-test: $(FINAL_DIR)/$(DESIGN).gds
+	mkdir -p build/check_layout
+	if LAYOUT_SELF_TEST=1 LAYOUT_DB=$(RESULTS)/6_final.odb $(PNR_RUN) scripts/check_layout.tcl \
+	  > build/check_layout/self_test.log 2>&1; then \
+	  echo "layout check passed a layout of SLVT cells"; exit 1; \
+	fi
+	grep -E '^FAIL' build/check_layout/self_test.log
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, parasitics, scan chains and clock insertion as
+# the flow wrote them, a timing model for each corner in a session of its own,
+# and the resolved SDC of each mode.
+VIEWS_DIR := build/views
+VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST
+view_libs = $$(sed -n 's/^$(1)_LIB_FILES: //p' $(FLOW_DIR)/settings.txt)
+view_run = VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(PNR_RUN) scripts/write_views.tcl
+
+.PHONY: views
+views: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef \
+	  $(FINAL_DIR)/scan_chains.tsv $(VIEWS_DIR)/
+	if [ -f $(FINAL_DIR)/clock_insertion.rpt ]; then cp $(FINAL_DIR)/clock_insertion.rpt $(VIEWS_DIR)/; fi
+	VIEW_KIND=lef VIEW_OUT=$(VIEWS_DIR)/$(DESIGN).lef VIEW_SDC=$(FLOW_SDC) VIEW_LIBS="$(call view_libs,SLOW)" \
+	  $(view_run) > $(VIEWS_DIR)/logs/lef.log 2>&1
+	set -- $(VIEW_CORNERS); while [ $$# -gt 0 ]; do \
+	  VIEW_KIND=liberty VIEW_OUT=$(VIEWS_DIR)/$(DESIGN)_$$1.lib VIEW_LIBRARY=$(DESIGN)_$$1 VIEW_CELL=$(DESIGN) \
+	    VIEW_SDC=$(FLOW_SDC) VIEW_LIBS="$$(sed -n "s/^$$2_LIB_FILES: //p" $(FLOW_DIR)/settings.txt)" \
+	    $(view_run) > $(VIEWS_DIR)/logs/liberty_$$1.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/liberty_$$1.log; exit 1; }; \
+	  shift 2; \
+	done
+	for mode in $(CLOCK_MODES); do \
+	  VIEW_KIND=sdc VIEW_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEW_SDC=constraints/$$mode.sdc \
+	    VIEW_CORNERS="ss {$(call view_libs,SLOW)} tt {$(call view_libs,TYPICAL)} ff {$(call view_libs,FAST)}" \
+	    $(view_run) > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)
+
 # FLOW SETTINGS
 # As ORFS resolves them, for the scripts that run outside its stages
 FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_KEEPOUT MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES PLATFORM_DIR
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PLATFORM_DIR
 export_settings = eval "$$(sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' $(FLOW_DIR)/settings.txt)"
 
 $(FLOW_DIR)/settings.txt: FORCE
@@ -259,10 +304,10 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-# Lock, design, bench and mutants: what needs only the sources
+# Lock, design, bench, mutants and coverage: what needs only the sources
 .PHONY: check-function
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function
 
 # Constraints and taps on the placed layout, in every mode and corner
@@ -278,9 +323,9 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
-	for check in clock-report clock-report-self-test check-floorplan controller-sim scan-shift-sim \
-	  reset-x-sim; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in clock-report clock-report-self-test check-layout check-layout-self-test check-floorplan \
+	  controller-sim scan-shift-sim reset-x-sim views; do \
 	  $(MAKE) $$check NETLIST=$(FINAL_DIR)/$(DESIGN).v || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
