@@ -85,7 +85,9 @@ test_so            out 16    scan chain outputs
 ================== === ===== ===========================================================
 
 Scan chains 0 to 13 are in the clk_pix domain, 14 in clk_bond and 15 in pclk.
-Their order and polarity are written out with the netlist.
+Their order and polarity are written out with the netlist. Each ``test_so`` bit
+is gated by ``test_se`` in the routed netlist, so it is low whenever
+``test_se`` is low.
 
 Test protocol
 ~~~~~~~~~~~~~

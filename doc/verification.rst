@@ -58,6 +58,37 @@ by it. The test inputs change 1 ns after a rising edge of ``scan_clk``, as the
 interface's test protocol asks. During capture the bench counts the changes
 of the raster outputs instead, and each change passes one beat.
 
+The RTL has no scan chains, while the routed netlist has sixteen, whose flops
+hold the functional state and lose it at the first shift cycle. The
+``test_modes`` run therefore finds out which design it drives. With
+``raster_ready`` low it shifts random bits into ``test_si`` and looks for each
+chain's length and polarity at ``test_so``, taking a length only when at least
+64 later samples match. Either all 16 chains pass data or ``test_so`` stays low
+for 1,024 cycles, and anything else fails the run, unknown bits included. On a
+design with chains every ``test_so`` bit in shift is compared with the bit that
+entered its chain, each capture is unloaded in full, and no raster beat,
+register or bond beat is compared with the model until the three resets that
+end the run. The checks that the chained netlist replaces are listed below.
+
+======================================================== ==============================================
+check on the RTL and the synthesized netlist             on the routed netlist with chains
+======================================================== ==============================================
+one raster beat per ``scan_clk`` cycle in shift,         per-bit chain compare and output timing
+compared with the model
+raster beat held while ``raster_ready`` is low, in shift per-bit chain compare and output timing
+APB reads in shift compared with the model               a read held open for 40 cycles, timing only
+bond beats in shift and capture taken by the model       random bond inputs must not disturb the chains
+exactly two raster output changes in the pixel capture,  at most two changes, and at least one changed
+both beats compared                                      bit in the pixel chains
+``raster_valid`` stays high in capture                   not checked
+rows continue from the state before test mode            all three resets, then a fresh checked stretch
+======================================================== ==============================================
+
+On the chained netlist a controller that gave one or three pulses in a
+capture would not be caught by this run (the controller simulation and the RTL
+path check exactly two). The changed-bit checks rest on random chain contents,
+and chains longer than 960 flops make the run fail.
+
 At quiet points (bond idle, all expected beats received) the bench reads
 STATUS, CONTROL, TABLE_COUNT and the four counters and compares them with the
 model, and checks ``apb_irq`` against the enabled status bits. A run stops
@@ -157,16 +188,23 @@ Runs
      - The old table stops at once, the new one starts at the next frame start,
        and a write after the enable but before the frame start is used.
    * - ``test_modes``
-     - Row 0 waits at the port while row 1 arrives. Shift with ready high and
-       APB reads, bond beats one per ``scan_clk`` cycle, 200 ns with
-       ``scan_clk`` parked, a capture of the pixel domain with a bond beat
-       waiting, a capture of the bond domain, shift again and back to
-       functional mode.
+     - Row 0 waits at the port while row 1 arrives. A chain search of up to
+       1,024 shift cycles. Shift with ready high and APB reads, bond beats one
+       per ``scan_clk`` cycle, 200 ns with ``scan_clk`` parked, a capture of
+       the pixel domain with a bond beat waiting, a capture of the bond
+       domain, shift again and back to functional mode. With chains the same
+       shift, park and captures with random bond inputs and a read held open.
+       Then all three resets, a new table and two rows.
      - In shift one raster beat per ``scan_clk`` cycle, outputs and
        apb_pready moving only at rising edges of ``scan_clk``, and nothing
        while it is parked. Two changes of the raster outputs in the pixel
        capture and none in the bond capture; the bond beat taken twice by the
-       bond capture and not at all by the pixel capture.
+       bond capture and not at all by the pixel capture. ``test_so`` low while
+       ``test_se`` is low, and capture changes within 16 ns of the closing
+       edge. With chains, the unselected fast domain's chains unchanged by a
+       capture and the selected one's changed, at most two raster output
+       changes in the pixel capture and none in the bond capture. After the
+       resets, every beat and register matches the model.
 
 Walker catch-up
 ~~~~~~~~~~~~~~~
@@ -243,8 +281,8 @@ run                 simulated     Verilator wall time
 ``rows``            165 µs        1.86 s
 ``resets``          27 µs         0.32 s
 ``table_reload``    34 µs         0.42 s
-``test_modes``      13 µs         0.15 s
-all runs                          9.5 s
+``test_modes``      33 µs         0.45 s
+all runs                          10.4 s
 =================== ============= ========================
 
 The ``rows`` run spends 130 µs of its time on the row that is 65,540 beats
