@@ -234,6 +234,14 @@ check-layout-self-test: $(FINAL_DIR)/$(DESIGN).gds
 	fi
 	grep -E '^FAIL' build/check_layout/self_test.log
 
+# LAYOUT PICTURE
+# Placed cells and macros of the routed layout, without fill and taps
+PYTHON_EXE ?= python3
+
+.PHONY: picture
+picture: $(FINAL_DIR)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).png
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, parasitics, scan chains and clock insertion as
 # the flow wrote them, a timing model for each corner in a session of its own,
@@ -325,7 +333,7 @@ signoff:
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in clock-report clock-report-self-test check-layout check-layout-self-test check-floorplan \
-	  controller-sim scan-shift-sim reset-x-sim views; do \
+	  controller-sim scan-shift-sim reset-x-sim views picture; do \
 	  $(MAKE) $$check NETLIST=$(FINAL_DIR)/$(DESIGN).v || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed

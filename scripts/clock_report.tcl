@@ -1,12 +1,15 @@
 # TARGETS
 # From the specification's Clocks and modes section, at the slow corner. Each
-# is held in the modes named with it. The check exits 1 on a miss and 2 if it
-# cannot run.
+# clock is reported in the modes under report, its insertion targets are held
+# in those under modes, and its skew limit in every mode reported. pclk and
+# scan_clk have no targets. The check exits 1 on a miss and 2 if it cannot run.
 set targets {
-  clk_pix {modes {func capture} all {280 350} mean {310 330} flops {305 345} macros {285 315}}
-  clk_bond {modes {func shift capture} all {0 350}}
+  clk_pix {report {func shift capture} modes {func capture} all {280 350} mean {310 330} flops {305 345}
+    macros {285 315} skew 80}
+  clk_bond {report {func shift capture} modes {func shift capture} all {0 350} skew 80}
+  pclk {report {func}}
+  scan_clk {report {shift capture}}
 }
-set max_skew 80.0
 set mode $::env(CLOCK_MODE)
 
 set failures 0
@@ -85,6 +88,9 @@ set report [open $::env(CLOCK_REPORT) w]
 puts $report [format "%-8s %-9s %-6s %6s %8s %8s %8s %8s" mode clock kind sinks min mean max skew]
 
 dict for {clock target} $targets {
+  if {$mode ni [dict get $target report]} {
+    continue
+  }
   if {[llength [get_clocks -quiet $clock]] == 0} {
     fail "$mode: no clock $clock"
     continue
@@ -143,18 +149,33 @@ dict for {clock target} $targets {
   }
   dict set times all $all
 
+  # scan_clk by functional domain: the fast clock that also reaches the pin,
+  # or the pclk domain where neither does
+  set kinds {flops macros all}
+  if {$clock eq "scan_clk"} {
+    set kinds {pix bond pclk all}
+    foreach pin [concat $flops $macros] {
+      set reached [lmap found [get_property $pin clocks] {get_name $found}]
+      set domain [expr {"clk_pix" in $reached ? "pix" : ("clk_bond" in $reached ? "bond" : "pclk")}]
+      set time [insertion $pin $clock]
+      if {$time ne ""} {
+        dict lappend times $domain $time
+      }
+    }
+  }
+
   # Report and targets
-  set held [expr {$mode in [dict get $target modes]}]
-  foreach kind {flops macros all} {
-    if {![llength [dict get $times $kind]]} {
+  set held [expr {[dict exists $target modes] && $mode in [dict get $target modes]}]
+  foreach kind $kinds {
+    if {![dict exists $times $kind] || ![llength [dict get $times $kind]]} {
       continue
     }
     lassign [summary [dict get $times $kind]] low mean high
     set skew [expr {$high - $low}]
     puts $report [format "%-8s %-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $mode $clock $kind \
       [llength [dict get $times $kind]] $low $mean $high $skew]
-    if {$kind eq "all" && $skew > $max_skew} {
-      fail "$mode: $clock skew [format %.1f $skew] ps, over $max_skew ps"
+    if {$kind eq "all" && [dict exists $target skew] && $skew > [dict get $target skew]} {
+      fail "$mode: $clock skew [format %.1f $skew] ps, over [dict get $target skew] ps"
     }
     if {!$held || ![dict exists $target $kind]} {
       continue

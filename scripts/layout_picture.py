@@ -24,10 +24,16 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.load_layout(def_file, options, False)
 layout = view.cellview(0).layout()
 top = layout.top_cell()
+
+# Fill, decap and tap cells of a routed layout would hide the placement.
+physical = re.compile(r"(FILLER|DECAP|TAPCELL)")
+for instance in list(top.each_inst()):
+    if physical.match(instance.cell.name):
+        instance.delete()
 
 # Core area from the rows
 row_height = 270
