@@ -293,7 +293,8 @@ Coverage
 
 The sign-off coverage check counts the lines and branches of the RTL reached
 by all runs together. Two additions raised the branches from 324 of 329
-(98.5%) to 328 of 329 (99.7%). Lines were already all reached (754 of 754).
+(98.5%) to 328 of 329 (99.7%). Lines were already all reached. In run route03
+the RTL of the freeze gave 771 of 771 lines and 335 of 337 branches (99.4%).
 
 ================================================ ============= ============
 branches reached                                 RTL unit      run
@@ -305,11 +306,13 @@ record of a row opened and closed by one entry   frame banks   ``overflow``
 The second line covers three branches, the row number, first-row mark and
 fill tag that a closing row takes from its entry when no row is open.
 
-The one branch left is the wrap of the fill tag from 65,534 to 0. A tag is
-taken by every row that opens, and every row closed takes 1,024 raster cycles,
-so the wrap needs about 65 ms of simulated time, far more than the runs can
-spend. It is reachable from the ports, so it is left open rather than
-excluded, and there are no coverage exclusions.
+Two branches are left. One is the wrap of the fill tag from 65,534 to 0. A
+tag is taken by every row that opens, and every row closed takes 1,024 raster
+cycles, so the wrap needs about 65 ms of simulated time, far more than the runs
+can spend. It is reachable from the ports, so it is left open rather than
+excluded. The other is the clamp on slot reads in ``transpose_correct``, which
+only a slot pointer that has not been reset can take. It is excluded in the
+sign-off configuration with that reason, the only coverage exclusion.
 
 The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
 control logic. Three more were proved equivalent and one was set aside as a
@@ -331,7 +334,8 @@ FIFO macro read enable stuck at 1                            not drawn again
 Gate-level checks
 -----------------
 
-Two short checks run on the last netlist of the flow, now the placed one, with
+Two short checks run on the last netlist of the flow (the placed one in CI,
+the routed one in ``make signoff``), with
 the kit's cell models and our macro models. Both simulate in four states with
 path delays and timing checks off, so every flop and macro word starts
 unknown. The kit ships models of its RVT cells only, so each LVT and SLVT cell

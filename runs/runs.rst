@@ -99,3 +99,13 @@ its own in this folder.
      - not run
      - 36,930
      - 6,046
+   * - route03
+     - b541c2f
+     - GDS, full sign-off from a clean build
+     - +87.4 (SS, all modes)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 39,987 placed
+     - 6,155

@@ -140,3 +140,9 @@ reason = "capture domain selects from the tester, held through a pattern and tak
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word; the interface ignores the byte address bits"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "transpose_correct"
+text = ["return (slot > LAST_SLOT) ? LAST_SLOT : slot;"]
+reason = "a slot pointer holds a code past the last slot only before its reset; the clamp keeps the netlist and the RTL equal from such a state, which no simulation after reset reaches"

@@ -7,13 +7,17 @@ it into clk_pix through a FIFO of four register-file macros, flags pixels from
 a SEC-DED defect table and the bond parity, buffers a cluster row in eight
 256×256 SRAM banks and sends raster lines of 16 pixels a cycle to the ISP,
 with each flagged pixel replaced by the median of its same-color neighbors.
-The block is flat: 37,059 placed cells and 14 SRAM macros in a 314 × 209 µm core.
+The block is flat: 39,987 placed cells (33,043 from synthesis) and 14 SRAM
+macros in a 314 × 209 µm core.
 
-![Placed layout](runs/place05.png)
+![Routed layout](runs/route03.png)
 
-The placed layout of run place05 (scripts/layout_picture.py draws it from the
-placed DEF): the defect tables and the FIFO row in the west band, and the two
-bank quads, each around its logic channel. The block is routed but **not signed off**.
+The routed layout of run route03 (scripts/layout_picture.py draws its placed
+cells and macros from the final DEF, without fill and taps): the defect tables
+and the FIFO row in the west band, and the two bank quads, each around its
+logic channel. Run route03 ended with every check of the sign-off command
+passing except two that the run's own commit left open (the test_modes run on
+the routed netlist and the record), which later commits closed; see Status.
 
 ## Targets
 
@@ -22,57 +26,88 @@ kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_pix setup at SS, 5% OCV, placed | 0 ps | +3.3 ps, ideal clocks | place06 |
-| clk_bond, pclk setup at SS | 0 ps | met at placement, ideal clocks | place05 |
-| setup, every mode, SS, routed | 0 ps | +75.5 ps | route02 |
-| hold at SS and FF, routed | 0 ps | +7.6 ps (FF) | route02 |
-| clk_pix insertion, func and capture | 280 to 350 ps | 269.4 to 325.8 ps (macros below the floor) | route01 |
-| clk_bond insertion | at most 350 ps | 137.4 to 169.8 ps | route01 |
-| skew per domain | at most 80 ps | clk_pix 56.4 ps, clk_bond 32.3 ps | route01 |
-| SLVT share of cells | at most 25% | 1.0% placed | place06 |
-| outline | about 3:2 | 314.3 × 209.2 µm core, 1.50 | place05 |
-| starting utilization | 53% | 53.1% (54.9% placed) | place05 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check | place05 |
-| static IR drop per rail | 3% | 3.12% (VSS), missed | route02 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | bench workload |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | bench workload |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | controller-sim |
-| planned size | about 50,000 cells | 37,059 at READ_WINDOW 3 (30,992 at 2) | place05, place04 |
+| setup, every mode, SS, 5% OCV | 0 ps | +87.4 ps | route03 |
+| hold at SS and FF, every mode | 0 ps | +24.5 ps (SS), +6.3 ps (FF) | route03 |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 306.7 to 329.9 ps, macros 287.2 to 293.3 ps | route03 |
+| clk_pix mean insertion | near 320 ps | 315.5 ps | route03 |
+| clk_bond insertion | at most 350 ps | 133.1 to 173.6 ps | route03 |
+| skew per domain, every mode | at most 80 ps | clk_pix 42.7 ps, clk_bond 40.5 ps | route03 |
+| SLVT share of cells | at most 25% | 3.4% | route03 |
+| outline | about 3:2 | 314.2 × 209.2 µm core, 1.50 | route03 |
+| starting utilization | 53% | 53.1% (54.9% placed, 55.1% routed) | route03 |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route03 |
+| static IR drop per rail | 3% | VDD 2.94%, VSS 2.78% | route03 |
+| power, workload, TT | none | 98.8 mW, 78.3 mW of it in the macros (estimate) | route03 |
+| raster time per row, ready high | 1,024 cycles | 1,024 | route03 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | route03 |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | route03 |
+| coverage | 90% of lines and branches | lines 100%, branches 99.4% | route03 |
+| planned size | about 50,000 cells | 39,987 placed at READ_WINDOW 3 (30,992 at 2) | route03, place04 |
 
-The bench figures come from `signoff run --only bench` on commit fa4d319.
-Mutants: 30 of 30 and 20 of 20 caught; coverage: lines 100%, branches 99.7%
-(doc/verification.rst).
+Route03 ran `make signoff` on a clean clone of commit b541c2f. Mutants: 30 of
+30 and 20 of 20 caught (doc/verification.rst). The design is flat, so there is
+no partition to time against the top and no flat-timing script; sign-off times
+the whole block.
 
 ## Status
 
-- Done: the specification and interface, the reference model, the full RTL
-  at READ_WINDOW 3, the testbench with its mutants and coverage, constraints for
-  func, shift and capture, and the flow through placement with scan chains,
-  the floorplan and scan check, equivalence of the placed netlist, and the
-  early sign-off in every mode and corner.
-- Routed: clock trees, routing, fill and GDS, and two full sign-off runs
-  (route01, route02), both SIGNOFF FAIL. The misses stand in signoff/pending
-  with their figures: the test_modes run on the final netlist, one reset
-  crossing, IR drop on VSS, two port buffers, the bond inputs' late budget,
-  shift and capture crossings, and the unrecorded figures.
-- Open: closing those misses, the scan shift and reset simulations on the
-  routed netlist (they run on the placed one), RTL freeze and the hand-off
-  views.
+- Done: the specification and interface, the reference model, the full RTL at
+  READ_WINDOW 3, the testbench with its mutants and coverage, constraints for
+  func, shift and capture, and the flow from synthesis to GDS with scan
+  chains, clock trees from our own hooks, routing, fill and the hand-off views.
+- Route03 passed every check of the sign-off command but two, both of which
+  are closed in later commits: the test_modes run on the routed netlist
+  (the bench now finds the scan chains, commit 2f1258e) and the record, which
+  route03 wrote to runs/signoff.csv. The project's own checks (clock
+  insertion, SLVT and utilization, floorplan and scan, controller, scan shift
+  and reset simulations, views) all passed in route03.
+- RTL freeze: the RTL (rtl/ and the macro models in macros/) is frozen at
+  commit 36bdd21. A later RTL change names in its commit message the report,
+  review item or failing test that calls for it. Coverage runs in CI.
 - Known gaps: the fill-tag wrap after 65,535 rows is not reached by the bench;
-  the row-1535 keys are tested against lower rows that share their low bits, not
-  on row 1535 itself; setup is judged in the functional mode only during
-  placement.
+  the row-1535 keys are tested against lower rows that share their low bits,
+  not on row 1535 itself; on the routed netlist the test_modes run bounds the
+  capture pulses (at most two output changes) rather than counting exactly
+  two; the sign-off DRC deck runs on 141 of 704 windows per run; three compare
+  points of the RTL check (u_defect_walker.event_parity[3:1]) rest on random
+  simulation, not a proof.
+
+## Hand-off views
+
+`make views` writes them to build/views from the routed database.
+
+| view | file |
+|---|---|
+| GDS | readout_slice.gds |
+| abstract | readout_slice.lef |
+| timing model, SS, TT and FF, each from a session of its own | readout_slice_ss.lib, readout_slice_tt.lib, readout_slice_ff.lib |
+| netlist with scan chains | readout_slice.v |
+| chain order and polarity | scan_chains.tsv |
+| parasitics | readout_slice.spef |
+| constraints of each mode, resolved on the routed layout | readout_slice_func.sdc, readout_slice_shift.sdc, readout_slice_capture.sdc |
+| clock insertion and skew per domain and mode | clock_insertion.rpt |
+
+The timing models leave out the ports' driving cells, which the top supplies.
+The macros' timing is typical only, so the models' macro paths are estimates.
 
 ## Test command
 
     make ci
 
-It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants,coverage`,
 the controller simulation, the flow through placement with its floorplan and scan
 check and the equivalence of the placed netlist with the RTL, the scan shift and
 reset simulations on the placed netlist, and `signoff run --early` on the placed
-layout. `.ci/run` calls it. `make signoff` rebuilds to GDS from a clean build
-and runs the whole sign-off with the project's own checks; it runs outside CI.
+layout. `.ci/run` calls it.
+
+`make signoff` rebuilds every stage from a clean build to GDS and runs the whole
+sign-off command, then the project's own checks on the routed layout: clock
+insertion and skew per domain and mode (`clock-report`, with a self-test that
+must fail on the placed layout), SLVT share and utilization (`check-layout`,
+with a self-test that must fail on an all-SLVT copy), the floorplan and scan
+check, the controller simulation, the scan shift and four-state reset
+simulations on the routed netlist, the hand-off views and the layout picture.
+It takes about 50 minutes on 8 threads and runs outside CI.
 
 ## Layout of the repository
 
