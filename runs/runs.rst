@@ -109,3 +109,13 @@ its own in this folder.
      - 0
      - 39,987 placed
      - 6,155
+   * - route04
+     - 20676b8
+     - GDS, full sign-off from a clean build, SIGNOFF PASS
+     - +87.4 (SS, all modes)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 39,987 placed
+     - 6,155

@@ -12,12 +12,13 @@ macros in a 314 × 209 µm core.
 
 ![Routed layout](runs/route03.png)
 
-The routed layout of run route03 (scripts/layout_picture.py draws its placed
-cells and macros from the final DEF, without fill and taps): the defect tables
-and the FIFO row in the west band, and the two bank quads, each around its
-logic channel. Run route03 ended with every check of the sign-off command
-passing except two that the run's own commit left open (the test_modes run on
-the routed netlist and the record), which later commits closed; see Status.
+The routed layout of runs route03 and route04, which built it from the same
+flow files with the same figures and the same picture
+(scripts/layout_picture.py draws its placed cells and macros from the final
+DEF, without fill and taps): the defect tables and the FIFO row in the west
+band, and the two bank quads, each around its logic channel. Run route04,
+`make signoff` from a clean build of commit 20676b8, ended in SIGNOFF PASS
+with every check of the sign-off command passing (runs/route04.rst).
 
 ## Targets
 
@@ -26,28 +27,28 @@ kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +87.4 ps | route03 |
-| hold at SS and FF, every mode | 0 ps | +24.5 ps (SS), +6.3 ps (FF) | route03 |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 306.7 to 329.9 ps, macros 287.2 to 293.3 ps | route03 |
-| clk_pix mean insertion | near 320 ps | 315.5 ps | route03 |
-| clk_bond insertion | at most 350 ps | 133.1 to 173.6 ps | route03 |
-| skew per domain, every mode | at most 80 ps | clk_pix 42.7 ps, clk_bond 40.5 ps | route03 |
-| SLVT share of cells | at most 25% | 3.4% | route03 |
-| outline | about 3:2 | 314.2 × 209.2 µm core, 1.50 | route03 |
-| starting utilization | 53% | 53.1% (54.9% placed, 55.1% routed) | route03 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route03 |
-| static IR drop per rail | 3% | VDD 2.94%, VSS 2.78% | route03 |
-| power, workload, TT | none | 98.8 mW, 78.3 mW of it in the macros (estimate) | route03 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | route03 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | route03 |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | route03 |
-| coverage | 90% of lines and branches | lines 100%, branches 99.4% | route03 |
-| planned size | about 50,000 cells | 39,987 placed at READ_WINDOW 3 (30,992 at 2) | route03, place04 |
+| setup, every mode, SS, 5% OCV | 0 ps | +87.4 ps | route04 |
+| hold at SS and FF, every mode | 0 ps | +24.5 ps (SS), +6.3 ps (FF) | route04 |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 306.7 to 329.9 ps, macros 287.2 to 293.3 ps | route04 |
+| clk_pix mean insertion | near 320 ps | 315.5 ps | route04 |
+| clk_bond insertion | at most 350 ps | 133.1 to 173.6 ps | route04 |
+| skew per domain, every mode | at most 80 ps | clk_pix 42.7 ps, clk_bond 40.5 ps | route04 |
+| SLVT share of cells | at most 25% | 3.4% | route04 |
+| outline | about 3:2 | 314.2 × 209.2 µm core, 1.50 | route04 |
+| starting utilization | 53% | 53.1% (54.9% placed, 55.1% routed) | route04 |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route04 |
+| static IR drop per rail | 3% | VDD 2.94%, VSS 2.78% | route04 |
+| power, workload, TT | none | 98.8 mW, 78.3 mW of it in the macros (estimate) | route04 |
+| raster time per row, ready high | 1,024 cycles | 1,024 | route04 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | route04 |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | route04 |
+| coverage | 90% of lines and branches | lines 100%, branches 99.7% | route04 |
+| planned size | about 50,000 cells | 39,987 placed at READ_WINDOW 3 (30,992 at 2) | route04, place04 |
 
-Route03 ran `make signoff` on a clean clone of commit b541c2f. Mutants: 30 of
-30 and 20 of 20 caught (doc/verification.rst). The design is flat, so there is
-no partition to time against the top and no flat-timing script; sign-off times
-the whole block.
+Route04 ran `make signoff` on a clean clone of commit 20676b8 and ended in
+SIGNOFF PASS. Mutants: 30 of 30 and 20 of 20 caught (doc/verification.rst).
+The design is flat, so there is no partition to time against the top and no
+flat-timing script; sign-off times the whole block.
 
 ## Status
 
@@ -55,12 +56,13 @@ the whole block.
   READ_WINDOW 3, the testbench with its mutants and coverage, constraints for
   func, shift and capture, and the flow from synthesis to GDS with scan
   chains, clock trees from our own hooks, routing, fill and the hand-off views.
-- Route03 passed every check of the sign-off command but two, both of which
-  are closed in later commits: the test_modes run on the routed netlist
-  (the bench now finds the scan chains, commit 2f1258e) and the record, which
-  route03 wrote to runs/signoff.csv. The project's own checks (clock
-  insertion, SLVT and utilization, floorplan and scan, controller, scan shift
-  and reset simulations, views) all passed in route03.
+- Route04 (commit 20676b8) is signed off: SIGNOFF PASS in func, shift and
+  capture at SS, TT and FF, with signoff/pending empty. The project's own
+  checks (clock insertion, SLVT and utilization, floorplan and scan,
+  controller, scan shift and reset simulations, views) all passed in the same
+  run. Route03, the run before it, failed only the test_modes run on the
+  routed netlist and the record; the bench fix (commit 2f1258e) and route03's
+  record closed both.
 - RTL freeze: the RTL (rtl/ and the macro models in macros/) is frozen at
   commit 36bdd21. A later RTL change names in its commit message the report,
   review item or failing test that calls for it. Coverage runs in CI.
@@ -70,7 +72,10 @@ the whole block.
   capture pulses (at most two output changes) rather than counting exactly
   two; the sign-off DRC deck runs on 141 of 704 windows per run; three compare
   points of the RTL check (u_defect_walker.event_parity[3:1]) rest on random
-  simulation, not a proof.
+  simulation, not a proof; the scan_clk tree reaches the pclk domain's flops
+  over 131.8 ps, for which no target is set (its shift paths pass hold).
+- The locked size limit plans 100,000 cells, twice the requirements' "about
+  50,000"; the block's 39,987 placed cells pass under either.
 
 ## Hand-off views
 
