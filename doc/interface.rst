@@ -92,17 +92,20 @@ is gated by ``test_se`` in the routed netlist, so it is low whenever
 Test protocol
 ~~~~~~~~~~~~~
 
-``test_mode`` is static during a test. ``test_se``, ``test_occ_pix`` and
-``test_occ_bond`` change within 4.0 ns after a rising edge of ``scan_clk``, so
-they are stable at the falling edge that follows, and ``scan_clk`` idles low.
+``test_mode`` is static during a test and ``scan_clk`` idles low. The tester
+changes ``test_se``, ``test_occ_pix``, ``test_occ_bond``, ``test_si`` and the
+three resets only within 4.0 ns after a rising edge of ``scan_clk``, and samples
+``test_so`` at least 4.0 ns before the next one.
 
 * Shift. With ``test_se`` high, every domain is clocked by ``scan_clk``; the
   fast clocks do not reach the domains.
-* Capture of a fast domain. ``test_se`` falls in the high phase of a
-  ``scan_clk`` pulse; that pulse's falling edge closes the scan_clk gates. Within
-  16 ns after that falling edge, each fast domain whose ``test_occ_*`` is high
-  gets exactly two pulses of its own clock, on consecutive edges, and no other
-  pulse. ``scan_clk`` must not pulse again until ``test_se`` has risen.
+* Capture of a fast domain. ``test_occ_pix`` and ``test_occ_bond`` are set at
+  least one ``scan_clk`` period before the pulse in which ``test_se`` falls, and
+  held until ``test_se`` has risen again. ``test_se`` falls in the high phase of
+  a ``scan_clk`` pulse; that pulse's falling edge closes the scan_clk gates.
+  Within 16 ns after that falling edge, each fast domain whose ``test_occ_*`` is
+  high gets exactly two pulses of its own clock, on consecutive edges, and no
+  other pulse. ``scan_clk`` must not pulse again until ``test_se`` has risen.
 * Capture of the pclk domain. The pclk domain is clocked by ``scan_clk``
   whenever ``test_mode`` is high; its capture pulses are ``scan_clk`` pulses
   with ``test_se`` low, with both ``test_occ_*`` low.
@@ -110,7 +113,39 @@ they are stable at the falling edge that follows, and ``scan_clk`` idles low.
   least 16 ns after the closing edge; that pulse's falling edge opens the
   scan_clk gates, so shifting starts with the next pulse.
 * In test mode the domain resets follow their ports directly and have no effect
-  on the clock controllers.
+  on the clock controllers. A reset may change in the same ``scan_clk`` period
+  as ``test_se``.
+
+Each clock controller samples the scan gate enable from ``test_se`` on the
+falling edge of ``scan_clk``, takes it through a two-flop synchronizer on its
+fast clock, and opens its fast gate for the second and third edges after the
+synchronizer has seen it fall. The first capture pulse can therefore come three
+fast periods after the falling edge, at the earliest 5.0 + 3 × 0.941 = 7.82 ns
+after the rising edge in which ``test_se`` fell (clk_pix) or 5.0 + 3 × 2.0 =
+11.0 ns (clk_bond). The times below count from the rising edge of ``scan_clk``
+at the port, after which the input changes. They are the block's budgets in
+shift and capture, and the constraints hold them.
+
+=============================== ======== ==================================================
+input, to                       settled  at the
+=============================== ======== ==================================================
+test_se, every scan enable pin  7.82 ns  first clk_pix capture pulse; the next shift edge
+                                         at 10 ns times a rise
+test_se, the clock controllers  5.0 ns   falling edge that samples the scan gate enable
+test_si, the chain heads        10 ns    next shift edge
+a reset, its clk_pix domain     7.82 ns  first clk_pix capture pulse
+a reset, its clk_bond domain    11.0 ns  first clk_bond capture pulse
+a reset, a domain on scan_clk   10 ns    next ``scan_clk`` edge
+test_occ_pix, its controller    4.94 ns  end of one clk_pix period after the change
+test_occ_bond, its controller   6.0 ns   end of one clk_bond period after the change
+=============================== ======== ==================================================
+
+A select changes at least one ``scan_clk`` period ahead of the pulse in which
+``test_se`` falls, so its scan gate enable falls 15.0 ns or more after the edge
+that the select's row counts from, and the select has been settled at its
+synchronizer for at least 9 ns. Its controller then sees the select before it
+sees the enable fall, so a selected domain gets its two pulses and a deselected
+one none.
 
 Bond beats and rows
 -------------------
