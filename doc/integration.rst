@@ -1,60 +1,404 @@
 Integration notes
 =================
 
-These notes are for the chip-level team that places two readout slices on the
-logic die. Ports, registers and protocols are in the interface description;
-this page covers what the top must provide and what it gets.
+The readout slice is a hard block of the stacked sensor's logic die. It takes
+the hybrid-bond stream of one 4,096-column half of the 8,192 × 6,144 array on
+its north edge and sends raster lines of 16 pixels per clk_pix cycle to the ISP
+from its south edge. Two slices sit on the die, one per half. The block is
+flat, routed to GDS and signed off in run route04 (commit 20676b8, SIGNOFF PASS
+in func, shift and capture at SS, TT and FF).
 
-Placement and pins
-------------------
-
-The block is a hard macro of about 312 × 208 µm with its long edges north and
-south. The bond bus and ``clk_bond`` enter on the north edge, in bus order, to
-meet the bond-field strip. The raster bus leaves on the south edge in bus
-order, toward the ISP. Clocks, resets, APB and test ports are on the west edge.
-Signals use M1 to M7. The block's power grid has its top mesh on M8 and M9,
-which the die's grid joins from above.
-
-Clocks
-------
-
-* ``clk_pix`` comes from the logic die's PLL. The ISP is built to 320 ps of
-  insertion, and the block's tree is balanced to 280 to 350 ps, mean near
-  320 ps, to every flop and macro in func and capture. Raster port delays count
-  from that mean arrival.
-* ``clk_bond`` comes with the bond bus from the pixel die, which launches data on
-  the clock edge at our port. The block pads its bond inputs for hold against
-  the whole insertion of its own tree, so the top must not add latency to
-  ``clk_bond`` ahead of the port without the same delay on the bus.
-* ``pclk`` and ``scan_clk`` are 100 MHz with no insertion target.
-* In test mode the top drives ``clk_bond`` from its PLL. Each fast domain has
-  its own clock controller at the root of its tree, which gives the two capture
-  pulses. The top supplies no at-speed pulses of its own.
-
-Resets
-------
-
-The three reset ports are asynchronous and active low; each is synchronized
-inside the block to its own domain. Each acts on its own domain only, with
-the outcomes given in the interface description. In test mode the ports drive
-the domain resets directly.
-
-Test
-----
-
-Sixteen scan chains, ``test_si[k]`` to ``test_so[k]``: chains 0 to 13 in
-clk_pix, 14 in clk_bond and 15 in pclk. ``test_so`` is gated by ``test_se``
-inside the block, so it is low outside shift. The chains invert, because the
-kit's scan flop has only an inverted output; the order and polarity of every
-chain are written with the netlist (``scan_chains.tsv``). The test inputs
-follow the protocol of the interface description: they change within 4 ns
-after a rising edge of ``scan_clk``.
+Ports, registers and protocols are defined in the interface description. These
+notes give what the top must deliver to the block and what it gets back. Every
+figure names the run that made it.
 
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty for each corner, the netlist, SPEF and
-the SDC of each mode) come from the routed layout. The flow ends at placement
-so far, so only the placed netlist, its DEF and the scan chain list exist. The
-SRAM macros' timing views are typical only and are derated by 10% in every
-mode, so all timing that passes through them is an estimate.
+``make views`` builds the hand-off views from the routed database. The small
+views are also kept in the repository (the committed views). The GDS, the
+netlist and the SPEF are not committed and come from ``make views`` only.
+
+================================================ ==================================================
+view                                             file
+================================================ ==================================================
+layout                                           ``readout_slice.gds``
+abstract                                         ``readout_slice.lef``
+netlist with scan chains                         ``readout_slice.v``
+parasitics                                       ``readout_slice.spef``
+constraints of each mode, resolved on the layout ``readout_slice_func.sdc``, ``_shift.sdc``,
+                                                 ``_capture.sdc``
+timing models                                    ``readout_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+scan chain order and polarity                    ``scan_chains.tsv``
+clock insertion and skew per domain and mode     ``clock_insertion.rpt``
+================================================ ==================================================
+
+Outline and pins
+----------------
+
+The block is 318.3 × 213.5 µm (core 314.2 × 209.2 µm, route04), with its long
+edges north and south. Signals use M1 to M7 and the supply mesh M8 and M9. The
+abstract blocks M1 to M9 over the whole outline, so the top routes nothing
+across the block. The block's VDD and VSS pins are its M9 straps.
+
+Pin positions of route04, in microns along the edge from the block's south-west
+corner:
+
+===== ===== =============== ================================================================
+edge  layer span            ports, in order along the edge
+===== ===== =============== ================================================================
+north M5    98.3 to 316.3   from the west: clk_bond, bond_valid, bond_code[0] to [191],
+                            bond_parity[0] to [15], bond_row_start, bond_frame_start
+south M5    98.3 to 316.3   from the west: raster_valid, raster_data[0] to [191],
+                            raster_frame_start, raster_line_start, raster_line_end,
+                            raster_ready
+west  M4    72.8 to 208.5   APB, with pclk at the north end and apb_irq at the south end
+west  M4    64.6 to 71.2    from the south: rst_apb_n, rst_bond_n, rst_pix_n, scan_clk,
+                            clk_pix
+west  M4    5.0 to 62.9     test ports, with test_mode at the north end and test_so[15] at
+                            the south end
+===== ===== =============== ================================================================
+
+Two slices
+----------
+
+Both slices are the same layout. The second is placed mirrored about its
+vertical axis (MY, FN in DEF) on the west of the pair. Its west-edge ports then
+come to its east edge, facing those of the plain slice across one channel, where
+clk_pix, the APB and the test ports can reach both slices at equal length. Both bond
+buses stay on the north edge and both raster buses on the south edge.
+
+The mirror changes the following:
+
+* Pins. The west-edge ports move to the east edge at the same heights, on M4.
+  The north and south rows keep their edge and layer but run east to west, from
+  220.0 µm (clk_bond, raster_valid) to 2.0 µm (bond_frame_start, raster_ready)
+  from the mirrored block's west edge. The top's route from the bond field
+  must follow that order.
+* Bumps. The bump points mirror with the block (see Power). On a bump lattice
+  that both slices share, the mirrored slice's origin must lie 39.82 µm east of
+  the plain slice's origin, modulo 50 µm, or the block's IR figure does not
+  hold for it.
+* Macros. Every macro flips with the block, so R0 and MY swap and so do R180
+  and MX (N and FN, S and FS in DEF). The FIFO macros, for example, become MY.
+  All three SRAM abstracts declare ``SYMMETRY X Y R90``, so every resulting
+  orientation is allowed, and each macro's pins still face its own channel.
+* Timing. The netlist, parasitics and timing models serve both slices as they
+  are.
+
+The top must check three things that no run of ours has covered. The block's
+abstract has no SYMMETRY statement, so a placer that reads it strictly allows
+the block in R0 only, and the top has to permit the mirror itself. The mirrored
+pins and M9 straps must land on the top's routing tracks and manufacturing
+grid. DRC has to be run on the mirrored instance, because our DRC ran on the
+plain layout only.
+
+Both slices return the same ID (0x5244_0100), so only the APB address tells
+them apart.
+
+Clocks
+------
+
+============ ================ ====================================== ===================================
+clock        rate             insertion in the block, route04        from the top
+============ ================ ====================================== ===================================
+``clk_pix``  1,062.5 MHz      mean 315.5 ps, flops 306.7 to          logic-die PLL, balanced with the
+                              329.9 ps, macros 287.2 to 293.3 ps,    ISP's 320 ps
+                              skew 42.7 ps
+``clk_bond`` 500 MHz          133.1 to 173.6 ps, skew 40.5 ps        pixel die, with the bond bus
+``pclk``     100 MHz          143.5 to 145.4 ps                      asynchronous
+``scan_clk`` 100 MHz          48.4 to 302.9 ps over the three        tester, parked low in func
+                              domains
+============ ================ ====================================== ===================================
+
+The ISP is built to 320 ps of clk_pix insertion and the block's tree to a mean
+of 315.5 ps (route04). The raster budgets count from that mean arrival. When the
+top feeds the block's clk_pix port and the ISP's root with equal latency from
+the PLL, the block's mean arrival is 4.5 ps ahead of the ISP's. That offset,
+and any further difference between the two branches, counts against the raster
+budgets and must be timed at the top.
+
+clk_bond comes from the pixel die with the bond bus, and the pixel die launches
+the bus on the clock edge at our port. The bond budgets therefore count from the
+clk_bond edge at the port, and the block pads its bond inputs for hold against
+its whole clk_bond tree. The top must route clk_bond and the 211 bond signals
+from the bond field to the north pins with matched delay. Delay added to
+clk_bond alone costs hold directly, and delay added to the bus alone costs
+setup.
+
+pclk and scan_clk are asynchronous to each other and to the fast clocks. In
+test modes the pclk domain runs on scan_clk and pclk is unused.
+
+The block was timed with setup and hold uncertainty of 28 and 10 ps on clk_pix,
+60 and 10 ps on clk_bond and 300 and 10 ps on pclk and scan_clk. Jitter from the
+top beyond these is not covered.
+
+In test modes both fast clocks must run freely at their functional rates,
+because each clock controller counts its capture pulses on its own fast clock.
+If the pixel die does not supply clk_bond during test, the top must.
+
+Port budgets
+------------
+
+Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
+10 fF load. The late budget of an input is when it has settled after the clock
+edge. The early budget is the earliest time it may change. For an output, the
+budget is the part of the period that the receiver keeps for itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 12 26 20
+
+   * - edge
+     - ports
+     - clock
+     - budget
+     - counted from
+   * - north
+     - ``bond_valid``, ``bond_code``, ``bond_parity``, ``bond_row_start``,
+       ``bond_frame_start``
+     - clk_bond
+     - input, early 0.1 ns, late 0.9 ns
+     - the clk_bond edge at the port
+   * - south
+     - ``raster_valid``, ``raster_data``, ``raster_frame_start``,
+       ``raster_line_start``, ``raster_line_end``
+     - clk_pix
+     - output, 0.42 ns kept by the ISP, hold 0
+     - the mean clk_pix arrival in the block
+   * - south
+     - ``raster_ready``
+     - clk_pix
+     - input, early 0, late 0.47 ns
+     - the mean clk_pix arrival in the block
+   * - west
+     - ``apb_*``
+     - pclk (scan_clk in test modes)
+     - 4.0 ns each way
+     - the mean arrival of the clock
+   * - west
+     - ``test_si``, ``test_se``
+     - scan_clk
+     - input, early 0, late 4.0 ns
+     - the scan_clk edge at the port
+   * - west
+     - ``test_so``
+     - scan_clk
+     - output, 4.0 ns kept by the tester, hold 0
+     - the scan_clk edge at the port
+   * - west
+     - ``rst_pix_n``, ``rst_bond_n``, ``rst_apb_n``
+     - none
+     - asynchronous in func, settling times of the test protocol in test
+       modes
+     - 
+   * - west
+     - ``test_mode``, ``test_occ_pix``, ``test_occ_bond``
+     - none
+     - static in a pattern, and the selects change at least one scan_clk
+       period before test_se falls
+     - 
+
+In functional use the top holds ``test_mode``, ``test_se``, ``scan_clk``,
+``test_occ_pix``, ``test_occ_bond`` and ``test_si`` low, as the func constraints
+assume.
+
+Route04 was timed with the constraints of its commit. In them the late bond
+budget counted from the mean clk_bond arrival, 140 ps stricter than the 0.9 ns
+above, ``test_se`` was held by case analysis and not timed, and ``test_si`` and
+``test_so`` counted from the mean scan_clk arrival. The constraints now hold the
+budgets of this table, and no routed run has been timed with them yet.
+
+Resets
+------
+
+``rst_pix_n``, ``rst_bond_n`` and ``rst_apb_n`` are asynchronous and active low.
+Each asserts at once, releases after two edges of its own domain's clock and
+acts on its own domain only (interface, Resets). In test modes the
+synchronizers are bypassed and the ports drive the domain resets directly.
+
+============== ==================================================================================
+reset alone    what the top sees
+============== ==================================================================================
+``rst_pix_n``  ``raster_valid`` is held low and the FIFO is emptied. Pixel registers return to
+               their reset values, STATUS.pixel_reset is set and TABLE_COUNT returns to 0.
+               APB accesses to pixel registers end with ``apb_pslverr``. After the release
+               the banks are cleared for 256 cycles and the slice waits for a frame start.
+``rst_bond_n`` Beats are dropped during the reset and until the next frame start, and the FIFO
+               is emptied. The pixel side keeps its state and sends its open row short.
+``rst_apb_n``  IRQ_ENABLE returns to 0 and an access in flight is abandoned without
+               ``apb_pready``. The pixel side and the defect table are untouched.
+============== ==================================================================================
+
+The defect table keeps its contents through every reset, but after a pixel
+reset it must be loaded again and CONTROL set again. The top's APB bridge must
+be reset with ``rst_apb_n``, because an access in flight then gets no response.
+
+Test
+----
+
+The tester follows the test protocol (interface, Test protocol), which also
+gives the settling time of every test input. ``test_mode`` is static during a
+test and ``scan_clk`` idles low. The test inputs and the resets change within
+4.0 ns after a rising edge of ``scan_clk``, and ``test_so`` is sampled at
+least 4.0 ns before the next one. In capture, each fast domain selected by its
+``test_occ_*`` gets exactly two pulses of its own clock from the block's clock
+controller, within 16 ns after the closing edge of ``scan_clk``. The top
+supplies no at-speed pulses of its own.
+
+There are sixteen chains, ``test_si[k]`` to ``test_so[k]``, and all shift on
+``scan_clk``.
+
+======== ========== ======================
+chains   domain     flops a chain, route04
+======== ========== ======================
+0 to 13  clk_pix    588 or 589
+14       clk_bond   499
+15       pclk       85
+======== ========== ======================
+
+A full load takes 589 shift cycles, 5.89 µs at 100 MHz. The kit's scan flop has
+only an inverted output, so the polarity changes along every chain.
+``scan_chains.tsv`` lists each chain's flops in shift order with their clock and
+polarity (columns chain, position, clock, inverted, instance), and it is written
+with the netlist. ``test_so`` is gated by ``test_se`` inside the block, so it is
+low outside shift.
+
+Power
+-----
+
+The block has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9
+at a 10 µm pitch, where the VDD and VSS straps alternate 5 µm apart. The die's
+supply bumps feed the M9 straps. Sign-off assumes one bump grid per rail on a
+50 µm pitch, the two offset by half a pitch in x and y. Each bump is a 16 µm pad
+fed on the M9 straps of its own rail that it covers. Centres in microns from the
+block's south-west corner, for the plain slice:
+
+===== ===== =================================================== ======================
+rail  bumps columns                                             rows
+===== ===== =================================================== ======================
+VDD   28    4.1, 54.1, 104.1, 154.1, 204.1, 254.1, 304.1          33, 83, 133, 183
+VSS   24    29.1, 79.1, 129.1, 179.1, 229.1, 279.1                58, 108, 158, 208
+===== ===== =================================================== ======================
+
+One VDD bump and two VSS bumps lie over the FIFO row on the north edge. In the
+mirrored slice the columns become 318.3 µm less these, VDD at 14.2 to 314.2 µm
+and VSS at 39.2 to 289.2 µm, and the rows stay.
+
+The static drop of route04 is 2.94% (20.5 mV) on VDD and 2.78% on VSS, against
+a limit of 3% of the supply per rail (21 mV at 0.7 V). The analysis feeds the
+grid from ideal sources at the bump points above, so it covers the block's own
+grid only. The drop of the bumps, the package and the die's grid adds to it at
+each slice. Against the same 3% the block leaves the top 0.06% (0.5 mV) on VDD
+and 0.22% (1.5 mV) on VSS.
+
+One slice draws 98.8 mW in the workload at TT, 78.3 mW of it in the macros
+(route04). The drop and the power rest on the kit's typical-only SRAM views and
+are estimates.
+
+Timing margins
+--------------
+
+Sign-off times setup at SS with a 5% derate on cells and nets and 10% on the
+typical-only macros, and hold at every corner.
+
+==================== ========== ========== ========== =======
+worst slack, ps      SS         TT         FF         run
+==================== ========== ========== ========== =======
+setup, every mode    +87.4      +190.2     +240.6     route04
+hold, every mode     +24.5      +15.7      +6.3       route04
+==================== ========== ========== ========== =======
+
+The worst setup path runs from ``raster_ready`` into the raster output register
+at SS, so a late ``raster_ready`` at the top takes from these 87.4 ps first. The
+worst hold path at FF is a bank write-data bit inside the block (run record
+route03, whose layout route04 repeats).
+
+Flat timing at a top usually makes hold inside a block 4 to 6 ps worse. Against
+route04's +6.3 ps at FF that leaves 0.3 to 2.3 ps, so the top must time the
+block flat at FF. A hold miss inside the block can only be fixed in the block's
+layout and comes back to us. None of our runs has timed the block inside a top.
+The setup margin of 87.4 ps, 9% of the clk_pix period, is not at risk from such
+a shift.
+
+Frame rate
+----------
+
+Each slice carries one half of an 8,192 × 6,144 frame, 4,096 × 6,144 pixels in
+1,536 cluster rows of four lines. At 240 frames/s a cluster row comes every
+1 / (240 × 1,536) = 2.713 µs, which is 2,882 clk_pix cycles. The bond side and
+the output overlap through the two row buffers, so each must fit in the row
+period on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - step
+     - per row
+     - of the row period
+     - source
+   * - bond side, 1,024 beats at one per clk_bond cycle
+     - 2.048 µs
+     - 75.5%
+     - clk_bond at 500 MHz
+   * - output with ``raster_ready`` high
+     - 1,024 clk_pix cycles, 0.964 µs
+     - 35.5%
+     - bench_row_cycles = 1,024, bench run ``workload``, route04
+   * - last bond beat to first raster beat
+     - 21 clk_pix cycles, 19.8 ns
+     - 0.7%
+     - bench_row_latency_cycles = 21, bench runs ``workload`` and
+       ``dense_defects``, route04
+   * - output with ``raster_ready`` 35 to 80% high
+     - not measured
+     - 
+     - bench run ``random_ready`` checks data only
+
+The bond side sets the rate. It uses 75.5% of the row period, which leaves
+0.665 µs a row (24.5%), so at 500 MHz the slice would take the bond traffic of
+318 frames/s. The output with ready high uses 35.5% and leaves 1,858 cycles a
+row. The latency is paid once per row and does not accumulate.
+
+The ISP must therefore hold ``raster_ready`` high for at least 1,024 of every
+2,882 clk_pix cycles on average (35.5%). The second row buffer and the FIFO's
+64 entries absorb a short dip. A longer shortfall drops bond beats, which
+DROP_COUNT counts and the output sends as stale words. No bench run has
+measured the row time below full ready. The ``random_ready`` run drives ready
+35, 60 and 80% high in runs of 1 to 40 cycles and checks every beat, but its
+bond driver waits for the raster backlog before each row, so it shows no rate
+and prints no row time.
+
+Timing models
+-------------
+
+``make views`` writes one model per corner (SS, TT and FF) from the func
+constraints today. One model per mode and corner is being added (func, shift
+and capture, each at SS, TT and FF). At the top each mode's models cover these
+checks.
+
+======== ============================================================================
+models   checks at the top
+======== ============================================================================
+func     the functional ports (bond, raster and APB) and the assertion of the resets
+shift    scan-in hold at ``test_si`` and ``test_se``, and ``test_so``
+capture  the test-mode resets, the capture selects, and ``test_se`` to the scan enable
+         pins before the first capture pulse
+======== ============================================================================
+
+The models leave out the ports' driving cells, which the top supplies. The SRAM
+timing is typical only and derated by 10%, so the models' macro paths are
+estimates. ``raster_valid``'s clock-to-output at the smallest load is 521 ps at
+SS, 380 ps at TT and 304 ps at FF (route04).
+
+Not checked
+-----------
+
+* Route04 was not timed with the present port constraints (see Port budgets).
+* Sign-off's DRC deck ran on 141 of the die's 704 windows, and 52,996 markers
+  in 15 rules that stock blocks break too were not judged (route04).
+* No run of ours has placed the block mirrored, checked its bumps against a
+  shared lattice or timed it flat inside a top.
+* The output rate with ``raster_ready`` below full is not measured.
+* Macro timing, power and IR drop rest on the kit's typical-only SRAM views.
