@@ -5,9 +5,11 @@ module clock_controller_tb;
   localparam real PIX_PERIOD = 0.941176;
   localparam real BOND_PERIOD = 2.0;
   localparam real SCAN_HIGH = 5.0;
-  localparam real SCAN_LOW = 5.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real LATEST_CHANGE = 4.0;   // last moment after a scan_clk rise for a test input
+  localparam real CAPTURE_WINDOW = 16.0; // closing edge to the end of the capture pulses
   localparam real TOLERANCE = 0.0005;
-  localparam int ITERATIONS = 400;
+  localparam int PATTERNS = 48;
   localparam int DOMAINS = 2;            // 0 clk_pix, 1 clk_bond
 
   // STIMULUS
@@ -25,22 +27,37 @@ module clock_controller_tb;
   realtime    scan_rise;
   realtime    out_rise [DOMAINS];
   realtime    out_fall [DOMAINS];
+  realtime    fast_pulse_end [DOMAINS];
   longint     fast_edges [DOMAINS];
   longint     first_fast_pulse [DOMAINS];   // fast edge numbers of the capture pulses
   longint     second_fast_pulse [DOMAINS];
   bit         out_from_fast [DOMAINS];
   int         fast_pulses [DOMAINS];
   int         scan_pulses [DOMAINS];
-  int         shift_fast_pulses [DOMAINS];
-  int         shift_scan_pulses [DOMAINS];
   int         errors;
   int         seed;
-  int         captures_with_pulses;
-  int         captures_without_pulses;
+  string      case_name;
+
+  // COVERAGE OF THE STIMULUS
+  int         captures_with_pulses [DOMAINS];
+  int         captures_without_pulses [DOMAINS];
+  int         se_falls_at [2];              // at the rising edge, at 4.0 ns
+  int         se_rises_at [2];
+  int         latest_selects;
+  int         resets_low_in_capture;
 
   function automatic real period(int domain);
     return domain == 0 ? PIX_PERIOD : BOND_PERIOD;
   endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + $urandom_range(int'((high - low) * 1000.0)) / 1000.0;
+  endfunction
+
+  task automatic fail(input string text);
+    $error("%s: %s at %0.3f ns", case_name, text, $realtime);
+    errors++;
+  endtask
 
   // DESIGN, as at the top: each controller feeds its domain's reset synchronizer
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain
@@ -61,12 +78,12 @@ module clock_controller_tb;
     );
 
     // PULSE MONITOR
-    // Every rising edge at clk_out must be a rising edge of the fast clock or of scan_clk
-    // in the same time step, and every phase must last at least half of its source's period.
+    // Every rising edge at clk_out must come with a rising edge of the fast clock or of
+    // scan_clk in the same time step, and every phase must last at least half of its
+    // source's period.
     always @(posedge clk_out[domain]) begin
       if ($realtime - out_fall[domain] < period(domain) / 2.0 - TOLERANCE) begin
-        $error("domain %0d: low phase of %0.4f ns before %0.3f ns", domain, $realtime - out_fall[domain], $realtime);
-        errors++;
+        fail($sformatf("domain %0d low phase of %0.4f ns", domain, $realtime - out_fall[domain]));
       end
       out_rise[domain] = $realtime;
       if ($realtime - fast_rise[domain] < TOLERANCE) begin
@@ -81,8 +98,8 @@ module clock_controller_tb;
         out_from_fast[domain] = 1'b0;
         scan_pulses[domain]++;
       end else begin
-        $error("domain %0d: rising edge at %0.3f ns follows no source edge", domain, $realtime);
-        errors++;
+        out_from_fast[domain] = 1'b0;
+        fail($sformatf("domain %0d rising edge follows no source edge", domain));
       end
     end
 
@@ -90,18 +107,19 @@ module clock_controller_tb;
       real high_phase;
       high_phase = out_from_fast[domain] ? period(domain) / 2.0 : SCAN_HIGH;
       if (out_rise[domain] >= 0.0 && $realtime - out_rise[domain] < high_phase - TOLERANCE) begin
-        $error("domain %0d: high phase of %0.4f ns at %0.3f ns", domain, $realtime - out_rise[domain], $realtime);
-        errors++;
+        fail($sformatf("domain %0d high phase of %0.4f ns", domain, $realtime - out_rise[domain]));
       end
       out_fall[domain] = $realtime;
+      if (out_from_fast[domain]) begin
+        fast_pulse_end[domain] = $realtime;
+      end
     end
 
     // The domain reset follows its port in test mode.
     always @(rst[domain] or rst_n or test_mode) begin
       #0.001;
       if (test_mode === 1'b1 && rst[domain] !== ~rst_n) begin
-        $error("domain %0d: reset %b with rst_n %b in test mode", domain, rst[domain], rst_n);
-        errors++;
+        fail($sformatf("domain %0d reset %b with rst_n %b in test mode", domain, rst[domain], rst_n));
       end
     end
   end
@@ -118,12 +136,10 @@ module clock_controller_tb;
 
   always @(posedge scan_clk) scan_rise = $realtime;
 
-  // FREE-RUNNING FAST CLOCKS, random phases
+  // FREE-RUNNING FAST CLOCKS, phases from the seed
   initial begin
-    real phase;
     fast_clk[0] = 1'b0;
-    phase = $urandom_range(1000) * PIX_PERIOD / 1000.0;
-    #(phase);
+    #(random_ns(0.0, PIX_PERIOD));
     forever begin
       #(PIX_PERIOD / 2.0);
       fast_clk[0] = ~fast_clk[0];
@@ -131,63 +147,78 @@ module clock_controller_tb;
   end
 
   initial begin
-    real phase;
     fast_clk[1] = 1'b0;
-    phase = $urandom_range(1000) * BOND_PERIOD / 1000.0;
-    #(phase);
+    #(random_ns(0.0, BOND_PERIOD));
     forever begin
       #(BOND_PERIOD / 2.0);
       fast_clk[1] = ~fast_clk[1];
     end
   end
 
-  // HELPERS
+  // WINDOWS
   task automatic clear_counts();
     for (int domain = 0; domain < DOMAINS; domain++) begin
       fast_pulses[domain] = 0;
       scan_pulses[domain] = 0;
+      fast_pulse_end[domain] = -1.0;
     end
   endtask
 
-  // One scan_clk pulse. A test input change is launched 0.1 to 3.5 ns after the rising
-  // edge, often within 30 ps of an edge of a fast clock, as the port timing allows.
-  // With close_shift the counts of the shift so far are kept at the falling edge.
-  task automatic scan_cycle(input real gap, input bit change_se, input logic se_value,
-                            input bit change_occ, input logic [1:0] occ_value, input bit close_shift);
+  task automatic check_shift(input int pattern, input int cycles);
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (scan_pulses[domain] != cycles || fast_pulses[domain] != 0) begin
+        fail($sformatf("pattern %0d shift: domain %0d got %0d scan and %0d fast pulses for %0d shift cycles",
+                       pattern, domain, scan_pulses[domain], fast_pulses[domain], cycles));
+      end
+    end
+  endtask
+
+  task automatic check_capture(input int pattern, input logic [1:0] select, input realtime closing);
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (scan_pulses[domain] != 0) begin
+        fail($sformatf("pattern %0d capture: domain %0d got %0d scan pulses", pattern, domain, scan_pulses[domain]));
+      end
+      if (fast_pulses[domain] != (select[domain] ? 2 : 0)) begin
+        fail($sformatf("pattern %0d capture: domain %0d got %0d fast pulses with test_occ %b",
+                       pattern, domain, fast_pulses[domain], select[domain]));
+      end
+      if (fast_pulses[domain] == 2) begin
+        if (second_fast_pulse[domain] != first_fast_pulse[domain] + 1) begin
+          fail($sformatf("pattern %0d capture: domain %0d pulses %0d fast cycles apart",
+                         pattern, domain, second_fast_pulse[domain] - first_fast_pulse[domain]));
+        end
+        if (fast_pulse_end[domain] - closing > CAPTURE_WINDOW + TOLERANCE) begin
+          fail($sformatf("pattern %0d capture: domain %0d pulses end %0.3f ns after the closing edge",
+                         pattern, domain, fast_pulse_end[domain] - closing));
+        end
+      end
+      if (select[domain]) begin
+        captures_with_pulses[domain]++;
+      end else begin
+        captures_without_pulses[domain]++;
+      end
+    end
+  endtask
+
+  // SCAN_CLK PULSE
+  // Test inputs change at the rising edge itself or 4.0 ns after it, the two ends of the
+  // protocol's window. A negative time leaves the input alone.
+  task automatic scan_pulse(input real se_at, input logic se_value,
+                            input real occ_at, input logic [1:0] occ_value,
+                            input real reset_at, input logic reset_value);
     scan_clk = 1'b1;
     fork
-      begin
-        #(SCAN_HIGH);
-        scan_clk = 1'b0;
-        if (close_shift) begin
-          shift_fast_pulses = fast_pulses;
-          shift_scan_pulses = scan_pulses;
-          clear_counts();
-        end
+      if (se_at >= 0.0) begin
+        #(se_at) test_se = se_value;
       end
-      begin
-        if (change_se || change_occ) begin
-          int target;
-          #($urandom_range(1000) / 1000.0 + 0.1);
-          target = $urandom_range(1);
-          if ($urandom_range(3) != 0) begin
-            @(posedge fast_clk[target]);
-            if (target == 0 && $urandom_range(1) == 1) begin
-              #(PIX_PERIOD - $urandom_range(30) / 1000.0);
-            end else begin
-              #($urandom_range(30) / 1000.0);
-            end
-          end
-          if (change_se) begin
-            test_se = se_value;
-          end
-          if (change_occ) begin
-            test_occ = occ_value;
-          end
-        end
+      if (occ_at >= 0.0) begin
+        #(occ_at) test_occ = occ_value;
       end
+      if (reset_at >= 0.0) begin
+        #(reset_at) rst_n = reset_value;
+      end
+      #(SCAN_HIGH) scan_clk = 1'b0;
     join
-    #(SCAN_LOW + gap);
   endtask
 
   // Over 40 ns every fast clock edge must reach clk_out.
@@ -220,9 +251,108 @@ module clock_controller_tb;
     disable fork;
     for (int domain = 0; domain < DOMAINS; domain++) begin
       if (window_out_edges[domain] != window_fast_edges[domain] || window_fast_edges[domain] < 19) begin
-        $error("%s: domain %0d passed %0d of %0d fast edges", name, domain, window_out_edges[domain], window_fast_edges[domain]);
-        errors++;
+        fail($sformatf("%s: domain %0d passed %0d of %0d fast edges", name, domain,
+                       window_out_edges[domain], window_fast_edges[domain]));
       end
+    end
+  endtask
+
+  // TEST MODE
+  // Each pattern shifts, captures and returns to shift. The pulse in which test_se rises
+  // opens the scan_clk gates at its falling edge, so it reaches no domain itself. A
+  // capture of a fast domain stops scan_clk until test_se rises, at least 16 ns after
+  // the closing edge. Idle gaps of random length move the fast clocks' phases against
+  // scan_clk from one pattern to the next.
+  task automatic run_patterns(input int count);
+    logic [1:0] select;
+    logic [1:0] next_select;
+    logic       reset_level;
+    realtime    closing;
+
+    select = test_occ;
+    for (int pattern = 0; pattern < count; pattern++) begin
+      int  shift_cycles;
+      int  select_cycle;
+      int  pclk_pulses;
+      real se_fall_at;
+      real se_rise_at;
+      real select_at;
+      real reset_at;
+      bit  gaps;
+
+      // STIMULUS OF THE PATTERN
+      shift_cycles = $urandom_range(2, 6);
+      gaps = $urandom_range(1);
+      se_fall_at = (pattern % 2 == 0) ? 0.0 : LATEST_CHANGE;
+      se_rise_at = (pattern % 4 < 2) ? 0.0 : LATEST_CHANGE;
+      select_at = $urandom_range(1) ? 0.0 : LATEST_CHANGE;
+      select_cycle = $urandom_range(1, shift_cycles - 1);
+      pclk_pulses = 0;
+      reset_level = 1'b1;
+      reset_at = -1.0;
+      case (case_name)
+        "capture_pix": next_select = 2'b01;
+        "capture_bond": next_select = 2'b10;
+        "capture_both": next_select = 2'b11;
+        "capture_pclk": begin
+          next_select = 2'b00;
+          pclk_pulses = $urandom_range(1, 3);
+        end
+        "select_latest": begin
+          next_select = 2'($urandom_range(3));
+          if (pattern % 4 == 0) begin
+            next_select = ~select;
+          end
+          select_at = LATEST_CHANGE;
+          select_cycle = shift_cycles - 1;
+          latest_selects++;
+        end
+        "resets_low": begin
+          next_select = 2'($urandom_range(1, 3));
+          reset_level = (pattern % 3 == 2);
+          reset_at = se_fall_at;
+        end
+        default: begin
+          next_select = 2'($urandom_range(3));
+          shift_cycles = $urandom_range(2, 40);
+          select_cycle = $urandom_range(1, shift_cycles - 1);
+        end
+      endcase
+
+      // SHIFT
+      for (int cycle = 1; cycle <= shift_cycles; cycle++) begin
+        bit last;
+        last = (cycle == shift_cycles);
+        scan_pulse(last ? se_fall_at : -1.0, 1'b0,
+                   cycle == select_cycle ? select_at : -1.0, next_select,
+                   last ? reset_at : -1.0, reset_level);
+        if (!last) begin
+          #(SCAN_PERIOD - SCAN_HIGH + (gaps ? random_ns(0.0, 3.0) : 0.0));
+        end
+      end
+      closing = $realtime;
+      select = test_occ;
+      se_falls_at[se_fall_at > 0.0]++;
+      check_shift(pattern, shift_cycles);
+      if (rst_n === 1'b0) begin
+        resets_low_in_capture++;
+      end
+
+      // CAPTURE
+      clear_counts();
+      for (int cycle = 0; cycle < pclk_pulses; cycle++) begin
+        #(SCAN_PERIOD - SCAN_HIGH);
+        scan_pulse(-1.0, 1'b0, -1.0, 2'b00, -1.0, 1'b0);
+      end
+      #(CAPTURE_WINDOW - (SCAN_PERIOD - SCAN_HIGH) * pclk_pulses + random_ns(0.0, 24.0));
+
+      // BACK TO SHIFT, the reset falling with test_se in the resets_low case
+      scan_pulse(se_rise_at, 1'b1, -1.0, 2'b00,
+                 case_name == "resets_low" ? se_rise_at : -1.0, 1'b0);
+      se_rises_at[se_rise_at > 0.0]++;
+      check_capture(pattern, select, closing);
+      clear_counts();
+      #(SCAN_PERIOD - SCAN_HIGH + (gaps ? random_ns(0.0, 20.0) : 0.0));
     end
   endtask
 
@@ -231,10 +361,15 @@ module clock_controller_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "func";
+    end
     void'($urandom(seed));
     errors = 0;
-    captures_with_pulses = 0;
-    captures_without_pulses = 0;
+    latest_selects = 0;
+    resets_low_in_capture = 0;
+    se_falls_at = '{0, 0};
+    se_rises_at = '{0, 0};
     scan_clk = 1'b0;
     test_mode = 1'b0;
     test_se = 1'b0;
@@ -245,6 +380,8 @@ module clock_controller_tb;
       fast_edges[domain] = 0;
       out_rise[domain] = -1.0;
       out_fall[domain] = -100.0;
+      captures_with_pulses[domain] = 0;
+      captures_without_pulses[domain] = 0;
     end
     scan_rise = -1.0;
 
@@ -255,80 +392,21 @@ module clock_controller_tb;
     check_fast_window("func");
 
     // ENTER TEST MODE
-    rst_n = 1'b0;
+    // The first pulse only loads the scan gate enable.
+    rst_n = (case_name == "resets_low") ? 1'b0 : 1'b1;
     test_mode = 1'b1;
     test_se = 1'b1;
-    #30;
-    scan_cycle(0.0, 1'b0, 1'b1, 1'b0, 2'b00, 1'b0);
+    #(random_ns(30.0, 40.0));
+    scan_pulse(-1.0, 1'b0, -1.0, 2'b00, -1.0, 1'b0);
     clear_counts();
+    #(SCAN_PERIOD - SCAN_HIGH);
 
-    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
-      int shift_cycles;
-      int capture_cycles;
-      bit stopped;
-      bit late_occ;
-      logic [1:0] occ_before;
-      logic [1:0] occ_next;
-
-      shift_cycles = $urandom_range(2, 6);
-      capture_cycles = $urandom_range(1, 3);
-      stopped = $urandom_range(1);
-      late_occ = ($urandom_range(7) == 0);
-      rst_n = ($urandom_range(3) == 0);
-      occ_next = 2'($urandom_range(3));
-
-      // SHIFT, with test_occ changed on a shift cycle
-      clear_counts();
-      for (int cycle = 0; cycle < shift_cycles - 1; cycle++) begin
-        scan_cycle(stopped ? $urandom_range(3000) / 1000.0 : 0.0, 1'b0, 1'b1, cycle == 0 && !late_occ, occ_next, 1'b0);
-      end
-      occ_before = test_occ;
-
-      // LAST SHIFT CYCLE launches test_se low, sometimes with a new test_occ
-      // Capture starts at its falling edge.
-      scan_cycle(0.0, 1'b1, 1'b0, late_occ, occ_next, 1'b1);
-      for (int domain = 0; domain < DOMAINS; domain++) begin
-        if (shift_scan_pulses[domain] != shift_cycles || shift_fast_pulses[domain] != 0) begin
-          $error("iteration %0d shift: domain %0d got %0d scan and %0d fast pulses for %0d shift cycles",
-                 iteration, domain, shift_scan_pulses[domain], shift_fast_pulses[domain], shift_cycles);
-          errors++;
-        end
-      end
-
-      // CAPTURE: scan_clk keeps running for the slow domain or stops for a while
-      if (stopped) begin
-        #($urandom_range(30000) / 1000.0);
-      end
-      for (int cycle = 0; cycle < capture_cycles; cycle++) begin
-        scan_cycle(stopped ? $urandom_range(3000) / 1000.0 : 0.0, cycle == capture_cycles - 1, 1'b1, 1'b0, 2'b00, 1'b0);
-      end
-      for (int domain = 0; domain < DOMAINS; domain++) begin
-        bit selected;
-        bit either;
-        selected = test_occ[domain];
-        either = late_occ && (occ_before[domain] != test_occ[domain]);
-        if (scan_pulses[domain] != 0) begin
-          $error("iteration %0d capture: domain %0d got %0d scan pulses", iteration, domain, scan_pulses[domain]);
-          errors++;
-        end
-        if (either ? (fast_pulses[domain] != 0 && fast_pulses[domain] != 2)
-                   : (fast_pulses[domain] != (selected ? 2 : 0))) begin
-          $error("iteration %0d capture: domain %0d got %0d fast pulses with test_occ %b",
-                 iteration, domain, fast_pulses[domain], selected);
-          errors++;
-        end
-        if (fast_pulses[domain] == 2) begin
-          captures_with_pulses++;
-          if (second_fast_pulse[domain] != first_fast_pulse[domain] + 1) begin
-            $error("iteration %0d capture: domain %0d pulses %0d fast cycles apart",
-                   iteration, domain, second_fast_pulse[domain] - first_fast_pulse[domain]);
-            errors++;
-          end
-        end else begin
-          captures_without_pulses++;
-        end
-      end
-    end
+    case (case_name)
+      "func": run_patterns(4);
+      "shift", "capture_pix", "capture_bond", "capture_both", "capture_pclk", "select_latest", "resets_low":
+        run_patterns(PATTERNS);
+      default: fail($sformatf("no case %s", case_name));
+    endcase
 
     // BACK TO FUNCTIONAL, reset held
     rst_n = 1'b0;
@@ -336,13 +414,29 @@ module clock_controller_tb;
     #3;
     test_mode = 1'b0;
     #20;
+    check_fast_window("func after test in reset");
+    rst_n = 1'b1;
     check_fast_window("func after test");
 
-    if (captures_with_pulses < ITERATIONS / 2 || captures_without_pulses < ITERATIONS / 2) begin
-      $error("too few captures of a kind: %0d with pulses, %0d without", captures_with_pulses, captures_without_pulses);
-      errors++;
+    // STIMULUS REACHED
+    if (case_name != "func") begin
+      if (se_falls_at[0] == 0 || se_falls_at[1] == 0 || se_rises_at[0] == 0 || se_rises_at[1] == 0) begin
+        fail("test_se did not change at both ends of its window");
+      end
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if ((case_name inside {"shift", "select_latest", "resets_low"})
+            && (captures_with_pulses[domain] == 0 || captures_without_pulses[domain] == 0)) begin
+          fail($sformatf("domain %0d was not both selected and unselected", domain));
+        end
+      end
+      if (case_name == "resets_low" && resets_low_in_capture < PATTERNS / 2) begin
+        fail($sformatf("reset low in only %0d captures", resets_low_in_capture));
+      end
     end
-    $display("captures with pulses %0d, without %0d, errors %0d", captures_with_pulses, captures_without_pulses, errors);
+
+    $display("%s seed %0d: captures with pulses %0d and %0d, without %0d and %0d, errors %0d",
+             case_name, seed, captures_with_pulses[0], captures_with_pulses[1],
+             captures_without_pulses[0], captures_without_pulses[1], errors);
     if (errors == 0) begin
       $display("CLOCK CONTROLLER PASS");
     end else begin
@@ -353,8 +447,8 @@ module clock_controller_tb;
 
   // WATCHDOG
   initial begin
-    #(ITERATIONS * 500.0 + 2000.0);
-    $error("watchdog: the sequence did not finish");
+    #(PATTERNS * 1000.0 + 2000.0);
+    fail("watchdog: the sequence did not finish");
     $finish;
   end
 

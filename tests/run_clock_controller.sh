@@ -6,7 +6,9 @@ out=${BUILD_DIR:-$root/build/clock_controller}
 # SIMULATE is the simulator's command line, given by the make include in tools/. It takes
 # "-f LIST --top TOP +ARGS", compiles, runs and exits nonzero on an error.
 simulate=${SIMULATE:-}
-seeds="1 2 3 4"
+seeds="1 2 3 4 5 6 7 8"
+self_test_seeds="1 2 3 4"
+time_limit=${TIME_LIMIT:-120}
 # --self-test also runs the broken controllers of tests/cases, each of which must fail.
 self_test=0
 if [ "${1:-}" = "--self-test" ]; then
@@ -40,12 +42,33 @@ endmodule
 VERILOG
 }
 
-# run_case NAME RTL_DIR SEED: 0 when the bench passes
+# CASES
+# Every case also checks that no clk_out phase is shorter than half of its source's
+# period and that every rising edge comes from a source edge. test_se changes at the
+# rising edge of scan_clk and 4.0 ns after it, and the seed and random idle gaps set the
+# fast clocks' phases against scan_clk.
+cases="func shift capture_pix capture_bond capture_both capture_pclk select_latest resets_low"
+
+describe() {
+  case $1 in
+    func) echo "every fast edge reaches clk_out in func, in reset and out of it, before and after test mode" ;;
+    shift) echo "2 to 40 shift cycles: every scan_clk pulse reaches both domains, no fast pulse" ;;
+    capture_pix) echo "clk_pix selected: two full-period pulses on consecutive edges within 16 ns, none in clk_bond" ;;
+    capture_bond) echo "clk_bond selected: two full-period pulses on consecutive edges within 16 ns, none in clk_pix" ;;
+    capture_both) echo "both selected: two full-period pulses in each domain" ;;
+    capture_pclk) echo "pclk capture, 1 to 3 scan_clk pulses with test_se low: no pulse in either fast domain" ;;
+    select_latest) echo "selects changed at 4.0 ns one period before test_se falls: two pulses if set, none if cleared" ;;
+    resets_low) echo "resets low in shift and capture, changing with test_se: same pulses, resets follow rst_n" ;;
+  esac
+}
+
+# run_case DESIGN RTL_DIR CASE SEED: 0 when the bench passes
 run_case() {
   dir=$out/$1
-  mkdir -p "$dir"
-  write_flavours "$dir/cell_flavours.v"
-  cat > "$dir/files.f" <<LIST
+  if [ ! -f "$dir/files.f" ]; then
+    mkdir -p "$dir"
+    write_flavours "$dir/cell_flavours.v"
+    cat > "$dir/files.f" <<LIST
 $root/tests/clock_controller_tb.sv
 $dir/cell_flavours.v
 $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -57,8 +80,9 @@ $2/clock_gate.sv
 $2/clock_controller.sv
 $2/reset_synchronizer.sv
 LIST
-  log=$dir/seed_$3.log
-  if $simulate -f "$dir/files.f" --top clock_controller_tb "+seed=$3" > "$log" 2>&1 \
+  fi
+  log=$dir/$3_seed_$4.log
+  if timeout "$time_limit" $simulate -f "$dir/files.f" --top clock_controller_tb "+case=$3" "+seed=$4" > "$log" 2>&1 \
      && grep -q '^CLOCK CONTROLLER PASS' "$log" && ! grep -q 'CLOCK CONTROLLER FAIL' "$log"; then
     return 0
   fi
@@ -67,18 +91,39 @@ LIST
 
 status=0
 rm -rf "$out"
-for seed in $seeds; do
-  if run_case design "$root/rtl" "$seed"; then
-    echo "pass: seed $seed"
+printf '%-14s %-92s %s\n' case checks result
+for name in $cases; do
+  failed=""
+  for seed in $seeds; do
+    run_case design "$root/rtl" "$name" "$seed" || failed="$failed $seed"
+  done
+  if [ -z "$failed" ]; then
+    result="PASS"
   else
-    echo "FAIL: seed $seed, see $out/design/seed_$seed.log"
-    grep -m 5 -i 'error' "$out/design/seed_$seed.log" || true
+    result="FAIL (seeds$failed)"
     status=1
   fi
+  printf '%-14s %-92s %s\n' "$name" "$(describe "$name")" "$result"
 done
 
+# FIRST ERRORS of each failing case
+for name in $cases; do
+  for seed in $seeds; do
+    log=$out/design/${name}_seed_$seed.log
+    if ! grep -q '^CLOCK CONTROLLER PASS' "$log"; then
+      echo "$log:"
+      grep -m 3 -iE 'error|fatal' "$log" || tail -5 "$log"
+      break
+    fi
+  done
+done
+
+# BROKEN CONTROLLERS
+# Each patch of tests/cases, applied to a copy of the RTL, must fail at least one case.
+# Only a bench that ends with its FAIL line counts, never a crash or a time-out.
 if [ $self_test -eq 1 ]; then
   found=0
+  printf '%-36s %-6s %s\n' "broken controller" result "cases that fail it, seeds $self_test_seeds"
   for patch_file in "$root"/tests/cases/clock_controller_*.patch; do
     [ -f "$patch_file" ] || continue
     found=1
@@ -86,17 +131,26 @@ if [ $self_test -eq 1 ]; then
     copy=$out/$name/source
     mkdir -p "$copy"
     cp -r "$root/rtl" "$copy/"
-    if ! patch -s -p1 -d "$copy" < "$patch_file"; then
-      echo "FAIL: $name does not apply"
+    if ! patch -s -N -p1 -r - -d "$copy" < "$patch_file" > "$out/$name/patch.log" 2>&1; then
+      printf '%-36s %-6s %s\n' "$name" FAIL "the patch does not apply"
       status=1
       continue
     fi
-    if run_case "$name" "$copy/rtl" 1; then
-      echo "FAIL: $name passed the bench"
-      status=1
+    caught=""
+    for case_name in $cases; do
+      for seed in $self_test_seeds; do
+        if ! run_case "$name" "$copy/rtl" "$case_name" "$seed" \
+           && grep -q '^CLOCK CONTROLLER FAIL' "$out/$name/${case_name}_seed_$seed.log"; then
+          caught="$caught $case_name"
+          break
+        fi
+      done
+    done
+    if [ -n "$caught" ]; then
+      printf '%-36s %-6s %s\n' "$name" PASS "${caught# }"
     else
-      echo "pass: $name fails as it should"
-      grep -m 3 -i 'error' "$out/$name/seed_1.log" || true
+      printf '%-36s %-6s %s\n' "$name" FAIL "no case"
+      status=1
     fi
   done
   if [ $found -eq 0 ]; then
