@@ -83,9 +83,12 @@ eqcheck: $(PLACE_DIR)/$(DESIGN).v
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
 
 # CONTROLLER SIMULATION
-# Pulse counts of both clock controllers, with the broken controllers of
-# tests/cases that must fail.
+# Every case of both clock controllers over eight seeds, then the broken
+# controllers of tests/cases, each of which must fail a case. poppy compiles
+# and runs each case at once, in under a second.
+CONTROLLER_SIM_DIR ?= $(CURDIR)/build/clock_controller
+
 .PHONY: controller-sim
 controller-sim:
-	SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CURDIR)/build/clock_controller \
+	SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CONTROLLER_SIM_DIR) \
 	  tests/run_clock_controller.sh --self-test
