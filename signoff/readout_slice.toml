@@ -146,3 +146,24 @@ reason = "every register is a 32-bit word; the interface ignores the byte addres
 module = "transpose_correct"
 text = ["return (slot > LAST_SLOT) ? LAST_SLOT : slot;"]
 reason = "a slot pointer holds a code past the last slot only before its reset; the clamp keeps the netlist and the RTL equal from such a state, which no simulation after reset reaches"
+
+# FAULTS
+# Paths are relative, so the scan chain fault edits the copied netlist only.
+[[fault]]
+name = "controller_one_pulse"
+patch = "tests/cases/clock_controller_one_pulse.patch"
+command = "make controller-sim"
+says = "got 1 fast pulses with test_occ 1"
+
+[[fault]]
+name = "controller_test_se_direct"
+patch = "tests/cases/clock_controller_test_se_direct.patch"
+command = "make controller-sim"
+says = "capture_pix: pattern 0 capture: domain 0 got 0 fast pulses with test_occ 1"
+
+[[fault]]
+name = "scan_chain_loop"
+build = "python3 tests/cases/scan_chain_swap.py build/flow/final/readout_slice.v build/flow/final/scan_chains.tsv"
+needs = ["build/flow/final/readout_slice.v", "build/flow/final/scan_chains.tsv"]
+command = "make scan-shift-sim NETLIST=build/flow/final/readout_slice.v"
+says = "SCAN SHIFT FAIL"
