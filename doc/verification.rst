@@ -423,3 +423,146 @@ in reset                                               is written at 705 ns, 36 
 
 Neither check times anything. Hold on the shift paths and the timing of the
 test inputs are left to the timing sign-off.
+
+Controller simulation
+---------------------
+
+``tests/clock_controller_tb.sv`` drives both clock controllers as the top
+connects them, each feeding the reset synchronizer of its domain. It reads the
+RTL with the kit's models of the ICG, OR, inverter and AO cells, and the LVT and
+SLVT cells are simulated as wrappers around their RVT twins. clk_pix runs at
+0.941176 ns and clk_bond at 2.0 ns, each from a phase drawn from the seed, and
+scan_clk pulses are 5 ns high in a 10 ns period.
+
+``make controller-sim`` runs every case below on seeds 1 to 8, one simulation
+per case and seed, and prints one line per case with its result and any
+failing seeds. It fails if any case fails.
+
+The stimulus keeps to the test protocol of the interface description, at the
+edges of its windows:
+
+* test_se falls at the rising edge of scan_clk in even patterns and 4.0 ns
+  after it in odd ones, and rises again at either moment.
+* The selects change at the edge or 4.0 ns after it, in a shift cycle before
+  the one in which test_se falls, and hold through the capture.
+* After the closing edge scan_clk stops for 16 to 40 ns, drawn at 1 ps, before
+  the pulse in which test_se rises. Half of the patterns also stretch their
+  shift cycles by up to 3 ns. Every capture therefore meets the fast clocks at
+  a new phase.
+* A pattern shifts for 2 to 6 cycles (2 to 40 in ``shift``). The pulse in which
+  test_se rises reaches no domain, because its own falling edge opens the
+  scan_clk gate.
+
+A monitor on each clk_out checks that every rising edge comes with a rising
+edge of its fast clock or of scan_clk in the same time step, and that every
+high and low phase lasts at least half of its source's period (5.0 ns for a
+scan_clk pulse). At the closing edge of each pattern the bench checks that each
+domain got one scan_clk pulse per shift cycle and no fast pulse. At the pulse
+in which test_se rises it checks the capture: exactly two fast pulses in each
+selected domain, on consecutive edges and ended within 16 ns of the closing
+edge, none in an unselected domain, and no scan_clk pulse. In test mode each
+domain reset must follow rst_n within 1 ps. A select changed less than a
+period ahead is outside the protocol, so every case expects an exact count.
+
+================= ================================================ ===========================================
+case              stimulus (48 patterns unless stated)             checked beyond the monitor and counts
+================= ================================================ ===========================================
+``func``          func for 40 ns in reset and 40 ns out of it,     every fast edge reaches clk_out
+                  four patterns, then func again
+``shift``         2 to 40 shift cycles, random selects             one scan_clk pulse per shift cycle, no
+                                                                   fast pulse
+``capture_pix``   test_occ_pix alone                               two clk_pix pulses, none in clk_bond
+``capture_bond``  test_occ_bond alone                              two clk_bond pulses, none in clk_pix
+``capture_both``  both selects                                     two pulses in each domain
+``capture_pclk``  both selects low, 1 to 3 scan_clk pulses with    no pulse in either fast domain
+                  test_se low
+``select_latest`` random selects, both inverted every fourth       two pulses where set, none where cleared
+                  pattern, changed at 4.0 ns exactly one period
+                  before the pulse in which test_se falls
+``resets_low``    rst_n low in shift and capture; every third      the same counts, and the domain resets
+                  pattern releases it as test_se falls and         follow rst_n
+                  asserts it again as test_se rises
+================= ================================================ ===========================================
+
+Each case other than ``func`` also fails when test_se did not change at both
+moments. ``shift``, ``select_latest`` and ``resets_low`` fail unless each
+domain was both selected and unselected, and ``resets_low`` unless the reset
+was low in at least half of its captures.
+
+The broken controllers of tests/cases are patches to a copy of the RTL. The
+target runs every case on seeds 1 to 4 for each of them and fails unless at
+least one case ends with its own FAIL line. A patch that does not apply, a
+crash or a time-out counts as not caught. The mixed cases below are the four
+with random selects: ``func``, ``shift``, ``select_latest`` and ``resets_low``.
+
+===================================== ============================================ =====================================
+broken controller                     fault                                        failed cases and first error
+===================================== ============================================ =====================================
+``clock_controller_one_pulse``        fast gate open for the first capture edge    all but ``capture_pclk``: one pulse
+                                      only
+``clock_controller_pulse_gap``        second pulse one fast cycle late             all but ``capture_pclk``: pulses two
+                                                                                   cycles apart
+``clock_controller_test_se_direct``   the fast synchronizer takes test_se, not     ``capture_pix``, ``capture_both`` and
+                                      the scan gate enable                         the mixed cases: with test_se at the
+                                                                                   edge both clk_pix pulses fall inside
+                                                                                   the last shift pulse, so none is seen
+``clock_controller_no_select``        capture ignores test_occ                     all but ``capture_both``: two pulses
+                                                                                   in an unselected domain
+``clock_controller_scan_and``         scan_clk gated by an AND with test_se        all eight: runts and short high
+                                                                                   phases where test_se changes in the
+                                                                                   high phase
+``clock_controller_slow_start``       capture starts three fast cycles late        ``capture_bond``, ``capture_both``
+                                                                                   and the mixed cases: clk_bond pulses
+                                                                                   end up to 17.0 ns after the closing
+                                                                                   edge
+``clock_controller_reset_no_bypass``  domain reset kept on its release stages in   ``resets_low`` only: reset high with
+                                      test mode                                    rst_n high
+===================================== ============================================ =====================================
+
+With the bench of commit bc5584b, ``make controller-sim`` passed all eight
+cases on seeds 1 to 8, and each broken controller failed the cases listed, in
+14 s of wall time. The simulation checks function only: the delays of the
+gates and the settling times of the test inputs are left to the timing
+sign-off.
+
+Faults
+------
+
+The sign-off configuration lists three faults of our own, under FAULTS. The
+sign-off command plants each one in a copy of the project and its build. The
+check named must pass on a clean copy and fail on the faulted one, printing
+the given text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - fault
+     - planted
+     - check
+     - printed on failure
+   * - ``controller_one_pulse``
+     - ``clock_controller_one_pulse.patch`` on the RTL
+     - ``make controller-sim``
+     - ``got 1 fast pulses with test_occ 1``
+   * - ``controller_test_se_direct``
+     - ``clock_controller_test_se_direct.patch`` on the RTL
+     - ``make controller-sim``
+     - ``capture_pix: pattern 0 capture: domain 0 got 0 fast pulses with test_occ 1``
+   * - ``scan_chain_loop``
+     - ``tests/cases/scan_chain_swap.py`` exchanges the scan inputs of flops
+       100 and 300 of chain 0 in the copied routed netlist, which leaves a
+       chain of 388 and a loop of 200
+     - ``make scan-shift-sim NETLIST=build/flow/final/readout_slice.v``
+     - ``SCAN SHIFT FAIL``
+
+The chain fault needs the routed netlist and its chain list. The script edits
+the netlist in place, so it refuses one whose real path lies outside the
+folder it runs in, which keeps it off a build that is reached through a link.
+
+We ran the faults alone with four jobs at commit 9787192, against the routed
+build then in build/ (a layout run after route04, not a recorded run). All
+three were caught in 55 s. On the clean copies the controller simulation
+passed every case and the scan shift simulation passed all 16 chains. On the
+faulted netlist it reported 298 mismatches at test_so and 304,261 at the flops
+of chain 0.
