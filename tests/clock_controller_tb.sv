@@ -43,7 +43,6 @@ module clock_controller_tb;
   int         captures_without_pulses [DOMAINS];
   int         se_falls_at [2];              // at the rising edge, at 4.0 ns
   int         se_rises_at [2];
-  int         latest_selects;
   int         resets_low_in_capture;
 
   function automatic real period(int domain);
@@ -305,7 +304,6 @@ module clock_controller_tb;
           end
           select_at = LATEST_CHANGE;
           select_cycle = shift_cycles - 1;
-          latest_selects++;
         end
         "resets_low": begin
           next_select = 2'($urandom_range(1, 3));
@@ -366,7 +364,6 @@ module clock_controller_tb;
     end
     void'($urandom(seed));
     errors = 0;
-    latest_selects = 0;
     resets_low_in_capture = 0;
     se_falls_at = '{0, 0};
     se_rises_at = '{0, 0};
