@@ -94,7 +94,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement.
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/detail_place_setup.tcl flow/clock_roots.tcl flow/macro_ties.tcl \
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/detail_place_setup.tcl flow/clock_roots.tcl flow/macro_ties.tcl \
   flow/port_buffers.tcl flow/report_place.tcl
 
 $(SUMS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
@@ -218,6 +218,20 @@ clock-report-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 	  echo "clock report passed a layout without a clock tree"; exit 1; \
 	fi
 	grep -E '^FAIL' build/clock_report/placed.log | head -5
+
+# WORST PATHS BY CLASS
+# Setup at the slow corner and hold at the fast one, in each mode, with the
+# endpoint count of each class and its worst path's depth and largest step
+.PHONY: path-classes
+path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	rm -f $(FINAL_DIR)/path_classes.tsv
+	for mode in $(CLOCK_MODES); do \
+	  CLASS_MODE=$$mode CLASS_DB=$(RESULTS)/6_final.odb CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	    CLASS_SETTINGS=$(FLOW_DIR)/settings.txt CLASS_OUT=$(FINAL_DIR)/path_classes.tsv \
+	    $(PNR_RUN) scripts/path_classes.tcl > $(FINAL_DIR)/path_classes_$$mode.log 2>&1 \
+	    || { grep -E '^ERROR' $(FINAL_DIR)/path_classes_$$mode.log; tail -5 $(FINAL_DIR)/path_classes_$$mode.log; exit 1; }; \
+	done
+	column -t -s "$$(printf '\t')" $(FINAL_DIR)/path_classes.tsv
 
 # SLVT SHARE AND UTILIZATION
 # On the routed layout; the self-test swaps its cells to SLVT and must fail.

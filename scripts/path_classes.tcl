@@ -1,0 +1,148 @@
+# INPUTS
+set mode $::env(CLASS_MODE)
+foreach file [list $::env(CLASS_DB) $::env(CLASS_SPEF) $::env(CLASS_SETTINGS) constraints/$mode.sdc] {
+  if {![file exists $file]} {
+    puts "ERROR: no file $file"
+    exit 2
+  }
+}
+set settings [open $::env(CLASS_SETTINGS)]
+foreach line [split [read $settings] "\n"] {
+  if {[regexp {^([A-Z_]+): (.*)$} $line -> key value]} {
+    set setting($key) $value
+  }
+}
+close $settings
+
+# DESIGN
+# Setup is read at the slow corner and hold at the fast one.
+define_corners ss ff
+foreach lib $setting(SLOW_LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $setting(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(CLASS_DB)
+read_spef -corner ss $::env(CLASS_SPEF)
+read_spef -corner ff $::env(CLASS_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+
+# GROUPS
+proc flops {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {![string match "fake*" [get_property $cell ref_name]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+proc cells_in {pattern cells} {
+  lmap cell $cells {expr {[string match $pattern [get_full_name $cell]] ? $cell : [continue]}}
+}
+
+set macros [get_cells -filter "ref_name =~ fake*"]
+set pix_flops [flops clk_pix]
+set bond_flops [flops clk_bond]
+
+# One line each: class, then the find_timing_paths options that select it
+set classes {}
+if {$mode eq "func"} {
+  set pclk_flops [flops pclk]
+  lappend classes \
+    "clk_pix register to register" [list -from $pix_flops -to $pix_flops] \
+    "bank read into transpose" [list -from [cells_in u_frame_banks.* $macros] -to [cells_in u_transpose_correct.* $pix_flops]] \
+    "walker compare and advance" [list -from [cells_in u_defect_walker.* $pix_flops] -to [cells_in u_defect_walker.* $pix_flops]] \
+    "FIFO read" [list -from [cells_in u_crossing_fifo.* $macros]] \
+    "FIFO read data into walker" [list -from [cells_in u_crossing_fifo.* $pix_flops] -to [cells_in u_defect_walker.* $pix_flops]] \
+    "macro inputs" [list -to $macros] \
+    "macro outputs" [list -from $macros] \
+    "clk_bond register to register" [list -from $bond_flops -to $bond_flops] \
+    "bond inputs" [list -from [get_ports bond_*]] \
+    "raster_ready" [list -from [get_ports raster_ready]] \
+    "raster outputs" [list -to [get_ports -filter "direction == output" raster_*]] \
+    "APB inputs" [list -from [get_ports -filter "direction == input" apb_*]] \
+    "APB outputs" [list -to [get_ports -filter "direction == output" apb_*]] \
+    "pclk register to register" [list -from $pclk_flops -to $pclk_flops] \
+    "crossing, write pointer" [list -to [get_cells u_crossing_fifo.u_sync_write_pointer.first_stage*]] \
+    "crossing, read pointer" [list -to [get_cells u_crossing_fifo.u_sync_read_pointer.first_stage*]] \
+    "crossing, FIFO write reset" [list -to [get_cells u_crossing_fifo.u_sync_write_reset.first_stage*]] \
+    "crossing, register request" [list -to [get_cells u_pixel_registers.u_sync_request.first_stage*]] \
+    "crossing, request fields" [list -from [get_cells {u_apb_registers.cross_address* u_apb_registers.cross_write* u_apb_registers.cross_wdata*}] -to $pix_flops] \
+    "crossing, acknowledge and status" [list -to [get_cells u_apb_registers.u_sync_*.first_stage*]] \
+    "crossing, response fields" [list -from [get_cells {u_pixel_registers.cross_rdata* u_pixel_registers.cross_error*}] -to $pclk_flops] \
+    "resets" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}]]
+} else {
+  set scan_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == SE"]
+  lappend classes \
+    "clk_pix register to register" [list -from $pix_flops -to $pix_flops] \
+    "clk_bond register to register" [list -from $bond_flops -to $bond_flops] \
+    "scan enable, scan enable pins" [list -from [get_ports test_se] -to $scan_enable_pins] \
+    "scan enable, other loads" [list -from [get_ports test_se] -to [get_cells u_clock_controller_*]] \
+    "scan in" [list -from [get_ports test_si*]] \
+    "scan out" [list -to [get_ports test_so*]] \
+    "test-mode resets" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}]] \
+    "capture selects" [list -from [get_ports {test_occ_pix test_occ_bond}]]
+}
+
+# PATHS
+# Depth counts the cells after the launch point. The largest step is the pin
+# at which the path gains the most delay, which is what limits it.
+proc describe {path_end} {
+  set previous ""
+  set depth 0
+  set step 0
+  set step_pin ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && $arrival - $previous > $step} {
+      set step [expr {$arrival - $previous}]
+      set step_pin [get_full_name $pin]
+    }
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      incr depth
+    }
+    set previous $arrival
+  }
+  set start [get_property $path_end startpoint]
+  if {![get_property $start is_port]} {
+    incr depth -1
+  }
+  return [list [format %.1f [get_property $path_end slack]] [get_full_name $start] \
+    [get_full_name [get_property $path_end endpoint]] $depth [format "%s %.0f" $step_pin $step]]
+}
+
+set out [open $::env(CLASS_OUT) a]
+set failed 0
+foreach {class options} $classes {
+  foreach {check delay corner} {setup max ss hold min ff} {
+    set ends [find_timing_paths {*}$options -path_delay $delay -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      # Hold is cut on the crossings and on inputs that are static in each pulse.
+      if {$check eq "setup"} {
+        puts "ERROR: $mode, $class: no setup path"
+        set failed 1
+      }
+      puts $out [join [list $mode $class $check $corner 0 "no path"] "\t"]
+      continue
+    }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    set endpoints [llength [lsort -unique [lmap end $ends {get_full_name [get_property $end endpoint]}]]]
+    puts $out [join [list $mode $class $check $corner $endpoints {*}[describe $worst]] "\t"]
+  }
+}
+close $out
+exit $failed
