@@ -167,3 +167,26 @@ build = "python3 tests/cases/scan_chain_swap.py build/flow/final/readout_slice.v
 needs = ["build/flow/final/readout_slice.v", "build/flow/final/scan_chains.tsv"]
 command = "make scan-shift-sim NETLIST=build/flow/final/readout_slice.v"
 says = "SCAN SHIFT FAIL"
+
+# HAND-OFF VIEWS
+# Committed from the signed-off run. make signoff writes them again before the
+# sign-off command runs, and each must equal its committed copy.
+[[rebuilt]]
+committed = "views/readout_slice.lef"
+built = "build/views/readout_slice.lef"
+
+[[rebuilt]]
+committed = "views/readout_slice_*.lib"
+built = "build/views/readout_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/readout_slice_*.sdc"
+built = "build/views/readout_slice_*.sdc"
+
+[[rebuilt]]
+committed = "views/clock_insertion.rpt"
+built = "build/views/clock_insertion.rpt"
+
+[[rebuilt]]
+committed = "views/scan_chains.tsv"
+built = "build/views/scan_chains.tsv"
