@@ -195,7 +195,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ABSTRACT
 # The writer blocks every occupied layer over the whole die, pins included, so
 # the top could reach neither the edge pins nor the supply straps on M9. Each
-# pin is cut out of its layer's blockage with the layer's spacing around it.
+# pin is cut out of its layer's blockage with one track pitch around it, since
+# the minimum spacing is short of the end-of-line rules at the pin's end.
 proc subtract_boxes {box holes} {
   lassign $box x0 y0 x1 y1
   set ys [list $y0 $y1]
@@ -296,11 +297,11 @@ proc write_lef {text out header clock_ports} {
       foreach layer $obs_layers {
         set holes {}
         if {[dict exists $pin_shapes $layer]} {
-          set spacing [[$tech findLayer $layer] getSpacing]
+          set pitch [[$tech findLayer $layer] getPitch]
           foreach box [dict get $pin_shapes $layer] {
             lassign $box x0 y0 x1 y1
-            lappend holes [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
-              [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+            lappend holes [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] \
+              [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]
           }
         }
         lappend lines "    LAYER $layer ;"
