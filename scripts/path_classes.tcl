@@ -144,5 +144,22 @@ foreach {class options} $classes {
     puts $out [join [list $mode $class $check $corner $endpoints {*}[describe $worst]] "\t"]
   }
 }
+# SCAN ENABLE TREE
+# Insertion from the port edge, earliest at any corner to latest, and the
+# largest slew at a scan enable pin
+if {$mode ne "func"} {
+  set earliest 1e9
+  set latest 0
+  set slew 0
+  foreach pin $scan_enable_pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_min])}]
+    set latest [expr {max($latest, [get_property $pin arrival_max])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  # The late arrival counts from the input delay of 4.0 ns.
+  set latest [expr {$latest - 4000.0}]
+  puts $out [join [list $mode "scan enable tree" insertion "ss ff" [llength $scan_enable_pins] \
+    [format "%.1f to %.1f" $earliest $latest] [format "slew %.1f" $slew]] "\t"]
+}
 close $out
 exit $failed
