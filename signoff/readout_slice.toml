@@ -190,3 +190,17 @@ built = "build/views/clock_insertion.rpt"
 [[rebuilt]]
 committed = "views/scan_chains.tsv"
 built = "build/views/scan_chains.tsv"
+
+# EXTRA BENCHES
+# The banks alone, through the fill tag's wrap after 65,535 rows
+[[extra_bench]]
+top = "frame_banks_tb"
+files = ["tb/frame_banks_tb.sv"]
+plusargs = ["+test=fill_tag_wrap"]
+
+# A whole frame up to row 1535, about 1.5 ms of output, which is too long for the
+# gate-level runs of the main bench
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["model/readout_model.sv", "tb/readout_slice_tb.sv"]
+plusargs = ["+test=row_1535"]
