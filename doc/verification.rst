@@ -566,3 +566,67 @@ three were caught in 55 s. On the clean copies the controller simulation
 passed every case and the scan shift simulation passed all 16 chains. On the
 faulted netlist it reported 298 mismatches at test_so and 304,261 at the flops
 of chain 0.
+
+Equivalence with the RTL
+------------------------
+
+``make eqcheck`` proves the placed netlist, with its scan flops, chains and
+repair buffers, equal to the RTL, and ``make ci`` runs it. test_se is held low
+and test_so is taken off both designs, since the RTL ties it low. Registers
+are not paired by name. Every output and every macro pin is compared, and each
+power-up state of the netlist must act as some state of the RTL. Glitches on
+clocks and resets and the clock crossings are not judged here. The inner
+stages of synthesis guide the search, and a separate proof checker replays the
+proof before the target passes. Any other answer fails the target, an
+undecided one included.
+
+The sign-off command's RTL check pairs the registers of the synthesized
+netlist with the RTL by name. In route03 and route04 it left three of its
+compare points, ``u_defect_walker.event_parity[3:1]``, to 20,000 random cycles
+instead of a proof. These are bits 1 to 3 of the number of parity errors in
+the beat that the walker takes. In our check they are free registers inside
+the walker, so they are not compare points of their own, but the proof covers
+them. They reach the ports only through PARITY_COUNT and the parity bit of
+STATUS, and a value that differed from the RTL's would show at apb_prdata. A
+netlist in which bit 2 takes the next value of bit 3 fails the target.
+
+We tried to prove the three bits as compare points of their own. The jobs ran
+on the placed netlist of route04 with four threads, under a budget of 1,500 s.
+For the two walker jobs we synthesized the walker by itself with the flow's
+settings and a budget of 600 s. The fault was put into a copy of the placed
+netlist.
+
+========================================= ======= ==============================================
+job                                       wall    outcome
+========================================= ======= ==============================================
+as in ``make eqcheck``                    12.5 s  proved, 3,061 compare points, 231 outputs and
+                                                  2,818 macro pins among them
+the same without the synthesis stages     809 s   no answer, no relation found between the
+                                                  registers
+registers paired by name                  110 s   no answer, 17 RTL register bits without a
+                                                  partner: bit 230 of the FIFO's read data
+                                                  and of the walker's two output beats, which
+                                                  synthesis removes as unread, and 14 others
+                                                  (``table_rdata[0]`` and ``[25]`` of the
+                                                  walker among them)
+registers paired, complements allowed     2 s     refused, since every clock must then come
+                                                  from one input through buffers and gates,
+                                                  and the test clock selects are multiplexers
+                                                  (also with test_mode held low)
+walker alone, registers free              2.0 s   proved, with ``event_parity[4:0]`` among its
+                                                  294 outputs (1.3 s without the stages)
+walker alone, registers paired            4 s     no answer, ``beat[0]`` differs between paired
+                                                  registers
+bit 2 fed with the next value of bit 3    830 s   no answer, so the target fails. With registers
+                                                  paired by name 616 points differ, apb_prdata
+                                                  among them
+========================================= ======= ==============================================
+
+Nothing in the equivalence check turns the sign-off note into a proof, so
+the note stays. A proof register by register is not available on the placed
+netlist, because synthesis removes unread register bits and the test clock
+selects keep the check from pairing complements. The walker synthesized alone
+proves with the three bits at its outputs, but that netlist is not the one
+placed, so ``make eqcheck`` does not run it. No job ran into its budget, and
+the proof of the placed netlist needs no larger one, so larger budgets and
+deeper searches were not tried.
