@@ -299,6 +299,10 @@ APB access to a pixel register during a pixel      ends with apb_pslverr and no 
 reset
 APB access in flight when a pixel reset asserts    order free: it either completes before the reset, or ends with
                                                    apb_pslverr; a reset clears all pixel registers in either case
+APB access to a pixel register that starts within  order free: it ends with apb_pslverr and no effect, or it is
+12 pclk cycles after rst_pix_n rises               served; it never hangs. A later access is served
+APB access in the first cycle after rst_bond_n     taken normally
+rises
 APB access in the first cycle after rst_apb_n      taken normally
 rises
 FIFO full when a beat arrives                      the beat is dropped; DROP_COUNT and dropped_beat count it
@@ -326,10 +330,12 @@ after two edges of its domain's clock. In test mode the ports act directly.
 * rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
   reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
   set, and an APB access to a pixel register ends with ``apb_pslverr``. An
-  access that starts within 12 pclk cycles after ``rst_pix_n`` rises either
-  ends with ``apb_pslverr`` or is served (the order is free); a later one is
-  served. After the release, the banks are cleared for 256 cycles, and entries are then
-  discarded until one with a frame start.
+  access whose setup cycle ends at one of the first 12 rising edges of pclk
+  after ``rst_pix_n`` rises either ends with ``apb_pslverr`` and has no
+  effect, or is served (the order is free). It is never left without
+  ``apb_pready``. A later access is served. After the release, the banks are
+  cleared for 256 cycles, and entries are then discarded until one with a
+  frame start.
 * rst_apb_n. IRQ_ENABLE returns to 0 and an access in flight is abandoned with
   no response. The pixel side and the defect table are untouched.
 

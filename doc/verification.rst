@@ -55,8 +55,12 @@ access cycle.
 In test modes the monitor samples the raster port on ``scan_clk`` during shift,
 and the APB master runs on ``scan_clk`` too, since the pclk domain is clocked
 by it. The test inputs change 1 ns after a rising edge of ``scan_clk``, as the
-interface's test protocol asks. During capture the bench counts the changes
-of the raster outputs instead, and each change passes one beat.
+interface's test protocol asks. A capture's ``test_occ_pix`` and
+``test_occ_bond`` are launched two rising edges before the one after which
+``test_se`` falls, a full period ahead of that pulse, and are cleared one edge
+after ``test_se`` has risen again. During capture the bench counts the changes
+of the raster outputs instead, and each change passes one beat. Two changes
+must lie one clk_pix period apart, on consecutive edges.
 
 The RTL has no scan chains, while the routed netlist has sixteen, whose flops
 hold the functional state and lose it at the first shift cycle. The
@@ -84,9 +88,23 @@ both beats compared                                      bit in the pixel chains
 rows continue from the state before test mode            all three resets, then a fresh checked stretch
 ======================================================== ==============================================
 
-On the chained netlist a controller that gave one or three pulses in a
-capture would not be caught by this run (the controller simulation and the RTL
-path check exactly two). The changed-bit checks rest on random chain contents,
+On the chained netlist this run cannot count the capture pulses exactly, and
+we keep the bound. In capture the only outputs of the clk_pix domain are the
+raster port's flops, and the clk_bond domain has no output at all. A pulse is
+seen at the port only when it loads a value that differs from the one held,
+and after a shift every flop behind the port holds chain data. With
+``raster_ready`` high each pulse loads the next entry of the skid buffer, taken
+from the spare entry or from the median stage, whose contents and whose
+response to a third pulse follow from scan data that the bench cannot place.
+Placing it would need the chain position of named flops (the spare entry, the
+median register, the bond beat counter), which only the chain list written
+with the netlist gives. The bench takes no file from the flow and learns the
+chains from the ports alone, which give their lengths and polarities but not
+which flop sits where. A controller that gave one or three pulses would
+therefore not be caught here on the chained netlist. The RTL and the
+synthesized netlist count exactly two changes per pixel capture and none per
+bond capture, and the controller simulation counts the pulses of the
+controller's own cells. The changed-bit checks rest on random chain contents,
 and chains longer than 960 flops make the run fail.
 
 At quiet points (bond idle, all expected beats received) the bench reads
@@ -120,14 +138,18 @@ Runs
        the row's first raster beat).
    * - ``random_ready``
      - Six rows over two frames, ready in random runs at 35 to 80% high, gaps
-       in the bond stream, correction cleared and set again within rows.
+       in the bond stream, correction cleared and set again within rows. Then
+       a frame of two rows with ready 35% high throughout.
      - Beats hold while ready is low; correction is taken at row close.
+       Notes the slowest row of the last frame, first to last beat, and the
+       cycles with ready high in it.
    * - ``dense_defects``
      - 16 defects in one beat, a 256-pixel segment at a row's end and a dead
        line on cy 3 (512 entries). A second table holds the keys of cluster
        row 1535, including x = 4095, y = 6143, and one of row 1026.
      - No beat dropped or entry skipped; the high-row keys are never applied to
-       rows 0 to 3. Prints ``FIGURE row_latency_cycles``.
+       rows 0 to 3 (row 1535 itself is reached in ``row_1535``, below). Prints
+       ``FIGURE row_latency_cycles``.
    * - ``table_order``
      - Equal and falling keys, unlisted addresses, table access while the
        walker is active, 4,096 entries (every half beat of two rows), a 4,097th
@@ -177,6 +199,12 @@ Runs
      - An APB read of CONTROL and STATUS, a bond beat and ``raster_ready`` in
        the first cycle after each reset; pslverr during the pixel reset,
        reads starting 1, 12 and 13 pclk cycles after it (the last served);
+       then 42 more pixel resets, with one access starting in each pclk
+       cycle from 1 to 14 after the release, three times over (reads of
+       CONTROL and STATUS, writes of TABLE_INDEX). Each access must end with
+       ``apb_pready``, a served one must match the model and one that ends
+       with pslverr must have no effect, shown by a read of TABLE_INDEX from
+       cycle 13 on; from cycle 13 every access must be served;
        the release beat ignored and the third one counted; a new frame at
        the next frame start, whichever its frame bit; pixel_reset and
        its interrupt; ``apb_irq`` low during and after the APB reset; table
@@ -201,10 +229,60 @@ Runs
        capture and none in the bond capture; the bond beat taken twice by the
        bond capture and not at all by the pixel capture. ``test_so`` low while
        ``test_se`` is low, and capture changes within 16 ns of the closing
-       edge. With chains, the unselected fast domain's chains unchanged by a
+       edge, two changes on consecutive clk_pix edges. With chains, the unselected fast domain's chains unchanged by a
        capture and the selected one's changed, at most two raster output
        changes in the pixel capture and none in the bond capture. After the
        resets, every beat and register matches the model.
+
+Extra benches
+~~~~~~~~~~~~~
+
+Two more runs are given to the sign-off command as extra benches, so that its
+coverage and mutants checks take them with the main runs. They are not among
+the main bench's runs, which sign-off also simulates on the synthesized and
+routed netlists, and so they run on the RTL only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - stimulus
+     - checked
+   * - ``row_1535`` (``tb/readout_slice_tb.sv``)
+     - One frame of all 1,536 cluster rows through the slice's ports, ready
+       high. Rows 0, 2, 3, 511, 1023, 1026, 1534 and 1535 are full, the others
+       one-beat rows. The table holds a dead line on y = 6142, the pixels
+       (0, 6140), (2049, 6141), (4095, 6140) and (4095, 6143), 40 random
+       defects of row 1535, 10 of row 1534, one each in rows 1026 and 2, and 10
+       in row 0. Parity errors at 1 in 4,096 codes.
+     - Every raster beat of the frame compared with the model, the flags of
+       row 1535 included, and the registers at the end.
+   * - ``fill_tag_wrap`` (``tb/frame_banks_tb.sv``)
+     - The frame banks alone, driven at their own ports with the read side
+       played by the bench: 65,540 rows of one entry each at beat n % 1,024,
+       closed short by the next row's entry (the last one at beat 1,023).
+     - Each row's fill tag is n % 65,535 and never 65,535, its row number and
+       first-row mark, the word it wrote read back with its tag and pixels, and
+       another word of its buffer read with a different tag. The tag wraps
+       from 65,534 to 0 exactly once and every short row is signalled.
+
+The only way to reach row 1535 at the ports is a frame that reaches it. Rows
+start only at a row start or a frame start, and every row up to 1535 leaves
+as 1,024 raster beats, lost and short rows included, so the frame takes
+1,572,864 output cycles (1.56 ms) whichever rows carry beats. One-beat rows
+keep the bond side short. The run takes 11.5 s in Verilator on the RTL, inside
+the 30 s of a run, but at the 4 to 10 µs/s of the gate-level runs it would
+take several minutes on each netlist, so it is not one of the main runs. A
+walker that drops bit 10 of the row from its beat key passes
+``dense_defects`` and fails ``row_1535`` at the first flagged pixel of row
+1026 (x 77, y 4105).
+
+The fill tag wrap is reached by real rows, not by a deposited tag. Through the
+slice's ports it needs 65,535 rows of 1,024 output cycles each, about 65 ms,
+while the banks alone take a one-entry row every few cycles and reach it in
+185 µs of simulated time (0.2 s). The unit bench drives only the banks' ports
+and reaches inside nothing.
 
 Walker catch-up
 ~~~~~~~~~~~~~~~
@@ -246,8 +324,10 @@ The bench does not depend on the following, which the specification leaves
 open: the frame bit after a bond reset, the parity and drop counts of entries
 discarded after a pixel reset, and when the read-ahead of the tables reports
 a double error. An APB access to a pixel register that starts within 12 pclk
-cycles after ``rst_pix_n`` rises may end either way; the bench notes the
-outcome.
+cycles after ``rst_pix_n`` rises may end either way. The bench takes either
+outcome, but checks that the access ends, that a served one matches the model
+and that one ending with pslverr had no effect. On the RTL, accesses starting
+in cycles 1 to 7 ended with pslverr and those from cycle 8 on were served.
 
 The interface says that beats in the two clk_bond cycles of a bond-reset
 release are ignored and not counted. The bench checks the first of them with a frame start beat and keeps
@@ -256,34 +336,78 @@ the bus idle in the second, because the design counts a beat there as dropped.
 Results
 -------
 
-All eleven runs pass with Verilator 5.046 and with the four-state simulator,
-on the default seeds and on seeds 1 to 20 (``table_order`` on seeds 1 and 2).
-The sign-off bench check builds the bench without a warning.
+The eleven runs and the two extra benches pass with Verilator 5.046 on the
+default seeds, and ``random_ready``, ``resets`` and ``test_modes`` also on
+seeds 1 to 5. The sign-off design, bench and coverage checks pass with them.
+``test_modes`` and ``resets`` also pass on the routed netlist of route04's
+commit, in the gate-level form that sign-off simulates, from random starts on
+seeds 1 and 2. There the pixel capture showed two output changes on
+consecutive edges and the bond capture none, and accesses to pixel registers
+starting 1 to 7 pclk cycles after the pixel reset ended with pslverr, as on
+the RTL. The four-state simulator and
+seeds 6 to 20 were last run on the bench before the release-window sweep,
+the slow-ready frame, the row-1535 run and the new select timing, and not
+since.
 
-=================== ========= ===================
-figure              value     run
-=================== ========= ===================
-row_cycles          1,024     ``workload``
-row_latency_cycles  21        ``workload``
-row_latency_cycles  21        ``dense_defects``
-=================== ========= ===================
+======================= ========= ==================================
+figure                  value     run
+======================= ========= ==================================
+row_cycles              1,024     ``workload``
+row_latency_cycles      21        ``workload``
+row_latency_cycles      21        ``dense_defects``
+slowest row, ready 35%  3,196     ``random_ready``, its last frame
+======================= ========= ==================================
 
-=================== ============= ========================
-run                 simulated     Verilator wall time
-=================== ============= ========================
-``workload``        18 µs         0.28 s
-``random_ready``    22 µs         0.27 s
-``dense_defects``   61 µs         0.75 s
-``table_order``     357 µs        3.54 s
-``ecc``             44 µs         0.48 s
-``parity``          23 µs         0.26 s
-``overflow``        102 µs        1.21 s
-``rows``            165 µs        1.86 s
-``resets``          27 µs         0.32 s
-``table_reload``    34 µs         0.42 s
-``test_modes``      33 µs         0.45 s
-all runs                          10.4 s
-=================== ============= ========================
+The slowest row takes 2,729 to 3,592 cycles on seeds 1 to 5, since the
+ready runs are random. Each such row had ``raster_ready`` high in exactly
+1,024 of its cycles, so ready was high about 32% of the time.
+
+======================= ============= ========================
+run                     simulated     Verilator wall time
+======================= ============= ========================
+``workload``            18 µs         0.17 s
+``random_ready``        30 µs         0.23 s
+``dense_defects``       61 µs         0.51 s
+``table_order``         357 µs        3.02 s
+``ecc``                 44 µs         0.31 s
+``parity``              23 µs         0.21 s
+``overflow``            102 µs        0.85 s
+``rows``                165 µs        1.27 s
+``resets``              49 µs         0.40 s
+``table_reload``        34 µs         0.28 s
+``test_modes``          33 µs         0.25 s
+all runs                              7.5 s
+``row_1535`` (extra)    1.56 ms       11.5 s
+``fill_tag_wrap``       185 µs        0.18 s
+(extra, banks alone)
+======================= ============= ========================
+
+Frame rate
+~~~~~~~~~~
+
+The bench figures give one slice's rate for its half of the 8,192 × 6,144
+array at 240 frames/s, 1,536 cluster rows in 4.167 ms. A row period is
+2.713 µs, or 2,882 clk_pix cycles at 1,062.5 MHz.
+
+================================== ============== ================= ==================
+side                               cycles a row   share of a period source
+================================== ============== ================= ==================
+bond, 1,024 beats at 500 MHz       2,176          75.5%             specification
+raster output, ready high          1,024          35.5%             ``workload``
+first raster beat after last beat  21             0.7%, once        ``workload``
+raster output, ready 35% high      3,196          111%              ``random_ready``
+================================== ============== ================= ==================
+
+The read side must send a row within each row period on average, while the
+double buffer and the FIFO only absorb the difference of one row. With ready
+high a row leaves in 1,024 cycles, so the slice carries 240 frames/s with
+a factor of 2.8 to spare, and the 21-cycle latency adds nothing to the rate
+since it overlaps the next row. The specification sets no pattern for
+``raster_ready``, so the slowest one that the bench drives was measured
+instead. At 35% high in random runs of 1 to 40 cycles a row takes 3,196
+cycles, 11% over the period, so an ISP that holds ready that low would lose
+rows at 240 frames/s. The rate needs ready high in at least 1,024 of every
+2,882 cycles (35.5%) over each row.
 
 The ``rows`` run spends 130 µs of its time on the row that is 65,540 beats
 too long, which is the shortest way to saturate an entry's drop count.
@@ -306,17 +430,21 @@ record of a row opened and closed by one entry   frame banks   ``overflow``
 The second line covers three branches, the row number, first-row mark and
 fill tag that a closing row takes from its entry when no row is open.
 
-Two branches are left. One is the wrap of the fill tag from 65,534 to 0. A
+The main bench leaves one branch, the wrap of the fill tag from 65,534 to 0. A
 tag is taken by every row that opens, and every row closed takes 1,024 raster
-cycles, so the wrap needs about 65 ms of simulated time, far more than the runs
-can spend. It is reachable from the ports, so it is left open rather than
-excluded. The other is the clamp on slot reads in ``transpose_correct``, which
-only a slot pointer that has not been reset can take. It is excluded in the
-sign-off configuration with that reason, the only coverage exclusion.
+cycles, so through the ports the wrap needs about 65 ms of simulated time, far
+more than the runs can spend. The ``fill_tag_wrap`` unit bench reaches it with
+65,540 real one-entry rows at the banks' own ports, and with the extra benches
+the sign-off coverage check counts 771 of 771 lines and 335 of 335 branches
+(in the sign-off coverage check of these benches). The main bench alone gives 334 of 335 branches (99.7%),
+which is what a release counts. The clamp on slot reads in
+``transpose_correct``, which only a slot pointer that has not been reset can
+take, is excluded in the sign-off configuration with that reason, the only
+coverage exclusion.
 
 The mutants check catches 30 of 30 mutants over all modules and 20 of 20 in
 control logic. Three more were proved equivalent and one was set aside as a
-RAM address change. The survivors of the draw before these runs were caught as
+RAM address change. The same holds with the two extra benches in the runs. The survivors of the draw before these runs were caught as
 follows.
 
 ============================================================ ================
