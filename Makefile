@@ -383,7 +383,7 @@ signoff:
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in clock-report-self-test check-layout check-layout-self-test check-floorplan \
-	  controller-sim scan-shift-sim reset-x-sim picture; do \
+	  path-classes controller-sim scan-shift-sim reset-x-sim picture; do \
 	  $(MAKE) $$check NETLIST=$(FINAL_DIR)/$(DESIGN).v || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed

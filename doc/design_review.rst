@@ -164,3 +164,121 @@ Second review
      - The controller has no reset: the fast gate is open in func only, and
        test mode ignores the domain reset.
      - controller simulation with resets low in shift and capture
+
+Review of the signed-off layout
+-------------------------------
+
+The constraints, mode settings and hand-off views of run route04 were read
+against the requirements, looking for settings under which sign-off passes
+while the tester or chip integration would fail. The specification's limits
+changed with it. Run route05 is the sign-off run under the changed limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - test_se is held by case analysis in every mode, so its tree to 8,824
+       scan enable pins has no delay bound and no slew check. A far pin still
+       high at the first capture pulse takes its scan input.
+     - serious
+     - The interface's test protocol derives the time that test_se has in
+       capture, 7.82 ns from the scan_clk edge (the falling edge at 5.0 ns and
+       three clk_pix periods). test_se is timed from the scan_clk edge at the
+       port in shift and capture, every scan enable pin is bounded to 7.82 ns
+       in capture, and case analysis stays only at the controllers'
+       synchronizers. A three-level buffer tree replaces a chain of slew
+       buffers 18 deep and 2.3 ns long.
+     - route05: worst paths by class (scan enable: endpoints, tightest path,
+       tree insertion and slew); sign-off slack and electrical in shift and
+       capture
+   * - S2
+     - Scan-in hold counts from the mean scan_clk arrival, about 289 ps after
+       the port edge, so chain 0's head has about -160 ps of real hold slack.
+     - serious
+     - test_si, test_so and test_se count from the scan_clk edge at the port
+       (input and output delays on scan_clk with no reference register). Hold
+       repair pads each chain's head and the scan enable tree's root.
+     - route05: worst paths by class (scan in, hold at FF); sign-off hold in
+       shift and capture at SS and FF
+   * - S3
+     - The timing models come from the func constraints only, with no
+       scan_clk arcs, so the top can check neither scan-in hold nor test_so
+       setup nor the test-mode resets.
+     - serious
+     - ``make views`` writes a model for each mode and corner, and the
+       integration notes say which covers which check.
+     - route05 views; sign-off rebuilt check on the committed models
+   * - S4
+     - The test-mode reset bound of 6.0 ns assumes that the next scan_clk
+       edge captures. In capture the first clk_pix pulse comes 3.8 ns after a
+       reset change at 4.0 ns.
+     - serious
+     - Each reset is bounded to the first edge that can clock the domain it
+       reaches: 3.82 ns into clk_pix, 7.0 ns into clk_bond and 6.0 ns into a
+       domain on scan_clk, all from the change. The written reason says so.
+     - route05: worst paths by class (test-mode resets, 631 endpoints)
+   * - S5
+     - A select that changes with test_se and arrives 2.0 ns later can meet
+       its controller after the scan gate enable has fallen, so a selected
+       domain gets no pulse or a deselected one pulses. The controller bench
+       accepted 0 or 2 pulses.
+     - serious
+     - The selects are set at least one scan_clk period before the pulse in
+       which test_se falls and held until it rises, so they are settled 9 ns
+       before the enable falls. The controller simulation expects exactly two
+       pulses in a selected domain and none in the other.
+     - controller simulation (cases capture_pix, capture_bond, capture_both
+       and select_latest); route05: worst paths by class (capture selects)
+   * - s6
+     - The bond late budget adds the tree's mean insertion, about 139 ps of
+       pessimism that the limit no longer has.
+     - minor
+     - The late budget is 900 ps from the clk_bond edge at the port.
+     - route05: worst paths by class (bond inputs); sign-off sdc
+   * - s7
+     - Only the overall worst setup and hold paths are recorded, not the
+       known risks.
+     - minor
+     - ``make path-classes`` lists each class's worst setup at SS and hold at
+       FF with its endpoints, depth and largest step.
+     - route05 record and the README's table
+   * - s8
+     - The integration notes still say that the flow ends at placement.
+     - minor
+     - Rewritten for the routed block.
+     - integration notes
+   * - s9
+     - The planned size was about 50,000 cells, while the block places about
+       40,000 at READ_WINDOW 3.
+     - minor
+     - The specification gives about 40,000 placed cells as the planned size;
+       the size limit is 80,000.
+     - route05 cell count
+
+The limits changed in four places, each covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - limit
+     - change
+     - covered by
+   * - bond_* budgets
+     - count from the clk_bond edge at the port, 0.1 to 0.9 ns
+     - route05 sign-off sdc and slack; s6 above
+   * - test_si*, test_so*, test_se in shift and capture
+     - count from the scan_clk edge at the port, 0 to 4.0 ns
+     - route05 sign-off sdc and slack; S1 and S2 above
+   * - cells
+     - 80,000, twice the planned 40,000
+     - route05 sign-off design figures; s9 above
+   * - die_area_um2
+     - at most 68,200 µm², the outline that 53% starting utilization gives
+     - route05 sign-off goals

@@ -194,9 +194,12 @@ input but the load enable. READ_WINDOW slots (range 2 to 3, built with 3) are
 fetched ahead, with no bubble between groups, lines or rows: a group takes four
 output beats and two read cycles, so a window of two keeps the reads ahead. A
 window of one would leave a gap for each refill, about 1,536 cycles a row.
-We build with a window of 3. It comes nearest the planned size of the block
-(36,910 placed cells against 30,992 at 2, run place04), and it leaves the read
-schedule one group of slack where 2 leaves none.
+We build with a window of 3, which leaves the read schedule one group of slack
+where 2 leaves none. The requirements' estimate of about 50,000 cells predates
+the RTL. At a window of 3, the top of its range, the block synthesizes to about
+33,000 cells and places about 40,000 (run route04), against 30,992 placed at 2
+(run place04). About 40,000 placed cells is the planned size, and the
+specification's size limit of 80,000 cells is twice that.
 
 For each output pixel, its code and flag are taken from the slot with the codes
 of its three neighbors. A flagged pixel becomes the median of the three

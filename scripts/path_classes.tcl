@@ -87,7 +87,9 @@ if {$mode eq "func"} {
     "scan enable, other loads" [list -from [get_ports test_se] -to [get_cells u_clock_controller_*]] \
     "scan in" [list -from [get_ports test_si*]] \
     "scan out" [list -to [get_ports test_so*]] \
-    "test-mode resets" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}]] \
+    "test-mode resets into clk_pix" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_pix]] \
+    "test-mode resets into clk_bond" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_bond]] \
+    "test-mode resets into scan_clk" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks scan_clk]] \
     "capture selects" [list -from [get_ports {test_occ_pix test_occ_bond}]]
 }
 
