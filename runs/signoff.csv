@@ -1,16 +1,16 @@
 name,figure,value
 readout_slice,bench_row_cycles,1024
 readout_slice,bench_row_latency_cycles,21
-readout_slice,cell_area_um2,6155.17
+readout_slice,cell_area_um2,6118.64
 readout_slice,core_area_um2,65751.8
 readout_slice,die_area_um2,67963.4
-readout_slice,excepted_endpoints,42917
-readout_slice,exceptions,37
-readout_slice,hold_slack_ns,0.006274
-readout_slice,max_delays_ns,40.8235
+readout_slice,excepted_endpoints,70254
+readout_slice,exceptions,38
+readout_slice,hold_slack_ns,0.005361
+readout_slice,max_delays_ns,59.4705
 readout_slice,period_ns,0.941176
-readout_slice,power_mw,98.7517
-readout_slice,setup_slack_ns,0.087406
+readout_slice,power_mw,98.3695
+readout_slice,setup_slack_ns,0.06202
 readout_slice,synth_cells,33043
-readout_slice,timed_endpoints,60731
-readout_slice,wire_length_um,501405
+readout_slice,timed_endpoints,78399
+readout_slice,wire_length_um,493174
