@@ -5,8 +5,9 @@ The readout slice is a hard block of the stacked sensor's logic die. It takes
 the hybrid-bond stream of one 4,096-column half of the 8,192 × 6,144 array on
 its north edge and sends raster lines of 16 pixels per clk_pix cycle to the ISP
 from its south edge. Two slices sit on the die, one per half. The block is
-flat, routed to GDS and signed off in run route04 (commit 20676b8, SIGNOFF PASS
-in func, shift and capture at SS, TT and FF).
+flat, routed to GDS and signed off in run route05 (commit 56f71d1, SIGNOFF PASS
+in func, shift and capture at SS, TT and FF, under the specification's current
+limits).
 
 Ports, registers and protocols are defined in the interface description. These
 notes give what the top must deliver to the block and what it gets back. Every
@@ -16,8 +17,9 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database. The small
-views are also kept in the repository (the committed views). The GDS, the
-netlist and the SPEF are not committed and come from ``make views`` only.
+views of route05 are also kept in the repository, in views/, and sign-off holds
+them equal to the rebuilt ones. The GDS, the netlist and the SPEF are not
+committed and come from ``make views`` only, with their SHA-256 sums.
 
 ================================================ ==================================================
 view                                             file
@@ -28,7 +30,7 @@ netlist with scan chains                         ``readout_slice.v``
 parasitics                                       ``readout_slice.spef``
 constraints of each mode, resolved on the layout ``readout_slice_func.sdc``, ``_shift.sdc``,
                                                  ``_capture.sdc``
-timing models                                    ``readout_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+timing models, each mode at SS, TT and FF         ``readout_slice_func_ss.lib`` and so on
 scan chain order and polarity                    ``scan_chains.tsv``
 clock insertion and skew per domain and mode     ``clock_insertion.rpt``
 ================================================ ==================================================
@@ -36,13 +38,14 @@ clock insertion and skew per domain and mode     ``clock_insertion.rpt``
 Outline and pins
 ----------------
 
-The block is 318.3 × 213.5 µm (core 314.2 × 209.2 µm, route04), with its long
+The block is 318.3 × 213.5 µm (core 314.2 × 209.2 µm, route05), with its long
 edges north and south. Signals use M1 to M7 and the supply mesh M8 and M9. The
-abstract blocks M1 to M9 over the whole outline, so the top routes nothing
-across the block. The block's VDD and VSS pins are its M9 straps.
+abstract blocks every occupied layer over the whole outline except one track
+pitch around each pin, so the top routes nothing across the block. The block's
+VDD and VSS pins are its M9 straps, and its clock pins are marked as clocks.
 
-Pin positions of route04, in microns along the edge from the block's south-west
-corner:
+Pin positions of route05, in microns along the edge from the block's
+south-west corner:
 
 ===== ===== =============== ================================================================
 edge  layer span            ports, in order along the edge
@@ -100,21 +103,21 @@ Clocks
 ------
 
 ============ ================ ====================================== ===================================
-clock        rate             insertion in the block, route04        from the top
+clock        rate             insertion in the block, route05        from the top
 ============ ================ ====================================== ===================================
-``clk_pix``  1,062.5 MHz      mean 315.5 ps, flops 306.7 to          logic-die PLL, balanced with the
-                              329.9 ps, macros 287.2 to 293.3 ps,    ISP's 320 ps
-                              skew 42.7 ps
-``clk_bond`` 500 MHz          133.1 to 173.6 ps, skew 40.5 ps        pixel die, with the bond bus
-``pclk``     100 MHz          143.5 to 145.4 ps                      asynchronous
-``scan_clk`` 100 MHz          48.4 to 302.9 ps over the three        tester, parked low in func
+``clk_pix``  1,062.5 MHz      mean 318.0 ps, flops 309.6 to          logic-die PLL, balanced with the
+                              331.8 ps, macros 291.5 to 295.8 ps,    ISP's 320 ps
+                              skew 40.3 ps
+``clk_bond`` 500 MHz          138.6 to 155.9 ps, skew 17.3 ps        pixel die, with the bond bus
+``pclk``     100 MHz          141.3 to 142.7 ps                      asynchronous
+``scan_clk`` 100 MHz          47.2 to 297.1 ps over the three        tester, parked low in func
                               domains
 ============ ================ ====================================== ===================================
 
 The ISP is built to 320 ps of clk_pix insertion and the block's tree to a mean
-of 315.5 ps (route04). The raster budgets count from that mean arrival. When the
+of 318.0 ps (route05). The raster budgets count from that mean arrival. When the
 top feeds the block's clk_pix port and the ISP's root with equal latency from
-the PLL, the block's mean arrival is 4.5 ps ahead of the ISP's. That offset,
+the PLL, the block's mean arrival is 2.0 ps ahead of the ISP's. That offset,
 and any further difference between the two branches, counts against the raster
 budgets and must be timed at the top.
 
@@ -203,11 +206,10 @@ In functional use the top holds ``test_mode``, ``test_se``, ``scan_clk``,
 ``test_occ_pix``, ``test_occ_bond`` and ``test_si`` low, as the func constraints
 assume.
 
-Route04 was timed with the constraints of its commit. In them the late bond
-budget counted from the mean clk_bond arrival, 140 ps stricter than the 0.9 ns
-above, ``test_se`` was held by case analysis and not timed, and ``test_si`` and
-``test_so`` counted from the mean scan_clk arrival. The constraints now hold the
-budgets of this table, and no routed run has been timed with them yet.
+Route05 was timed with the budgets of this table. Hold repair padded each
+scan chain's head and the root of the scan enable tree against the whole
+scan_clk insertion, so a tester may change ``test_si`` and ``test_se`` right at
+its scan_clk edge.
 
 Resets
 ------
@@ -250,7 +252,7 @@ There are sixteen chains, ``test_si[k]`` to ``test_so[k]``, and all shift on
 ``scan_clk``.
 
 ======== ========== ======================
-chains   domain     flops a chain, route04
+chains   domain     flops a chain, route05
 ======== ========== ======================
 0 to 13  clk_pix    588 or 589
 14       clk_bond   499
@@ -285,15 +287,15 @@ One VDD bump and two VSS bumps lie over the FIFO row on the north edge. In the
 mirrored slice the columns become 318.3 µm less these, VDD at 14.2 to 314.2 µm
 and VSS at 39.2 to 289.2 µm, and the rows stay.
 
-The static drop of route04 is 2.94% (20.5 mV) on VDD and 2.78% on VSS, against
+The static drop of route05 is 2.93% (20.5 mV) on VDD and 2.78% on VSS, against
 a limit of 3% of the supply per rail (21 mV at 0.7 V). The analysis feeds the
 grid from ideal sources at the bump points above, so it covers the block's own
 grid only. The drop of the bumps, the package and the die's grid adds to it at
 each slice. Against the same 3% the block leaves the top 0.06% (0.5 mV) on VDD
 and 0.22% (1.5 mV) on VSS.
 
-One slice draws 98.8 mW in the workload at TT, 78.3 mW of it in the macros
-(route04). The drop and the power rest on the kit's typical-only SRAM views and
+One slice draws 98.4 mW in the workload at TT, 78.3 mW of it in the macros
+(route05). The drop and the power rest on the kit's typical-only SRAM views and
 are estimates.
 
 Timing margins
@@ -305,21 +307,25 @@ typical-only macros, and hold at every corner.
 ==================== ========== ========== ========== =======
 worst slack, ps      SS         TT         FF         run
 ==================== ========== ========== ========== =======
-setup, every mode    +87.4      +190.2     +240.6     route04
-hold, every mode     +24.5      +15.7      +6.3       route04
+setup, every mode    +62.0      +197.4     +249.8     route05
+hold, every mode     +31.7      +15.8      +5.4       route05
 ==================== ========== ========== ========== =======
 
-The worst setup path runs from ``raster_ready`` into the raster output register
-at SS, so a late ``raster_ready`` at the top takes from these 87.4 ps first. The
-worst hold path at FF is a bank write-data bit inside the block (run record
-route03, whose layout route04 repeats).
+The worst setup path at SS runs from a defect table's read data into the
+walker's queue, inside the block. The worst path from a port is
+``raster_ready`` into the raster output register, with +94.7 ps at SS on the
+flow's parasitics (route05 record, worst paths by class), so a late
+``raster_ready`` at the top takes from that margin. The worst hold path at FF is
+a bank write-data bit inside the block. The trim of the macro clock branches
+after routing slows the bank clocks after hold repair has run, which is where
+this margin goes.
 
 Flat timing at a top usually makes hold inside a block 4 to 6 ps worse. Against
-route04's +6.3 ps at FF that leaves 0.3 to 2.3 ps, so the top must time the
+route05's +5.4 ps at FF that leaves at most 1.4 ps, so the top must time the
 block flat at FF. A hold miss inside the block can only be fixed in the block's
 layout and comes back to us. None of our runs has timed the block inside a top.
-The setup margin of 87.4 ps, 9% of the clk_pix period, is not at risk from such
-a shift.
+The setup margin of 62.0 ps, 6.6% of the clk_pix period, is not at risk from
+such a shift.
 
 Frame rate
 ----------
@@ -345,16 +351,16 @@ period on its own.
    * - output with ``raster_ready`` high
      - 1,024 clk_pix cycles, 0.964 µs
      - 35.5%
-     - bench_row_cycles = 1,024, bench run ``workload``, route04
+     - bench_row_cycles = 1,024, bench run ``workload``, route05
    * - last bond beat to first raster beat
      - 21 clk_pix cycles, 19.8 ns
      - 0.7%
      - bench_row_latency_cycles = 21, bench runs ``workload`` and
-       ``dense_defects``, route04
-   * - output with ``raster_ready`` 35 to 80% high
-     - not measured
-     - 
-     - bench run ``random_ready`` checks data only
+       ``dense_defects``, route05
+   * - output with ``raster_ready`` 35% high in random runs of 1 to 40 cycles
+     - 3,196 clk_pix cycles (2,729 to 3,592 over seeds 1 to 5), 3.008 µs
+     - 111%
+     - bench run ``random_ready``, its last two-row frame, route05
 
 The bond side sets the rate. It uses 75.5% of the row period, which leaves
 0.665 µs a row (24.5%), so at 500 MHz the slice would take the bond traffic of
@@ -364,19 +370,18 @@ row. The latency is paid once per row and does not accumulate.
 The ISP must therefore hold ``raster_ready`` high for at least 1,024 of every
 2,882 clk_pix cycles on average (35.5%). The second row buffer and the FIFO's
 64 entries absorb a short dip. A longer shortfall drops bond beats, which
-DROP_COUNT counts and the output sends as stale words. No bench run has
-measured the row time below full ready. The ``random_ready`` run drives ready
-35, 60 and 80% high in runs of 1 to 40 cycles and checks every beat, but its
-bond driver waits for the raster backlog before each row, so it shows no rate
-and prints no row time.
+DROP_COUNT counts and the output sends as stale words. The slowest pattern that
+the bench drives, ready 35% high, is just under that share: a row then takes
+3,196 cycles, 11% longer than the row period, so at 240 frames/s the slice
+would lose rows. The specification sets no ready pattern, so the ISP's own
+guarantee decides, and the top must hold ready high for the share above.
 
 Timing models
 -------------
 
-``make views`` writes one model per corner (SS, TT and FF) from the func
-constraints today. One model per mode and corner is being added (func, shift
-and capture, each at SS, TT and FF). At the top each mode's models cover these
-checks.
+``make views`` writes one model per mode and corner, func, shift and capture
+each at SS, TT and FF, each from that mode's constraints in a session of its
+own. At the top each mode's models cover these checks.
 
 ======== ============================================================================
 models   checks at the top
@@ -387,18 +392,22 @@ capture  the test-mode resets, the capture selects, and ``test_se`` to the scan 
          pins before the first capture pulse
 ======== ============================================================================
 
-The models leave out the ports' driving cells, which the top supplies. The SRAM
-timing is typical only and derated by 10%, so the models' macro paths are
-estimates. ``raster_valid``'s clock-to-output at the smallest load is 521 ps at
-SS, 380 ps at TT and 304 ps at FF (route04).
+The models leave out the ports' driving cells, which the top supplies, and the
+exceptions that end inside the block (the crossing bounds, the scan enable
+bound and the test-mode reset bounds), so their arcs through those paths are
+the stricter single-cycle ones. The SRAM timing is typical only and derated by
+10%, so the models' macro paths are estimates. ``raster_valid``'s
+clock-to-output at the smallest load and slew is 528 ps at SS, 388 ps at TT and
+310 ps at FF (route05). The bond inputs present 20 to 28 fF each, more than the
+other inputs, and the top's drivers must be sized for it.
 
 Not checked
 -----------
 
-* Route04 was not timed with the present port constraints (see Port budgets).
-* Sign-off's DRC deck ran on 141 of the die's 704 windows, and 52,996 markers
-  in 15 rules that stock blocks break too were not judged (route04).
+* Sign-off's DRC deck ran on 141 of the die's 704 windows, and 51,996 markers
+  in 15 rules that stock blocks break too were not judged (route05).
 * No run of ours has placed the block mirrored, checked its bumps against a
   shared lattice or timed it flat inside a top.
-* The output rate with ``raster_ready`` below full is not measured.
+* The output rate is measured with ready high and with the bench's slowest
+  pattern only, not under the ISP's own ready pattern.
 * Macro timing, power and IR drop rest on the kit's typical-only SRAM views.

@@ -197,8 +197,8 @@ window of one would leave a gap for each refill, about 1,536 cycles a row.
 We build with a window of 3, which leaves the read schedule one group of slack
 where 2 leaves none. The requirements' estimate of about 50,000 cells predates
 the RTL. At a window of 3, the top of its range, the block synthesizes to about
-33,000 cells and places about 40,000 (run route04), against 30,992 placed at 2
-(run place04). About 40,000 placed cells is the planned size, and the
+33,000 cells and places about 40,000 (39,758 in run route05), against 30,992
+placed at 2 (run place04). About 40,000 placed cells is the planned size, and the
 specification's size limit of 80,000 cells is twice that.
 
 For each output pixel, its code and flag are taken from the slot with the codes

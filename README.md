@@ -7,18 +7,17 @@ it into clk_pix through a FIFO of four register-file macros, flags pixels from
 a SEC-DED defect table and the bond parity, buffers a cluster row in eight
 256×256 SRAM banks and sends raster lines of 16 pixels a cycle to the ISP,
 with each flagged pixel replaced by the median of its same-color neighbors.
-The block is flat: 39,987 placed cells (33,043 from synthesis) and 14 SRAM
+The block is flat: 39,758 placed cells (33,043 from synthesis) and 14 SRAM
 macros in a 314 × 209 µm core.
 
-![Routed layout](runs/route03.png)
+![Routed layout](runs/route05.png)
 
-The routed layout of runs route03 and route04, which built it from the same
-flow files with the same figures and the same picture
-(scripts/layout_picture.py draws its placed cells and macros from the final
-DEF, without fill and taps): the defect tables and the FIFO row in the west
-band, and the two bank quads, each around its logic channel. Run route04,
-`make signoff` from a clean build of commit 20676b8, ended in SIGNOFF PASS
-with every check of the sign-off command passing (runs/route04.rst).
+The routed layout of run route05 (scripts/layout_picture.py draws its placed
+cells and macros from the final DEF, without fill and taps): the defect tables
+and the FIFO row in the west band, and the two bank quads, each around its
+logic channel. Run route05, `make signoff` from a clean build of commit
+56f71d1, ended in SIGNOFF PASS with every check of the sign-off command
+passing (runs/route05.rst).
 
 ## Targets
 
@@ -27,73 +26,113 @@ kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +87.4 ps | route04 |
-| hold at SS and FF, every mode | 0 ps | +24.5 ps (SS), +6.3 ps (FF) | route04 |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 306.7 to 329.9 ps, macros 287.2 to 293.3 ps | route04 |
-| clk_pix mean insertion | near 320 ps | 315.5 ps | route04 |
-| clk_bond insertion | at most 350 ps | 133.1 to 173.6 ps | route04 |
-| skew per domain, every mode | at most 80 ps | clk_pix 42.7 ps, clk_bond 40.5 ps | route04 |
-| SLVT share of cells | at most 25% | 3.4% | route04 |
-| outline | about 3:2 | 314.2 × 209.2 µm core, 1.50 | route04 |
-| starting utilization | 53% | 53.1% (54.9% placed, 55.1% routed) | route04 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route04 |
-| static IR drop per rail | 3% | VDD 2.94%, VSS 2.78% | route04 |
-| power, workload, TT | none | 98.8 mW, 78.3 mW of it in the macros (estimate) | route04 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | route04 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | route04 |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes | route04 |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% | route04 |
-| planned size | about 50,000 cells | 39,987 placed at READ_WINDOW 3 (30,992 at 2) | route04, place04 |
+| setup, every mode, SS, 5% OCV | 0 ps | +62.0 ps | route05 |
+| hold at SS and FF, every mode | 0 ps | +31.7 ps (SS), +5.4 ps (FF) | route05 |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 309.6 to 331.8 ps, macros 291.5 to 295.8 ps | route05 |
+| clk_pix mean insertion | near 320 ps | 318.0 ps | route05 |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | route05 |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.3 ps, clk_bond 17.3 ps | route05 |
+| SLVT share of cells | at most 25% | 2.5% | route05 |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm² | route05 |
+| starting utilization | 53% | 53.1% (55.3% routed) | route05 |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route05 |
+| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | route05 |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | route05 |
+| raster time per row, ready high | 1,024 cycles | 1,024 | route05 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | route05 |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes, 8 cases | route05 |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | route05 |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 39,758 placed, 33,043 synthesized, limit 80,000 | route05 |
 
-Route04 ran `make signoff` on a clean clone of commit 20676b8 and ended in
+Route05 ran `make signoff` on a clean clone of commit 56f71d1 and ended in
 SIGNOFF PASS. Mutants: 30 of 30 and 20 of 20 caught (doc/verification.rst).
 The design is flat, so there is no partition to time against the top and no
 flat-timing script; sign-off times the whole block.
+
+## Worst paths by class
+
+Setup at SS and hold at FF on the flow's extracted parasitics (`make
+path-classes`, run route05; sign-off extracts its own and reads the worst setup
+path 21 ps better). The full table, with depth and limits, is in
+runs/route05.rst.
+
+| class | setup, SS | hold, FF |
+|---|---|---|
+| clk_pix register to register | +40.4 ps | +11.2 ps |
+| bank read into the transpose registers | +289.2 ps | +165.2 ps |
+| walker compare and advance | +134.1 ps | +11.9 ps |
+| FIFO read data into the walker | +135.2 ps | +11.9 ps |
+| macro inputs, macro outputs | +113.0, +58.7 ps | +7.1, +144.3 ps |
+| clk_bond register to register, bond inputs | +891.9, +913.8 ps | +13.8, +37.1 ps |
+| raster_ready, raster outputs | +94.7, +181.7 ps | +18.6, +41.5 ps |
+| APB ports, pclk register to register | +922.1, +9021.3 ps | +7.3, +16.0 ps |
+| crossings (bounded paths) | +359.3 ps or more | cut |
+| scan enable (capture bound 7.82 ns) | +2,435.5 ps | +134.6 ps |
+| scan in, scan out | +5,048.2, +1,171.3 ps | +27.4, +127.2 ps |
+| test-mode resets, capture selects | +1,228.9 ps or more, +889.9 ps | cut |
 
 ## Status
 
 - Done: the specification and interface, the reference model, the full RTL at
   READ_WINDOW 3, the testbench with its mutants and coverage, constraints for
   func, shift and capture, and the flow from synthesis to GDS with scan
-  chains, clock trees from our own hooks, routing, fill and the hand-off views.
-- Route04 (commit 20676b8) is signed off: SIGNOFF PASS in func, shift and
-  capture at SS, TT and FF, with signoff/pending empty. The project's own
-  checks (clock insertion, SLVT and utilization, floorplan and scan,
-  controller, scan shift and reset simulations, views) all passed in the same
-  run. Route03, the run before it, failed only the test_modes run on the
-  routed netlist and the record; the bench fix (commit 2f1258e) and route03's
-  record closed both.
+  chains, a scan enable tree, clock trees from our own hooks, routing, fill
+  and the hand-off views.
+- Route05 (commit 56f71d1) is signed off under the specification's current
+  limits: SIGNOFF PASS in func, shift and capture at SS, TT and FF, with
+  signoff/pending empty. Of the project's own checks in the same run, all
+  passed but the floorplan and scan check, which found the scan enable tree's
+  buffers with open supply pins on the placed layout. Commit 27cbf6b joins
+  them at once; a later stage had joined them, so the routed netlist, DEF and
+  parasitics are unchanged. The findings of the review of route04 are closed
+  as doc/design_review.rst lists.
 - RTL freeze: the RTL (rtl/ and the macro models in macros/) is frozen at
   commit 36bdd21. A later RTL change names in its commit message the report,
-  review item or failing test that calls for it. Coverage runs in CI.
-- Known gaps: the fill-tag wrap after 65,535 rows is not reached by the bench;
-  the row-1535 keys are tested against lower rows that share their low bits,
-  not on row 1535 itself; on the routed netlist the test_modes run bounds the
-  capture pulses (at most two output changes) rather than counting exactly
-  two; the sign-off DRC deck runs on 141 of 704 windows per run; three compare
-  points of the RTL check (u_defect_walker.event_parity[3:1]) rest on random
-  simulation, not a proof; the scan_clk tree reaches the pclk domain's flops
-  over 131.8 ps, for which no target is set (its shift paths pass hold).
-- The locked size limit plans 100,000 cells, twice the requirements' "about
-  50,000"; the block's 39,987 placed cells pass under either.
+  review item or failing test that calls for it. None has been needed.
+  Coverage runs in CI.
+- Known gaps:
+  - On the routed netlist the test_modes run checks two capture changes on
+    consecutive edges but cannot rule out a third pulse, because after a shift
+    the flops behind the ports hold scan data that the bench cannot place
+    (doc/verification.rst). The controller simulation counts exactly two.
+  - The sign-off DRC deck runs on 141 of 704 windows per run, and 51,996
+    markers in 15 rules that stock blocks break too are not judged.
+  - Two compare points of sign-off's RTL check
+    (u_defect_walker.event_parity[2:1]) rest on random cycles. The project's
+    equivalence check proves the placed netlist equal to the RTL in full,
+    these bits included (doc/verification.rst).
+  - The scan_clk tree reaches the pclk domain's flops over 132.5 ps, for which
+    no target is set (its shift paths pass hold).
+  - Hold at FF is +5.4 ps, on a bank write-data bit. The trim of the macro
+    clock branches after routing slows them after hold repair, which takes
+    this margin; a hold pass after the trim is the next step.
+  - Sign-off counts the extra benches (the fill-tag wrap and row 1535) for
+    coverage except at a release, where branches read 99.7%.
+  - The slowest ready pattern that the bench drives (35% high) leaves a row
+    11% longer than the 240 frames/s row period; the ISP must keep ready high
+    for at least 1,024 of every 2,882 cycles (integration notes, Frame rate).
 
 ## Hand-off views
 
-`make views` writes them to build/views from the routed database.
+`make views` writes them to build/views from the routed database. The small
+views are committed in views/ (views/README.rst), and sign-off's rebuilt check
+holds them equal to the rebuilt ones.
 
-| view | file |
-|---|---|
-| GDS | readout_slice.gds |
-| abstract | readout_slice.lef |
-| timing model, SS, TT and FF, each from a session of its own | readout_slice_ss.lib, readout_slice_tt.lib, readout_slice_ff.lib |
-| netlist with scan chains | readout_slice.v |
-| chain order and polarity | scan_chains.tsv |
-| parasitics | readout_slice.spef |
-| constraints of each mode, resolved on the routed layout | readout_slice_func.sdc, readout_slice_shift.sdc, readout_slice_capture.sdc |
-| clock insertion and skew per domain and mode | clock_insertion.rpt |
+| view | file | committed |
+|---|---|---|
+| GDS | readout_slice.gds | no |
+| netlist with scan chains | readout_slice.v | no |
+| parasitics | readout_slice.spef | no |
+| sums of the three above | SHA256SUMS | no |
+| abstract | readout_slice.lef | yes |
+| timing models, each mode at SS, TT and FF, each from a session of its own | readout_slice_{func,shift,capture}_{ss,tt,ff}.lib | yes |
+| constraints of each mode, resolved on the routed layout | readout_slice_{func,shift,capture}.sdc | yes |
+| clock insertion and skew per domain and mode | clock_insertion.rpt | yes |
+| chain order and polarity | scan_chains.tsv | yes |
 
-The timing models leave out the ports' driving cells, which the top supplies.
-The macros' timing is typical only, so the models' macro paths are estimates.
+The timing models leave out the ports' driving cells, which the top supplies,
+and the exceptions that end inside the block. The macros' timing is typical
+only, so the models' macro paths are estimates.
 
 ## Test command
 
@@ -105,14 +144,20 @@ check and the equivalence of the placed netlist with the RTL, the scan shift and
 reset simulations on the placed netlist, and `signoff run --early` on the placed
 layout. `.ci/run` calls it.
 
-`make signoff` rebuilds every stage from a clean build to GDS and runs the whole
-sign-off command, then the project's own checks on the routed layout: clock
-insertion and skew per domain and mode (`clock-report`, with a self-test that
-must fail on the placed layout), SLVT share and utilization (`check-layout`,
-with a self-test that must fail on an all-SLVT copy), the floorplan and scan
-check, the controller simulation, the scan shift and four-state reset
-simulations on the routed netlist, the hand-off views and the layout picture.
-It takes about 50 minutes on 8 threads and runs outside CI.
+`make signoff` rebuilds every stage from a clean build to GDS, writes the clock
+report and the hand-off views, and runs the whole sign-off command, which also
+compares the committed views with the rebuilt ones and plants the project's
+own faults in copies. Then come the project's own checks on the routed layout:
+the clock report's self-test, which must fail on the placed layout, SLVT share
+and utilization (`check-layout`, with a self-test that must fail on an
+all-SLVT copy), the floorplan and scan check, the worst paths by class
+(`path-classes`), the controller simulation, the scan shift and four-state
+reset simulations on the routed netlist and the layout picture. It takes about
+55 minutes on 8 threads and runs outside CI.
+
+`make controller-sim` runs the clock controller simulation, the hand-off
+deliverable, and prints one line per case (doc/verification.rst, Controller
+simulation).
 
 ## Layout of the repository
 
@@ -121,13 +166,14 @@ It takes about 50 minutes on 8 threads and runs outside CI.
 | rtl/ | the RTL, one module per file; rtl/files.f lists it |
 | macros/ | simulation models of the three SRAM macros |
 | model/, tb/ | reference model and the self-checking testbench |
-| tests/ | the clock controller simulation and its broken controllers |
+| tests/ | the clock controller simulation, its broken controllers and the scan and reset simulations |
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/ | floorplan, macro, pin, power-grid, scan and placement hooks |
-| scripts/ | floorplan and scan check, layout picture |
+| scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture |
+| views/ | the committed hand-off views of the signed-off run |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | tools/ | the tool bindings; tools/README.rst names the tools and versions |
-| doc/ | specification, interface, design review, verification |
+| doc/ | specification, interface, design review, verification, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Tools
