@@ -119,3 +119,15 @@ its own in this folder.
      - 0
      - 39,987 placed
      - 6,155
+   * - route05
+     - 56f71d1
+     - GDS, full sign-off from a clean build under the corrected limits,
+       SIGNOFF PASS; own floorplan check failed (open supply pins of the scan
+       enable tree on the placed layout, fixed in 27cbf6b)
+     - +62.0 (SS, all modes)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 39,758 placed
+     - 6,119
