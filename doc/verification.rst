@@ -349,6 +349,14 @@ seeds 6 to 20 were last run on the bench before the release-window sweep,
 the slow-ready frame, the row-1535 run and the new select timing, and not
 since.
 
+In run route05 (commit 56f71d1) the sign-off command ran every bench run on the
+synthesized and the routed netlist from three random starts and from all ones
+(22 of 22 pass), reached 771 of 771 lines and 335 of 335 branches with the
+extra benches (334 by the main bench alone), caught 30 of 30 and 20 of 20
+mutants, and saw each of the three faults below fail its check. The controller
+simulation, the scan shift simulation through all 16 chains and the four-state
+reset simulation passed on the routed netlist in the same run.
+
 ======================= ========= ==================================
 figure                  value     run
 ======================= ========= ==================================
