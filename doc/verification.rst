@@ -706,7 +706,7 @@ of chain 0.
 Equivalence with the RTL
 ------------------------
 
-``make eqcheck`` proves the placed netlist, with its scan flops, chains and
+The equivalence step of ``make flow`` proves the placed netlist, with its scan flops, chains and
 repair buffers, equal to the RTL, and ``make ci`` runs it. test_se is held low
 and test_so is taken off both designs, since the RTL ties it low. Registers
 are not paired by name. Every output and every macro pin is compared, and each
@@ -735,7 +735,7 @@ netlist.
 ========================================= ======= ==============================================
 job                                       wall    outcome
 ========================================= ======= ==============================================
-as in ``make eqcheck``                    12.5 s  proved, 3,061 compare points, 231 outputs and
+as in ``make flow``                       12.5 s  proved, 3,061 compare points, 231 outputs and
                                                   2,818 macro pins among them
 the same without the synthesis stages     809 s   no answer, no relation found between the
                                                   registers
@@ -763,6 +763,6 @@ the note stays. A proof register by register is not available on the placed
 netlist, because synthesis removes unread register bits and the test clock
 selects keep the check from pairing complements. The walker synthesized alone
 proves with the three bits at its outputs, but that netlist is not the one
-placed, so ``make eqcheck`` does not run it. No job ran into its budget, and
+placed, so ``make flow`` does not run it. No job ran into its budget, and
 the proof of the placed netlist needs no larger one, so larger budgets and
 deeper searches were not tried.
