@@ -65,7 +65,7 @@ readout_slice.spef    b705b8024675329d9b0a892999a7018044e833084cf56e693df47b17ad
 Figures
 -------
 
-Every figure of the run equals route05's (runs/route05.rst): setup +62.0 ps
+Every figure of the run equals route05's (run record route05): setup +62.0 ps
 at SS, hold +31.7 ps at SS and +5.4 ps at FF, DRC 0, IR drop 2.93% on VDD and
 2.78% on VSS, 98.4 mW, 39,758 placed cells, die 67,963 µm². The worst paths by
 class and the clock report are route05's to the digit.

@@ -17,11 +17,11 @@ alike (scripts/layout_picture.py draws its placed cells and macros from the
 final DEF, without fill and taps): the defect tables and the FIFO row in the
 west band, and the two bank quads, each around its logic channel. Run route06,
 `make signoff` from a clean build of commit 0d8e6b8 followed by `signoff run
---release`, is release 1.0 (runs/route06.rst).
+--release`, is release 1.0 (its run record, route06).
 
 ## Targets
 
-Figures name the run that made them (runs/runs.rst). Figures that rest on the
+Figures name the run that made them (the runs table in runs/). Figures that rest on the
 kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
@@ -46,8 +46,7 @@ kit's typical-only SRAM views are estimates.
 
 Route06 ran `make signoff` on a clean clone of commit 0d8e6b8 and ended in
 SIGNOFF PASS, with the same figures as route05 (commit 56f71d1), whose record
-holds the analysis. Mutants: 30 of 30 and 20 of 20 caught
-(doc/verification.rst).
+holds the analysis. Mutants: 30 of 30 and 20 of 20 caught (Verification).
 The design is flat, so there is no partition to time against the top and no
 flat-timing script; sign-off times the whole block.
 
@@ -56,7 +55,7 @@ flat-timing script; sign-off times the whole block.
 Setup at SS and hold at FF on the flow's extracted parasitics (`make
 path-classes`, runs route05 and route06, alike). Sign-off extracts its own
 parasitics and reads the worst setup path 21 ps better. The full table, with
-depth and limits, is in runs/route05.rst.
+depth and limits, is in route05's run record.
 
 | class | setup, SS | hold, FF |
 |---|---|---|
@@ -88,7 +87,7 @@ depth and limits, is in runs/route05.rst.
   buffers with open supply pins on the placed layout. Commit 27cbf6b joins
   them at once; a later stage had joined them, so the routed netlist, DEF and
   parasitics are unchanged. The findings of the review of route04 are closed
-  as doc/design_review.rst lists.
+  as the design review lists.
 - RTL freeze: the RTL (rtl/ and the macro models in macros/) is frozen at
   commit 36bdd21. A later RTL change names in its commit message the report,
   review item or failing test that calls for it. None has been needed.
@@ -97,13 +96,13 @@ depth and limits, is in runs/route05.rst.
   - On the routed netlist the test_modes run checks two capture changes on
     consecutive edges but cannot rule out a third pulse, because after a shift
     the flops behind the ports hold scan data that the bench cannot place
-    (doc/verification.rst). The controller simulation counts exactly two.
+    (Verification, Testbench). The controller simulation counts exactly two.
   - The sign-off DRC deck runs on 141 of 704 windows per run, and 51,996
     markers in 15 rules that stock blocks break too are not judged.
   - Two compare points of sign-off's RTL check
     (u_defect_walker.event_parity[2:1]) rest on random cycles. The project's
     equivalence check proves the placed netlist equal to the RTL in full,
-    these bits included (doc/verification.rst).
+    these bits included (Verification, Equivalence with the RTL).
   - The scan_clk tree reaches the pclk domain's flops over 132.5 ps, for which
     no target is set (its shift paths pass hold).
   - Hold at FF is +5.4 ps, on a bank write-data bit. The trim of the macro
@@ -117,7 +116,7 @@ depth and limits, is in runs/route05.rst.
 
 ## Release 1.0
 
-Release 1.0 is commit 0d8e6b8 and its run route06 (runs/route06.rst). On a
+Release 1.0 is commit 0d8e6b8 and its run route06 (run record route06). On a
 clean clone, `make signoff` ended in SIGNOFF PASS, with every one of the
 project's own checks passing and signoff/pending empty, and `signoff run
 signoff/readout_slice.toml --release` passed on the same build with nothing
@@ -143,7 +142,7 @@ open. The lock check compared the specification's locked limits.
 ## Hand-off views
 
 `make views` writes them to build/views from the routed database. The small
-views are committed in views/ (views/README.rst), and sign-off's rebuilt check
+views are committed in views/ (Hand-off views, in that folder), and sign-off's rebuilt check
 holds them equal to the rebuilt ones.
 
 | view | file | committed |
@@ -184,7 +183,7 @@ reset simulations on the routed netlist and the layout picture. It takes about
 55 minutes on 8 threads and runs outside CI.
 
 `make controller-sim` runs the clock controller simulation, the hand-off
-deliverable, and prints one line per case (doc/verification.rst, Controller
+deliverable, and prints one line per case (Verification, Controller
 simulation).
 
 ## Layout of the repository
