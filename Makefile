@@ -264,7 +264,7 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 # Each committed view names VIEWS_RUN in its header and nothing else that
 # changes between builds, so a rebuild of the same layout equals the committed
 # copy. Set it to the run whose views are committed.
-VIEWS_RUN := route05
+VIEWS_RUN := route07
 VIEWS_DIR := build/views
 VIEW_MODES = func shift capture
 VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST

@@ -91,12 +91,11 @@ The mirror changes the following:
 * Timing. The netlist, parasitics and timing models serve both slices as they
   are.
 
-The top must check three things that no run of ours has covered. The block's
-abstract has no SYMMETRY statement, so a placer that reads it strictly allows
-the block in R0 only, and the top has to permit the mirror itself. The mirrored
-pins and M9 straps must land on the top's routing tracks and manufacturing
-grid. DRC has to be run on the mirrored instance, because our DRC ran on the
-plain layout only.
+The block's abstract declares ``SYMMETRY X Y``, so a placer that reads it
+strictly allows the mirrored slice. The top must still check two things that
+no run of ours has covered. The mirrored pins and M9 straps must land on the
+top's routing tracks and manufacturing grid, and DRC has to be run on the
+mirrored instance, because our DRC ran on the plain layout only.
 
 Both slices return the same ID (0x5244_0100), so only the APB address tells
 them apart.

@@ -317,6 +317,12 @@ proc write_lef {text out header clock_ports} {
       set obs_layers {}
     }
     lappend lines $line
+
+    # The second slice is placed mirrored (integration notes, Two slices), so
+    # the abstract allows either flip. Without the statement only R0 is legal.
+    if {[regexp {^  SIZE .* ;} $line]} {
+      lappend lines "  SYMMETRY X Y ;"
+    }
   }
   write_text $out [replace_header [join $lines "\n"] "#" "" $header]
 }

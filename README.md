@@ -134,8 +134,7 @@ open. The lock check compared the specification's locked limits.
   netlist, the DRC windows and stock rules, two compare points of sign-off's
   RTL check, the scan_clk spread in the pclk domain, the +5.4 ps hold margin at
   FF, the extra benches at a release, and the ready share that the ISP must
-  keep. The block's abstract has no SYMMETRY statement, so the top must allow
-  the mirrored second slice itself (integration notes, Two slices).
+  keep.
 - Reproduction: a second clean build at 8 threads gave the same netlist and
   parasitics; the GDS differs only in the dates stamped in its headers.
 
