@@ -1,5 +1,5 @@
-route06: release 1.0
-====================
+route06: release candidate, commit 0d8e6b8
+==========================================
 
 ``make signoff`` on a clean clone of commit 0d8e6b8, 8 threads, with an empty
 build folder, in a folder whose neighbour holds the specification's locked
@@ -69,6 +69,11 @@ Every figure of the run equals route05's (run record route05): setup +62.0 ps
 at SS, hold +31.7 ps at SS and +5.4 ps at FF, DRC 0, IR drop 2.93% on VDD and
 2.78% on VSS, 98.4 mW, 39,758 placed cells, die 67,963 µm². The worst paths by
 class and the clock report are route05's to the digit.
+
+After this run the abstract was found to lack a SYMMETRY statement, without
+which a placer that reads it strictly forbids the mirrored second slice.
+Commit 2f60499 adds ``SYMMETRY X Y`` and renames the views' run, so release 1.0
+is run route07 on that commit.
 
 Not checked in this run: sign-off's DRC deck ran on 141 of the die's 704
 windows, and 51,996 markers in 15 rules that stock blocks break too were not

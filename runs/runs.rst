@@ -134,7 +134,8 @@ its own in this folder.
    * - route06
      - 0d8e6b8
      - GDS, full sign-off from a clean build and the release run, both SIGNOFF
-       PASS, every own check passing; release 1.0
+       PASS, every own check passing; the abstract then gained its SYMMETRY
+       statement, so the release is route07
      - +62.0 (SS, all modes)
      - 0
      - +5.4 (FF)
