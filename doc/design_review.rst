@@ -172,7 +172,7 @@ The constraints, mode settings and hand-off views of run route04 were read
 against the requirements, looking for settings under which sign-off passes
 while the tester or chip integration would fail. The specification's limits
 changed with it. Run route05 is the sign-off run under the changed limits,
-and run route06, release 1.0, rebuilt its layout and passed again.
+and run route07, release 1.0, rebuilt its layout and passed again.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ its north edge and sends raster lines of 16 pixels per clk_pix cycle to the ISP
 from its south edge. Two slices sit on the die, one per half. The block is
 flat, routed to GDS and signed off in run route05 (commit 56f71d1, SIGNOFF PASS
 in func, shift and capture at SS, TT and FF, under the specification's current
-limits). Release 1.0, run route06 on commit 0d8e6b8, rebuilt the same layout
+limits). Release 1.0, run route07 on commit 2f60499, rebuilt the same layout
 byte for byte and passed sign-off and its release run, so route05's figures
 hold for it.
 

@@ -143,3 +143,14 @@ its own in this folder.
      - 0
      - 39,758 placed
      - 6,119
+   * - route07
+     - 2f60499
+     - GDS, full sign-off from a clean build and the release run, both SIGNOFF
+       PASS, every own check passing; release 1.0
+     - +62.0 (SS, all modes)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 39,758 placed
+     - 6,119

@@ -12,12 +12,12 @@ macros in a 314 × 209 µm core.
 
 ![Routed layout](runs/route05.png)
 
-The routed layout of runs route05 and route06, which built it byte for byte
+The routed layout of runs route05 to route07, which built it byte for byte
 alike (scripts/layout_picture.py draws its placed cells and macros from the
 final DEF, without fill and taps): the defect tables and the FIFO row in the
-west band, and the two bank quads, each around its logic channel. Run route06,
-`make signoff` from a clean build of commit 0d8e6b8 followed by `signoff run
---release`, is release 1.0 (its run record, route06).
+west band, and the two bank quads, each around its logic channel. Run route07,
+`make signoff` from a clean build of commit 2f60499 followed by `signoff run
+--release`, is release 1.0 (its run record, route07).
 
 ## Targets
 
@@ -26,25 +26,25 @@ kit's typical-only SRAM views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +62.0 ps | route06 |
-| hold at SS and FF, every mode | 0 ps | +31.7 ps (SS), +5.4 ps (FF) | route06 |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 309.6 to 331.8 ps, macros 291.5 to 295.8 ps | route06 |
-| clk_pix mean insertion | near 320 ps | 318.0 ps | route06 |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | route06 |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.3 ps, clk_bond 17.3 ps | route06 |
-| SLVT share of cells | at most 25% | 2.5% | route06 |
-| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm² | route06 |
-| starting utilization | 53% | 53.1% (55.3% routed) | route06 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route06 |
-| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | route06 |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | route06 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | route06 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | route06 |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes, 8 cases | route06 |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | route06 |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 39,758 placed, 33,043 synthesized, limit 80,000 | route06 |
+| setup, every mode, SS, 5% OCV | 0 ps | +62.0 ps | route07 |
+| hold at SS and FF, every mode | 0 ps | +31.7 ps (SS), +5.4 ps (FF) | route07 |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 309.6 to 331.8 ps, macros 291.5 to 295.8 ps | route07 |
+| clk_pix mean insertion | near 320 ps | 318.0 ps | route07 |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | route07 |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.3 ps, clk_bond 17.3 ps | route07 |
+| SLVT share of cells | at most 25% | 2.5% | route07 |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm² | route07 |
+| starting utilization | 53% | 53.1% (55.3% routed) | route07 |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route07 |
+| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | route07 |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | route07 |
+| raster time per row, ready high | 1,024 cycles | 1,024 | route07 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | route07 |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes, 8 cases | route07 |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | route07 |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 39,758 placed, 33,043 synthesized, limit 80,000 | route07 |
 
-Route06 ran `make signoff` on a clean clone of commit 0d8e6b8 and ended in
+Route07 ran `make signoff` on a clean clone of commit 2f60499 and ended in
 SIGNOFF PASS, with the same figures as route05 (commit 56f71d1), whose record
 holds the analysis. Mutants: 30 of 30 and 20 of 20 caught (Verification).
 The design is flat, so there is no partition to time against the top and no
@@ -53,7 +53,7 @@ flat-timing script; sign-off times the whole block.
 ## Worst paths by class
 
 Setup at SS and hold at FF on the flow's extracted parasitics (`make
-path-classes`, runs route05 and route06, alike). Sign-off extracts its own
+path-classes`, runs route05 to route07, alike). Sign-off extracts its own
 parasitics and reads the worst setup path 21 ps better. The full table, with
 depth and limits, is in route05's run record.
 
@@ -79,7 +79,9 @@ depth and limits, is in route05's run record.
   func, shift and capture, and the flow from synthesis to GDS with scan
   chains, a scan enable tree, clock trees from our own hooks, routing, fill
   and the hand-off views.
-- Release 1.0 is run route06 (commit 0d8e6b8), below.
+- Release 1.0 is run route07 (commit 2f60499), below. Route06 (commit
+  0d8e6b8) passed the same way, before the abstract gained its SYMMETRY
+  statement.
 - Route05 (commit 56f71d1) was signed off under the specification's current
   limits: SIGNOFF PASS in func, shift and capture at SS, TT and FF, with
   signoff/pending empty. Of the project's own checks in the same run, all
@@ -116,7 +118,7 @@ depth and limits, is in route05's run record.
 
 ## Release 1.0
 
-Release 1.0 is commit 0d8e6b8 and its run route06 (run record route06). On a
+Release 1.0 is commit 2f60499 and its run route07 (run record route07). On a
 clean clone, `make signoff` ended in SIGNOFF PASS, with every one of the
 project's own checks passing and signoff/pending empty, and `signoff run
 signoff/readout_slice.toml --release` passed on the same build with nothing
