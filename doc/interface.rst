@@ -211,7 +211,7 @@ read-only register has no effect and no error.
 ============ ================== ====== ==========================================================
 address      name               side   access and meaning
 ============ ================== ====== ==========================================================
-0x000        ID                 APB    RO 0x5244_0100
+0x000        ID                 APB    RO 0x5244_0101 (0x5244_0100 in release 1.0)
 0x004        IRQ_ENABLE         APB    RW [7:0], reset 0: enables of STATUS[7:0] onto apb_irq
 0x100        CONTROL            pixel  RW [0] walker_enable (reset 0), [1] correction_enable (reset 1)
 0x104        STATUS             pixel  [7:0] sticky, write 1 to clear; [18:16] read-only
@@ -224,9 +224,11 @@ address      name               side   access and meaning
 0x124        DROP_COUNT         pixel  RO [15:0]: bond beats dropped; any write clears
 0x128        STALE_COUNT        pixel  RO [15:0]: stale words sent; any write clears
 0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears
+0x130        CORRECTED_COUNT    pixel  RO [23:0]: pixels that the median replaced in the last frame sent
 ============ ================== ====== ==========================================================
 
-Counters saturate at 65,535.
+Counters saturate at 65,535, and CORRECTED_COUNT at 16,777,215. Release 1.0
+answered an access to 0x130 with ``apb_pslverr``.
 
 STATUS bits:
 
@@ -248,6 +250,33 @@ bit   name                  set by
 
 Sticky bits and counters are reset by a pixel-domain reset only (``pixel_reset``
 is set by it).
+
+Corrected count
+~~~~~~~~~~~~~~~
+
+CORRECTED_COUNT lets firmware check, frame by frame, that correction is
+applied. A pixel counts when the median replaced it in the raster stream: it
+was flagged by the defect table or by a parity error, and its row's latched
+correction enable was set. It counts whether or not the median differs from
+its own code. Pixels of stale words and of lost rows are flagged too, but they
+do not count, since STALE_COUNT covers them.
+
+A frame's count covers the beats from one frame start beat up to the next, in
+stream order. The register takes it when the next frame's first beat enters the
+two-entry output buffer, and holds it until the frame after that.
+
+* A beat's pixels enter the running count at the second clk_pix edge after the
+  beat enters the output buffer.
+* The register takes the running count at the second clk_pix edge after the
+  next frame's first beat enters the output buffer. That is no later than the
+  edge at which the port transfers that beat with ``raster_frame_start``, and
+  earlier by as many cycles as ``raster_ready`` holds the beat in the buffer.
+* With ``raster_ready`` high, the register changes at the edge that transfers
+  the frame start beat at the port.
+* Both counts saturate at 16,777,215. Up to 16 pixels count in one beat, so a
+  frame of 1,536 rows holds at most 25,165,824 and a full table with parity
+  errors can reach the limit.
+* A write has no effect and ends without an error.
 
 Table access
 ~~~~~~~~~~~~
@@ -313,6 +342,17 @@ configuration written mid-frame                    walker enable as above; corre
 status bit set and cleared in the same cycle       the set wins; the bit stays 1
 counter incremented and cleared in the same cycle  the clear wins: the counter reads 0 and that cycle's
                                                    increment is lost
+read of CORRECTED_COUNT in the cycle that it       order free: the read returns the previous frame's count or
+takes a new frame's count                          the new one, all 24 bits of the same frame
+pixel-domain reset in mid-frame                    both counts return to 0 and the partial frame is never
+                                                   reported; the first frame after the reset is sent whole, and
+                                                   CORRECTED_COUNT reads 0 until the next frame's first beat
+                                                   follows it
+correction enable written between two rows         each row counts by its own latched enable: rows that close
+                                                   after the write completes count by the new value
+walker disabled in mid-frame                       table flags stop from the next beat that the walker takes;
+                                                   later pixels count only for parity errors, so that frame's
+                                                   count is below the table's prediction
 ================================================== ============================================================
 
 Resets

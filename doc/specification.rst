@@ -224,6 +224,27 @@ register enables and every output leaves a flop. Markers travel with the data:
 ``raster_line_start`` with beat 0 of each line and ``raster_line_end`` with beat
 255.
 
+Corrected count (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds CORRECTED_COUNT, the number of pixels that the median replaced
+in the last frame sent, so that firmware can compare it frame by frame with what
+the loaded table and the parity errors predict. A latent fault in the walker,
+the ECC, the flag path or the median select then shows as a shortfall. The
+count cannot show a pixel that failed after the table was loaded, because such a
+pixel is never flagged. Finding those needs another measurement.
+
+The median stage cannot tell a pixel that the table names from one of a stale
+word, since the pick stage reads both as code 0 with the flag set. The pick
+stage therefore keeps the stale bit of each bank column's word beside the
+picked pixels, and the median stage loads a mask of counted lanes into a
+register beside ``pixel_data``. The count is taken as beats enter the output
+buffer, where the ready is a flop (``~spare_valid``), so ``raster_ready`` never
+reaches the count. The beat's count goes into an event register and is added to
+the running count a cycle later, with a saturating add. The running count moves
+into the held count at the next frame's first beat. The pipeline and its
+registers are in Pixel pipeline details, Corrected count.
+
 Registers and the APB crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -581,6 +602,45 @@ edge  step
 
 The first raster beat is on the port nine cycles after the beat is taken, ten
 after the walker first presents it.
+
+Corrected count
+~~~~~~~~~~~~~~~
+
+The count follows the beat through three stages of ``transpose_correct`` and
+ends in ``pixel_registers``.
+
+======================== =========================== ====== ====================================================
+stage                    register                    bits   content
+======================== =========================== ====== ====================================================
+pick                     ``picked_stale``            4      the word of bank column cx was stale or of a lost row
+median                   ``pixel_counted``           16     lane j was replaced: flag, correction enable, not stale
+output buffer entry      ``event_corrected``         5      counted lanes of the beat that entered the buffer
+output buffer entry      ``event_frame``             1      that beat starts a frame
+count                    ``corrected_running``       24     pixels counted since the frame's first beat
+count                    ``corrected_held``          24     the last frame's count, read at 0x130
+======================== =========================== ====== ====================================================
+
+``picked_stale`` and ``pixel_counted`` load with the pick and output registers
+of their bank column. ``event_corrected`` is the number of set bits of
+``pixel_counted`` when ``pixel_valid`` and ``pixel_ready`` are high, and 0
+otherwise. The event register and both counts are reset by the pixel-domain
+reset. At a frame's first beat ``corrected_held`` takes ``corrected_running``
+and ``corrected_running`` restarts from that beat's count. A read of 0x130
+returns ``corrected_held``.
+
+In the floorplan the stale bits sit in the quad channels beside the pick
+registers of their bank columns, the mask beside ``pixel_data`` in the south
+band, the event register and the running count in the south band beside the
+output buffer, and the held count in the west band beside the register
+crossing. The held count crosses the die once a frame, as a plain
+register-to-register copy with a whole cycle.
+
+We estimate 74 flops and about 250 logic cells: the two 24-bit counts with the
+saturating add and the hold multiplexer, the 16-input bit count, the enables
+and the stale select, and the read terms of 24 data bits, the access error and
+the ID. Release 1.1 is built as a functional ECO on release 1.0's routed layout
+(verification, Release 1.1 ECO), so the layout keeps every cell of release 1.0
+in place.
 
 Registers
 ~~~~~~~~~
