@@ -262,21 +262,31 @@ its own code. Pixels of stale words and of lost rows are flagged too, but they
 do not count, since STALE_COUNT covers them.
 
 A frame's count covers the beats from one frame start beat up to the next, in
-stream order. The register takes it when the next frame's first beat enters the
-two-entry output buffer, and holds it until the frame after that.
+stream order. The register takes it when the next frame's first beat is loaded
+into the two-entry output buffer, and holds it until the frame after that.
 
-* A beat's pixels enter the running count at the second clk_pix edge after the
-  beat enters the output buffer.
-* The register takes the running count at the second clk_pix edge after the
-  next frame's first beat enters the output buffer. That is no later than the
-  edge at which the port transfers that beat with ``raster_frame_start``, and
-  earlier by as many cycles as ``raster_ready`` holds the beat in the buffer.
+* A beat's pixels enter the running count at the clk_pix edge after the edge
+  that loads the beat into either entry of the output buffer.
+* The register takes the running count at the clk_pix edge after the edge that
+  loads the next frame's first beat into the output buffer. That is no later
+  than the edge at which the port transfers that beat with
+  ``raster_frame_start``. It is earlier when the beat waits in the buffer for
+  ``raster_ready``.
 * With ``raster_ready`` high, the register changes at the edge that transfers
   the frame start beat at the port.
-* Both counts saturate at 16,777,215. Up to 16 pixels count in one beat, so a
-  frame of 1,536 rows holds at most 25,165,824 and a full table with parity
-  errors can reach the limit.
+* Both counts saturate at 16,777,215. A frame of 1,536 rows holds 25,165,824
+  pixels, but a full table names at most 32,768 of them, so only parity errors
+  on about two thirds of a frame reach the limit.
 * A write has no effect and ends without an error.
+* A read returns the held count as it stands at one clk_pix edge between the
+  read's setup cycle and its ``apb_pready``, all 24 bits from that edge.
+
+The count shows that the correction select was taken for the expected number
+of pixels. It does not show that the median value is right, nor that the flags
+fall on the right pixels, and a pixel that fails after the table is loaded is
+never flagged, so it never counts. The register holds the count of the last
+frame that the next frame's first beat has closed. The last frame of a stream
+is therefore reported only when a further frame starts.
 
 Table access
 ~~~~~~~~~~~~
@@ -342,8 +352,8 @@ configuration written mid-frame                    walker enable as above; corre
 status bit set and cleared in the same cycle       the set wins; the bit stays 1
 counter incremented and cleared in the same cycle  the clear wins: the counter reads 0 and that cycle's
                                                    increment is lost
-read of CORRECTED_COUNT in the cycle that it       order free: the read returns the previous frame's count or
-takes a new frame's count                          the new one, all 24 bits of the same frame
+read of CORRECTED_COUNT while it takes a new       order free: the read returns the previous frame's count or
+frame's count                                      the new one, all 24 bits of the same frame
 pixel-domain reset in mid-frame                    both counts return to 0 and the partial frame is never
                                                    reported; the first frame after the reset is sent whole, and
                                                    CORRECTED_COUNT reads 0 until the next frame's first beat

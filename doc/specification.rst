@@ -505,9 +505,11 @@ from then on, and kept in a flop. The open row only changes when the head is
 written, so the flop always matches the head, and the buffer's load enable does
 not wait for a compare.
 
-The markers of a beat are not used. A row is its frame's first received row
-when its frame bit differs from that of the row opened before it, or when it is
-the first row after a reset. After a reset the write registers clear one
+A row is its frame's first received row when its first entry carries the
+frame start marker, when its frame bit differs from that of the row opened
+before it, or when it is the first row after a reset. The marker counts whatever
+the frame bit, because a bond reset can leave the next frame with the same
+frame bit as the last. After a reset the write registers clear one
 address of all eight banks per cycle. ``bank_clear`` is high in reset and for
 the 256 cycles after it, and ``beat_ready`` rises with its fall.
 
