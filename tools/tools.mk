@@ -44,7 +44,8 @@ PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
 # drives from the chains, is taken off both. eqcheck refuses paths through
 # symbolic links and inputs in its own folder, so it runs in the real folder
 # of build/ with its inputs one level down.
-EQ_DIR = $(realpath build)/flow/eqcheck
+EQ_DIR ?= $(realpath build)/flow/eqcheck
+EQ_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 EQ_LIBS = $(shell sed -n 's/^SLOW_LIB_FILES: //p' $(SYNTH_DIR)/settings.txt)
 EQ_CLOCKS = clk_pix, clk_bond, pclk, scan_clk
 eq_comma := ,
@@ -53,7 +54,7 @@ eq_space := $(eq_comma:,=) $(eq_comma:,=)
 EQUIV_TARGET := eqcheck
 
 .PHONY: eqcheck
-eqcheck: $(PLACE_DIR)/$(DESIGN).v
+eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/reference $(EQ_DIR)/netlist
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/stages
 	$(SYNTH_TOOL) ref --top $(DESIGN) --remove-port test_so \
@@ -61,7 +62,7 @@ eqcheck: $(PLACE_DIR)/$(DESIGN).v
 	  --findings $(EQ_DIR)/reference/findings.txt -o $(EQ_DIR)/reference/$(DESIGN).v \
 	  -f $(RTL_LIST) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	perl -0777 -pe 's/(module $(DESIGN) \([^;]*?)\s*,\s*test_so\)/$$1)/; s/(module $(DESIGN) \([^;]*?)\btest_so,\s*/$$1/; \
-	  s/\boutput \[15:0\] test_so;/wire [15:0] test_so;/' $(PLACE_DIR)/$(DESIGN).v > $(EQ_DIR)/netlist/$(DESIGN).v
+	  s/\boutput \[15:0\] test_so;/wire [15:0] test_so;/' $(EQ_NETLIST) > $(EQ_DIR)/netlist/$(DESIGN).v
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/$(DESIGN).v', 'reference/$(DESIGN).v.boxes']"; \
 	  echo "  - ['netlist/$(DESIGN).v', 'reference/$(DESIGN).v.boxes']"; \
