@@ -57,6 +57,24 @@ foreach lib [dict get $settings SLOW_LIB_FILES] {
 read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
+
+# SELF-TEST
+# CHECK_SELF_TEST=free_running moves one scan flop of the register block onto
+# the pixel clock controller's free-running branch, which the clock check must
+# find.
+if {[info exists ::env(CHECK_SELF_TEST)]} {
+  set victim ""
+  foreach inst [$block getInsts] {
+    if {[string match "u_pixel_registers.*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+      set victim $inst
+      break
+    }
+  }
+  set free_running [[[$block findInst u_clock_controller_pix.u_fast_gate.u_cell] findITerm CLK] getNet]
+  [$victim findITerm CLK] disconnect
+  [$victim findITerm CLK] connect $free_running
+  puts "self-test: [plain_name $victim] clocked from [$free_running getName]"
+}
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
@@ -471,6 +489,24 @@ foreach {clock count} $chain_targets {
   }
 }
 
+# Each scan flop's clock must come from its domain's gated root: the join of
+# a clock controller, or the pclk select. A flop on a controller's
+# free-running branch would shift on the fast clock in test mode.
+set clock_roots [dict create]
+set root_file [open $::env(CHECK_MODULE_PATHS)]
+foreach line [lrange [split [read $root_file] "\n"] 1 end] {
+  lassign [split $line "\t"] module path
+  if {$module eq "clock_controller"} {
+    dict set clock_roots "$path.u_join" 1
+  } elseif {$module eq "test_clock_select"} {
+    dict set clock_roots "$path.u_select" 1
+  }
+}
+close $root_file
+if {[dict size $clock_roots] == 0} {
+  fail "no clock controller or pclk select is listed among the module paths"
+}
+
 set scan_flops {}
 set enable_loads [dict create]
 set next_of [dict create]
@@ -492,6 +528,15 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend scan_flops $inst
+  set clock_source [lindex [source_of [[$inst findITerm CLK] getNet]] 0]
+  if {$clock_source eq ""} {
+    set clock_name "nothing"
+  } elseif {[catch {plain_name $clock_source} clock_name]} {
+    set clock_name "port $clock_source"
+  }
+  if {![dict exists $clock_roots $clock_name]} {
+    fail "clock of [plain_name $inst] comes from $clock_name, not from a gated root" clock_source
+  }
   set enable_net [[$inst findITerm SE] getNet]
   if {$enable_net ne "NULL"} {
     dict incr enable_loads [$enable_net getName]
