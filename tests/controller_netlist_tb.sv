@@ -1,0 +1,401 @@
+`timescale 1ns/1fs
+
+module controller_netlist_tb;
+
+  localparam real PIX_PERIOD = 0.941176;
+  localparam real BOND_PERIOD = 2.0;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real SCAN_HIGH = 5.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real SCAN_LOW = SCAN_PERIOD - SCAN_HIGH;
+  localparam real CAPTURE_WINDOW = 16.0;  // closing edge to the end of the capture pulses
+  localparam real FUNC_WINDOW = 100.0;
+  localparam int ROUNDS = 3;
+  localparam int REPORT_LIMIT = 8;        // messages per case
+  localparam int PIX = 0;
+  localparam int BOND = 1;
+  localparam int PCLK = 2;
+  localparam int DOMAINS = 3;
+  localparam string DOMAIN_NAME [DOMAINS] = '{"clk_pix", "clk_bond", "pclk"};
+
+  // No two clock sources ever rise in the same femtosecond, so each flop edge is
+  // matched to its source by time alone. clk_bond and pclk rise on whole picoseconds,
+  // scan_clk half a picosecond after one, and clk_pix, started 0.300006 ns late,
+  // on neither.
+  localparam real PIX_START = 0.300006;
+  localparam real BOND_START = 0.7;
+  localparam real PCLK_START = 3.3;
+  localparam real SCAN_START = 0.0005;
+
+  // PORTS
+  logic         clk_pix = 1'b0;
+  logic         clk_bond = 1'b0;
+  logic         pclk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_pix_n = 1'b0;
+  logic         rst_bond_n = 1'b0;
+  logic         rst_apb_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         test_se = 1'b0;
+  logic         test_occ_pix = 1'b0;
+  logic         test_occ_bond = 1'b0;
+  logic [15:0]  test_si = '0;
+  wire  [15:0]  test_so;
+  logic         bond_valid = 1'b0;
+  logic [191:0] bond_code = '0;
+  logic [15:0]  bond_parity = '0;
+  logic         bond_row_start = 1'b0;
+  logic         bond_frame_start = 1'b0;
+  logic         raster_ready = 1'b1;
+  wire          raster_valid;
+  wire  [191:0] raster_data;
+  wire          raster_frame_start;
+  wire          raster_line_start;
+  wire          raster_line_end;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+
+  readout_slice dut (.*);
+
+  // PROBES
+  // The run script writes PROBES, PROBE_NAME, PROBE_DOMAIN, PROBE_LISTED and the
+  // probe_clock wires, each tied to one flop's CLK pin.
+  `include "controller_probes.svh"
+
+  // SOURCE EDGES
+  bit      counting;
+  realtime fast_rise [DOMAINS];
+  realtime scan_rise = -1.0;
+  longint  edge_number [DOMAINS];
+  int      port_edges [DOMAINS];
+  int      scan_edges;
+  int      seed;
+
+  function automatic real random_ns(real low, real high);
+    return low + $urandom_range(int'((high - low) * 1000.0)) / 1000.0;
+  endfunction
+
+  function automatic void source_rise(int domain);
+    fast_rise[domain] = $realtime;
+    edge_number[domain]++;
+    if (counting) begin
+      port_edges[domain]++;
+    end
+  endfunction
+
+  initial begin
+    #(PIX_START);
+    forever begin
+      #(PIX_PERIOD / 2.0);
+      if (!clk_pix) source_rise(PIX);
+      clk_pix = ~clk_pix;
+    end
+  end
+
+  initial begin
+    #(BOND_START);
+    forever begin
+      #(BOND_PERIOD / 2.0);
+      if (!clk_bond) source_rise(BOND);
+      clk_bond = ~clk_bond;
+    end
+  end
+
+  initial begin
+    #(PCLK_START);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (!pclk) source_rise(PCLK);
+      pclk = ~pclk;
+    end
+  end
+
+  // FLOP EDGES
+  int      fast_count [PROBES];
+  int      scan_count [PROBES];
+  int      other_count [PROBES];
+  longint  first_edge [PROBES];
+  longint  last_edge [PROBES];
+  realtime last_fast [PROBES];
+
+  function automatic void note_edge(int probe);
+    int domain;
+    domain = PROBE_DOMAIN[probe];
+    if (!counting) begin
+      return;
+    end
+    if (probe_clock[probe] !== 1'b1) begin
+      other_count[probe]++;
+    end else if ($realtime == scan_rise) begin
+      scan_count[probe]++;
+    end else if ($realtime == fast_rise[domain]) begin
+      if (fast_count[probe] == 0) begin
+        first_edge[probe] = edge_number[domain];
+      end
+      last_edge[probe] = edge_number[domain];
+      last_fast[probe] = $realtime;
+      fast_count[probe]++;
+    end else begin
+      other_count[probe]++;
+    end
+  endfunction
+
+  for (genvar probe = 0; probe < PROBES; probe++) begin : g_probe
+    always @(posedge probe_clock[probe]) note_edge(probe);
+  end
+
+  // WINDOWS
+  int windows [string];
+  int failures [string];
+  int listed_failures [string];
+  int reports [string];
+  longint flop_edges [string];
+
+  task automatic open_window();
+    for (int probe = 0; probe < PROBES; probe++) begin
+      fast_count[probe] = 0;
+      scan_count[probe] = 0;
+      other_count[probe] = 0;
+      first_edge[probe] = -1;
+      last_edge[probe] = -1;
+      last_fast[probe] = -1.0;
+    end
+    port_edges = '{0, 0, 0};
+    scan_edges = 0;
+    counting = 1'b1;
+  endtask
+
+  task automatic report(input string case_name, input string text);
+    if (reports[case_name] < REPORT_LIMIT) begin
+      $error("%s: %s at %0.3f ns", case_name, text, $realtime);
+    end
+    reports[case_name]++;
+  endtask
+
+  // Every flop must have taken exactly the expected edges of its own domain's fast
+  // clock and of scan_clk, and no edge from anything else. A closing time of zero or
+  // more also asks for the fast pulses on consecutive edges within 16 ns of it.
+  task automatic close_window(input string case_name, input string label,
+                              input int expected_fast [DOMAINS], input int expected_scan [DOMAINS],
+                              input realtime closing);
+    counting = 1'b0;
+    windows[case_name]++;
+    for (int probe = 0; probe < PROBES; probe++) begin
+      int    domain;
+      string fault;
+      domain = PROBE_DOMAIN[probe];
+      flop_edges[case_name] += fast_count[probe] + scan_count[probe] + other_count[probe];
+      fault = "";
+      if (fast_count[probe] != expected_fast[domain] || scan_count[probe] != expected_scan[domain]) begin
+        fault = $sformatf("%0d %s and %0d scan_clk edges for %0d and %0d", fast_count[probe],
+                          DOMAIN_NAME[domain], scan_count[probe], expected_fast[domain],
+                          expected_scan[domain]);
+      end else if (other_count[probe] != 0) begin
+        fault = $sformatf("%0d edges from no source of its own", other_count[probe]);
+      end else if (closing >= 0.0 && fast_count[probe] > 1 && last_edge[probe] - first_edge[probe] != fast_count[probe] - 1) begin
+        fault = $sformatf("pulses %0d %s edges apart", last_edge[probe] - first_edge[probe], DOMAIN_NAME[domain]);
+      end else if (closing >= 0.0 && fast_count[probe] > 0 && last_fast[probe] - closing > CAPTURE_WINDOW) begin
+        fault = $sformatf("last pulse %0.3f ns after the closing edge", last_fast[probe] - closing);
+      end
+      if (fault != "") begin
+        failures[case_name]++;
+        listed_failures[case_name] += PROBE_LISTED[probe];
+        report(case_name, $sformatf("%s: %s (%s%s) got %s", label, PROBE_NAME[probe], DOMAIN_NAME[domain],
+                                    PROBE_LISTED[probe] ? ", listed" : "", fault));
+      end
+    end
+  endtask
+
+  // SCAN_CLK PULSE
+  // A negative time leaves the input alone.
+  task automatic scan_pulse(input real se_at, input logic se_value,
+                            input real occ_at, input logic [1:0] occ_value);
+    scan_rise = $realtime;
+    if (counting) begin
+      scan_edges++;
+    end
+    scan_clk = 1'b1;
+    fork
+      if (se_at >= 0.0) begin
+        #(se_at) test_se = se_value;
+      end
+      if (occ_at >= 0.0) begin
+        #(occ_at) {test_occ_bond, test_occ_pix} = occ_value;
+      end
+      #(SCAN_HIGH) scan_clk = 1'b0;
+    join
+  endtask
+
+  // FUNCTIONAL
+  // scan_clk keeps pulsing, and none of its edges may reach a flop.
+  task automatic func_window(input string label);
+    int expected_scan [DOMAINS];
+    open_window();
+    repeat (int'(FUNC_WINDOW / SCAN_PERIOD)) begin
+      scan_pulse(-1.0, 1'b0, -1.0, 2'b00);
+      #(SCAN_LOW);
+    end
+    expected_scan = '{0, 0, 0};
+    if (port_edges[PIX] < 100 || port_edges[BOND] < 49 || port_edges[PCLK] < 9) begin
+      report("func", $sformatf("%s: only %0d, %0d and %0d source edges", label, port_edges[PIX],
+                               port_edges[BOND], port_edges[PCLK]));
+    end
+    close_window("func", label, port_edges, expected_scan, -1.0);
+  endtask
+
+  // TEST PATTERN
+  // Shift, capture and back to shift, as the test protocol has them. The select is
+  // set 1 ns into the first shift pulse, at least two periods before the closing
+  // pulse, and held until the next pattern. test_se falls in the closing pulse and
+  // rises in the back-to-shift pulse at least 16 ns after the closing edge, 1.0 or
+  // 4.0 ns after the rising edge.
+  task automatic run_pattern(input string case_name, input int pattern, input logic [1:0] select);
+    int      shift_cycles;
+    int      pclk_pulses;
+    int      expected_fast [DOMAINS];
+    int      expected_scan [DOMAINS];
+    real     se_fall_at;
+    real     se_rise_at;
+    realtime closing;
+
+    shift_cycles = $urandom_range(3, 12);
+    pclk_pulses = (select == 2'b00) ? $urandom_range(1, 3) : 0;
+    se_fall_at = pattern % 2 ? 4.0 : 1.0;
+    se_rise_at = pattern % 4 < 2 ? 1.0 : 4.0;
+
+    // SHIFT
+    open_window();
+    for (int cycle = 1; cycle <= shift_cycles; cycle++) begin
+      scan_pulse(cycle == shift_cycles ? se_fall_at : -1.0, 1'b0, cycle == 1 ? 1.0 : -1.0, select);
+      if (cycle < shift_cycles) begin
+        #(SCAN_LOW + random_ns(0.0, 3.0));
+      end
+    end
+    closing = $realtime;
+    expected_fast = '{0, 0, 0};
+    expected_scan = '{shift_cycles, shift_cycles, shift_cycles};
+    close_window("shift", $sformatf("pattern %0d, %0d shift cycles", pattern, shift_cycles),
+                 expected_fast, expected_scan, -1.0);
+
+    // CAPTURE
+    open_window();
+    for (int cycle = 0; cycle < pclk_pulses; cycle++) begin
+      #(SCAN_LOW);
+      scan_pulse(-1.0, 1'b0, -1.0, 2'b00);
+    end
+    #(CAPTURE_WINDOW - SCAN_LOW * pclk_pulses + random_ns(0.0, 20.0));
+    scan_pulse(se_rise_at, 1'b1, -1.0, 2'b00);
+    expected_fast = '{select[0] ? 2 : 0, select[1] ? 2 : 0, 0};
+    expected_scan = '{0, 0, scan_edges};
+    if (scan_edges != pclk_pulses + 1) begin
+      report(case_name, $sformatf("pattern %0d: %0d scan_clk edges in capture", pattern, scan_edges));
+    end
+    close_window(case_name, $sformatf("pattern %0d, select %b, %0d pclk capture pulses", pattern, select,
+                                      pclk_pulses), expected_fast, expected_scan, closing);
+    #(SCAN_LOW + random_ns(0.0, 20.0));
+  endtask
+
+  // SEQUENCE
+  string cases [6] = '{"func", "shift", "capture_pix", "capture_bond", "capture_both", "capture_pclk"};
+  logic [1:0] selects [4] = '{2'b01, 2'b10, 2'b00, 2'b11};
+  string select_cases [4] = '{"capture_pix", "capture_bond", "capture_pclk", "capture_both"};
+
+  initial begin
+    int listed;
+    int per_domain [DOMAINS];
+    bit passed;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    per_domain = '{0, 0, 0};
+    listed = 0;
+    for (int probe = 0; probe < PROBES; probe++) begin
+      per_domain[PROBE_DOMAIN[probe]]++;
+      listed += PROBE_LISTED[probe];
+    end
+    $display("%0d flops probed: %0d clk_pix, %0d clk_bond, %0d pclk, %0d of them listed", PROBES,
+             per_domain[PIX], per_domain[BOND], per_domain[PCLK], listed);
+    foreach (cases[index]) begin
+      windows[cases[index]] = 0;
+      failures[cases[index]] = 0;
+      listed_failures[cases[index]] = 0;
+      reports[cases[index]] = 0;
+      flop_edges[cases[index]] = 0;
+    end
+
+    // FUNCTIONAL, in reset and out of it
+    #(SCAN_START);
+    #50.0;
+    func_window("func in reset");
+    rst_pix_n = 1'b1;
+    rst_bond_n = 1'b1;
+    rst_apb_n = 1'b1;
+    func_window("func");
+
+    // ENTER TEST MODE
+    // The first pulse only loads the scan gate enables.
+    test_mode = 1'b1;
+    test_se = 1'b1;
+    #(random_ns(30.0, 40.0));
+    scan_pulse(-1.0, 1'b0, -1.0, 2'b00);
+    #(SCAN_LOW);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      foreach (selects[index]) begin
+        run_pattern(select_cases[index], round * 4 + index, selects[index]);
+      end
+    end
+
+    // BACK TO FUNCTIONAL, reset held
+    rst_pix_n = 1'b0;
+    rst_bond_n = 1'b0;
+    rst_apb_n = 1'b0;
+    test_se = 1'b0;
+    #3.0;
+    test_mode = 1'b0;
+    #20.0;
+    func_window("func after test in reset");
+    rst_pix_n = 1'b1;
+    rst_bond_n = 1'b1;
+    rst_apb_n = 1'b1;
+    func_window("func after test");
+
+    // RESULTS
+    passed = 1'b1;
+    foreach (cases[index]) begin
+      string name;
+      name = cases[index];
+      if (windows[name] == 0 || reports[name] != 0) begin
+        passed = 1'b0;
+      end
+      $display("CASE %s %s: %0d windows, %0d flop edges, %0d flop windows failing, %0d of them listed",
+               name, windows[name] != 0 && reports[name] == 0 ? "PASS" : "FAIL", windows[name],
+               flop_edges[name], failures[name], listed_failures[name]);
+    end
+    $display("%0.1f ns simulated, seed %0d", $realtime, seed);
+    if (passed) begin
+      $display("CONTROLLER NETLIST PASS");
+    end else begin
+      $display("CONTROLLER NETLIST FAIL");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #20000.0;
+    $error("watchdog: the sequence did not finish");
+    $display("CONTROLLER NETLIST FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,222 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+usage="usage: $0 [--self-test] NETLIST [FLOP_LIST]"
+# --self-test also runs a copy of the netlist with one flop moved onto the free-running
+# clk_pix branch, which must fail.
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+  self_test=1
+  shift
+fi
+netlist=$(realpath -m "${1:?$usage}")
+# FLOP_LIST names flops that must be among those checked, one in the first column of
+# each line, such as the ECO's list of added cells. Its cells that are not flops are
+# passed over.
+flop_list=${2:-}
+out=$(realpath -m "${BUILD_DIR:-$root/build/simulation/controller_netlist}")
+# SIMULATE is the simulator's command line, given by the make include in tools/. It takes
+# "-f LIST --top TOP +ARGS", compiles, runs and exits nonzero on an error.
+simulate=${SIMULATE:-}
+time_limit=${TIME_LIMIT:-240}
+cases="func shift capture_pix capture_bond capture_both capture_pclk"
+
+fail() {
+  echo "CONTROLLER NETLIST FAIL: $*"
+  exit 1
+}
+
+describe() {
+  case $1 in
+    func) echo "every fast edge reaches its flops, in reset and out of it, before and after test mode; no scan_clk edge" ;;
+    shift) echo "every scan_clk pulse reaches every flop of the three domains, no fast edge" ;;
+    capture_pix) echo "test_occ_pix: two clk_pix pulses on consecutive edges within 16 ns, none at clk_bond flops" ;;
+    capture_bond) echo "test_occ_bond: two clk_bond pulses on consecutive edges within 16 ns, none at clk_pix flops" ;;
+    capture_both) echo "both selects: two pulses at the flops of each fast domain" ;;
+    capture_pclk) echo "both selects low, 1 to 3 scan_clk pulses: no fast pulse, pclk flops take scan_clk" ;;
+  esac
+}
+
+if [ -z "$simulate" ] || ! command -v ${simulate%% *} >/dev/null 2>&1; then
+  fail "SIMULATE does not name a simulator command"
+fi
+[ -s "$netlist" ] || fail "no netlist at $netlist"
+if [ -n "$flop_list" ]; then
+  flop_list=$(realpath -m "$flop_list")
+  [ -s "$flop_list" ] || fail "no flop list at $flop_list"
+fi
+
+# PROBES
+# Every flop but the controllers' own, which hang on the free-running branches. Its
+# domain follows from the RTL instance that it came from, never from the clock net
+# that the layout gave it. A flop of no known instance stops the run.
+write_probes() {
+  awk -v probes="$2/controller_probes.svh" -v names="$2/probes.tsv" -v list="$flop_list" '
+    BEGIN {
+      count = 0
+      listed_flops = 0
+      if (list != "") {
+        while ((getline line < list) > 0) {
+          split(line, field, "\t")
+          name = field[1]
+          gsub(/[\\ ]/, "", name)
+          if (name != "") {
+            listed[name] = 1
+          }
+        }
+      }
+    }
+    $1 ~ /^[A-Za-z][A-Za-z0-9_]*$/ && $2 != "" && $3 ~ /^\(/ {
+      name = $2
+      sub(/^\\/, "", name)
+      instance[name] = 1
+    }
+    $1 ~ /^(SDF|DFF|ASYNC_DFF)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ && $3 ~ /^\(/ {
+      name = $2
+      sub(/^\\/, "", name)
+      if (name ~ /^u_clock_controller_(pix|bond)\./) {
+        next
+      }
+      if (name ~ /^u_(bond_receiver|reset_bond|reset_fifo_write)\./ \
+          || name ~ /^u_crossing_fifo\.(u_sync_read_pointer\.|write_pointer|write_gray)/) {
+        domain = 1
+      } else if (name ~ /^u_(apb_registers|reset_apb)\./) {
+        domain = 2
+      } else if (name ~ /^u_(raster_output|transpose_correct|defect_walker|frame_banks|pixel_registers|reset_pix|reset_fifo_read|crossing_fifo)\./) {
+        domain = 0
+      } else {
+        print "no domain for flop " name > "/dev/stderr"
+        failed = 1
+        next
+      }
+      flop[count] = name
+      flop_domain[count] = domain
+      is_flop[name] = 1
+      count++
+    }
+    END {
+      for (name in listed) {
+        if (!(name in instance)) {
+          print "listed cell " name " is not in the netlist" > "/dev/stderr"
+          failed = 1
+        } else if (name in is_flop) {
+          listed_flops++
+        }
+      }
+      if (list != "" && listed_flops == 0) {
+        print "the list names no flop of the netlist" > "/dev/stderr"
+        failed = 1
+      }
+      if (failed || count == 0) {
+        exit 1
+      }
+      printf "localparam int PROBES = %d;\n", count > probes
+      printf "localparam string PROBE_NAME [PROBES] = '\''{\n" > probes
+      for (i = 0; i < count; i++) {
+        printf "  \"%s\"%s\n", flop[i], i < count - 1 ? "," : "};" > probes
+      }
+      printf "localparam int PROBE_DOMAIN [PROBES] = '\''{\n" > probes
+      for (i = 0; i < count; i++) {
+        printf "%s%d%s", i % 40 ? "" : "  ", flop_domain[i], i < count - 1 ? (i % 40 == 39 ? ",\n" : ", ") : "};\n" > probes
+      }
+      printf "localparam bit PROBE_LISTED [PROBES] = '\''{\n" > probes
+      for (i = 0; i < count; i++) {
+        printf "%s%d%s", i % 40 ? "" : "  ", flop[i] in listed, i < count - 1 ? (i % 40 == 39 ? ",\n" : ", ") : "};\n" > probes
+      }
+      printf "wire [PROBES-1:0] probe_clock;\n" > probes
+      for (i = 0; i < count; i++) {
+        printf "assign probe_clock[%d] = dut.\\%s .CLK;\n", i, flop[i] > probes
+        printf "%s\t%d\t%d\n", flop[i], flop_domain[i], flop[i] in listed > names
+      }
+      printf "%d flops probed, %d listed flops among them\n", count, listed_flops
+    }
+  ' "$1"
+}
+
+# run_netlist NETLIST DIR: writes DIR/controller_netlist.log, 0 when the bench ran to its end
+run_netlist() {
+  rm -rf "$2"
+  mkdir -p "$2"
+  "$root/tests/cell_models.sh" "$2" "$1" || return 2
+  write_probes "$1" "$2" > "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
+  {
+    echo "+incdir+$2"
+    cat "$2/cells.f"
+    echo "$1"
+    echo "$root/tests/controller_netlist_tb.sv"
+  } > "$2/files.f"
+  sim_status=0
+  timeout "$time_limit" $simulate -f "$2/files.f" --top controller_netlist_tb +seed=1 \
+    > "$2/controller_netlist.log" 2>&1 || sim_status=$?
+  if [ $sim_status -eq 124 ]; then
+    echo "simulation took over $time_limit s" >> "$2/controller_netlist.log"
+  fi
+  grep -qE '^CONTROLLER NETLIST (PASS|FAIL)' "$2/controller_netlist.log" || return 2
+  return 0
+}
+
+# print_cases DIR: one line per case, 0 when every case passed
+print_cases() {
+  result=0
+  printf '%-13s %-100s %s\n' case checks result
+  for name in $cases; do
+    line=$(grep -m 1 "^CASE $name " "$1/controller_netlist.log" || true)
+    case $line in
+      "CASE $name PASS"*) verdict="PASS (${line#*: })" ;;
+      "CASE $name FAIL"*) verdict="FAIL (${line#*: })"; result=1 ;;
+      *) verdict="FAIL (not run)"; result=1 ;;
+    esac
+    printf '%-13s %-100s %s\n' "$name" "$(describe "$name")" "$verdict"
+  done
+  return $result
+}
+
+# CLEAN NETLIST
+status=0
+echo "netlist: $netlist"
+if run_netlist "$netlist" "$out/netlist"; then
+  cat "$out/netlist/probes.log"
+  grep -m 1 'flops probed:' "$out/netlist/controller_netlist.log" || true
+  print_cases "$out/netlist" || status=1
+  grep -m 1 'ns simulated' "$out/netlist/controller_netlist.log" || true
+  grep -m 10 '^ERROR' "$out/netlist/controller_netlist.log" || true
+  grep -q '^CONTROLLER NETLIST PASS' "$out/netlist/controller_netlist.log" || status=1
+  [ "$sim_status" -eq 0 ] || status=1
+else
+  grep -m 10 -iE 'error|fail' "$out/netlist/controller_netlist.log" 2>/dev/null \
+    || tail -20 "$out/netlist/controller_netlist.log" 2>/dev/null || true
+  echo "the bench did not run to its end on $netlist"
+  status=1
+fi
+
+# FLOP ON THE FREE-RUNNING BRANCH
+# Only the bench's own FAIL line counts, never a crash or a time-out.
+if [ $self_test -eq 1 ]; then
+  broken=$out/clock_on_free_branch
+  mkdir -p "$broken"
+  if python3 "$root/tests/cases/clock_on_free_branch.py" "$netlist" "$broken/readout_slice.v" \
+       > "$broken/case.log" 2>&1; then
+    cat "$broken/case.log"
+    if run_netlist "$broken/readout_slice.v" "$broken/simulation" \
+       && grep -q '^CONTROLLER NETLIST FAIL' "$broken/simulation/controller_netlist.log"; then
+      print_cases "$broken/simulation" || true
+      grep -m 1 '^ERROR' "$broken/simulation/controller_netlist.log" || true
+      echo "self-test clock_on_free_branch: PASS (the moved flop fails the bench)"
+    else
+      echo "self-test clock_on_free_branch: FAIL (the bench did not fail on the moved flop)"
+      status=1
+    fi
+  else
+    cat "$broken/case.log"
+    echo "self-test clock_on_free_branch: FAIL (no broken netlist)"
+    status=1
+  fi
+fi
+
+if [ $status -eq 0 ]; then
+  echo "CONTROLLER NETLIST TESTS PASS"
+else
+  echo "CONTROLLER NETLIST TESTS FAIL"
+fi
+exit $status
