@@ -25,3 +25,19 @@ reset-x-sim: $(NETLIST)
 	  tests/run_reset_x.sh $(NETLIST)
 	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x_rtl \
 	  tests/run_reset_x.sh --rtl
+
+# CONTROLLER ON THE NETLIST
+# Edges at every flop's clock pin in func, shift and capture, with one flop moved
+# onto the free-running clk_pix branch for the self-test. FLOP_LIST, if given, names
+# flops that must be among those checked (the ECO's added cells, for one).
+FLOP_LIST ?=
+
+.PHONY: controller-netlist-sim
+controller-netlist-sim: $(NETLIST)
+	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
+	  tests/run_controller_netlist.sh $(NETLIST) $(FLOP_LIST)
+
+.PHONY: controller-netlist-self-test
+controller-netlist-self-test: $(NETLIST)
+	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
+	  tests/run_controller_netlist.sh --self-test $(NETLIST) $(FLOP_LIST)
