@@ -560,6 +560,105 @@ in reset                                               is written at 705 ns, 36 
 Neither check times anything. Hold on the shift paths and the timing of the
 test inputs are left to the timing sign-off.
 
+Controller simulation on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/controller_netlist_tb.sv`` drives a whole netlist at its ports and
+counts, through hierarchical references, the rising edges that reach the CLK
+pin of every flop. Only the 20 flops of the two clock controllers are left
+out, because they hang on the free-running branches by design. A flop's
+domain is taken from the RTL instance that it came from, never from the clock
+net that the layout gave it. The bond receiver, the write side of the
+crossing FIFO and the clk_bond reset synchronizers are on clk_bond, the APB
+registers and their reset synchronizer on pclk, and every other flop on
+clk_pix. A flop of an instance not in this map stops the run.
+
+clk_pix runs at 1,062.5 MHz, clk_bond at 500 MHz, and pclk and scan_clk at
+100 MHz. Their phases are set so that no two of them ever rise in the same
+femtosecond, and every edge at a flop is matched to its source by its time
+alone. An edge that matches no source of the flop's own domain, or that ends
+unknown, fails its window. The test inputs follow the test protocol of the
+interface description and change 1.0 or 4.0 ns after a rising edge of
+scan_clk. After the first func windows the bench enters test mode and runs
+three rounds of four patterns, one per capture case. Each pattern shifts 3 to
+12 cycles, captures and returns to shift, with random idle gaps that move the
+fast clocks against scan_clk.
+
+================ ============================================ =================================================
+case             window                                       expected at every flop
+================ ============================================ =================================================
+``func``         100 ns in reset and 100 ns out of it, before every edge of its own clock, no scan_clk edge,
+                 test mode and after it, scan_clk pulsing     though scan_clk pulses throughout
+``shift``        the shift cycles of each pattern             one scan_clk edge per cycle in all three domains,
+                                                              no fast edge
+``capture_pix``  closing edge to the end of the               clk_pix flops two consecutive clk_pix edges within
+                 back-to-shift pulse, test_occ_pix alone      16 ns of the closing edge, clk_bond flops none,
+                                                              pclk flops the scan_clk edges only
+``capture_bond`` as above, test_occ_bond alone                the same with the domains exchanged
+``capture_both`` as above, both selects                       two pulses at the flops of each fast domain
+``capture_pclk`` as above, both selects low, 1 to 3 scan_clk  no fast edge anywhere, every scan_clk edge at the
+                 pulses with test_se low                      pclk flops
+================ ============================================ =================================================
+
+``make controller-netlist-sim`` runs the bench once on ``NETLIST`` and prints
+one line per case, and fails if any case fails or the bench does not reach
+its end. ``FLOP_LIST`` names a file whose first column lists cells, such as the
+ECO's list of added cells. Each of them must be in the netlist, and each flop
+among them is counted as listed in the results.
+
+``tests/cases/clock_on_free_branch.py`` copies a netlist with the CLK pin of
+one flop moved to the free-running clk_pix net, the one that feeds the pixel
+controller's fast gate. It takes the first ``u_pixel_registers.corrected_*``
+flop of the ECO, or ``u_pixel_registers.access_busy`` where the netlist has no
+ECO flop. ``make controller-netlist-self-test`` runs the clean netlist and
+then the copy, and passes only when the copy ends with the bench's own FAIL
+line.
+
+We ran both targets at commit 6359cb6 with four simulator threads, seed 1 and
+2.1 µs of simulated time per run.
+
+===================================== ======================== ============ ===================================
+netlist                               flops checked            wall time    outcome
+===================================== ======================== ============ ===================================
+release 1.0, routed (route07,         8,886: 8,262 clk_pix,    4.7 to 5.3 s all six cases pass, 4,552,809 flop
+SHA-256 475c4f810d61...)              517 clk_bond, 107 pclk                edges matched
+ECO, routed (SHA-256 681d34c43c69...) 8,960: 8,336 clk_pix,    2.4 to 5.3 s all six cases pass, 4,592,029 flop
+with its list of added cells          517 clk_bond, 107 pclk,               edges matched
+                                      74 listed
+release 1.0, placed (route07)         8,886                    5.2 s        all six cases pass (script run
+                                                                            directly, with the self-test)
+===================================== ======================== ============ ===================================
+
+The self-test, which runs the clean netlist first, took 5.2 to 17.8 s and
+passed on all three netlists. On every copy ``func`` passes, since a
+free-running clock gives the same edges in functional mode, and ``shift`` and
+the four captures fail on the moved flop alone. The first error on the ECO's
+copy reads::
+
+  shift: pattern 0, 3 shift cycles: u_pixel_registers.corrected_held[0]$_SDFFE_PP0P_
+  (clk_pix, listed) got 30 clk_pix and 0 scan_clk edges for 0 and 3
+
+Two more broken copies of release 1.0's routed netlist were run once and not
+kept. A bond receiver flop moved onto a clk_pix leaf of the gated tree fails
+``func`` and the three fast captures, and passes ``shift`` and
+``capture_pclk``, where both gated clocks carry scan_clk alone. The APB
+interrupt flop moved onto the scan_clk port fails ``func`` only, with 10
+scan_clk edges in each window.
+
+The following are not checked here:
+
+* Timing. Paths and timing checks are off, so insertion delay, skew and the
+  settling of the test inputs are left to the timing sign-off and the clock
+  reports. A glitch that only the cell delays would cause is not seen.
+* The controllers' own flops, and the clock pins of the banks, the tables and
+  the FIFO macros, which are not flops.
+* The protocol's window edges over many seeds, a select changed at the latest
+  moment and resets held low in test mode. The controller simulation below
+  covers these on the RTL, and the resets stay high here in test mode.
+* The default ``NETLIST``, the placed netlist of the current flow, was not run
+  through make, because a layout flow was running at the time. route07's
+  placed netlist was run with the script instead.
+
 Controller simulation
 ---------------------
 
