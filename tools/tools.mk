@@ -34,6 +34,20 @@ define run_synthesis
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 endef
 
+# ECO TERMS
+# A small module of added logic, synthesized on its own with the slow-corner
+# cells and the flow's don't-use list; its ports take a fifth of the clk_pix
+# period. Arguments: source, top module, netlist.
+define run_term_synthesis
+	mkdir -p $(dir $(3))
+	$(SYNTH_TOOL) --top $(2) \
+	  $(foreach lib,$(shell sed -n 's/^SLOW_LIB_FILES: //p' $(SYNTH_DIR)/settings.txt),--lib $(lib)) \
+	  $(foreach cell,$(shell sed -n 's/^SYNTH_DONT_USE: //p' $(SYNTH_DIR)/settings.txt),--dont-use '$(cell)') \
+	  --period 941 --same-polarity --threads $(TOOL_THREADS) -o $(3) $(1) > $(3:.v=.log) 2>&1 \
+	  || { tail -20 $(3:.v=.log); exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(3:.v=.log)
+endef
+
 # PLACE AND ROUTE
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL)
 PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
