@@ -173,6 +173,20 @@ route: $(RESULTS)/5_route.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_SCRIPTS = flow/final_setup.tcl
 
+# Release 1.1's ECO layout stands beside release 1.0's. LAYOUT=eco points the
+# checks, views and picture below at it.
+LAYOUT ?= release
+RELEASE_RESULTS := $(RESULTS)
+RELEASE_FINAL_DIR := $(FINAL_DIR)
+ECO_RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/eco
+ECO_FINAL_DIR := build/eco/final
+ifeq ($(LAYOUT),eco)
+RESULTS := $(ECO_RESULTS)
+FINAL_DIR := $(ECO_FINAL_DIR)
+endif
+
+ifneq ($(LAYOUT),eco)
+
 $(SUMS)/final.sum: $(RESULTS)/5_route.odb FORCE
 	$(call update_sum,$@,$(SUMS)/route.sum $(FINAL_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,FINISHING))")
 
@@ -191,6 +205,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(SUMS)/final.sum
 
 .PHONY: final
 final: $(FINAL_DIR)/$(DESIGN).gds
+endif
 
 # CLOCK INSERTION
 # Insertion and skew of clk_pix and clk_bond in each mode, on the routed layout
@@ -254,7 +269,8 @@ PYTHON_EXE ?= python3
 
 .PHONY: picture
 picture: $(FINAL_DIR)/$(DESIGN).gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).png \
+	  $(if $(filter eco,$(LAYOUT)),$(ECO_LAYOUT_DIR)/added_cells.tsv)
 
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics as the flow wrote them, with their sums, and the
@@ -265,7 +281,12 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 # changes between builds, so a rebuild of the same layout equals the committed
 # copy. Set it to the run whose views are committed.
 VIEWS_RUN := route07
+ECO_VIEWS_RUN := eco01
 VIEWS_DIR := build/views
+ifeq ($(LAYOUT),eco)
+VIEWS_RUN := $(ECO_VIEWS_RUN)
+VIEWS_DIR := build/eco/views
+endif
 VIEW_MODES = func shift capture
 VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST
 VIEW_CLOCK_PORTS = clk_pix clk_bond pclk scan_clk
@@ -322,7 +343,7 @@ views: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 # FLOW SETTINGS
 # As ORFS resolves them, for the scripts that run outside its stages
 FLOW_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_KEEPOUT MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PLATFORM_DIR
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER SCAN_CHAINS SCAN_UNSCANNED_MODULES SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PLATFORM_DIR FILL_CELLS
 export_settings = eval "$$(sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' $(FLOW_DIR)/settings.txt)"
 
 $(FLOW_DIR)/settings.txt: FORCE
@@ -331,14 +352,34 @@ $(FLOW_DIR)/settings.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FLOORPLAN AND SCAN CHECK
+# Release 1.0's placed layout, or the ECO's routed one
+CHECK_STAGE = $(PLACE_DIR)/$(DESIGN).v
+CHECK_DB_FILE = $(RESULTS)/3_place
+ifeq ($(LAYOUT),eco)
+CHECK_STAGE = $(FINAL_DIR)/$(DESIGN).gds
+CHECK_DB_FILE = $(RESULTS)/6_final
+endif
+
 .PHONY: check-floorplan
-check-floorplan: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
-	CHECK_DB=$(RESULTS)/3_place.odb \
-	CHECK_SDC=$(RESULTS)/3_place.sdc \
+check-floorplan: $(CHECK_STAGE) $(FLOW_DIR)/settings.txt
+	CHECK_DB=$(CHECK_DB_FILE).odb \
+	CHECK_SDC=$(CHECK_DB_FILE).sdc \
 	CHECK_SETTINGS=$(FLOW_DIR)/settings.txt \
 	CHECK_SYNTH_FIGURES=$(SYNTH_DIR)/figures.txt \
 	CHECK_MODULE_PATHS=$(SYNTH_DIR)/module_paths.tsv \
-	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(dir $(CHECK_DB_FILE))check_floorplan.log
+
+# The clock source check must fail on a flop hooked to the free-running branch.
+.PHONY: check-floorplan-self-test
+check-floorplan-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
+	mkdir -p build/check_floorplan
+	if CHECK_SELF_TEST=free_running CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(RESULTS)/3_place.sdc \
+	  CHECK_SETTINGS=$(FLOW_DIR)/settings.txt CHECK_SYNTH_FIGURES=$(SYNTH_DIR)/figures.txt \
+	  CHECK_MODULE_PATHS=$(SYNTH_DIR)/module_paths.tsv \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > build/check_floorplan/self_test.log 2>&1; then \
+	  echo "floorplan check passed a flop on the free-running clock"; exit 1; \
+	fi
+	grep -E '^self-test|^FAIL: clock of' build/check_floorplan/self_test.log
 
 # GLOBAL ROUTE ESTIMATE
 .PHONY: congestion
@@ -353,7 +394,7 @@ flow: place check-floorplan $(EQUIV_TARGET)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) build/eco
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
@@ -371,8 +412,9 @@ check-early: $(PLACE_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early
 
-# Every check on a fresh build to GDS: the sign-off command and the project's
-# own scripts. All of them run, and the target fails if any one failed.
+# Every check on a fresh build to GDS, of release 1.0 and then of the ECO on
+# its routed database: the sign-off command and the project's own scripts. All
+# of them run, and the target fails if any one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
@@ -383,15 +425,186 @@ signoff:
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in clock-report-self-test check-layout check-layout-self-test check-floorplan \
-	  path-classes controller-sim scan-shift-sim reset-x-sim picture; do \
+	  check-floorplan-self-test path-classes controller-sim controller-netlist-sim controller-netlist-self-test \
+	  scan-shift-sim reset-x-sim picture; do \
 	  $(MAKE) $$check NETLIST=$(FINAL_DIR)/$(DESIGN).v || { echo "$$check failed"; failed=1; }; \
 	done; \
+	$(MAKE) eco || { echo "eco failed"; exit 1; }; \
+	for check in clock-report views; do \
+	  $(MAKE) LAYOUT=eco $$check || { echo "eco $$check failed"; failed=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in check-layout check-floorplan path-classes picture; do \
+	  $(MAKE) LAYOUT=eco $$check || { echo "eco $$check failed"; failed=1; }; \
+	done; \
+	for check in controller-netlist-sim scan-shift-sim reset-x-sim; do \
+	  $(MAKE) $$check NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FLOP_LIST=$(ECO_LAYOUT_DIR)/new_cells.tsv \
+	    || { echo "eco $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) eco-eqcheck || { echo "eco-eqcheck failed"; failed=1; }; \
 	exit $$failed
+
+# RELEASE 1.1 ECO
+# The corrected-pixel count, made on release 1.0's routed layout. Release 1.0's
+# sources stay as they are: the patches of eco/ are applied to a copy under
+# build/eco/source, which the ECO's design description names.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SUMS := $(ECO_DIR)/sums
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_ORIGINALS = $(sort $(wildcard rtl/* model/* tb/*))
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+
+$(ECO_SUMS)/source.sum: FORCE
+	@mkdir -p $(ECO_SUMS)
+	$(call update_sum,$@,$(wildcard $(ECO_PATCHES)) $(ECO_ORIGINALS),"$$(patch --version | head -1)")
+
+$(ECO_SOURCE)/applied: $(ECO_SUMS)/source.sum
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for file in $(wildcard $(ECO_PATCHES)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$file || exit 1; \
+	done
+	sed -i 's:^rtl/:$(ECO_SOURCE)/rtl/:' $(ECO_SOURCE)/rtl/files.f
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+# The whole patched RTL, synthesized with release 1.0's script. Sign-off's
+# equivalence check compares the ECO's netlist with it, and the ECO takes the
+# new registers' logic from it.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_LIST=$(ECO_SOURCE)/rtl/files.f SUMS=$(ECO_SUMS)
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+# TERMS
+# The terms that release 1.1 adds to release 1.0's read data, access error and
+# ID, synthesized on their own.
+ECO_TERMS_DIR := $(ECO_DIR)/terms
+
+$(ECO_SUMS)/terms.sum: $(SYNTH_DIR)/settings.txt FORCE
+	@mkdir -p $(ECO_SUMS)
+	$(call update_sum,$@,eco/corrected_count_terms.sv $<,"$(SYNTH_VERSION)")
+
+$(ECO_TERMS_DIR)/corrected_count_terms.v: $(ECO_SUMS)/terms.sum
+	$(call run_term_synthesis,eco/corrected_count_terms.sv,corrected_count_terms,$@)
+
+# JOIN
+# The new registers' cones from the patched synthesis and the terms, as tables
+# of cells, pins and the pins of release 1.0 that the terms take over.
+ECO_JOIN_DIR := $(ECO_DIR)/join
+ECO_LEFS = $$(sed -n 's/^SC_LEF: //p' $(SYNTH_DIR)/settings.txt) $$(sed -n 's/^ADDITIONAL_LEFS: //p' $(SYNTH_DIR)/settings.txt)
+
+$(ECO_SUMS)/join.sum: $(ECO_TERMS_DIR)/corrected_count_terms.v FORCE
+	$(call update_sum,$@,$(ECO_SYNTH_DIR)/$(DESIGN).v $< eco/corrected_count_terms.tsv eco/join.py \
+	  $(RELEASE_FINAL_DIR)/$(DESIGN).v,"$$(python3 --version)")
+
+$(ECO_JOIN_DIR)/cells.tsv: $(ECO_SUMS)/join.sum
+	mkdir -p $(ECO_JOIN_DIR)
+	python3 eco/join.py --patched $(ECO_SYNTH_DIR)/$(DESIGN).v --routed $(RELEASE_FINAL_DIR)/$(DESIGN).v \
+	  --terms $(ECO_TERMS_DIR)/corrected_count_terms.v --term-joins eco/corrected_count_terms.tsv \
+	  --lef $(ECO_LEFS) --out $(ECO_JOIN_DIR)/ | tee $(ECO_JOIN_DIR)/join.log
+
+# JOIN AND PLACEMENT
+# On release 1.0's routed database: the join, then placement of the new cells
+# in free sites, their clocks, scan enables and chains. A database is saved
+# after each step.
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+$(ECO_SUMS)/place.sum: $(ECO_JOIN_DIR)/cells.tsv FORCE
+	$(call update_sum,$@,$(ECO_SUMS)/join.sum $(SUMS)/final.sum eco/join_place.tcl,"$(PNR_VERSION)")
+
+$(ECO_LAYOUT_DIR)/2_place.odb: $(ECO_SUMS)/place.sum
+	mkdir -p $(ECO_LAYOUT_DIR)
+	$(call stage_start,eco_place)
+	ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_TABLES=$(ECO_JOIN_DIR)/ \
+	ECO_START_CHAINS=$(RELEASE_FINAL_DIR)/scan_chains.tsv \
+	ECO_JOIN_DB=$(ECO_LAYOUT_DIR)/1_join.odb ECO_PLACE_DB=$(ECO_LAYOUT_DIR)/2_place.odb \
+	ECO_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.tsv ECO_NEW_CELLS=$(ECO_LAYOUT_DIR)/new_cells.tsv \
+	  $(PNR_RUN) eco/join_place.tcl > $(ECO_LAYOUT_DIR)/join_place.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/join_place.log; exit 1; }
+	$(call stage_end,eco_place)
+	grep -E 'ECO-00|DPL-9537' $(ECO_LAYOUT_DIR)/join_place.log
+
+# REPAIR AND ROUTE
+# Timing repair in every mode and corner on the new cells and touched nets,
+# then the touched nets are routed and the rows filled again.
+ECO_ROUTE_SCRIPTS = eco/repair_route.tcl flow/route_layers.tcl flow/timing_modes.tcl
+
+$(ECO_SUMS)/route.sum: $(ECO_LAYOUT_DIR)/2_place.odb $(FLOW_DIR)/settings.txt FORCE
+	$(call update_sum,$@,$(ECO_SUMS)/place.sum $(ECO_ROUTE_SCRIPTS) $(MODE_SDCS) $(FLOW_SDC) $(SDC_SOURCES) \
+	  $(FLOW_DIR)/settings.txt,"$(PNR_VERSION)")
+
+$(ECO_LAYOUT_DIR)/4_route.odb: $(ECO_SUMS)/route.sum
+	$(call stage_start,eco_route)
+	ECO_PLACE_DB=$(ECO_LAYOUT_DIR)/2_place.odb ECO_SETTINGS=$(FLOW_DIR)/settings.txt \
+	ECO_REPAIR_DB=$(ECO_LAYOUT_DIR)/3_repair.odb ECO_ROUTE_DB=$(ECO_LAYOUT_DIR)/4_route.odb \
+	ECO_NEW_CELLS=$(ECO_LAYOUT_DIR)/new_cells.tsv ECO_TOUCHED=$(ECO_LAYOUT_DIR)/touched_nets.txt \
+	ECO_ADDED=$(ECO_LAYOUT_DIR)/added_cells.tsv \
+	  $(PNR_RUN) eco/repair_route.tcl > $(ECO_LAYOUT_DIR)/repair_route.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/repair_route.log; exit 1; }
+	$(call stage_end,eco_route)
+	grep -E 'ECO-00|DRT-0199' $(ECO_LAYOUT_DIR)/repair_route.log | tail -4
+
+# FINISHING
+# The flow's own final report and GDS, as a variant of release 1.0's run
+$(ECO_SUMS)/final.sum: $(ECO_LAYOUT_DIR)/4_route.odb FORCE
+	$(call update_sum,$@,$(ECO_SUMS)/route.sum $(FINAL_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,FINISHING))")
+
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_SUMS)/final.sum
+	$(call stage_start,eco_finishing)
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(ECO_LAYOUT_DIR)/4_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RELEASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(call stage_end,eco_finishing)
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(DESIGN).spef
+	cp $(ECO_LAYOUT_DIR)/scan_chains.tsv $(ECO_FINAL_DIR)/scan_chains.tsv
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Release 1.0 to GDS, then the ECO on its routed database
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+# TRIAL
+# The join and placement alone, judged by the frozen check, from which the
+# ECO's goals on added cells and rerouted nets are set.
+.PHONY: eco-trial
+eco-trial:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_DIR)/2_place.odb
+	signoff run $(ECO_CONFIG) --only frozen -D layout=$(ECO_LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/eco_trial
+	python3 -c "import json; print(json.load(open('build/signoff/eco_trial/report.json'))['figures'])"
+
+# The ECO's netlist against the patched RTL
+.PHONY: eco-eqcheck
+eco-eqcheck: eco-source
+	$(ECO_MAKE) eqcheck EQ_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v EQ_DIR=$(realpath build)/eco/eqcheck
+
+# Lock, design, bench, mutants and coverage of the patched copy
+.PHONY: eco-check-function
+eco-check-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/eco_function
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	$(MAKE) check-function
+	$(MAKE) eco-check-function
 	$(MAKE) controller-sim
 	$(MAKE) flow
 	$(MAKE) scan-shift-sim reset-x-sim

@@ -5,9 +5,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 3:
-    sys.exit("usage: layout_picture.py DEF PNG")
-def_file, png_file = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: layout_picture.py DEF PNG [MARKED_CELLS]")
+def_file, png_file = sys.argv[1:3]
+marked_file = sys.argv[3] if len(sys.argv) == 4 else None
 if not os.path.isfile(def_file):
     sys.exit("layout_picture: no DEF at " + def_file)
 
@@ -57,6 +58,25 @@ print("layout_picture: %d macros, %d cells" % (macros, cells))
 if macros == 0 or cells <= 0:
     sys.exit("layout_picture: no placed macros or cells in " + def_file)
 
+# Cells to mark, such as those an ECO added: a box of at least 1.5 um around
+# each, from a table of name, master and bounding box in DEF units
+marked = None
+if marked_file:
+    marked = layout.layer(db.LayerInfo(1001, 0, "MARKED"))
+    count = 0
+    for line in open(marked_file):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 6:
+            sys.exit("layout_picture: cannot read the line %r of %s" % (line, marked_file))
+        x0, y0, x1, y1 = (int(value) / 1000.0 for value in fields[2:])
+        box = db.DBox(x0, y0, x1, y1)
+        grow_x, grow_y = max(0.0, (1.5 - box.width()) / 2), max(0.0, (1.5 - box.height()) / 2)
+        top.shapes(marked).insert(box.enlarged(grow_x, grow_y))
+        count += 1
+    if count == 0:
+        sys.exit("layout_picture: no cell to mark in " + marked_file)
+    print("layout_picture: %d cells marked" % count)
+
 # Layer styles, bottom to top
 def show(layer, fill, frame, pattern, width=1, low=None, high=None):
     info = layout.get_info(layer)
@@ -79,6 +99,8 @@ show(outline, 0x7fa7d4, 0x7fa7d4, 0, low=1)
 show(macro, 0xe07b39, 0x8c3d10, 0)
 show(core_layer, 0x606060, 0x606060, 1)
 show(outline, 0x202020, 0x202020, 1, width=2, high=1)
+if marked is not None:
+    show(marked, 0xd01010, 0xd01010, 0, width=1)
 
 # Render
 for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "false")):
