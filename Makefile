@@ -281,7 +281,7 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 # changes between builds, so a rebuild of the same layout equals the committed
 # copy. Set it to the run whose views are committed.
 VIEWS_RUN := route07
-ECO_VIEWS_RUN := eco01
+ECO_VIEWS_RUN := eco04
 VIEWS_DIR := build/views
 ifeq ($(LAYOUT),eco)
 VIEWS_RUN := $(ECO_VIEWS_RUN)

@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend start_insts $inst
-    dict set start_names [$inst getName] 1
+    dict set start_names [$inst getName] [$inst getLocation]
   }
 }
 set held_nets {}
@@ -105,6 +105,15 @@ repair_design
 repair_timing -setup -skip_pin_swap -skip_cell_moves
 repair_timing -hold -hold_margin 20 -skip_pin_swap -skip_cell_moves
 
+# Repair can shift a neighbour by a site to make room, so every start cell goes
+# back to its place first and the new cells legalize around them.
+set returned 0
+foreach inst $start_insts {
+  if {[$inst getLocation] ne [dict get $start_names [$inst getName]]} {
+    $inst setLocation {*}[dict get $start_names [$inst getName]]
+    incr returned
+  }
+}
 set locked {}
 foreach inst $start_insts {
   if {[$inst getPlacementStatus] in {PLACED FIRM}} {
@@ -117,6 +126,12 @@ foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
+foreach inst $start_insts {
+  if {[$inst getLocation] ne [dict get $start_names [$inst getName]]} {
+    utl::error ECO 23 "Release 1.0's cell [$inst getName] moved in repair."
+  }
+}
+utl::info ECO 24 "$returned cells of release 1.0 that repair had shifted are back in place."
 foreach inst $start_insts {
   $inst setDoNotTouch 0
 }
