@@ -283,3 +283,203 @@ The limits changed in four places, each covered as below.
    * - die_area_um2
      - at most 68,200 µm², the outline that 53% starting utilization gives
      - route05 sign-off goals
+
+Review of release 1.0 and of the plan for release 1.1
+-----------------------------------------------------
+
+Release 1.0 (run route07) was read against the requirements, and the plan for
+the corrected-pixel count was read by a reviewer with the requirements, the
+plan and the released documents and RTL. Nothing was run for that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - r1
+     - The requirements list ECO scripts among the deliverables, and the project
+       has none.
+     - serious
+     - Release 1.1 is made as a functional ECO on release 1.0's routed database,
+       by the scripts of eco/.
+     - ``make eco`` and the ECO's sign-off, run eco04
+   * - r2
+     - Hold at FF is +5.4 ps, because the macro clock branches are trimmed after
+       hold repair has run.
+     - minor
+     - A hold pass after the last clock change belongs in the next layout that
+       is built anew. The ECO keeps every cell of release 1.0, so the path is
+       unchanged, and the ECO may not end below +5.4 ps.
+     - ECO sign-off slack, run eco04
+   * - r3
+     - The block takes 2.93% of the 3% IR limit, which leaves the top almost
+       nothing.
+     - minor
+     - The integration notes give the block's share of the limit for both
+       releases.
+     - integration notes, Power
+   * - E1
+     - A pixel that fails after the table is loaded has good parity and no
+       entry, so it is never flagged, replaced or counted.
+     - minor
+     - The count checks that correction is applied as predicted. Finding new
+       defects needs another measurement. The interface says what the count
+       does not show.
+     - interface, Corrected count
+   * - E2
+     - The pick stage ORs the stale bit into the flag, so a table pixel of code 0
+       and a stale word look alike at the median. Counting at the transfer edge
+       starts at raster_ready, 470 ps into the cycle.
+     - serious
+     - One stale bit per bank column at the pick stage, a mask of counted lanes
+       beside ``pixel_data``, and an event register at the output buffer's
+       load, whose ready is a flop, added a cycle later.
+     - bench run ``corrected_count`` (stale words and lost rows); ECO sign-off
+       slack
+   * - E3
+     - A second flat synthesis renames cells far from the edit, so two
+       syntheses cannot be compared cell by cell.
+     - serious
+     - The new registers' cones are copied from the patched synthesis up to
+       release 1.0's registers, named cells and ports, and the terms that
+       change release 1.0's logic are synthesized on their own and added.
+     - ECO sign-off equiv and frozen; the equivalence check of the ECO's
+       netlist against the patched RTL
+   * - E4
+     - New flops change the netlist and the clock tree, and a moved or removed
+       start cell fails the frozen placement.
+     - serious
+     - Start cells are locked during placement and may not be sized or removed
+       by repair. The ECO's own configuration keeps ports, pins, pin order,
+       outline and placement, with goals on added cells, moved cells and
+       rerouted nets.
+     - ECO sign-off frozen and goals
+   * - E5
+     - A new flop on the pixel controller's free-running branch would shift on
+       clk_pix in shift mode, and only a routed shift simulation would see it.
+     - serious
+     - New flops take new leaf buffers under the parents of release 1.0's gated
+       leaves. The floorplan and scan check holds every scan flop's clock to its
+       domain's gated root, and the netlist controller simulation counts the
+       edges at every flop.
+     - ``make check-floorplan`` and its self-test; ``make
+       controller-netlist-sim`` and its self-test, on the ECO's netlist
+   * - e6
+     - A 16-bit count of a full table saturates within two frames, and a read
+       followed by a clear loses counts.
+     - minor
+     - The count is per frame, 24 bits, taken at each frame start.
+     - bench run ``corrected_count`` (saturation)
+   * - e7
+     - The ECO changes the scan chains and the clock report, so release 1.0's
+       views no longer describe it.
+     - minor
+     - Release 1.1's views are committed in views/1.1, with rebuilt entries in
+       the ECO's configuration.
+     - ECO sign-off rebuilt
+   * - e8
+     - The ECO's design description names patched files under build/, which a
+       clean checkout lacks.
+     - minor
+     - Every target that reads the copy applies the patches first, CI's
+       included.
+     - CI (``make eco-check-function``)
+
+Fault hunt of release 1.1
+-------------------------
+
+Before the RTL patch was written, one reviewer who had no part in the change
+was given only the requirements, the specification and the change, and asked
+to break it. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The held count carries no frame number, so a stuck load enable or a read
+       in the frame after a walker enable cannot be told from a good frame.
+     - serious
+     - None in the register: the change defines CORRECTED_COUNT as [23:0] and
+       nothing else may change. The integration notes tell firmware to pair
+       its reads with the frames it knows from the ISP and to compare only
+       frames that start after a configuration change has settled.
+     - integration notes, Corrected count
+   * - F2
+     - The count is taken beside the correction select, so a stuck select of
+       one lane's multiplexers leaves pixels uncorrected while they still
+       count.
+     - serious
+     - The counted bit uses the same select expression as the lane's data, but
+       synthesis may build it apart, so the RTL cannot promise to share the
+       gate. The interface says that the count shows the select was taken, not
+       that the median value is right.
+     - interface, Corrected count
+   * - F3
+     - The write side's description says that beat markers are not used, so a
+       frame after a bond reset that keeps its frame bit would start no frame.
+     - serious
+     - A documentation fault: release 1.0's RTL takes a frame start marker as a
+       new frame whatever its frame bit. The specification now says so.
+     - bench run ``resets`` (bond reset, frame start with the same frame bit)
+   * - F4
+     - PARITY_COUNT and STALE_COUNT are cumulative and counted elsewhere in the
+       pipeline, so a per-frame prediction cannot be formed from them.
+     - minor
+     - None: the counters are unchanged by the change. Firmware predicts from
+       the table and compares exactly on frames without parity errors or stale
+       words.
+     - integration notes, Corrected count
+   * - F5
+     - Flags on the wrong pixels give the same count.
+     - minor
+     - The interface narrows the claim: the count does not show that flags fall
+       on the right pixels.
+     - interface, Corrected count
+   * - F6
+     - The last frame of a stream is reported only when another frame starts.
+     - minor
+     - Stated in the interface.
+     - interface, Corrected count
+   * - F7
+     - The cell estimate of about 250 was low, and the saturation sentence named
+       a full table, which gives at most 32,768 pixels.
+     - minor
+     - The specification gives the ECO's real count, and the interface says
+       that only parity errors on about two thirds of a frame saturate it.
+     - specification, Corrected count; bench run ``corrected_count``
+       (saturation by parity-error rows)
+   * - F8
+     - The update time was stated as a second edge after the beat enters the
+       buffer, which is off by one when the beat goes to the spare entry.
+     - minor
+     - The interface counts from the edge that loads the beat into either
+       entry.
+     - bench run ``corrected_count`` (read as the count changes)
+   * - F9
+     - The window of a read that meets an update was not defined.
+     - minor
+     - A read returns the held count at one clk_pix edge between its setup
+       cycle and apb_pready.
+     - bench run ``corrected_count`` (read as the count changes)
+   * - F10
+     - PARITY_COUNT does not say whether codes of dropped beats count.
+     - minor
+     - None: release 1.0's counter is unchanged by the change and outside it.
+     - not covered
+   * - F11
+     - New flops on release 1.0's leaves raise their insertion and slew, and
+       stitching by location can unbalance the chains.
+     - minor
+     - New flops take leaf buffers of their own, and the chains take them by
+       quota, so that every clk_pix chain holds 593 or 594 flops.
+     - ECO sign-off clocks; ``make check-floorplan`` on the ECO's layout
