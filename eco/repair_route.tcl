@@ -34,6 +34,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_PLACE_DB)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/route_layers.tcl
 source flow/timing_modes.tcl
 
