@@ -154,3 +154,37 @@ its own in this folder.
      - 0
      - 39,758 placed
      - 6,119
+   * - eco01
+     - f5ba501 (scripts before commit)
+     - ECO trial: join and placement on route07's layout, frozen check on the
+       placed DEF (410 cells added, none moved); sets the ECO's goals
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 40,168 placed
+     - not run
+   * - eco02
+     - f5ba501 (scripts before commit)
+     - ECO to GDS and its full sign-off, SIGNOFF FAIL: new register names
+       without the layout's escapes (parasitics, power, IR) and clock leaves
+       over the slew limit
+     - +62.8 (SS, incomplete parasitics)
+     - 0
+     - +3.0 (FF, incomplete parasitics)
+     - 0
+     - 0
+     - 40,445 placed
+     - 6,200
+   * - eco03
+     - f5ba501 and the fixes of 2ba9156
+     - ECO to GDS and its full sign-off, SIGNOFF FAIL on frozen and goals: one
+       start cell shifted by a site in repair
+     - +63.4 (SS, all modes)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 40,408 placed
+     - 6,197
