@@ -248,6 +248,16 @@ path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	done
 	column -t -s "$$(printf '\t')" $(FINAL_DIR)/path_classes.tsv
 
+# The flops that the ECO added, alone
+.PHONY: clock-report-added
+clock-report-added: $(FLOW_DIR)/settings.txt
+	for mode in func capture; do \
+	  CLOCK_LISTED=$(ECO_LAYOUT_DIR)/new_cells.tsv \
+	    $(call clock_report,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL_DIR)/$(DESIGN).spef,$$mode,$(ECO_FINAL_DIR)/clock_added_$$mode.rpt) \
+	    > $(ECO_FINAL_DIR)/clock_added_$$mode.log 2>&1 || { grep -E '^(FAIL|ERROR)' $(ECO_FINAL_DIR)/clock_added_$$mode.log; exit 1; }; \
+	  grep -E 'clk_pix' $(ECO_FINAL_DIR)/clock_added_$$mode.rpt; \
+	done
+
 # SLVT SHARE AND UTILIZATION
 # On the routed layout; the self-test swaps its cells to SLVT and must fail.
 .PHONY: check-layout

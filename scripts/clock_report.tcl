@@ -84,6 +84,7 @@ if {$::env(CLOCK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
+set listed_found 0
 set report [open $::env(CLOCK_REPORT) w]
 puts $report [format "%-8s %-9s %-6s %6s %8s %8s %8s %8s" mode clock kind sinks min mean max skew]
 
@@ -142,6 +143,30 @@ dict for {clock target} $targets {
       dict lappend times $kind $time
     }
   }
+  # CLOCK_LISTED names a table whose first column lists flops, such as an ECO's
+  # new ones: they are reported alone, held to the flops' window.
+  if {[info exists ::env(CLOCK_LISTED)]} {
+    set listed [dict create]
+    set channel [open $::env(CLOCK_LISTED)]
+    foreach line [split [read $channel] "\n"] {
+      if {$line ne ""} {
+        dict set listed [string map {\\ {}} [lindex [split $line "\t"] 0]] 1
+      }
+    }
+    close $channel
+    set chosen {}
+    foreach pin $flops time [dict get $times flops] {
+      if {[dict exists $listed [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+        lappend chosen $time
+      }
+    }
+    if {![llength $chosen]} {
+      continue
+    }
+    incr listed_found [llength $chosen]
+    dict set times flops $chosen
+    dict set times macros {}
+  }
   set all [concat [dict get $times flops] [dict get $times macros]]
   if {![llength $all]} {
     fail "$mode: $clock reaches no register"
@@ -191,6 +216,9 @@ dict for {clock target} $targets {
   }
 }
 close $report
+if {[info exists ::env(CLOCK_LISTED)] && $listed_found == 0} {
+  fail "$mode: no clock reaches a listed flop"
+}
 
 } message]} {
   puts "ERROR: clock report could not run: $message"
