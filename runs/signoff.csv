@@ -14,3 +14,18 @@ readout_slice,setup_slack_ns,0.06202
 readout_slice,synth_cells,33043
 readout_slice,timed_endpoints,78399
 readout_slice,wire_length_um,493174
+readout_slice_eco,bench_row_cycles,1024
+readout_slice_eco,bench_row_latency_cycles,21
+readout_slice_eco,cell_area_um2,6198.18
+readout_slice_eco,core_area_um2,65751.8
+readout_slice_eco,die_area_um2,67963.4
+readout_slice_eco,excepted_endpoints,71096
+readout_slice_eco,exceptions,38
+readout_slice_eco,hold_slack_ns,0.005363
+readout_slice_eco,max_delays_ns,59.4705
+readout_slice_eco,period_ns,0.941176
+readout_slice_eco,power_mw,98.3804
+readout_slice_eco,setup_slack_ns,0.063159
+readout_slice_eco,synth_cells,33410
+readout_slice_eco,timed_endpoints,78991
+readout_slice_eco,wire_length_um,517196
