@@ -188,3 +188,26 @@ its own in this folder.
      - 0
      - 40,408 placed
      - 6,197
+   * - route08
+     - 1efe945
+     - release 1.0 rebuilt to GDS by eco04's ``make signoff`` and signed off
+       again, SIGNOFF PASS, every own check passing; netlist and parasitics
+       equal to route07's
+     - +62.0 (SS, all modes)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 39,758 placed
+     - 6,119
+   * - eco04
+     - 1efe945
+     - ECO to GDS on route08's database and its full sign-off, SIGNOFF PASS,
+       every own check passing, and the release run; release 1.1
+     - +63.2 (SS, all modes)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 40,402 placed
+     - 6,198
