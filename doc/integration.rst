@@ -15,6 +15,38 @@ Ports, registers and protocols are defined in the interface description. These
 notes give what the top must deliver to the block and what it gets back. Every
 figure names the run that made it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, CORRECTED_COUNT at 0x130, and changes the ID to
+0x5244_0101. It was made as an ECO on release 1.0's routed layout (run eco04),
+and sign-off held the outline, every pin and its order, and the place of every
+cell of release 1.0 unchanged. For the top:
+
+* The abstract equals release 1.0's, so floorplans, pin access and the mirrored
+  slice stay as they are. Release 1.1's views are in views/1.1, and the timing
+  models, the SDC and the scan chains there replace release 1.0's.
+* The ECO added 644 cells: 74 scan flops, 336 logic cells, 14 clock leaf
+  buffers and 220 repair buffers. Placed cells go from 39,758 to 40,402.
+* The clk_pix chains now hold 593 or 594 flops, so a full load takes 594 shift
+  cycles. The clk_bond and pclk chains are unchanged.
+* clk_pix insertion (eco04): flops 307.4 to 332.2 ps, mean 319.2 ps, macros 291.9
+  to 296.1 ps. The block's mean arrival is now 0.8 ps ahead of the ISP's 320 ps.
+  clk_bond and pclk are unchanged.
+* Timing at the ports and the port budgets are unchanged: setup +63.2 ps at SS,
+  hold +5.4 ps at FF on the same bank write-data path as release 1.0.
+* The static drop is 2.93% on VDD and 2.78% on VSS, as in release 1.0, and the
+  power 98.4 mW (workload at TT, 78.3 mW of it in the macros, estimates).
+
+Firmware reads CORRECTED_COUNT once per frame and compares it with the count
+that the loaded table and the parity errors predict. The register holds no
+frame number. Firmware should therefore pair each read with a frame that it
+knows from the ISP, wait two frame starts after a change of the table, the
+walker enable or the correction enable, and compare exactly only frames
+without parity errors or stale words. PARITY_COUNT and STALE_COUNT are
+cumulative and are counted at other points of the pipeline, so they cannot
+bracket a frame on their own.
+
 Views
 -----
 
@@ -97,8 +129,8 @@ no run of ours has covered. The mirrored pins and M9 straps must land on the
 top's routing tracks and manufacturing grid, and DRC has to be run on the
 mirrored instance, because our DRC ran on the plain layout only.
 
-Both slices return the same ID (0x5244_0100), so only the APB address tells
-them apart.
+Both slices return the same ID (0x5244_0101 in release 1.1, 0x5244_0100 in
+release 1.0), so only the APB address tells them apart.
 
 Clocks
 ------
@@ -289,11 +321,14 @@ mirrored slice the columns become 318.3 µm less these, VDD at 14.2 to 314.2 µm
 and VSS at 39.2 to 289.2 µm, and the rows stay.
 
 The static drop of route05 is 2.93% (20.5 mV) on VDD and 2.78% on VSS, against
-a limit of 3% of the supply per rail (21 mV at 0.7 V). The analysis feeds the
-grid from ideal sources at the bump points above, so it covers the block's own
-grid only. The drop of the bumps, the package and the die's grid adds to it at
-each slice. Against the same 3% the block leaves the top 0.06% (0.5 mV) on VDD
-and 0.22% (1.5 mV) on VSS.
+a limit of 3% of the supply per rail (21 mV at 0.7 V), and release 1.1 (eco04)
+reads the same. The analysis feeds the grid from ideal sources at the bump
+points above, so it covers the block's own grid only. The drop of the bumps,
+the package and the die's grid adds to it at each slice. The block's share of
+the 3% is therefore 2.93 points on VDD and 2.78 on VSS, which leaves the top
+0.07% (0.5 mV) on VDD and 0.22% (1.5 mV) on VSS if the chip's limit is the same
+3%. A chip whose grid and package drop more than that must either take a larger
+limit for the whole die or feed the block from more bumps.
 
 One slice draws 98.4 mW in the workload at TT, 78.3 mW of it in the macros
 (route05). The drop and the power rest on the kit's typical-only SRAM views and

@@ -865,3 +865,101 @@ proves with the three bits at its outputs, but that netlist is not the one
 placed, so ``make flow`` does not run it. No job ran into its budget, and
 the proof of the placed netlist needs no larger one, so larger budgets and
 deeper searches were not tried.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds CORRECTED_COUNT on release 1.0's routed layout. Release 1.0's
+RTL, model and bench stay as they are, and eco/ holds the changes as patches,
+which ``make eco-source`` applies to a copy in build/eco/source. The ECO's
+design description (eco/design.json) names that copy, so sign-off's design,
+bench, gate-level, coverage and mutant checks of the ECO's configuration run
+on the patched RTL, and CI runs ``make eco-check-function`` beside release
+1.0's.
+
+Bench
+~~~~~
+
+The reference model counts, for each expected raster beat, the lanes that the
+median replaced: the pixel was flagged by the table or by a parity error, its
+row's latched correction enable was set, and its word was received (not stale,
+not of a lost row). The bench tells the model each beat as the port transfers
+it. A frame start moves the running count into the held count, and every
+other beat adds, saturating at 16,777,215. Every run reads CORRECTED_COUNT at
+each quiet point, where the interface fixes its value, and workload and
+dense_defects end with one more frame start, so that both frames' counts are
+read exactly (69 and 81 in workload, 4,387 and 0 in dense_defects, whose
+second frame's table only names row 1535).
+
+The new run ``corrected_count`` covers the cases of the change:
+
+====================================== =====================================================================
+case                                   check
+====================================== =====================================================================
+new ID, write to 0x130                 ID 0x5244_0101; two writes, at reset and with 126 held, end without
+                                       an error and change nothing
+stale words and lost rows              a row closed short at beat 300 and a FIFO overflow that cuts row 5
+                                       and loses rows 6 and 7, each with table entries; the count is exact
+correction cleared between rows        CONTROL written at beat 400 of rows 1 and 2; exact
+walker cleared in mid-frame            the count equals the entries kept plus the parity lanes, below the
+                                       full table's prediction
+read as the count changes              frames alternate 0x1555 and 0x2AAA; a read is swept across the update
+                                       cycle by cycle and must read one frame or the other, never a mix
+pixel reset in mid-frame               with a count held and one running; an access in the first pclk cycle
+                                       after the release ends with apb_pslverr; then 0 until the first whole
+                                       frame after the reset, then that frame exactly
+saturation                             1,026 rows of parity-error codes, 16,777,216 pixels by the 1,024th;
+                                       the register reads 16,777,215 and holds it in the next frame
+====================================== =====================================================================
+
+Each new check was seen to fail on a broken model run against the RTL: one that
+counts stale words, one that wraps, one that ignores the correction enable and
+one that keeps the held count across a reset. The twelve runs take 18.8 s of
+simulation (sign-off's bench check, 58 s with the build), within the 12 runs
+and 40 s allowed.
+
+Runs eco03 and eco04, with the patched RTL: lines 801 of 801 and branches 349 of 349 with
+the extra benches (99.7% of branches from the main bench alone, the fill-tag
+wrap again), mutants 30 of 30 and 20 of 20 caught, 2 proved equivalent and 1
+set aside. The three mutants that fell in the new logic were caught. A second
+draw (``--seed 2``) left one survivor in release 1.0's APB crossing
+(``apb_registers.sv`` line 116), which the ECO does not change.
+
+Netlist
+~~~~~~~
+
+====================================== =====================================================================
+check                                  what it compares
+====================================== =====================================================================
+sign-off equiv                         the ECO's routed netlist against the whole patched RTL synthesized
+                                       with release 1.0's script, register by register
+``make eco-eqcheck``                   the ECO's routed netlist against the patched RTL, registers free;
+                                       a proof that the equivalence checker's own checker replays
+sign-off frozen                        release 1.0's ports, pins, pin order, outline and the place of every
+                                       one of its cells
+gatesim                                the twelve runs on the patched synthesis and on the ECO's netlist,
+                                       from three random starts and all ones
+``make scan-shift-sim``                every chain of the ECO's netlist, with the new flops in place
+``make reset-x-sim``                   the three resets from an unknown state on the ECO's netlist
+``make controller-netlist-sim``        every flop's clock edges in func, shift and the captures, the 74 new
+                                       flops named, on the ECO's netlist
+``make check-floorplan``               the ECO's routed layout: chains traced in the netlist and balanced,
+                                       every scan flop's clock from its domain's gated root
+====================================== =====================================================================
+
+The clock source check of the floorplan check was seen to fail on release 1.0's
+placed layout with one register flop moved onto the pixel controller's
+free-running branch, and the netlist controller simulation on a copy of the
+ECO's netlist with one new flop moved there.
+
+Before the change, an equivalence run of release 1.0's routed netlist against
+the patched RTL (``make eqcheck`` with the ECO's sources) failed first at
+``apb_prdata[0]``, the ID bit, with the 74 new registers of the patched RTL
+without a partner. Its list of differing points was not read further: the
+terms were written from the RTL change, and the proof of the ECO's netlist
+against the patched RTL shows that they are exact.
+
+Sign-off's own RTL check leaves 5 compare points of the ECO's netlist to random
+cycles: ``u_defect_walker.event_parity[3:1]`` (release 1.0 left two of them), and
+``u_transpose_correct.event_corrected[2:1]``, the middle bits of the new
+16-lane bit count. The ECO's equivalence proof covers all five.
