@@ -38,6 +38,21 @@ netlist controller simulation with the 74 new flops listed, the scan shift and
 reset simulations, and the equivalence of the ECO's netlist with the patched
 RTL (EQUIVALENT, the certificate replayed by the checker).
 
+``signoff run signoff/readout_slice_eco.toml --release -j 8 --out
+build/signoff/eco_release`` on the same build, after runs/signoff.csv was
+renewed and committed (e959c6f), as printed::
+
+  PASS  lock         2 of 2 items passed, 6 s
+  PASS  rebuilt      15 of 15 items passed, 11 s
+  PASS  mutants      2 of 2 items passed, 1465 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 26 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS readout_slice_eco: 32 passed; not applicable: antenna, levels
+
+The report marks it as a release, with no check left out and nothing open. It
+took 25 minutes.
+
 Release 1.0 rebuilt byte for byte: its netlist and parasitics have route07's
 SHA-256 (475c4f81… and b705b802…).
 

@@ -7,114 +7,172 @@ it into clk_pix through a FIFO of four register-file macros, flags pixels from
 a SEC-DED defect table and the bond parity, buffers a cluster row in eight
 256×256 SRAM banks and sends raster lines of 16 pixels a cycle to the ISP,
 with each flagged pixel replaced by the median of its same-color neighbors.
-The block is flat: 39,758 placed cells (33,043 from synthesis) and 14 SRAM
-macros in a 314 × 209 µm core.
+Release 1.1 adds CORRECTED_COUNT, the number of pixels replaced in the last
+frame, as a functional ECO on release 1.0's routed layout. The block is flat:
+40,402 placed cells and 14 SRAM macros in a 314 × 209 µm core.
 
-![Routed layout](runs/route05.png)
+![Routed layout of release 1.1](runs/eco04.png)
 
-The routed layout of runs route05 to route07, which built it byte for byte
-alike (scripts/layout_picture.py draws its placed cells and macros from the
-final DEF, without fill and taps): the defect tables and the FIFO row in the
-west band, and the two bank quads, each around its logic channel. Run route07,
-`make signoff` from a clean build of commit 2f60499 followed by `signoff run
---release`, is release 1.0 (its run record, route07).
+The routed layout of release 1.1, run eco04 (scripts/layout_picture.py draws
+the placed cells and macros from the final DEF, without fill and taps): the
+defect tables and the FIFO row in the west band, and the two bank quads, each
+around its logic channel. The 644 cells that the ECO added are marked in red:
+the held count beside the register crossing in the west band, the running
+count and the mask of counted lanes in the south band, and the stale bits in
+the quad channels. Every other cell is release 1.0's, in its place.
 
 ## Targets
 
 Figures name the run that made them (the runs table in runs/). Figures that rest on the
-kit's typical-only SRAM views are estimates.
+kit's typical-only SRAM views are estimates. Release 1.1 is run eco04; release 1.0's
+figures are in the Release 1.1 section's table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +62.0 ps | route07 |
-| hold at SS and FF, every mode | 0 ps | +31.7 ps (SS), +5.4 ps (FF) | route07 |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 309.6 to 331.8 ps, macros 291.5 to 295.8 ps | route07 |
-| clk_pix mean insertion | near 320 ps | 318.0 ps | route07 |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | route07 |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.3 ps, clk_bond 17.3 ps | route07 |
-| SLVT share of cells | at most 25% | 2.5% | route07 |
-| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm² | route07 |
-| starting utilization | 53% | 53.1% (55.3% routed) | route07 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | route07 |
-| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | route07 |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | route07 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | route07 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | route07 |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | passes, 8 cases | route07 |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | route07 |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 39,758 placed, 33,043 synthesized, limit 80,000 | route07 |
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | eco04 |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.0's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | eco04 |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | eco04 |
+| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | eco04 |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | eco04 |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | eco04 |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | eco04 |
+| SLVT share of cells | at most 25% | 2.9% | eco04 |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | eco04 |
+| starting utilization | 53% | 53.1% (55.4% routed) | eco04 |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | eco04 |
+| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | eco04 |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | eco04 |
+| raster time per row, ready high | 1,024 cycles | 1,024 | eco04 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | eco04 |
+| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | eco04 |
+| ECO: release 1.0's ports, pins, pin order, outline, placement | unchanged | unchanged (frozen check) | eco04 |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | eco04 |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | eco04 |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | eco04 |
 
-Route07 ran `make signoff` on a clean clone of commit 2f60499 and ended in
-SIGNOFF PASS, with the same figures as route05 (commit 56f71d1), whose record
-holds the analysis. Mutants: 30 of 30 and 20 of 20 caught (Verification).
-The design is flat, so there is no partition to time against the top and no
-flat-timing script; sign-off times the whole block.
+Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
+1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
+routed database and signed it off (SIGNOFF PASS). Mutants on the patched RTL:
+30 of 30 and 20 of 20 caught (Verification, Release 1.1 ECO). The design is
+flat, so there is no partition to time against the top and no flat-timing
+script; sign-off times the whole block.
 
 ## Worst paths by class
 
-Setup at SS and hold at FF on the flow's extracted parasitics (`make
-path-classes`, runs route05 to route07, alike). Sign-off extracts its own
-parasitics and reads the worst setup path 21 ps better. The full table, with
-depth and limits, is in route05's run record.
+Setup at SS and hold at FF on the flow's extracted parasitics of release 1.1
+(`make LAYOUT=eco path-classes`, run eco04). Sign-off extracts its own
+parasitics and reads the worst setup path 24 ps better. The full table of
+release 1.0, with depth and limits, is in route05's run record, and the
+classes that the ECO changed are in eco04's.
 
 | class | setup, SS | hold, FF |
 |---|---|---|
-| clk_pix register to register | +40.4 ps | +11.2 ps |
-| bank read into the transpose registers | +289.2 ps | +165.2 ps |
-| walker compare and advance | +134.1 ps | +11.9 ps |
-| FIFO read data into the walker | +135.2 ps | +11.9 ps |
-| macro inputs, macro outputs | +113.0, +58.7 ps | +7.1, +144.3 ps |
+| clk_pix register to register | +38.8 ps | +9.1 ps |
+| bank read into the transpose registers | +288.7 ps | +165.4 ps |
+| walker compare and advance | +133.1 ps | +11.7 ps |
+| FIFO read data into the walker | +133.8 ps | +11.8 ps |
+| macro inputs, macro outputs | +111.2, +59.9 ps | +7.2, +144.3 ps |
 | clk_bond register to register, bond inputs | +891.9, +913.8 ps | +13.8, +37.1 ps |
-| raster_ready, raster outputs | +94.7, +181.7 ps | +18.6, +41.5 ps |
-| APB ports, pclk register to register | +922.1, +9021.3 ps | +7.3, +16.0 ps |
-| crossings (bounded paths) | +359.3 ps or more | cut |
-| scan enable (capture bound 7.82 ns) | +2,435.5 ps | +134.6 ps |
-| scan in, scan out | +5,048.2, +1,171.3 ps | +27.4, +127.2 ps |
-| test-mode resets, capture selects | +1,228.9 ps or more, +889.9 ps | cut |
+| raster_ready, raster outputs | +102.9, +181.5 ps | +16.9, +43.8 ps |
+| APB ports, pclk register to register | +884.0, +9,012.1 ps | +11.0, +15.9 ps |
+| crossings (bounded paths) | +359.4 ps or more | cut |
+| scan enable (capture bound 7.82 ns) | +2,421.6 ps | +140.5 ps |
+| scan in, scan out | +5,048.4, +1,165.2 ps | +27.0, +127.6 ps |
+| test-mode resets, capture selects | +1,178.0 ps or more, +889.9 ps | cut |
 
 ## Status
 
 - Done: the specification and interface, the reference model, the full RTL at
   READ_WINDOW 3, the testbench with its mutants and coverage, constraints for
-  func, shift and capture, and the flow from synthesis to GDS with scan
-  chains, a scan enable tree, clock trees from our own hooks, routing, fill
-  and the hand-off views.
-- Release 1.0 is run route07 (commit 2f60499), below. Route06 (commit
-  0d8e6b8) passed the same way, before the abstract gained its SYMMETRY
-  statement.
-- Route05 (commit 56f71d1) was signed off under the specification's current
-  limits: SIGNOFF PASS in func, shift and capture at SS, TT and FF, with
-  signoff/pending empty. Of the project's own checks in the same run, all
-  passed but the floorplan and scan check, which found the scan enable tree's
-  buffers with open supply pins on the placed layout. Commit 27cbf6b joins
-  them at once; a later stage had joined them, so the routed netlist, DEF and
-  parasitics are unchanged. The findings of the review of route04 are closed
-  as the design review lists.
-- RTL freeze: the RTL (rtl/ and the macro models in macros/) is frozen at
-  commit 36bdd21. A later RTL change names in its commit message the report,
-  review item or failing test that calls for it. None has been needed.
-  Coverage runs in CI.
+  func, shift and capture, the flow from synthesis to GDS with scan chains, a
+  scan enable tree, clock trees from our own hooks, routing, fill and the
+  hand-off views, and the ECO scripts of release 1.1.
+- Release 1.1 is run eco04 (commit 1efe945), below: the corrected-pixel count,
+  made as a functional ECO on release 1.0's routed database.
+- Release 1.0 is run route07 (commit 2f60499), further below. Run eco04 rebuilt
+  it byte for byte and signed it off again.
+- RTL freeze: release 1.0's RTL (rtl/ and the macro models in macros/) is
+  frozen at commit 36bdd21, and the specification's lock now holds it with the
+  model, the bench, the constraints and the flow. Release 1.1's changes are the
+  patches in eco/, applied to a copy.
 - Known gaps:
   - On the routed netlist the test_modes run checks two capture changes on
     consecutive edges but cannot rule out a third pulse, because after a shift
     the flops behind the ports hold scan data that the bench cannot place
     (Verification, Testbench). The controller simulation counts exactly two.
-  - The sign-off DRC deck runs on 141 of 704 windows per run, and 51,996
-    markers in 15 rules that stock blocks break too are not judged.
+  - The sign-off DRC deck runs on 141 of 704 windows per run, and the markers
+    in 15 rules that stock blocks break too are not judged (51,996 in release
+    1.0, 52,412 in release 1.1).
   - Two compare points of sign-off's RTL check
-    (u_defect_walker.event_parity[2:1]) rest on random cycles. The project's
-    equivalence check proves the placed netlist equal to the RTL in full,
-    these bits included (Verification, Equivalence with the RTL).
-  - The scan_clk tree reaches the pclk domain's flops over 132.5 ps, for which
-    no target is set (its shift paths pass hold).
-  - Hold at FF is +5.4 ps, on a bank write-data bit. The trim of the macro
-    clock branches after routing slows them after hold repair, which takes
-    this margin; a hold pass after the trim is the next step.
+    (u_defect_walker.event_parity[2:1]) rest on random cycles in release 1.0,
+    and five in release 1.1 (event_parity[3:1] and
+    u_transpose_correct.event_corrected[2:1], bits of the new count). The
+    project's equivalence checks prove the placed netlist of release 1.0 and
+    the ECO's routed netlist equal to their RTL in full, these bits included
+    (Verification).
+  - The scan_clk tree reaches the pclk domain's flops over 132.5 ps (133.1 ps
+    in release 1.1), for which no target is set (its shift paths pass hold).
+  - Hold at FF is +5.4 ps, on a bank write-data bit, in both releases. The
+    trim of the macro clock branches after routing slows them after hold
+    repair, which takes this margin; a hold pass after the trim belongs in the
+    next layout that is built anew, since an ECO keeps release 1.0's cells.
   - Sign-off counts the extra benches (the fill-tag wrap and row 1535) for
     coverage except at a release, where branches read 99.7%.
   - The slowest ready pattern that the bench drives (35% high) leaves a row
     11% longer than the 240 frames/s row period; the ISP must keep ready high
     for at least 1,024 of every 2,882 cycles (integration notes, Frame rate).
+  - CORRECTED_COUNT carries no frame number, so firmware must pair its reads
+    with frames that it knows (integration notes, Release 1.1). It shows that
+    the correction select was taken, not that the median value or the flags'
+    positions are right (interface, Corrected count).
+  - The full list of points where release 1.0's netlist differs from the
+    patched RTL was not extracted; the terms were written from the RTL change
+    and the proof of the ECO's netlist shows them exact.
+
+## Release 1.1
+
+Release 1.1 is commit 1efe945 and its run eco04 (run record eco04). It adds
+CORRECTED_COUNT at 0x130, the pixels that the median replaced in the last
+frame, and the ID 0x5244_0101, as a functional ECO on release 1.0's routed
+database. On a clean clone, `make signoff` rebuilt release 1.0 and signed it
+off, made the ECO and signed it off: SIGNOFF PASS for both configurations,
+every one of the project's own checks passing on both layouts and
+signoff/pending empty. `signoff run signoff/readout_slice_eco.toml --release`
+then passed on the same build with nothing open, its record check comparing
+the renewed runs/signoff.csv. The lock checks compared the specification's
+locked files.
+
+- The change: the RTL, model and bench changes are the patches of eco/
+  (interface, Corrected count; specification, Corrected count). The ECO copies
+  the new registers' logic from a synthesis of the patched RTL, joins it to
+  release 1.0's netlist at registers, named cells and ports, adds terms to the
+  read data, access error and ID, places the 644 new cells in free sites,
+  gives the 74 new scan flops leaf buffers of their own under the gated
+  clk_pix tree and a place in the chains, repairs the new paths and routes the
+  touched nets again (Verification, Release 1.1 ECO).
+- Signed off, besides all that release 1.0 signs off: release 1.0's ports,
+  pins, pin order, outline and cell places kept (frozen), the ECO's netlist
+  equal to the whole patched RTL's synthesis (equiv) and, by the project's
+  own check, to the patched RTL, the goals on added, moved and rerouted
+  cells, and the committed views of views/1.1.
+- Estimates: as for release 1.0, every path through a macro, the power and
+  the IR drop rest on the kit's typical-only SRAM views.
+- Reproduction: the working tree's own build of the same commit gave the same
+  netlist, DEF and parasitics.
+
+| figure | release 1.0 (route07) | release 1.1 (eco04) |
+|---|---|---|
+| setup, SS | +62.0 ps | +63.2 ps |
+| hold, SS and FF | +31.7 ps, +5.4 ps | +31.6 ps, +5.4 ps |
+| clk_pix flops insertion | 309.6 to 331.8 ps, mean 318.0 | 307.4 to 332.2 ps, mean 319.2 |
+| placed cells | 39,758 | 40,402 (644 added, none moved) |
+| flops in each clk_pix chain | 588 or 589 | 593 or 594 |
+| cell area, utilization | 6,119 µm², 55.3% | 6,198 µm², 55.4% |
+| wire length | 493,174 µm | 517,196 µm (816 nets routed again) |
+| IR drop, VDD and VSS | 2.93%, 2.78% | 2.93%, 2.78% |
+| power, workload, TT | 98.4 mW | 98.4 mW |
+| registers, APB | ID 0x5244_0100, 0x130 errors | ID 0x5244_0101, CORRECTED_COUNT at 0x130 |
+| views | views/ | views/1.1 |
 
 ## Release 1.0
 
@@ -142,9 +200,11 @@ open. The lock check compared the specification's locked limits.
 
 ## Hand-off views
 
-`make views` writes them to build/views from the routed database. The small
-views are committed in views/ (Hand-off views, in that folder), and sign-off's rebuilt check
-holds them equal to the rebuilt ones.
+`make views` writes release 1.0's to build/views from its routed database, and
+`make LAYOUT=eco views` release 1.1's to build/eco/views. The small views are
+committed, release 1.0's in views/ and release 1.1's in views/1.1 (Hand-off
+views, in that folder), and each configuration's rebuilt check holds them
+equal to the rebuilt ones. Release 1.1's abstract equals release 1.0's.
 
 | view | file | committed |
 |---|---|---|
@@ -167,7 +227,9 @@ only, so the models' macro paths are estimates.
     make ci
 
 It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants,coverage`,
-the controller simulation, the flow through placement with its floorplan and scan
+the same for the ECO's configuration on the patched copy of the sources
+(`make eco-check-function`, which applies the patches of eco/ first), the
+controller simulation, the flow through placement with its floorplan and scan
 check and the equivalence of the placed netlist with the RTL, the scan shift and
 reset simulations on the placed netlist, and `signoff run --early` on the placed
 layout. `.ci/run` calls it.
@@ -179,9 +241,15 @@ own faults in copies. Then come the project's own checks on the routed layout:
 the clock report's self-test, which must fail on the placed layout, SLVT share
 and utilization (`check-layout`, with a self-test that must fail on an
 all-SLVT copy), the floorplan and scan check, the worst paths by class
-(`path-classes`), the controller simulation, the scan shift and four-state
-reset simulations on the routed netlist and the layout picture. It takes about
-55 minutes on 8 threads and runs outside CI.
+(`path-classes`), the controller simulation, the netlist controller
+simulation and its self-test, the scan shift and four-state reset simulations
+on the routed netlist and the layout picture. Then it makes the ECO on that
+routed database (`make eco`), writes release 1.1's clock report and views,
+runs the sign-off command on the ECO's configuration and the same own checks
+on the ECO's layout, and proves the ECO's netlist equal to the patched RTL
+(`make eco-eqcheck`). It takes about 51 minutes on 8 threads and runs outside
+CI. `make eco-trial` runs the ECO's join and placement alone and judges them
+by the frozen check.
 
 `make controller-sim` runs the clock controller simulation, the hand-off
 deliverable, and prints one line per case (Verification, Controller
@@ -194,12 +262,13 @@ simulation).
 | rtl/ | the RTL, one module per file; rtl/files.f lists it |
 | macros/ | simulation models of the three SRAM macros |
 | model/, tb/ | reference model and the self-checking testbench |
-| tests/ | the clock controller simulation, its broken controllers and the scan and reset simulations |
+| eco/ | release 1.1: the patches of the RTL, model and bench, the ECO's design description, its added terms and the join, placement, repair and routing scripts |
+| tests/ | the clock controller simulations on the RTL and on a netlist, their broken inputs, and the scan and reset simulations |
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/ | floorplan, macro, pin, power-grid, scan and placement hooks |
 | scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture |
-| views/ | the committed hand-off views of the signed-off run |
-| signoff/ | sign-off configuration and the specification's locked limits |
+| views/ | the committed hand-off views of release 1.0, and of release 1.1 in views/1.1 |
+| signoff/ | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
 | tools/ | the tool bindings; tools/README.rst names the tools and versions |
 | doc/ | specification, interface, design review, verification, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
