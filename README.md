@@ -17,9 +17,11 @@ The routed layout of release 1.1, run eco04 (scripts/layout_picture.py draws
 the placed cells and macros from the final DEF, without fill and taps): the
 defect tables and the FIFO row in the west band, and the two bank quads, each
 around its logic channel. The 644 cells that the ECO added are marked in red:
-the held count beside the register crossing in the west band, the running
-count and the mask of counted lanes in the south band, and the stale bits in
-the quad channels. Every other cell is release 1.0's, in its place.
+the held count and the read terms beside the register crossing in the west
+band, buffers of the terms and of the long copy in the walker channel, the bit
+count, the adder and their buffers in the south of quad A's channel, and the
+event register, the running count, the mask of counted lanes and most stale
+bits in the south band. Every other cell is release 1.0's, in its place.
 
 ## Targets
 
