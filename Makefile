@@ -451,7 +451,7 @@ signoff:
 	  $(MAKE) $$check NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FLOP_LIST=$(ECO_LAYOUT_DIR)/new_cells.tsv \
 	    || { echo "eco $$check failed"; failed=1; }; \
 	done; \
-	$(MAKE) eco-eqcheck || { echo "eco-eqcheck failed"; failed=1; }; \
+	$(MAKE) eco-equivalence || { echo "eco-equivalence failed"; failed=1; }; \
 	exit $$failed
 
 # RELEASE 1.1 ECO
@@ -600,9 +600,9 @@ eco-trial:
 	python3 -c "import json; print(json.load(open('build/signoff/eco_trial/report.json'))['figures'])"
 
 # The ECO's netlist against the patched RTL
-.PHONY: eco-eqcheck
-eco-eqcheck: eco-source
-	$(ECO_MAKE) eqcheck EQ_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v EQ_DIR=$(realpath build)/eco/eqcheck
+.PHONY: eco-equivalence
+eco-equivalence: eco-source
+	$(ECO_MAKE) $(EQUIV_TARGET) EQ_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v EQ_DIR=$(realpath build)/eco/equivalence
 
 # Lock, design, bench, mutants and coverage of the patched copy
 .PHONY: eco-check-function

@@ -933,7 +933,7 @@ check                                  what it compares
 ====================================== =====================================================================
 sign-off equiv                         the ECO's routed netlist against the whole patched RTL synthesized
                                        with release 1.0's script, register by register
-``make eco-eqcheck``                   the ECO's routed netlist against the patched RTL, registers free;
+``make eco-equivalence``               the ECO's routed netlist against the patched RTL, registers free;
                                        a proof that the equivalence checker's own checker replays
 sign-off frozen                        release 1.0's ports, pins, pin order, outline and the place of every
                                        one of its cells
@@ -953,11 +953,11 @@ free-running branch, and the netlist controller simulation on a copy of the
 ECO's netlist with one new flop moved there.
 
 Before the change, an equivalence run of release 1.0's routed netlist against
-the patched RTL (``make eqcheck`` with the ECO's sources) failed first at
-``apb_prdata[0]``, the ID bit, with the 74 new registers of the patched RTL
-without a partner. Its list of differing points was not read further: the
-terms were written from the RTL change, and the proof of the ECO's netlist
-against the patched RTL shows that they are exact.
+the patched RTL (the equivalence step of ``make flow``, run with the ECO's
+sources) failed first at ``apb_prdata[0]``, the ID bit, with the 74 new
+registers of the patched RTL without a partner. Its list of differing points
+was not read further: the terms were written from the RTL change, and the
+proof of the ECO's netlist against the patched RTL shows that they are exact.
 
 Sign-off's own RTL check leaves 5 compare points of the ECO's netlist to random
 cycles: ``u_defect_walker.event_parity[3:1]`` (release 1.0 left two of them), and

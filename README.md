@@ -249,7 +249,7 @@ on the routed netlist and the layout picture. Then it makes the ECO on that
 routed database (`make eco`), writes release 1.1's clock report and views,
 runs the sign-off command on the ECO's configuration and the same own checks
 on the ECO's layout, and proves the ECO's netlist equal to the patched RTL
-(`make eco-eqcheck`). It takes about 51 minutes on 8 threads and runs outside
+(`make eco-equivalence`). It takes about 51 minutes on 8 threads and runs outside
 CI. `make eco-trial` runs the ECO's join and placement alone and judges them
 by the frozen check.
 
