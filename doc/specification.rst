@@ -637,15 +637,14 @@ output buffer, and the held count in the west band beside the register
 crossing. The held count crosses the die once a frame, as a plain
 register-to-register copy with a whole cycle.
 
-The plan estimated 74 flops and about 250 logic cells. The ECO adds 74 flops,
-271 logic cells copied from the patched synthesis (the two 24-bit counts with
-the saturating add and the hold multiplexer, the 16-input bit count, the
-enables and the stale select), 65 cells of
-added terms (read data, access error and ID), 12 clock leaf buffers and about
-220 repair buffers, most of them for slew and hold on the long copies between
-the bands. Release 1.1 is built as a functional ECO on release 1.0's routed
-layout (verification, Release 1.1 ECO), so the layout keeps every cell of
-release 1.0 in place.
+The plan estimated 74 flops and about 250 logic cells. The ECO of run eco04
+adds 74 flops, 271 logic cells copied from the patched synthesis (the two
+24-bit counts with the saturating add and the hold multiplexer, the 16-input
+bit count, the enables and the stale select), 65 cells of added terms (read
+data, access error and ID), 14 clock leaf buffers and 220 repair buffers, most
+of them for slew and hold on the long copies between the bands. Release 1.1 is
+built as a functional ECO on release 1.0's routed layout (verification,
+Release 1.1 ECO), so the layout keeps every cell of release 1.0 in place.
 
 Registers
 ~~~~~~~~~
