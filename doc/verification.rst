@@ -914,9 +914,9 @@ saturation                             1,026 rows of parity-error codes, 16,777,
 
 Each new check was seen to fail on a broken model run against the RTL: one that
 counts stale words, one that wraps, one that ignores the correction enable and
-one that keeps the held count across a reset. The twelve runs take 18.8 s of
-simulation (sign-off's bench check, 58 s with the build), within the 12 runs
-and 40 s allowed.
+one that keeps the held count across a reset. The twelve runs take 19.6 s of
+simulation in sign-off's bench check (run eco04), within the 12 runs and 40 s
+allowed.
 
 Runs eco03 and eco04, with the patched RTL: lines 801 of 801 and branches 349 of 349 with
 the extra benches (99.7% of branches from the main bench alone, the fill-tag
