@@ -2,9 +2,11 @@
 # poppy runs both checks in four states, with the kit's cell models and their
 # specify blocks off, so every flop and macro starts unknown and no timing
 # check fires. NETLIST is the last netlist of the flow, and CHAIN_LIST its scan
-# chain file.
+# chain file. PIX_PERIOD_NS is the clk_pix period that every bench runs at:
+# 0.941176 for releases 1.0 and 1.1, 0.833333 for their 1,200 MHz grade.
 SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
+PIX_PERIOD_NS ?= 0.941176
 NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 CHAIN_LIST ?= $(dir $(NETLIST))scan_chains.tsv
 SIM_DIR = $(CURDIR)/build/simulation
@@ -14,16 +16,16 @@ GATE_SIMULATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_T
 # A random pattern through all 16 chains at once, checked at test_so and at every flop
 .PHONY: scan-shift-sim
 scan-shift-sim: $(NETLIST)
-	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/scan_shift \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/scan_shift \
 	  tests/run_scan_shift.sh $(NETLIST) $(CHAIN_LIST)
 
 # RESET FROM UNKNOWN
 # All three resets from an unknown start, on the netlist and on the RTL
 .PHONY: reset-x-sim
 reset-x-sim: $(NETLIST)
-	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x \
 	  tests/run_reset_x.sh $(NETLIST)
-	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x_rtl \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x_rtl \
 	  tests/run_reset_x.sh --rtl
 
 # CONTROLLER ON THE NETLIST
@@ -34,10 +36,10 @@ FLOP_LIST ?=
 
 .PHONY: controller-netlist-sim
 controller-netlist-sim: $(NETLIST)
-	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
 	  tests/run_controller_netlist.sh $(NETLIST) $(FLOP_LIST)
 
 .PHONY: controller-netlist-self-test
 controller-netlist-self-test: $(NETLIST)
-	SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/controller_netlist \
 	  tests/run_controller_netlist.sh --self-test $(NETLIST) $(FLOP_LIST)

@@ -99,11 +99,14 @@ eqcheck: $(EQ_NETLIST)
 
 # CONTROLLER SIMULATION
 # Every case of both clock controllers over eight seeds, then the broken
-# controllers of tests/cases, each of which must fail a case. poppy compiles
-# and runs each case at once, in under a second.
+# controllers of tests/cases, each of which must fail a case (one that names a
+# clk_pix period only below it). poppy compiles and runs each case at once, in
+# under a second. PIX_PERIOD_NS is the clk_pix period: 0.941176 for releases
+# 1.0 and 1.1, 0.833333 for the 1,200 MHz grade.
 CONTROLLER_SIM_DIR ?= $(CURDIR)/build/clock_controller
+PIX_PERIOD_NS ?= 0.941176
 
 .PHONY: controller-sim
 controller-sim:
-	SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CONTROLLER_SIM_DIR) \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CONTROLLER_SIM_DIR) \
 	  tests/run_clock_controller.sh --self-test
