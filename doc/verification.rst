@@ -477,7 +477,9 @@ path delays and timing checks off, so every flop and macro word starts
 unknown. The kit ships models of its RVT cells only, so each LVT and SLVT cell
 of the netlist is simulated as a wrapper around its RVT twin, written at run
 time. They run as ``make scan-shift-sim`` and ``make reset-x-sim``, and
-``NETLIST`` names another netlist (``CHAIN_LIST`` its chain list).
+``NETLIST`` names another netlist (``CHAIN_LIST`` its chain list). Both
+benches run clk_pix at the period that ``PIX_PERIOD_NS`` sets (see clk_pix
+period below).
 
 Scan shift
 ~~~~~~~~~~
@@ -573,10 +575,11 @@ crossing FIFO and the clk_bond reset synchronizers are on clk_bond, the APB
 registers and their reset synchronizer on pclk, and every other flop on
 clk_pix. A flop of an instance not in this map stops the run.
 
-clk_pix runs at 1,062.5 MHz, clk_bond at 500 MHz, and pclk and scan_clk at
-100 MHz. Their phases are set so that no two of them ever rise in the same
-femtosecond, and every edge at a flop is matched to its source by its time
-alone. An edge that matches no source of the flop's own domain, or that ends
+clk_pix runs at the period that ``PIX_PERIOD_NS`` sets, clk_bond at 500 MHz,
+and pclk and scan_clk at 100 MHz. Their phases are set so that no two of them
+ever rise in the same femtosecond, and every edge at a flop is matched to its
+source by its time alone. The bench stops if a clk_pix period would put a
+clk_pix rise on the half-picosecond grid of the other clocks. An edge that matches no source of the flop's own domain, or that ends
 unknown, fails its window. The test inputs follow the test protocol of the
 interface description and change 1.0 or 4.0 ns after a rising edge of
 scan_clk. After the first func windows the bench enters test mode and runs
@@ -588,7 +591,9 @@ fast clocks against scan_clk.
 case             window                                       expected at every flop
 ================ ============================================ =================================================
 ``func``         100 ns in reset and 100 ns out of it, before every edge of its own clock, no scan_clk edge,
-                 test mode and after it, scan_clk pulsing     though scan_clk pulses throughout
+                 test mode and after it, scan_clk pulsing     though scan_clk pulses throughout. Each source
+                                                              gives at least one edge fewer than its whole
+                                                              periods in the window
 ``shift``        the shift cycles of each pattern             one scan_clk edge per cycle in all three domains,
                                                               no fast edge
 ``capture_pix``  closing edge to the end of the               clk_pix flops two consecutive clk_pix edges within
@@ -666,8 +671,9 @@ Controller simulation
 connects them, each feeding the reset synchronizer of its domain. It reads the
 RTL with the kit's models of the ICG, OR, inverter and AO cells, and the LVT and
 SLVT cells are simulated as wrappers around their RVT twins. clk_pix runs at
-0.941176 ns and clk_bond at 2.0 ns, each from a phase drawn from the seed, and
-scan_clk pulses are 5 ns high in a 10 ns period.
+the period that ``PIX_PERIOD_NS`` sets and clk_bond at 2.0 ns, each from a
+phase drawn from the seed, and scan_clk pulses are 5 ns high in a 10 ns
+period.
 
 ``make controller-sim`` runs every case below on seeds 1 to 8, one simulation
 per case and seed, and prints one line per case with its result and any
@@ -702,8 +708,9 @@ period ahead is outside the protocol, so every case expects an exact count.
 ================= ================================================ ===========================================
 case              stimulus (48 patterns unless stated)             checked beyond the monitor and counts
 ================= ================================================ ===========================================
-``func``          func for 40 ns in reset and 40 ns out of it,     every fast edge reaches clk_out
-                  four patterns, then func again
+``func``          func for 40 ns in reset and 40 ns out of it,     every fast edge reaches clk_out, and each
+                  four patterns, then func again                   clock gives at least one edge fewer than
+                                                                   its whole periods in 40 ns
 ``shift``         2 to 40 shift cycles, random selects             one scan_clk pulse per shift cycle, no
                                                                    fast pulse
 ``capture_pix``   test_occ_pix alone                               two clk_pix pulses, none in clk_bond
@@ -727,7 +734,9 @@ was low in at least half of its captures.
 The broken controllers of tests/cases are patches to a copy of the RTL. The
 target runs every case on seeds 1 to 4 for each of them and fails unless at
 least one case ends with its own FAIL line. A patch that does not apply, a
-crash or a time-out counts as not caught. The mixed cases below are the four
+crash or a time-out counts as not caught. A patch whose preamble reads "fails
+at clk_pix periods under N ns" is broken only at the shorter periods. At N ns
+or more it must pass every case instead. The mixed cases below are the four
 with random selects: ``func``, ``shift``, ``select_latest`` and ``resets_low``.
 
 ===================================== ============================================ =====================================
@@ -752,6 +761,9 @@ broken controller                     fault                                     
                                                                                    edge
 ``clock_controller_reset_no_bypass``  domain reset kept on its release stages in   ``resets_low`` only: reset high with
                                       test mode                                    rst_n high
+``clock_controller_late_enable``      fast gate an AND whose enable a falling-edge all eight at 833.333 ps: high phases
+                                      flop sets 0.44 ns after the edge; fails at   of 0.394 and 0.023 ns in clk_pix;
+                                      clk_pix periods under 0.88 ns                none at 941.176 ps
 ===================================== ============================================ =====================================
 
 With the bench of commit bc5584b, ``make controller-sim`` passed all eight
@@ -759,6 +771,95 @@ cases on seeds 1 to 8, and each broken controller failed the cases listed, in
 14 s of wall time. The simulation checks function only: the delays of the
 gates and the settling times of the test inputs are left to the timing
 sign-off.
+
+clk_pix period
+--------------
+
+Releases 1.0 and 1.1 run clk_pix at 941.176 ps (1,062.5 MHz). A second grade
+of release 1.1 runs it at 833.333 ps (1,200 MHz), with clk_bond, pclk and
+scan_clk unchanged. Each of the four benches above reads the clk_pix period
+at run time (``+pix_period_ns``), and the make variable ``PIX_PERIOD_NS``
+passes it to ``controller-sim``, ``controller-netlist-sim``,
+``controller-netlist-self-test``, ``scan-shift-sim`` and ``reset-x-sim``. Its
+default, 0.941176, is the period of releases 1.0 and 1.1, which run exactly as
+before. The 1,200 MHz grade runs with ``PIX_PERIOD_NS=0.833333``. Each run
+script prints the period in its first line and fails unless the bench reports
+that it ran at that period. A value that is not a positive number stops the
+script before simulation.
+
+What follows the period:
+
+* the controller monitor's shortest clk_pix phase, half the period (470.6 ps,
+  or 416.7 ps at the grade),
+* the edge counts of the func windows, at least one edge fewer than the
+  window's whole periods. In the controller simulation that is 41 clk_pix
+  edges in 40 ns at 941 ps and 47 at 833 ps, where 19 had been asked of both
+  clocks. In the netlist bench it is 105 and 119 in 100 ns, where 100 had
+  been asked (clk_bond and pclk keep 49 and 9),
+* the start phase of clk_pix in the controller simulation, drawn within one
+  period.
+
+The 16 ns capture window stays, because clk_bond sets it. Its last capture
+pulse can end 5.5 clk_bond periods (11 ns) after the closing edge, and that of
+clk_pix 5.5 clk_pix periods (4.6 ns at 833 ps). The input window of the test
+protocol and the scan_clk timing do not depend on clk_pix. Note that the
+controller, scan shift and reset benches resolve time to 1 ps, so the
+simulated clk_pix period is 942 ps or 834 ps. The monitor's 0.5 ps tolerance
+covers that rounding. The netlist bench resolves 1 fs.
+
+``clock_controller_late_enable`` was added because no other broken controller
+fails the half-period check of a fast pulse at either period
+(``clock_controller_scan_and`` only cuts scan_clk pulses). Its enable fits in
+the low phase at 941 ps, so it passes there, and at 833 ps it cuts clk_pix
+pulses to 0.394 and 0.023 ns.
+
+We ran every target at both periods with four simulator threads, with the
+benches of the change that added this section, on top of commit 6694dcb. The
+netlists were release 1.0's routed netlist (route07) and release 1.1's (the
+ECO's, with its list of new cells as ``FLOP_LIST``), each with the chain list
+beside it.
+
+================================ =========== ========================================= =========================================
+target                           design      0.941176 ns                               0.833333 ns
+================================ =========== ========================================= =========================================
+``controller-sim``               RTL         all eight cases pass on seeds 1 to 8;     all eight cases pass; all eight broken
+                                             seven broken controllers fail, and        controllers fail (13 s)
+                                             ``late_enable`` passes, as due (13 s)
+``controller-netlist-sim``       release 1.0 six cases pass, 4,552,809 flop edges      six cases pass, 5,007,219 flop edges
+                                 release 1.1 six cases pass, 4,592,029 flop edges,     six cases pass, 5,050,509 flop edges,
+                                             74 flops listed                           74 flops listed
+``controller-netlist-self-test`` release 1.0 clean netlist passes; the moved flop      the same
+                                             fails ``shift`` and the four captures
+                                 release 1.1 the same, the moved flop listed           the same
+``scan-shift-sim``               release 1.0 16 chains, 7,987,239 flop states, no      the same
+                                             mismatch
+                                 release 1.1 16 chains, 8,120,863 flop states, no      the same
+                                             mismatch
+``reset-x-sim``                  both, and   none unknown in 4,353 clk_pix and 410     none unknown in 4,916 clk_pix and 410
+                                 the RTL     pclk samples                              pclk samples
+================================ =========== ========================================= =========================================
+
+At 0.941176 ns the figures given in the sections above recur, and the 64 logs of
+the controller simulation's clean runs equal those of the bench before the
+change, line for line, but for the new period line.
+
+Each new check was seen to fail on an input broken on purpose, which is not
+kept:
+
+* A copy of each bench that reads a misspelled plusarg ran at 0.941176 ns
+  when 0.833333 was asked, and each of the four scripts failed.
+* A copy of each controller bench with clk_pix running at half its stated
+  frequency failed ``func`` at both periods. The controller simulation saw
+  22 edges in 40 ns where 41 were due, and the netlist bench 54 in 100 ns
+  where 105 were due.
+* At ``PIX_PERIOD_NS=0.999988`` the netlist bench stopped at the first clk_pix
+  rise, 0.8 ns, which lies on the other clocks' grid.
+* ``clock_controller_one_pulse`` with the line "fails at clk_pix periods under
+  0.88 ns" added failed the self-test at 0.941176 ns.
+
+The simulations check function only, at either period. The settling budgets
+of the test inputs, which the test protocol derives from the clk_pix period,
+are left to the timing sign-off of each grade.
 
 Faults
 ------

@@ -2,12 +2,13 @@
 
 module clock_controller_tb;
 
-  localparam real PIX_PERIOD = 0.941176;
+  localparam real DEFAULT_PIX_PERIOD = 0.941176;
   localparam real BOND_PERIOD = 2.0;
   localparam real SCAN_HIGH = 5.0;
   localparam real SCAN_PERIOD = 10.0;
   localparam real LATEST_CHANGE = 4.0;   // last moment after a scan_clk rise for a test input
   localparam real CAPTURE_WINDOW = 16.0; // closing edge to the end of the capture pulses
+  localparam real FAST_WINDOW = 40.0;
   localparam real TOLERANCE = 0.0005;
   localparam int PATTERNS = 48;
   localparam int DOMAINS = 2;            // 0 clk_pix, 1 clk_bond
@@ -45,8 +46,19 @@ module clock_controller_tb;
   int         se_rises_at [2];
   int         resets_low_in_capture;
 
+  // CLK_PIX PERIOD, +pix_period_ns at run time
+  function automatic real read_pix_period();
+    real value;
+    if (!$value$plusargs("pix_period_ns=%f", value)) begin
+      value = DEFAULT_PIX_PERIOD;
+    end
+    return value;
+  endfunction
+
+  real pix_period = read_pix_period();
+
   function automatic real period(int domain);
-    return domain == 0 ? PIX_PERIOD : BOND_PERIOD;
+    return domain == 0 ? pix_period : BOND_PERIOD;
   endfunction
 
   function automatic real random_ns(real low, real high);
@@ -138,9 +150,9 @@ module clock_controller_tb;
   // FREE-RUNNING FAST CLOCKS, phases from the seed
   initial begin
     fast_clk[0] = 1'b0;
-    #(random_ns(0.0, PIX_PERIOD));
+    #(random_ns(0.0, pix_period));
     forever begin
-      #(PIX_PERIOD / 2.0);
+      #(pix_period / 2.0);
       fast_clk[0] = ~fast_clk[0];
     end
   end
@@ -220,7 +232,8 @@ module clock_controller_tb;
     join
   endtask
 
-  // Over 40 ns every fast clock edge must reach clk_out.
+  // Over 40 ns every fast clock edge must reach clk_out, and each clock must give at
+  // least one edge fewer than the window's whole periods.
   task automatic check_fast_window(input string name);
     int window_fast_edges [DOMAINS];
     int window_out_edges [DOMAINS];
@@ -246,10 +259,11 @@ module clock_controller_tb;
         window_out_edges[1]++;
       end
     join_none
-    #40.0001;
+    #(FAST_WINDOW + 0.0001);
     disable fork;
     for (int domain = 0; domain < DOMAINS; domain++) begin
-      if (window_out_edges[domain] != window_fast_edges[domain] || window_fast_edges[domain] < 19) begin
+      if (window_out_edges[domain] != window_fast_edges[domain]
+          || window_fast_edges[domain] < int'($floor(FAST_WINDOW / period(domain))) - 1) begin
         fail($sformatf("%s: domain %0d passed %0d of %0d fast edges", name, domain,
                        window_out_edges[domain], window_fast_edges[domain]));
       end
@@ -362,6 +376,10 @@ module clock_controller_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "func";
     end
+    if (pix_period <= 0.0) begin
+      $fatal(1, "clk_pix period of %0.6f ns", pix_period);
+    end
+    $display("clk_pix period %0.6f ns", pix_period);
     void'($urandom(seed));
     errors = 0;
     resets_low_in_capture = 0;

@@ -2,7 +2,7 @@
 
 module controller_netlist_tb;
 
-  localparam real PIX_PERIOD = 0.941176;
+  localparam real DEFAULT_PIX_PERIOD = 0.941176;
   localparam real BOND_PERIOD = 2.0;
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_HIGH = 5.0;
@@ -21,11 +21,22 @@ module controller_netlist_tb;
   // No two clock sources ever rise in the same femtosecond, so each flop edge is
   // matched to its source by time alone. clk_bond and pclk rise on whole picoseconds,
   // scan_clk half a picosecond after one, and clk_pix, started 0.300006 ns late,
-  // on neither.
+  // on neither. The bench stops if a clk_pix period puts a rise on that grid.
   localparam real PIX_START = 0.300006;
   localparam real BOND_START = 0.7;
   localparam real PCLK_START = 3.3;
   localparam real SCAN_START = 0.0005;
+
+  // CLK_PIX PERIOD, +pix_period_ns at run time
+  function automatic real read_pix_period();
+    real value;
+    if (!$value$plusargs("pix_period_ns=%f", value)) begin
+      value = DEFAULT_PIX_PERIOD;
+    end
+    return value;
+  endfunction
+
+  real pix_period = read_pix_period();
 
   // PORTS
   logic         clk_pix = 1'b0;
@@ -83,6 +94,10 @@ module controller_netlist_tb;
   endfunction
 
   function automatic void source_rise(int domain);
+    if (domain == PIX && longint'($realtime * 1.0e6) % 500 == 0) begin
+      $fatal(1, "clk_pix rises at %0.6f ns, on the half-picosecond grid of the other clocks",
+             $realtime);
+    end
     fast_rise[domain] = $realtime;
     edge_number[domain]++;
     if (counting) begin
@@ -93,7 +108,7 @@ module controller_netlist_tb;
   initial begin
     #(PIX_START);
     forever begin
-      #(PIX_PERIOD / 2.0);
+      #(pix_period / 2.0);
       if (!clk_pix) source_rise(PIX);
       clk_pix = ~clk_pix;
     end
@@ -234,7 +249,12 @@ module controller_netlist_tb;
   endtask
 
   // FUNCTIONAL
-  // scan_clk keeps pulsing, and none of its edges may reach a flop.
+  // scan_clk keeps pulsing, and none of its edges may reach a flop. Each source must
+  // give at least one edge fewer than the window's whole periods.
+  function automatic int fewest_edges(real period);
+    return int'($floor(FUNC_WINDOW / period)) - 1;
+  endfunction
+
   task automatic func_window(input string label);
     int expected_scan [DOMAINS];
     open_window();
@@ -243,7 +263,8 @@ module controller_netlist_tb;
       #(SCAN_LOW);
     end
     expected_scan = '{0, 0, 0};
-    if (port_edges[PIX] < 100 || port_edges[BOND] < 49 || port_edges[PCLK] < 9) begin
+    if (port_edges[PIX] < fewest_edges(pix_period) || port_edges[BOND] < fewest_edges(BOND_PERIOD)
+        || port_edges[PCLK] < fewest_edges(PCLK_PERIOD)) begin
       report("func", $sformatf("%s: only %0d, %0d and %0d source edges", label, port_edges[PIX],
                                port_edges[BOND], port_edges[PCLK]));
     end
@@ -315,6 +336,10 @@ module controller_netlist_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (pix_period <= 0.0) begin
+      $fatal(1, "clk_pix period of %0.6f ns", pix_period);
+    end
+    $display("clk_pix period %0.6f ns", pix_period);
     void'($urandom(seed));
     per_domain = '{0, 0, 0};
     listed = 0;

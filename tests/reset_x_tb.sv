@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real PIX_PERIOD = 0.941176;
+  localparam real DEFAULT_PIX_PERIOD = 0.941176;
   localparam real BOND_PERIOD = 2.0;
   localparam real PCLK_PERIOD = 10.0;
   localparam real BEFORE_RESET = 40.0;
@@ -11,6 +11,17 @@ module reset_x_tb;
   localparam real AFTER_RELEASE = 4000.0;
   localparam int REPORT_LIMIT = 10;
   localparam int APB_TIMEOUT = 200;
+
+  // CLK_PIX PERIOD, +pix_period_ns at run time
+  function automatic real read_pix_period();
+    real value;
+    if (!$value$plusargs("pix_period_ns=%f", value)) begin
+      value = DEFAULT_PIX_PERIOD;
+    end
+    return value;
+  endfunction
+
+  real pix_period = read_pix_period();
 
   // PORTS
   // Every input is unknown until 1 ns, and every flop and macro starts unknown.
@@ -51,7 +62,7 @@ module reset_x_tb;
   readout_slice dut (.*);
 
   // CLOCKS
-  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  always #(pix_period / 2.0) clk_pix = ~clk_pix;
   always #(BOND_PERIOD / 2.0) clk_bond = ~clk_bond;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
@@ -169,6 +180,10 @@ module reset_x_tb;
 
   initial begin
     int unknown_before;
+    if (pix_period <= 0.0) begin
+      $fatal(1, "clk_pix period of %0.6f ns", pix_period);
+    end
+    $display("clk_pix period %0.6f ns", pix_period);
     void'($urandom(1));
 
     // The design's own assertions start with the reset, since before it every state is unknown.

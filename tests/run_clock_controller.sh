@@ -15,6 +15,14 @@ if [ "${1:-}" = "--self-test" ]; then
   self_test=1
 fi
 
+# PIX_PERIOD_NS is the clk_pix period, 0.941176 ns for releases 1.0 and 1.1.
+period=$(awk -v value="${PIX_PERIOD_NS:-0.941176}" \
+  'BEGIN { if (value !~ /^[0-9]*\.?[0-9]+$/ || value + 0 <= 0) exit 1; printf "%.6f", value }') || {
+  echo "FAIL: PIX_PERIOD_NS=${PIX_PERIOD_NS:-} is not a period in ns" >&2
+  exit 1
+}
+echo "clk_pix period $period ns"
+
 if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7/verilog/stdcell" ]; then
   echo "FAIL: FLOW_HOME does not hold the kit's cell models" >&2
   exit 1
@@ -62,6 +70,11 @@ describe() {
   esac
 }
 
+# ran_at_period LOG: 0 when the bench ran at the period asked for
+ran_at_period() {
+  grep -q "^clk_pix period $period ns\$" "$1"
+}
+
 # run_case DESIGN RTL_DIR CASE SEED: 0 when the bench passes
 run_case() {
   dir=$out/$1
@@ -82,8 +95,9 @@ $2/reset_synchronizer.sv
 LIST
   fi
   log=$dir/$3_seed_$4.log
-  if timeout "$time_limit" $simulate -f "$dir/files.f" --top clock_controller_tb "+case=$3" "+seed=$4" > "$log" 2>&1 \
-     && grep -q '^CLOCK CONTROLLER PASS' "$log" && ! grep -q 'CLOCK CONTROLLER FAIL' "$log"; then
+  if timeout "$time_limit" $simulate -f "$dir/files.f" --top clock_controller_tb "+case=$3" "+seed=$4" \
+       "+pix_period_ns=$period" > "$log" 2>&1 \
+     && ran_at_period "$log" && grep -q '^CLOCK CONTROLLER PASS' "$log" && ! grep -q 'CLOCK CONTROLLER FAIL' "$log"; then
     return 0
   fi
   return 1
@@ -110,8 +124,9 @@ done
 for name in $cases; do
   for seed in $seeds; do
     log=$out/design/${name}_seed_$seed.log
-    if ! grep -q '^CLOCK CONTROLLER PASS' "$log"; then
+    if ! grep -q '^CLOCK CONTROLLER PASS' "$log" || ! ran_at_period "$log"; then
       echo "$log:"
+      ran_at_period "$log" || echo "not run at a clk_pix period of $period ns"
       grep -m 3 -iE 'error|fatal' "$log" || tail -5 "$log"
       break
     fi
@@ -120,7 +135,9 @@ done
 
 # BROKEN CONTROLLERS
 # Each patch of tests/cases, applied to a copy of the RTL, must fail at least one case.
-# Only a bench that ends with its FAIL line counts, never a crash or a time-out.
+# Only a bench that ends with its FAIL line counts, never a crash or a time-out. A patch
+# with a line "fails at clk_pix periods under N ns" must instead pass every case at a
+# period of N ns or more, where its fault does not show.
 if [ $self_test -eq 1 ]; then
   found=0
   printf '%-36s %-6s %s\n' "broken controller" result "cases that fail it, seeds $self_test_seeds"
@@ -136,11 +153,31 @@ if [ $self_test -eq 1 ]; then
       status=1
       continue
     fi
+    limit=$(sed -n 's/^fails at clk_pix periods under \([0-9.]*\) ns$/\1/p' "$patch_file")
+    if [ -n "$limit" ] && awk -v period="$period" -v limit="$limit" 'BEGIN { exit !(period >= limit) }'; then
+      failing=""
+      for case_name in $cases; do
+        for seed in $self_test_seeds; do
+          if ! run_case "$name" "$copy/rtl" "$case_name" "$seed"; then
+            failing="$failing $case_name"
+            break
+          fi
+        done
+      done
+      if [ -z "$failing" ]; then
+        printf '%-36s %-6s %s\n' "$name" PASS "none, as due at this period (it must fail under $limit ns)"
+      else
+        printf '%-36s %-6s %s\n' "$name" FAIL "${failing# }, at a period of $limit ns or more"
+        status=1
+      fi
+      continue
+    fi
     caught=""
     for case_name in $cases; do
       for seed in $self_test_seeds; do
+        log=$out/$name/${case_name}_seed_$seed.log
         if ! run_case "$name" "$copy/rtl" "$case_name" "$seed" \
-           && grep -q '^CLOCK CONTROLLER FAIL' "$out/$name/${case_name}_seed_$seed.log"; then
+           && ran_at_period "$log" && grep -q '^CLOCK CONTROLLER FAIL' "$log"; then
           caught="$caught $case_name"
           break
         fi

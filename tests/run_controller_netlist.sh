@@ -38,6 +38,12 @@ describe() {
   esac
 }
 
+# PIX_PERIOD_NS is the clk_pix period, 0.941176 ns for releases 1.0 and 1.1.
+period=$(awk -v value="${PIX_PERIOD_NS:-0.941176}" \
+  'BEGIN { if (value !~ /^[0-9]*\.?[0-9]+$/ || value + 0 <= 0) exit 1; printf "%.6f", value }') \
+  || fail "PIX_PERIOD_NS=${PIX_PERIOD_NS:-} is not a period in ns"
+echo "clk_pix period $period ns"
+
 if [ -z "$simulate" ] || ! command -v ${simulate%% *} >/dev/null 2>&1; then
   fail "SIMULATE does not name a simulator command"
 fi
@@ -135,6 +141,7 @@ write_probes() {
 }
 
 # run_netlist NETLIST DIR: writes DIR/controller_netlist.log, 0 when the bench ran to its end
+# at the period asked for
 run_netlist() {
   rm -rf "$2"
   mkdir -p "$2"
@@ -148,9 +155,13 @@ run_netlist() {
   } > "$2/files.f"
   sim_status=0
   timeout "$time_limit" $simulate -f "$2/files.f" --top controller_netlist_tb +seed=1 \
-    > "$2/controller_netlist.log" 2>&1 || sim_status=$?
+    "+pix_period_ns=$period" > "$2/controller_netlist.log" 2>&1 || sim_status=$?
   if [ $sim_status -eq 124 ]; then
     echo "simulation took over $time_limit s" >> "$2/controller_netlist.log"
+  fi
+  if ! grep -q "^clk_pix period $period ns\$" "$2/controller_netlist.log"; then
+    echo "error: the bench did not run at a clk_pix period of $period ns" >> "$2/controller_netlist.log"
+    return 2
   fi
   grep -qE '^CONTROLLER NETLIST (PASS|FAIL)' "$2/controller_netlist.log" || return 2
   return 0
@@ -186,7 +197,7 @@ if run_netlist "$netlist" "$out/netlist"; then
 else
   grep -m 10 -iE 'error|fail' "$out/netlist/controller_netlist.log" 2>/dev/null \
     || tail -20 "$out/netlist/controller_netlist.log" 2>/dev/null || true
-  echo "the bench did not run to its end on $netlist"
+  echo "the bench did not run to its end at a clk_pix period of $period ns on $netlist"
   status=1
 fi
 

@@ -15,6 +15,12 @@ fail() {
   exit 1
 }
 
+# PIX_PERIOD_NS is the clk_pix period, 0.941176 ns for releases 1.0 and 1.1.
+period=$(awk -v value="${PIX_PERIOD_NS:-0.941176}" \
+  'BEGIN { if (value !~ /^[0-9]*\.?[0-9]+$/ || value + 0 <= 0) exit 1; printf "%.6f", value }') \
+  || fail "PIX_PERIOD_NS=${PIX_PERIOD_NS:-} is not a period in ns"
+echo "clk_pix period $period ns"
+
 if [ -z "$simulate" ] || ! command -v ${simulate%% *} >/dev/null 2>&1; then
   fail "SIMULATE does not name a simulator command"
 fi
@@ -46,7 +52,8 @@ mkdir -p "$out"
 # SIMULATION
 log=$out/reset_x.log
 status=0
-timeout "$time_limit" $simulate -f "$out/files.f" --top reset_x_tb > "$log" 2>&1 || status=$?
+timeout "$time_limit" $simulate -f "$out/files.f" --top reset_x_tb "+pix_period_ns=$period" > "$log" 2>&1 \
+  || status=$?
 grep -E 'unknown before reset|released|samples' "$log" || true
 if [ $status -eq 124 ]; then
   fail "simulation took over $time_limit s, see $log"
@@ -55,4 +62,5 @@ if [ $status -ne 0 ] || ! grep -q '^RESET X PASS' "$log"; then
   grep -m 12 -iE 'error|fail' "$log" || tail -20 "$log"
   fail "see $log"
 fi
+grep -q "^clk_pix period $period ns\$" "$log" || fail "the bench did not run at a clk_pix period of $period ns, see $log"
 echo "RESET X PASS: $name"

@@ -17,6 +17,12 @@ fail() {
   exit 1
 }
 
+# PIX_PERIOD_NS is the clk_pix period, 0.941176 ns for releases 1.0 and 1.1.
+period=$(awk -v value="${PIX_PERIOD_NS:-0.941176}" \
+  'BEGIN { if (value !~ /^[0-9]*\.?[0-9]+$/ || value + 0 <= 0) exit 1; printf "%.6f", value }') \
+  || fail "PIX_PERIOD_NS=${PIX_PERIOD_NS:-} is not a period in ns"
+echo "clk_pix period $period ns"
+
 if [ -z "$simulate" ] || ! command -v ${simulate%% *} >/dev/null 2>&1; then
   fail "SIMULATE does not name a simulator command"
 fi
@@ -108,7 +114,8 @@ awk -F '\t' -v out="$out" -v expected="$chains_expected" '
 # SIMULATION
 log=$out/scan_shift.log
 status=0
-timeout "$time_limit" $simulate -f "$out/files.f" --top scan_shift_tb +seed=1 > "$log" 2>&1 || status=$?
+timeout "$time_limit" $simulate -f "$out/files.f" --top scan_shift_tb +seed=1 "+pix_period_ns=$period" \
+  > "$log" 2>&1 || status=$?
 grep -E '^chain +[0-9]+:|flop states checked' "$log" || true
 if [ $status -eq 124 ]; then
   fail "simulation took over $time_limit s, see $log"
@@ -117,4 +124,5 @@ if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$log"; then
   grep -m 10 -iE 'error|fail' "$log" || tail -20 "$log"
   fail "see $log"
 fi
+grep -q "^clk_pix period $period ns\$" "$log" || fail "the bench did not run at a clk_pix period of $period ns, see $log"
 echo "SCAN SHIFT PASS: $(grep -c . "$out/chains.txt") chains of $netlist"

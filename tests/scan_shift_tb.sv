@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam real PIX_PERIOD = 0.941176;
+  localparam real DEFAULT_PIX_PERIOD = 0.941176;
   localparam real BOND_PERIOD = 2.0;
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -16,6 +16,17 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam int SHIFT_CYCLES = 2 * LONGEST_CHAIN + 16;
+
+  // CLK_PIX PERIOD, +pix_period_ns at run time
+  function automatic real read_pix_period();
+    real value;
+    if (!$value$plusargs("pix_period_ns=%f", value)) begin
+      value = DEFAULT_PIX_PERIOD;
+    end
+    return value;
+  endfunction
+
+  real pix_period = read_pix_period();
 
   // PORTS
   logic         clk_pix = 1'b0;
@@ -60,7 +71,7 @@ module scan_shift_tb;
   `include "scan_probes.svh"
 
   // FREE-RUNNING FUNCTIONAL CLOCKS
-  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  always #(pix_period / 2.0) clk_pix = ~clk_pix;
   always #(BOND_PERIOD / 2.0) clk_bond = ~clk_bond;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
@@ -141,6 +152,10 @@ module scan_shift_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (pix_period <= 0.0) begin
+      $fatal(1, "clk_pix period of %0.6f ns", pix_period);
+    end
+    $display("clk_pix period %0.6f ns", pix_period);
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
