@@ -483,3 +483,115 @@ to break it. The findings and what became of them:
      - New flops take leaf buffers of their own, and the chains take them by
        quota, so that every clk_pix chain holds 593 or 594 flops.
      - ECO sign-off clocks; ``make check-floorplan`` on the ECO's layout
+
+Plan for release 1.2, the 1,200 MHz grade
+-----------------------------------------
+
+These findings are on the plan for the 1,200 MHz grade (specification,
+Release 1.2, the 1,200 MHz grade). Nothing was run for them. The fixes are in
+the grade's plan, and none of the checks that cover them has run on the grade
+yet. Only the simulations at 0.833333 ns on the RTL and on the netlists of
+releases 1.0 and 1.1 have run (verification, clk_pix period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Every constraint and flow file of release 1.0 is locked, so a grade
+       parameter in them fails the lock of releases 1.0 and 1.1. Deriving
+       release 1.0's bounds from the period would also change its figures,
+       since it holds its capture bounds as rounded literals (7,823.5 ps,
+       where 5.0 ns plus three periods is 7,823.528 ps), and its resolved SDC
+       views would no longer match.
+     - serious
+     - Release 1.0's files stay locked and untouched. The grade has its own
+       constraint set, with the period and every bound derived from it in one
+       file, and a flow configuration that includes the release's and
+       overrides it.
+     - sign-off lock and rebuilt checks of releases 1.0 and 1.1 in ``make
+       signoff``; sign-off sdc and exceptions checks of readout_slice_1200
+   * - G2
+     - The core is sized from a 53% start and the synthesized area, and the
+       pins are placed from the die edges, so a new synthesis at 833.3 ps moves
+       the outline and every pin and fails the frozen check. Pinning the die
+       instead fails the floorplan check, which asks for a start of 53 ± 1%.
+     - serious
+     - The grade's floorplan sets release 1.0's die and core explicitly, and
+       its floorplan check holds that outline. Its start and routed
+       utilization are reported against release 1.1's.
+     - floorplan check of the grade (``make GRADE=1200 check-floorplan``);
+       sign-off frozen check of readout_slice_1200 (ports, pins, pin order,
+       outline)
+   * - G3
+     - Besides the Gray pointers and the capture select, the FIFO write
+       reset, the register request, the reset assertion, the request fields,
+       the capture scan enable (7.82 to 7.5 ns) and the test-mode resets into
+       clk_pix (3.82 to 3.5 ns) follow the period. A scan enable pin reached
+       at 7.6 ns would pass a bound left at 7.82 ns, although the first launch
+       pulse comes at 7.5 ns. Both controller simulations judge half periods
+       against 470.6 ps.
+     - serious
+     - All nine bounds are derived from the period in one file of the grade's
+       constraints, and the bench and every simulation run at 833.3 ps.
+     - sign-off sdc and exceptions checks of readout_slice_1200; controller
+       simulations at 0.833333 ns (``PIX_PERIOD_NS``), on the grade's netlist
+       too; sign-off bench and gatesim of readout_slice_1200 at 0.833333 ns
+   * - G4
+     - The worst macro input runs 16 cells from the walker queue to the FIFO's
+       read address, +111.2 ps in release 1.1 (eco04) and about +3 ps at
+       833.3 ps. Pulling the queue toward the tables' outputs, the lever for
+       the SEC-DED path, moves it away from the FIFO row, and the macros are
+       clocked about 25 ps ahead of the flops for their hold, where the class
+       has +7.2 ps at FF.
+     - serious
+     - The macro inputs have a lever of their own: the queue between the
+       table read pins and the FIFO row, or a registered read address within
+       the cycle goals. Setup at SS and hold at FF of each macro input are
+       judged together.
+     - worst paths by class of the grade (``make GRADE=1200 path-classes``,
+       macro inputs at SS and FF together); sign-off slack of
+       readout_slice_1200
+   * - G5
+     - The current grows about 15% at the grade's power, so release 1.0's grid
+       would read about 3.4% on VDD and 3.2% on VSS. The supply points sit on
+       release 1.0's M9 strap centers, so M9 can only widen about them, and
+       the DRC deck holds the M5 to M8 via stacks to six rows of cuts, so
+       wider M8 straps add no cuts.
+     - serious
+     - An IR trial of release 1.0's layout at the grade's power comes first.
+       The drop is won back with the M8 pitch, the M5 and M6 straps and the M2
+       to M5 vias near the FIFO row, and the specification sets the block's
+       share of the 3% before the grid is drawn.
+     - IR trial and sign-off ir of readout_slice_1200
+   * - g6
+     - The scan_clk branch reaches the pclk domain's flops over 132.5 ps in
+       shift (route07), above the 80 ps per domain.
+     - minor
+     - The grade's trees balance it, and the clock report gives the skew of
+       every domain in every mode.
+     - clock report of the grade (``make GRADE=1200 clock-report``)
+   * - g7
+     - ``raster_ready`` falls to about -5 ps at 833.3 ps and has no placement
+       lever left, since its registers already sit above the south pins.
+     - minor
+     - Its registers are clocked about 20 ps later, near 345 ps and inside
+       the window, which moves margin from the raster outputs to ready. Its
+       hold at FF is judged with it.
+     - clock report of the grade; worst paths by class of the grade
+       (raster_ready and raster outputs at SS and FF); sign-off slack and
+       clocks of readout_slice_1200
+   * - g8
+     - The clock trim runs after detailed routing, so a hold pass after it
+       needs another routing pass, which must not change the clock again.
+     - minor
+     - The hold pass runs after the last clock change, on a fresh clock
+       report, and the clock nets stay fixed in the routing pass that
+       follows.
+     - clock report of the grade before the hold pass; sign-off slack of
+       readout_slice_1200 (hold at FF)

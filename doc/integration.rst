@@ -47,6 +47,52 @@ without parity errors or stale words. PARITY_COUNT and STALE_COUNT are
 cumulative and are counted at other points of the pipeline, so they cannot
 bracket a frame on their own.
 
+Release 1.2, the 1,200 MHz grade
+--------------------------------
+
+Release 1.2 is a second grade of release 1.1 for a product whose ISP runs at
+1,200 MHz. Its function, registers and ID (0x5244_0101) are release 1.1's. It
+is a new layout that closes with clk_pix at 1,200 MHz (833.3 ps), made with its
+own constraints and flow configuration (specification, Release 1.2, the
+1,200 MHz grade). None of its layout figures are given here yet, because they
+come from its own runs. For the top:
+
+* clk_pix runs at 1,200 MHz from the logic-die PLL through the top, and the
+  top's clock tree must bring it to the block's clk_pix pin balanced with the
+  ISP's root, as in release 1.1. The block's insertion window (280 to 350 ps,
+  ISP at 320 ps) and the uncertainty of 28 ps setup and 10 ps hold are
+  unchanged, so the PLL's jitter at 1,200 MHz must fit in the same 28 ps.
+* clk_bond, pclk and scan_clk and every port budget are unchanged, in
+  picoseconds. The ISP therefore keeps 420 ps of its 833.3 ps period for the
+  raster outputs, and ``raster_ready`` must still settle 470 ps after its
+  clock edge.
+* The outline, pins, pin order and supply points are release 1.0's, and the
+  grade's sign-off holds them against release 1.0's routed layout. The grade is
+  a drop-in for the same place in the top, with the same LEF outline and the
+  same bump map, plain or mirrored.
+* A cluster row at 240 frames/s takes 3,255 clk_pix cycles at 1,200 MHz,
+  against 2,882. The block still sends a row in 1,024 cycles with
+  ``raster_ready`` high, so the ISP must hold ready high for at least 1,024 of
+  every 3,255 cycles on average (31.5%, against 35.5%). The bond side is
+  unchanged at 75.5% of the row period (Frame rate).
+* In test modes both fast clocks must still run freely at their functional
+  rates, clk_pix at 1,200 MHz. The settling times of the test inputs that
+  follow the clk_pix period are given for the grade in the interface, Test
+  protocol.
+* The grade has its own views in views/1.2. Its timing models, SDC, scan
+  chains and clock report replace release 1.1's, and its chain lengths come
+  with them.
+* The macros' power for the IR limit rises with the clk_pix rate to 3.4, 1.7
+  and 1.1 mW per 256x256, 2048x39 and 64x64 macro, 35.0 mW in all against
+  31.0 mW. The block's share of the IR limit for the grade is given in the
+  specification's grade section (Release 1.2, the 1,200 MHz grade, Power
+  grid), and the top's part of the drop follows from it.
+
+The 1,062.5 MHz product takes release 1.1, and the 1,200 MHz product takes
+release 1.2. Both return ID 0x5244_0101, so firmware cannot tell the grades
+apart by the ID register and must know which product it runs on. The
+registers behave the same in both.
+
 Views
 -----
 

@@ -71,7 +71,7 @@ Clocks, resets and test (west)
 ================== === ===== ===========================================================
 port               dir width meaning
 ================== === ===== ===========================================================
-clk_pix            in  1     1,062.5 MHz from the logic die's PLL
+clk_pix            in  1     1,062.5 MHz (1,200 MHz in release 1.2) from the logic die's PLL
 scan_clk           in  1     100 MHz tester clock, shift and pclk-domain capture
 rst_pix_n          in  1     asynchronous reset of the clk_pix domain, active low
 rst_bond_n         in  1     asynchronous reset of the clk_bond domain, active low
@@ -122,23 +122,30 @@ fast clock, and opens its fast gate for the second and third edges after the
 synchronizer has seen it fall. The first capture pulse can therefore come three
 fast periods after the falling edge, at the earliest 5.0 + 3 × 0.941 = 7.82 ns
 after the rising edge in which ``test_se`` fell (clk_pix) or 5.0 + 3 × 2.0 =
-11.0 ns (clk_bond). The times below count from the rising edge of ``scan_clk``
-at the port, after which the input changes. They are the block's budgets in
-shift and capture, and the constraints hold them.
+11.0 ns (clk_bond). In the 1,200 MHz grade (release 1.2) the clk_pix pulse can
+come at 5.0 + 3 × 0.833 = 7.50 ns. The times below count from the rising edge
+of ``scan_clk`` at the port, after which the input changes. They are the
+block's budgets in shift and capture, and the constraints hold them. The
+column 1,200 MHz gives the grade's value where it differs.
 
-=============================== ======== ==================================================
-input, to                       settled  at the
-=============================== ======== ==================================================
-test_se, every scan enable pin  7.82 ns  first clk_pix capture pulse; the next shift edge
-                                         at 10 ns times a rise
-test_se, the clock controllers  5.0 ns   falling edge that samples the scan gate enable
-test_si, the chain heads        10 ns    next shift edge
-a reset, its clk_pix domain     7.82 ns  first clk_pix capture pulse
-a reset, its clk_bond domain    11.0 ns  first clk_bond capture pulse
-a reset, a domain on scan_clk   10 ns    next ``scan_clk`` edge
-test_occ_pix, its controller    4.94 ns  end of one clk_pix period after the change
-test_occ_bond, its controller   6.0 ns   end of one clk_bond period after the change
-=============================== ======== ==================================================
+=============================== ======== ========= ==================================================
+input, to                       settled  1,200 MHz at the
+=============================== ======== ========= ==================================================
+test_se, every scan enable pin  7.82 ns  7.50 ns   first clk_pix capture pulse; the next shift edge
+                                                   at 10 ns times a rise
+test_se, the clock controllers  5.0 ns             falling edge that samples the scan gate enable
+test_si, the chain heads        10 ns              next shift edge
+a reset, its clk_pix domain     7.82 ns  7.50 ns   first clk_pix capture pulse
+a reset, its clk_bond domain    11.0 ns            first clk_bond capture pulse
+a reset, a domain on scan_clk   10 ns              next ``scan_clk`` edge
+test_occ_pix, its controller    4.94 ns  4.83 ns   end of one clk_pix period after the change
+test_occ_bond, its controller   6.0 ns             end of one clk_bond period after the change
+=============================== ======== ========= ==================================================
+
+A reset changes at most 4.0 ns after the ``scan_clk`` edge, so counted from
+its own change it has 3.82 ns to reach its clk_pix domain, and 3.5 ns in the
+grade. ``test_occ_pix`` has one clk_pix period from its change, 0.941 ns, and
+0.833 ns in the grade.
 
 A select changes at least one ``scan_clk`` period ahead of the pulse in which
 ``test_se`` falls, so its scan gate enable falls 15.0 ns or more after the edge

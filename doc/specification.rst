@@ -11,9 +11,8 @@ its 4×4 Bayer cluster. The block is implemented flat in ASAP7 at 1,062.5 MHz
 of the same name.
 
 Ports, registers and the exact outcome of colliding requests are given in the
-interface description (``doc/interface.rst``). This document covers the
-function, the units, memories, clocks, floorplan, power and the budgets that
-follow from them.
+Readout slice interface. This document covers the function, the units,
+memories, clocks, floorplan, power and the budgets that follow from them.
 
 Pixel geometry
 --------------
@@ -347,8 +346,9 @@ Port timing
 ================= ====== ========================================== =============================
 interface         edge   ports                                      budget
 ================= ====== ========================================== =============================
-bond              north  clk_bond, bond_valid, bond_code, bond_parity, input 0.1 to 0.9 ns
-                         bond_row_start, bond_frame_start
+bond              north  clk_bond, bond_valid, bond_code,           input 0.1 to 0.9 ns
+                         bond_parity, bond_row_start,
+                         bond_frame_start
 raster            south  raster_valid, raster_data, markers; ready  output 0.42 ns, ready 0.47 ns
 APB               west   pclk, apb_*                                4.0 ns each way
 clocks and resets west   clk_pix, scan_clk, rst_pix_n, rst_bond_n,  resets asynchronous
@@ -659,3 +659,237 @@ pick register                           400            400
 output register                         195            195
 skid buffer (two entries)               390            390
 ======================================= ============== ==============
+
+Release 1.2, the 1,200 MHz grade
+--------------------------------
+
+A second sensor product pairs the slice with an ISP clocked at 1,200 MHz.
+clk_pix is the ISP's clock, delivered from the logic-die PLL through the top,
+so in that product the slice must close at 1,200 MHz (833.333 ps). Release 1.2
+is a second grade of release 1.1 for it. The function is release 1.1's exactly
+(release 1.0's RTL with release 1.1's patch, ID 0x5244_0101, the same bench
+and model), laid out anew so that it closes at 833.3 ps. The 1,062.5 MHz
+product keeps release 1.1.
+
+Because the grade is a new layout and not an ECO, it is where the margins that
+the ECO could not touch are built in anew: the hold at FF that the clock trim
+takes after repair, and the setup of the median.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ================================== ==================================
+item                                    1,062.5 MHz grade (release 1.1)    1,200 MHz grade (release 1.2)
+======================================= ================================== ==================================
+clk_pix period, func and capture        941.176 ps                         833.333 ps
+clk_bond, pclk, scan_clk                500, 100 and 100 MHz               the same
+uncertainty                             setup 28, 60 and 300 ps, hold      the same
+                                        10 ps
+derate and corners                      5% (10% on the macros), SS and FF  the same
+port budgets                            bond 100 to 900 ps from the        the same, in ps
+                                        clk_bond edge at the port,
+                                        raster_ready 470 ps, raster
+                                        outputs 420 ps, APB 4.0 ns
+clk_pix insertion                       280 to 350 ps to every flop and    the same
+                                        macro, ISP at 320 ps
+clk_bond insertion, skew                at most 350 ps, 80 ps per domain   the same
+SLVT share, IR drop, layers             at most 25%, 3% per rail, M1 to    the same
+                                        M7 with supply on M8 and M9
+macro power for the IR limit            3.0, 1.5 and 1.0 mW per 256x256,   3.4, 1.7 and 1.1 mW, 35.0 mW
+                                        2048x39 and 64x64, 31.0 mW
+outline, pins, pin order, supply points release 1.0's                      release 1.0's
+function, ID, bench, model              release 1.1's, ID 0x5244_0101      the same
+cycle goals                             1,024 cycles a row, latency of     the same
+                                        32 cycles
+======================================= ================================== ==================================
+
+The port budgets stay in picoseconds because the ISP's flops and wires do not
+get faster with its clock. The banks and tables run entirely on clk_pix, so
+their power scales with the clock rate, 1,200 / 1,062.5 = 1.129 (3.39 and
+1.69 mW, rounded to 3.4 and 1.7 mW). The FIFO macros are read on clk_pix and
+written on clk_bond, so they take half the step, 1.065 mW, rounded up to
+1.1 mW. Outline, pins, pin order and supply points are release 1.0's, so the
+grade drops into the same place in the top with the same bump map.
+
+Where the grade lives
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's constraints and flow stay in the lock, untouched, so releases
+1.0 and 1.1 keep building as they were signed off. The grade has its own
+files beside them:
+
+* Constraints in ``constraints/1200``. ``clock.tcl`` holds the clk_pix period
+  and derives from it every bound that follows it. The three mode files source
+  it, and the set's ``common.tcl`` and ``test_modes.tcl`` use its values.
+  Every other figure is release 1.0's.
+* A flow configuration, ``flow/1200/config.mk``, which includes the release's
+  and overrides the constraints and the outline. The grade has a hook of its
+  own only where one must differ from the release's.
+* Its own build folder (``make GRADE=1200`` builds in ``build/1200``, from the
+  same patched copy of the RTL that release 1.1 uses), its views in
+  ``views/1.2`` and its own run records.
+* Its sign-off configuration, ``signoff/readout_slice_1200.toml``. It includes
+  the locked limits of the grade and holds a [frozen] table against release
+  1.0's routed layout that keeps ports, pins, pin order and outline, so the
+  drop-in is checked.
+
+The grade's floorplan sets release 1.0's die (318.3 × 213.5 µm) and core
+explicitly, instead of sizing the core from a 53% start, and the floorplan
+check of the grade holds that outline. The macros take 45.7% of the core and
+the cells 7.4% of it at release 1.1's start of 53.1% (eco04), so 20% more cell
+area raises the start by about 1.5 points, to about 54.6%. The grade's start
+and routed utilization are reported against release 1.1's 53.1% and 55.4%,
+with the growth explained by sizing, buffering and Vt.
+
+The bench runs with clk_pix at 833.333 ps in the grade's sign-off, and the
+controller, netlist controller, scan shift and reset simulations take the
+period from ``PIX_PERIOD_NS=0.833333`` (verification, clk_pix period). A
+clk_pix pulse under half a period is then judged against 416.7 ps.
+
+Bounds that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nine bounds of the constraints follow the clk_pix period T. All are derived
+in ``clock.tcl`` of the grade. The slack of release 1.1 is its worst path of
+the class on the flow's parasitics (run eco04). The grade's column is that
+slack less the tightening of the bound, if the paths kept release 1.1's
+delays.
+
+=============================================== ================ =========== =========== ======== ===========
+bound                                           formula          T = 941.176 T = 833.333 eco04    at 833.3 ps
+=============================================== ================ =========== =========== ======== ===========
+Gray write pointer into its synchronizer        T                941.176     833.333     +657.1   +549.3
+Gray read pointer into its synchronizer         T                941.176     833.333     +793.0   +685.2
+FIFO write reset into the read side             T                941.176     833.333     +749.8   +642.0
+register request into clk_pix                   T                941.176     833.333     +359.4   +251.6
+reset assertion into clk_pix, func              T                941.176     833.333     +750.0   +642.2
+request fields (address, write flag, data)      2 T              1,882.352   1,666.666   +1,284.3 +1,068.6
+test_se to every scan enable pin, capture       5.0 ns + 3 T     7,823.5     7,499.999   +2,421.6 +2,098.1
+test-mode resets into clk_pix                   5.0 ns + 3 T     3,823.5     3,499.999   +3,029.9 +2,706.4
+                                                - 4.0 ns
+capture select test_occ_pix into its controller T                941.176     833.333     +889.9   +782.1
+=============================================== ================ =========== =========== ======== ===========
+
+All figures are in ps. A bound of one or two periods keeps a crossing value or
+a reset from reaching its synchronizer more than a cycle late, and its written
+reason stands beside it in the constraints. The scan enable bound is the time
+to the first clk_pix capture pulse, which comes 5.0 ns and three periods after
+the scan_clk edge (interface, Test protocol), 7.5 ns in the grade against
+7.82 ns. The test-mode resets change up to 4.0 ns after that edge and count
+from the change, so they have 3.5 ns against 3.82 ns.
+
+Release 1.0 holds its two capture bounds as rounded literals, 7,823.5 ps where
+5.0 ns plus three periods is 7,823.528 ps, and 3,823.5 ps for the resets. Its
+files are locked and its resolved constraint views must keep matching, so they
+stay as they are. The grade computes both from the period. With the period
+written as 833.333 ps they come out 1 fs under 7.5 and 3.5 ns.
+
+The bounds of clk_bond, pclk and scan_clk do not follow the clk_pix period and
+are release 1.0's: the test_occ_bond select (2.0 ns), the test-mode resets
+into clk_bond (7.0 ns) and into a domain on scan_clk (6.0 ns), the reset
+assertion into clk_bond (2.0 ns) and the crossings into pclk (10 ns).
+
+Paths at risk
+~~~~~~~~~~~~~
+
+The period shrinks by 107.8 ps. Six classes of release 1.1's worst paths by
+class (run eco04, setup at SS on the flow's parasitics) have too little slack
+to lose that much and keep a margin. The clk_pix register-to-register worst
+path of release 1.1 is the median into ``pixel_data``, and a table's read data
+through the SEC-DED check into the walker queue is the worst of the macro
+outputs.
+
+============================================= ============================ ======== =========== ===============================
+path                                          class in the path report     eco04    at 833.3 ps lever
+============================================= ============================ ======== =========== ===============================
+median into ``pixel_data``                    clk_pix register to register +38.8    -69.0       synthesis target and Vt, sizing
+table read data through the SEC-DED check     macro outputs                +59.9    -47.9       synthesis target and Vt, sizing,
+into the walker queue                                                                           queue toward the table pins
+``raster_ready`` into the skid buffer         raster_ready                 +102.9   -4.9        skew, about +20 ps
+macro inputs, walker queue to the FIFO's read macro inputs                 +111.2   +3.4        queue placement, with hold
+address                                                                                         at FF (+7.2 ps in eco04)
+walker compare and advance                    walker compare and advance   +133.1   +25.3       synthesis target and Vt, sizing
+FIFO read data into the walker                FIFO read data into walker   +133.8   +26.0       synthesis target and Vt, sizing
+============================================= ============================ ======== =========== ===============================
+
+Slack in ps. The column at 833.3 ps is release 1.1's less 107.8 ps, the
+difference of the periods. For ``raster_ready`` the input budget of 470 ps is
+fixed, so the whole difference comes off the block's part. The raster outputs
+lose the same, from +181.5 to +73.7 ps.
+
+We use the levers in this order, and a later one only for what the earlier
+ones leave:
+
+#. The synthesis target and the Vt mix. Synthesis reads the grade's func
+   constraints, so it maps for 833.3 ps with the uncertainty and derates in.
+   SLVT is at 2.9% of its 25% in release 1.1 (Vt plan, below).
+#. Sizing and buffering, in repair after placement, in every mode and corner.
+#. Placement. The walker queue lies between the tables' read pins and the
+   FIFO row above them. Pulling the queue toward the tables' outputs helps the
+   SEC-DED path and lengthens the path from the queue to the FIFO's read
+   address, 16 cells in release 1.1. The macros are clocked about 25 ps ahead
+   of the flops for the hold of their inputs (300 ± 15 ps against
+   325 ± 20 ps, see Clocks and modes), so a macro input gives those 25 ps up
+   at setup. Each macro input's setup at SS and hold at FF are therefore
+   judged together, in the same path report, and the queue is placed where
+   both hold.
+#. Useful skew, only inside the insertion window. ``raster_ready`` has no
+   placement lever left, since the skid buffer and the output registers
+   already sit above the south pins. Clocking those registers about 20 ps
+   later, near 345 ps, moves about 20 ps from the raster outputs (+73.7 to
+   about +53.7 ps) to ready (-4.9 to about +15.1 ps). The shift also comes off
+   the hold of ``raster_ready`` at FF (+16.9 ps in eco04, with an early
+   budget of 0), so its setup and hold are judged together as for the macro
+   inputs. Near 345 ps the registers stay inside 280 to 350 ps and within
+   80 ps of the macros.
+#. An RTL change, only where a path report shows that the physical levers
+   cannot close a path. It is a patch set of its own on top of release 1.1's,
+   proved by the bench and mutants on the patched copy and by the equivalence
+   check, and it must keep the bench's cycle goals of 1,024 cycles a row and
+   32 cycles of latency. For example, the FIFO's read address could be
+   registered within those goals.
+
+Vt plan
+~~~~~~~
+
+The limit is 25% of the cells in SLVT, about 10,100 cells at release 1.1's
+40,402. Release 1.1 has 1,175 SLVT cells (2.9%, layout check of run eco04). Of
+these, 488 are clock tree buffers, which the flow builds in SLVT to hold the
+insertion window, and the rest are repair buffers, synthesized logic and the
+ECO's cells. The other cells are RVT (37,441) and LVT (1,786).
+
+The grade keeps the clock tree in SLVT. Synthesis chooses among the LVT, RVT
+and SLVT cells for the 833.3 ps target, and repair may change a cell's Vt as
+well as its size. We spend SLVT on the paths above first, in the levers'
+order, which leaves about 8,900 cells of headroom over release 1.1's share.
+SLVT leaks more than RVT, so the share also raises the power that the IR
+trial and the grid are sized for. The layout check of the grade
+(``make GRADE=1200 check-layout``) fails above 25%, and the grade's share is
+reported against release 1.1's 2.9%, with where it went.
+
+Clock plan
+~~~~~~~~~~
+
+The trees are built anew for 833.3 ps with release 1.1's targets. clk_pix
+reaches every flop and macro at 280 to 350 ps in func and capture, the flops
+at a mean near 320 ps (the ISP's insertion) and the macros about 25 ps ahead
+of them. clk_bond reaches its sinks within 350 ps. The raster registers may
+be clocked near 345 ps for ``raster_ready`` (Paths at risk).
+
+Skew is at most 80 ps in every domain in every mode. This includes the
+scan_clk branch into the pclk domain in shift and capture, whose skew was
+132.5 ps in release 1.0 (route07) and 133.1 ps in release 1.1 (eco04), with no
+target set. The clock report of the grade
+(``make GRADE=1200 clock-report``) checks the skew of each domain, under
+scan_clk too.
+
+The trim of the macro branches after detailed routing is the last clock
+change. A fresh clock report is taken after it, the hold pass runs next, and
+the routing pass that follows keeps the clock nets fixed. No trim then runs after repair,
+so the hold margin at FF is not taken as it was in releases 1.0 and 1.1
+(+5.4 ps on a bank write-data bit).
+
+Power grid
+~~~~~~~~~~
+
+.. power grid of the grade: figures to follow
