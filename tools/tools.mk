@@ -58,7 +58,7 @@ PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
 # drives from the chains, is taken off both. eqcheck refuses paths through
 # symbolic links and inputs in its own folder, so it runs in the real folder
 # of build/ with its inputs one level down.
-EQ_DIR ?= $(realpath build)/flow/eqcheck
+EQ_DIR ?= $(realpath build)/$(patsubst build/%,%,$(FLOW_DIR))/eqcheck
 EQ_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 EQ_LIBS = $(shell sed -n 's/^SLOW_LIB_FILES: //p' $(SYNTH_DIR)/settings.txt)
 EQ_CLOCKS = clk_pix, clk_bond, pclk, scan_clk
