@@ -1,8 +1,27 @@
 DESIGN := readout_slice
-RTL_LIST := rtl/files.f
-FLOW_SDC ?= constraints/func.sdc
 
+# RELEASE OR GRADE
+# GRADE=1200 points the flow, its checks and its views at the 1,200 MHz grade
+# of release 1.1: the patched RTL, the grade's constraints and flow
+# configuration, and a build folder of its own.
+GRADE ?= release
+ifeq ($(GRADE),1200)
+RTL_LIST := build/eco/source/rtl/files.f
+SDC_DIR := constraints/1200
+FLOW_CONFIG := flow/1200/config.mk
+GRADE_BUILD ?= build/1200
+FLOW_DIR := $(GRADE_BUILD)/flow
+GRADE_FLOORPLAN_HOOKS := $(wildcard flow/1200/pdn.tcl)
+GRADE_ROUTE_HOOKS := flow/1200/route_finish.tcl
+PIX_PERIOD_NS := 0.833333
+else
+RTL_LIST := rtl/files.f
+SDC_DIR := constraints
+FLOW_CONFIG := flow/config.mk
 FLOW_DIR := build/flow
+endif
+FLOW_SDC ?= $(SDC_DIR)/func.sdc
+
 SYNTH_DIR := $(FLOW_DIR)/synth
 ORFS_DIR := $(FLOW_DIR)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
@@ -21,7 +40,7 @@ SHELL := /bin/bash
 
 # ORFS runs every stage from synthesis on, reading flow/config.mk.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
   NUM_CORES=$(TOOL_THREADS) \
   SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
@@ -44,7 +63,7 @@ define update_sum
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' flow/config.mk
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' $(sort flow/config.mk $(FLOW_CONFIG))
 
 stage_start = @mkdir -p $(NOTES) && date +%s > $(NOTES)/$(1).start
 stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(NOTES)/$(1).start) )) s" | tee -a $(NOTES)/stage_times.txt
@@ -78,7 +97,7 @@ FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow
   flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
 
 $(SUMS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call update_sum,$@,$< $(SYNTH_DIR)/module_paths.tsv $(FLOW_SDC) $(SDC_SOURCES) $(FLOORPLAN_SCRIPTS),\
+	$(call update_sum,$@,$< $(SYNTH_DIR)/module_paths.tsv $(FLOW_SDC) $(SDC_SOURCES) $(FLOORPLAN_SCRIPTS) $(GRADE_FLOORPLAN_HOOKS),\
 	  "$(PNR_VERSION)" "$$($(call config_section,FLOORPLAN))")
 
 $(RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
@@ -154,7 +173,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE
 # Routes, trims the clock insertion on the extracted routes, then fills the rows.
-ROUTE_SCRIPTS = flow/clock_trim.tcl flow/clock_arrivals.tcl
+ROUTE_SCRIPTS = flow/clock_trim.tcl flow/clock_arrivals.tcl $(GRADE_ROUTE_HOOKS)
 
 $(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call update_sum,$@,$(SUMS)/grt.sum $(ROUTE_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,DETAILED ROUTE))")
@@ -208,12 +227,16 @@ final: $(FINAL_DIR)/$(DESIGN).gds
 endif
 
 # CLOCK INSERTION
+# The grade also holds the skew of each functional domain under scan_clk.
+ifeq ($(GRADE),1200)
+CLOCK_DOMAIN_SKEW := 80
+endif
 # Insertion and skew of clk_pix and clk_bond in each mode, on the routed layout
 # with extracted parasitics. The self-test runs it on the placed layout, which
 # has no tree, and must see it fail.
 CLOCK_MODES = func shift capture
-clock_report = CLOCK_SETTINGS=$(FLOW_DIR)/settings.txt CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
-  CLOCK_SDC=constraints/$(3).sdc CLOCK_MODE=$(3) CLOCK_REPORT=$(4) $(PNR_RUN) scripts/clock_report.tcl
+clock_report = CLOCK_DOMAIN_SKEW=$(CLOCK_DOMAIN_SKEW) CLOCK_SETTINGS=$(FLOW_DIR)/settings.txt CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+  CLOCK_SDC=$(SDC_DIR)/$(3).sdc CLOCK_MODE=$(3) CLOCK_REPORT=$(4) $(PNR_RUN) scripts/clock_report.tcl
 
 .PHONY: clock-report
 clock-report: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
@@ -241,7 +264,7 @@ clock-report-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	rm -f $(FINAL_DIR)/path_classes.tsv
 	for mode in $(CLOCK_MODES); do \
-	  CLASS_MODE=$$mode CLASS_DB=$(RESULTS)/6_final.odb CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	  CLASS_MODE=$$mode CLASS_SDC=$(SDC_DIR)/$$mode.sdc CLASS_DB=$(RESULTS)/6_final.odb CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	    CLASS_SETTINGS=$(FLOW_DIR)/settings.txt CLASS_OUT=$(FINAL_DIR)/path_classes.tsv \
 	    $(PNR_RUN) scripts/path_classes.tcl > $(FINAL_DIR)/path_classes_$$mode.log 2>&1 \
 	    || { grep -E '^ERROR' $(FINAL_DIR)/path_classes_$$mode.log; tail -5 $(FINAL_DIR)/path_classes_$$mode.log; exit 1; }; \
@@ -293,9 +316,14 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 VIEWS_RUN := route07
 ECO_VIEWS_RUN := eco04
 VIEWS_DIR := build/views
+GRADE_VIEWS_RUN := grade01
 ifeq ($(LAYOUT),eco)
 VIEWS_RUN := $(ECO_VIEWS_RUN)
 VIEWS_DIR := build/eco/views
+endif
+ifeq ($(GRADE),1200)
+VIEWS_RUN := $(GRADE_VIEWS_RUN)
+VIEWS_DIR := build/1200/views
 endif
 VIEW_MODES = func shift capture
 VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST
@@ -330,7 +358,7 @@ views: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	  for mode in $(VIEW_MODES); do \
 	    name=$(DESIGN)_$${mode}_$$1; start=$$(date +%s); \
 	    VIEW_KIND=liberty VIEW_MODE=$$mode VIEW_OUT=$(VIEWS_DIR)/$$name.lib VIEW_LIBRARY=$$name VIEW_CELL=$(DESIGN) \
-	      VIEW_SDC=constraints/$$mode.sdc VIEW_LIBS="$$(sed -n "s/^$$2_LIB_FILES: //p" $(FLOW_DIR)/settings.txt)" \
+	      VIEW_SDC=$(SDC_DIR)/$$mode.sdc VIEW_LIBS="$$(sed -n "s/^$$2_LIB_FILES: //p" $(FLOW_DIR)/settings.txt)" \
 	      $(view_run) > $(VIEWS_DIR)/logs/$$name.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$$name.log; exit 1; }; \
 	    echo "$$name $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_DIR)/logs/times.txt; \
 	  done; \
@@ -344,7 +372,7 @@ views: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	grep -E '^FAIL: arcs' $(VIEWS_DIR)/logs/arc_check_self_test.log
 
 	for mode in $(VIEW_MODES); do \
-	  VIEW_KIND=sdc VIEW_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEW_SDC=constraints/$$mode.sdc \
+	  VIEW_KIND=sdc VIEW_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEW_SDC=$(SDC_DIR)/$$mode.sdc \
 	    VIEW_CORNERS="ss {$(call view_libs,SLOW)} tt {$(call view_libs,TYPICAL)} ff {$(call view_libs,FAST)}" \
 	    $(view_run) > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
 	done
@@ -370,8 +398,14 @@ CHECK_STAGE = $(FINAL_DIR)/$(DESIGN).gds
 CHECK_DB_FILE = $(RESULTS)/6_final
 endif
 
+# The grade holds release 1.0's die and core in place of a starting utilization.
+ifeq ($(GRADE),1200)
+CHECK_OUTLINE := die 0 0 318.282 213.532 core 2.052 2.160 316.278 211.410
+endif
+
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_STAGE) $(FLOW_DIR)/settings.txt
+	CHECK_OUTLINE="$(CHECK_OUTLINE)" \
 	CHECK_DB=$(CHECK_DB_FILE).odb \
 	CHECK_SDC=$(CHECK_DB_FILE).sdc \
 	CHECK_SETTINGS=$(FLOW_DIR)/settings.txt \
@@ -404,23 +438,38 @@ flow: place check-floorplan $(EQUIV_TARGET)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_DIR) build/eco
+	rm -rf $(FLOW_DIR) build/eco build/1200
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
+FUNCTION_SOURCES =
+ifeq ($(GRADE),1200)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
+SIGNOFF_OUT = build/signoff/1200
+FUNCTION_SOURCES = eco-source
+endif
 
 # Lock, design, bench, mutants and coverage: what needs only the sources
 .PHONY: check-function
-check-function:
+check-function: $(FUNCTION_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/function
+	  --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed layout, in every mode and corner
 .PHONY: check-early
 check-early: $(PLACE_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/early
+	  --out $(SIGNOFF_OUT)/early
+
+# IR TRIAL
+# Release 1.1's layout, whose grid is release 1.0's, at the grade's power
+.PHONY: grade-ir-trial
+grade-ir-trial:
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/$(DESIGN)_1200.toml --only power,ir -D final=$(ECO_FINAL_DIR) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/1200/ir_trial
 
 # Every check on a fresh build to GDS, of release 1.0 and then of the ECO on
 # its routed database: the sign-off command and the project's own scripts. All
@@ -452,7 +501,23 @@ signoff:
 	    || { echo "eco $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) eco-equivalence || { echo "eco-equivalence failed"; failed=1; }; \
+	$(MAKE) GRADE=1200 final || { echo "grade final failed"; exit 1; }; \
+	for check in clock-report views; do \
+	  $(MAKE) GRADE=1200 $$check || { echo "grade $$check failed"; failed=1; }; \
+	done; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in clock-report-self-test check-layout check-layout-self-test check-floorplan \
+	  check-floorplan-self-test path-classes controller-sim controller-netlist-sim controller-netlist-self-test \
+	  scan-shift-sim reset-x-sim picture; do \
+	  $(MAKE) GRADE=1200 $$check NETLIST=$(GRADE_FINAL_DIR)/$(DESIGN).v || { echo "grade $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=1200 $(EQUIV_TARGET) EQ_NETLIST=$(GRADE_FINAL_DIR)/$(DESIGN).v || { echo "grade equivalence failed"; failed=1; }; \
 	exit $$failed
+
+# RELEASE 1.2 GRADE
+# The grade's routed layout and configuration, for the release targets above
+GRADE_FINAL_DIR := build/1200/flow/final
+GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
 
 # RELEASE 1.1 ECO
 # The corrected-pixel count, made on release 1.0's routed layout. Release 1.0's
@@ -480,6 +545,11 @@ $(ECO_SOURCE)/applied: $(ECO_SUMS)/source.sum
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
+
+# The grade synthesizes the same patched copy.
+ifeq ($(GRADE),1200)
+$(SUMS)/synth.sum: $(ECO_SOURCE)/applied
+endif
 
 # The whole patched RTL, synthesized with release 1.0's script. Sign-off's
 # equivalence check compares the ECO's netlist with it, and the ECO takes the
@@ -611,11 +681,22 @@ eco-check-function: eco-source
 	  --out build/signoff/eco_function
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+# Release 1.0's and release 1.1's function checks run side by side, and so do
+# the early checks of release 1.0 and the grade on their placed layouts.
+.PHONY: ci ci-function ci-early
 ci:
-	$(MAKE) check-function
-	$(MAKE) eco-check-function
+	$(MAKE) eco-source
+	$(MAKE) -j 2 --output-sync=recurse ci-function SIGNOFF_JOBS=7
 	$(MAKE) controller-sim
 	$(MAKE) flow
 	$(MAKE) scan-shift-sim reset-x-sim
-	$(MAKE) check-early
+	$(MAKE) GRADE=1200 place
+	$(MAKE) -j 2 --output-sync=recurse ci-early SIGNOFF_JOBS=7
+
+ci-function: check-function eco-check-function
+
+ci-early: check-early grade-early
+
+.PHONY: grade-early
+grade-early:
+	$(MAKE) --no-print-directory GRADE=1200 check-early

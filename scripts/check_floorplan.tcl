@@ -79,8 +79,22 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # FLOW SETTINGS
-if {[dict get $settings CORE_UTILIZATION] != $target_utilization * 100} {
-  fail "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], not [expr {$target_utilization * 100}]"
+# CHECK_OUTLINE ("die X0 Y0 X1 Y1 core X0 Y0 X1 Y1", in um) holds a given die
+# and core in place of the starting utilization.
+set outline {}
+if {[info exists ::env(CHECK_OUTLINE)]} {
+  set outline [string trim $::env(CHECK_OUTLINE)]
+}
+set utilization_setting {}
+if {[dict exists $settings CORE_UTILIZATION]} {
+  set utilization_setting [dict get $settings CORE_UTILIZATION]
+}
+if {$outline ne ""} {
+  if {$utilization_setting ne ""} {
+    fail "CORE_UTILIZATION is $utilization_setting, but the outline is given"
+  }
+} elseif {$utilization_setting != $target_utilization * 100} {
+  fail "CORE_UTILIZATION is $utilization_setting, not [expr {$target_utilization * 100}]"
 }
 if {abs(1.0 / [dict get $settings CORE_ASPECT_RATIO] - $target_aspect) > $aspect_tolerance} {
   fail "CORE_ASPECT_RATIO [dict get $settings CORE_ASPECT_RATIO] is not 2:3"
@@ -118,7 +132,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set start_utilization [expr {([dict get $synth_figures cell_area_um2] + $macro_area) / $core_area}]
-if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
+if {$outline ne ""} {
+  foreach {name x0 y0 x1 y1} $outline {
+    set box [expr {$name eq "die" ? $die : $core}]
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    foreach value $found target [list $x0 $y0 $x1 $y1] {
+      if {abs($value - $target) > 0.0005} {
+        fail "$name is {[join [lmap value $found {format %.3f $value}]]} um, not {$x0 $y0 $x1 $y1}"
+        break
+      }
+    }
+  }
+} elseif {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
   fail "starting utilization from synthesis is [format %.3f $start_utilization], not $target_utilization"
 }
 set cell_area 0.0

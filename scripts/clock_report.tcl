@@ -11,6 +11,10 @@ set targets {
   scan_clk {report {shift capture}}
 }
 set mode $::env(CLOCK_MODE)
+set domain_skew {}
+if {[info exists ::env(CLOCK_DOMAIN_SKEW)]} {
+  set domain_skew $::env(CLOCK_DOMAIN_SKEW)
+}
 
 set failures 0
 proc fail {message} {
@@ -175,13 +179,21 @@ dict for {clock target} $targets {
   dict set times all $all
 
   # scan_clk by functional domain: the fast clock that also reaches the pin,
-  # or the pclk domain where neither does
+  # or the pclk domain where neither does. CLOCK_DOMAIN_SKEW holds each
+  # domain's skew, and then the clock controllers' own scan-enable flops,
+  # which scan_clk clocks ahead of every tree, are reported on their own.
   set kinds {flops macros all}
   if {$clock eq "scan_clk"} {
     set kinds {pix bond pclk all}
+    if {$domain_skew ne ""} {
+      set kinds {pix bond pclk controllers all}
+    }
     foreach pin [concat $flops $macros] {
       set reached [lmap found [get_property $pin clocks] {get_name $found}]
       set domain [expr {"clk_pix" in $reached ? "pix" : ("clk_bond" in $reached ? "bond" : "pclk")}]
+      if {$domain_skew ne "" && [string match "u_clock_controller_*" [get_full_name [get_cells -of_objects $pin]]]} {
+        set domain controllers
+      }
       set time [insertion $pin $clock]
       if {$time ne ""} {
         dict lappend times $domain $time
@@ -201,6 +213,10 @@ dict for {clock target} $targets {
       [llength [dict get $times $kind]] $low $mean $high $skew]
     if {$kind eq "all" && [dict exists $target skew] && $skew > [dict get $target skew]} {
       fail "$mode: $clock skew [format %.1f $skew] ps, over [dict get $target skew] ps"
+    }
+    if {$domain_skew ne "" && ($kind in {pix bond pclk} || ($clock eq "pclk" && $kind eq "all"))
+        && $skew > $domain_skew} {
+      fail "$mode: $clock skew in the $kind domain [format %.1f $skew] ps, over $domain_skew ps"
     }
     if {!$held || ![dict exists $target $kind]} {
       continue

@@ -1,6 +1,6 @@
 # INPUTS
 set mode $::env(CLASS_MODE)
-foreach file [list $::env(CLASS_DB) $::env(CLASS_SPEF) $::env(CLASS_SETTINGS) constraints/$mode.sdc] {
+foreach file [list $::env(CLASS_DB) $::env(CLASS_SPEF) $::env(CLASS_SETTINGS) $::env(CLASS_SDC)] {
   if {![file exists $file]} {
     puts "ERROR: no file $file"
     exit 2
@@ -27,7 +27,7 @@ read_db $::env(CLASS_DB)
 read_spef -corner ss $::env(CLASS_SPEF)
 read_spef -corner ff $::env(CLASS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CLASS_SDC)
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
