@@ -9,6 +9,9 @@ export CORE_UTILIZATION =
 export DIE_AREA = 0 0 318.282 213.532
 export CORE_AREA = 2 2 316.282 211.532
 
+# The grade's grid, for its share of the IR limit at the higher power
+export PDN_TCL = $(GRADE_FLOW_DIR)/pdn.tcl
+
 # DETAILED ROUTE
 # The trim of the clock tree, a clock report that must meet the window, then
 # the hold pass on the trimmed tree and the routes of its buffers.
