@@ -316,7 +316,7 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 VIEWS_RUN := route07
 ECO_VIEWS_RUN := eco04
 VIEWS_DIR := build/views
-GRADE_VIEWS_RUN := grade01
+GRADE_VIEWS_RUN := grade04
 ifeq ($(LAYOUT),eco)
 VIEWS_RUN := $(ECO_VIEWS_RUN)
 VIEWS_DIR := build/eco/views

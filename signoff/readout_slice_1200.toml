@@ -19,6 +19,13 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1,200 MHz grade replaces release 1.0 or 1.1 in the same place of the top, with the same bump map, so its ports, pins, pin order and outline are release 1.0's"
 
 # POWER
+# The block's share of the 3% limit on each rail (specification, Release 1.2,
+# Power grid). The rest is the top's, whose bumps and package carry the
+# grade's higher current too.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
+
 # Supply bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
 # pitch in x and y, placed so that a bump of each rail lies over the FIFO
 # macros on the north edge. Each bump is a 16 um pad, fed at its middle and
@@ -215,3 +222,11 @@ plusargs = ["+test=fill_tag_wrap"]
 top = "readout_slice_tb"
 files = ["build/eco/source/model/readout_model.sv", "build/eco/source/tb/readout_slice_tb.sv"]
 plusargs = ["+test=row_1535"]
+
+# The random ready run again with a second seed. At the grade's period the first
+# seed no longer holds the output back while column 3's pick stage is empty, the
+# case in which a corrected lane could be counted twice, and this seed does.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/eco/source/model/readout_model.sv", "build/eco/source/tb/readout_slice_tb.sv"]
+plusargs = ["+test=random_ready +seed=2"]
