@@ -877,11 +877,16 @@ of them. clk_bond reaches its sinks within 350 ps. The raster registers may
 be clocked near 345 ps for ``raster_ready`` (Paths at risk).
 
 Skew is at most 80 ps in every domain in every mode. This includes the
-scan_clk branch into the pclk domain in shift and capture, whose skew was
-132.5 ps in release 1.0 (route07) and 133.1 ps in release 1.1 (eco04), with no
-target set. The clock report of the grade
-(``make GRADE=1200 clock-report``) checks the skew of each domain, under
-scan_clk too.
+scan_clk branch into the pclk domain in shift and capture, whose spread was
+reported as 132.5 ps in release 1.0 (route07) and 133.1 ps in release 1.1
+(eco04), with no target set. That spread is not the pclk domain's. The report
+counted in the two clock controllers' scan-enable flops, which scan_clk clocks
+on its falling edge at each controller, ahead of every tree (47 ps at the
+pixel controller, 180 ps at the bond controller). The pclk domain's own 107
+flops lie within 2 ps of each other under scan_clk (first grade layout,
+run grade01). The clock report of the grade (``make GRADE=1200
+clock-report``) lists the controllers' flops apart and holds the skew of each
+domain to 80 ps, under scan_clk too, and of pclk in func.
 
 The trim of the macro branches after detailed routing is the last clock
 change. A fresh clock report is taken after it, the hold pass runs next, and
@@ -892,4 +897,52 @@ so the hold margin at FF is not taken as it was in releases 1.0 and 1.1
 Power grid
 ~~~~~~~~~~
 
-.. power grid of the grade: figures to follow
+The chip's limit is 3% of the supply per rail, from the bumps down. Sign-off
+feeds the block's grid from ideal sources at the bump points, so its figure
+leaves out the drop of the bumps, the package and the die's grid above the
+block, which grows with the grade's current as well. We give the block 2.5%
+per rail (17.5 mV at 0.7 V) and leave 0.5 points (3.5 mV) to the top. In
+releases 1.0 and 1.1 the block took 2.93% and left the top 0.07%. The grade's
+sign-off configuration holds the share as a goal on the drop.
+
+The IR trial ran release 1.1's layout, whose grid is release 1.0's, at the
+grade's power (``make grade-ir-trial``, run grade01): 109.6 mW in the
+workload, VDD 3.19% and VSS 3.02%, both worst at the FIFO macros on the north
+edge. The drop rose 9% over release 1.1's 2.93% for 11% more power (98.4 mW
+in eco04), since the FIFO row's write side stays on clk_bond.
+In the trial the largest currents run in the M9 and M8 straps between the
+bumps and the FIFO row (3.1 mA in one M9 strap) and in the M2 to M5 via
+stacks under the row.
+
+The supply points stay on release 1.0's M9 strap centers, and the deck holds
+the M5 to M8 via stacks to six rows of cuts, so the grid is changed where
+these allow:
+
+======================== ====================== ==========================
+layer                    release 1.0            grade
+======================== ====================== ==========================
+M5 straps                0.12 µm, 5.4 µm pitch  0.12 µm, 2.7 µm pitch
+M6 straps                0.288 µm, 5.4 µm pitch the same
+M8 straps                1.6 µm, 10 µm pitch    2.0 µm, 10 µm pitch
+M9 straps                1.6 µm, 10 µm pitch    2.0 µm about the same
+                                                centers, 10 µm pitch
+======================== ====================== ==========================
+
+Halving the M5 pitch doubles the M2 to M5 via stacks everywhere, the FIFO row
+included, and 2.0 µm is the widest strap that M8 and M9 take. The trials of
+run grade02 each changed one part on the grade's first layout (VDD and VSS):
+
+============================================ ============= =============
+grid                                         VDD           VSS
+============================================ ============= =============
+release 1.0's                                3.20%         3.03%
+M8 and M9 straps 2.0 µm                      2.83%         2.67%
+M5 straps at 2.7 µm pitch                    2.18%         2.14%
+both, the grade's grid                       1.81%         1.79%
+M8 straps at 5 µm pitch                      5.41%         1.87%
+M5 and M6 straps at 2.7 µm pitch             15.2%         14.4%
+============================================ ============= =============
+
+A denser M8 mesh raised the drop on VDD, and doubled M6 straps broke the
+grid's feed. We did not find the cause of either and left both out. The
+figures rest on the kit's typical-only SRAM views and are estimates.
