@@ -924,12 +924,14 @@ layer                    release 1.0            grade
 M5 straps                0.12 µm, 5.4 µm pitch  0.12 µm, 2.7 µm pitch
 M6 straps                0.288 µm, 5.4 µm pitch the same
 M8 straps                1.6 µm, 10 µm pitch    2.0 µm, 10 µm pitch
-M9 straps                1.6 µm, 10 µm pitch    2.0 µm about the same
-                                                centers, 10 µm pitch
+M9 straps                1.6 µm, 10 µm pitch    2.0 µm, 10 µm pitch
 ======================== ====================== ==========================
 
-Halving the M5 pitch doubles the M2 to M5 via stacks everywhere, the FIFO row
-included, and 2.0 µm is the widest strap that M8 and M9 take. The trials of
+The M8 and M9 straps widen equally on both sides, so their center lines are
+release 1.0's to the nanometer (the DEF of the grade's layout, run grade03),
+and each supply point stays on the center of its strap. Halving the M5 pitch
+doubles the M2 to M5 via stacks everywhere, the FIFO row included, and 2.0 µm
+is the widest strap that M8 and M9 take. The trials of
 run grade02 each changed one part on the grade's first layout (VDD and VSS):
 
 ============================================ ============= =============

@@ -1,6 +1,6 @@
 # POWER GRID
 # Release 1.0's grid with the M5 straps at half the pitch, which doubles the
-# M2 to M5 via stacks, and the M8 and M9 straps at their widest about the same
+# M2 to M5 via stacks, and the M8 and M9 straps at their widest on the same
 # centers, so that the supply points stay on the M9 straps. M7 carries signals
 # only, so the M8 and M9 mesh reaches the M5 straps through stacked vias.
 
