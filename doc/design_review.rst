@@ -488,10 +488,9 @@ Plan for release 1.2, the 1,200 MHz grade
 -----------------------------------------
 
 These findings are on the plan for the 1,200 MHz grade (specification,
-Release 1.2, the 1,200 MHz grade). Nothing was run for them. The fixes are in
-the grade's plan, and none of the checks that cover them has run on the grade
-yet. Only the simulations at 0.833333 ns on the RTL and on the netlists of
-releases 1.0 and 1.1 have run (verification, clk_pix period).
+Release 1.2, the 1,200 MHz grade). The last column gives the check that covers
+each and what it found on the grade's layout, run grade04 (its record in
+runs/ has the figures; run grade03 found the same on the working tree).
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +514,8 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        file, and a flow configuration that includes the release's and
        overrides it.
      - sign-off lock and rebuilt checks of releases 1.0 and 1.1 in ``make
-       signoff``; sign-off sdc and exceptions checks of readout_slice_1200
+       signoff``; sign-off sdc and exceptions checks of readout_slice_1200.
+       All pass, and release 1.0 rebuilds byte for byte.
    * - G2
      - The core is sized from a 53% start and the synthesized area, and the
        pins are placed from the die edges, so a new synthesis at 833.3 ps moves
@@ -527,7 +527,9 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        utilization are reported against release 1.1's.
      - floorplan check of the grade (``make GRADE=1200 check-floorplan``);
        sign-off frozen check of readout_slice_1200 (ports, pins, pin order,
-       outline)
+       outline). Both pass, and the outline check failed once on a die given
+       0.53 µm short. Start 53.2% and routed 55.2%, against 53.1% and 55.4%
+       in release 1.1.
    * - G3
      - Besides the Gray pointers and the capture select, the FIFO write
        reset, the register request, the reset assertion, the request fields,
@@ -541,7 +543,8 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        constraints, and the bench and every simulation run at 833.3 ps.
      - sign-off sdc and exceptions checks of readout_slice_1200; controller
        simulations at 0.833333 ns (``PIX_PERIOD_NS``), on the grade's netlist
-       too; sign-off bench and gatesim of readout_slice_1200 at 0.833333 ns
+       too; sign-off bench and gatesim of readout_slice_1200 at 0.833333 ns.
+       All pass.
    * - G4
      - The worst macro input runs 16 cells from the walker queue to the FIFO's
        read address, +111.2 ps in release 1.1 (eco04) and about +3 ps at
@@ -556,7 +559,10 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        judged together.
      - worst paths by class of the grade (``make GRADE=1200 path-classes``,
        macro inputs at SS and FF together); sign-off slack of
-       readout_slice_1200
+       readout_slice_1200. Synthesis and repair at 833.3 ps left the macro
+       inputs +103.1 ps at SS, so neither lever was needed. The first layout
+       read +6.4 ps at FF there, and after the hold pass +118.3 ps and
+       +15.7 ps.
    * - G5
      - The current grows about 15% at the grade's power, so release 1.0's grid
        would read about 3.4% on VDD and 3.2% on VSS. The supply points sit on
@@ -568,14 +574,22 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        The drop is won back with the M8 pitch, the M5 and M6 straps and the M2
        to M5 vias near the FIFO row, and the specification sets the block's
        share of the 3% before the grid is drawn.
-     - IR trial and sign-off ir of readout_slice_1200
+     - IR trial and sign-off ir of readout_slice_1200, with the share as a
+       goal. The trial read 3.19% and 3.02%, 9% above release 1.1. The M8
+       pitch raised the drop on VDD in its trial and was left out. The grid
+       has M5 straps at half the pitch and M8 and M9 straps at 2.0 µm on the
+       same centers: 1.81% and 1.79% against the 2.5% share.
    * - g6
      - The scan_clk branch reaches the pclk domain's flops over 132.5 ps in
        shift (route07), above the 80 ps per domain.
      - minor
      - The grade's trees balance it, and the clock report gives the skew of
        every domain in every mode.
-     - clock report of the grade (``make GRADE=1200 clock-report``)
+     - clock report of the grade (``make GRADE=1200 clock-report``). The
+       132.5 ps came from the two clock controllers' scan-enable flops,
+       which scan_clk clocks ahead of every tree. The pclk domain's flops
+       span 1.5 ps under scan_clk. The report lists the controllers' flops
+       apart and holds 80 ps in each domain, and passes.
    * - g7
      - ``raster_ready`` falls to about -5 ps at 833.3 ps and has no placement
        lever left, since its registers already sit above the south pins.
@@ -585,7 +599,9 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        hold at FF is judged with it.
      - clock report of the grade; worst paths by class of the grade
        (raster_ready and raster outputs at SS and FF); sign-off slack and
-       clocks of readout_slice_1200
+       clocks of readout_slice_1200. The lever was not used: ``raster_ready``
+       closed at +57.5 ps on the flow's parasitics and is the sign-off's
+       worst setup path at +61.0 ps, with the registers at the clk_pix mean.
    * - g8
      - The clock trim runs after detailed routing, so a hold pass after it
        needs another routing pass, which must not change the clock again.
@@ -594,4 +610,125 @@ releases 1.0 and 1.1 have run (verification, clk_pix period).
        report, and the clock nets stay fixed in the routing pass that
        follows.
      - clock report of the grade before the hold pass; sign-off slack of
-       readout_slice_1200 (hold at FF)
+       readout_slice_1200 (hold at FF). The route stage stops if the
+       trimmed tree leaves the window. The pass added 358 buffers and routed
+       682 nets again, and hold at FF is +12.2 ps against release 1.1's
+       +5.4 ps.
+
+Review of the grade's specification
+-----------------------------------
+
+One reviewer was given only the requirements, the specification and the change
+that added the grade's section, and hunted faults in it. The rows below hold
+each finding, what we did and what covers it. Figures are those of run
+grade04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - The grade's port budgets, insertion target and uncertainty carry the
+       1,062.5 MHz product's figures over to another ISP and PLL.
+     - serious
+     - None in the design. The grade's limits are the specification's, in
+       its locked limits file, with clk_pix at 833.333 ps and the port
+       budgets in ps. A 1,200 MHz ISP with other budgets needs new limits.
+     - sign-off sdc check of readout_slice_1200 against those limits; the
+       integration notes name the budgets that the top must keep
+   * - H2
+     - One worst path per class hides how many endpoints fall below the
+       period's 107.8 ps, and the bank read into the window slots is not
+       named. Minimum period and pulse width at 416.7 ps are not covered.
+     - serious
+     - None needed. Every endpoint is timed by sign-off, which passes in
+       every mode and corner (setup +61.0 ps). The bank read into the
+       transpose registers has +210.8 ps at SS on the flow's parasitics, and
+       sign-off's pulse-width and minimum-period checks pass (macro read
+       clock +0.68 ns).
+     - sign-off slack of readout_slice_1200 (setup, hold, pulse width,
+       minimum period, gating in every mode and corner); worst paths by class
+   * - H3
+     - Clocking the raster registers 20 ps later would take hold on
+       ``raster_ready`` below zero at FF and leave 5 ps to the 350 ps limit.
+     - serious
+     - The lever was not used. ``raster_ready`` closed with the registers at
+       the clk_pix mean: +61.0 ps at SS, and +10.3 ps hold at FF on the
+       flow's parasitics.
+     - sign-off slack; worst paths by class of the grade
+   * - H4
+     - Nothing re-checks setup after the clock trim and the hold pass.
+     - serious
+     - Sign-off times the final layout, after both, in every mode and corner.
+       The hold pass holds every cell and clock net, so it only adds buffers
+       on hold paths.
+     - sign-off slack of readout_slice_1200 (setup +61.0 ps at SS)
+   * - H5
+     - The IR share is only a goal, the top's 0.5 points are not derived, and
+       the trial ran on release 1.1's Vt mix.
+     - serious
+     - A goal that misses fails sign-off, and the locked limit of 3% cannot
+       be set twice in the configuration. The top's share rests on the chip's
+       own analysis, which the integration notes ask for. The grade's own
+       drop was measured on its final layout, 5.1% SLVT, at the workload's
+       power (109.8 mW at TT).
+     - sign-off goals and ir of readout_slice_1200 (1.81% and 1.79%)
+   * - H6
+     - "About the same centers" lets the M9 straps move, and the frozen check
+       does not compare supply straps.
+     - serious
+     - The straps widen equally on both sides. The M8 and M9 center lines of
+       both nets were compared with release 1.0's DEF and are equal, and the
+       text now says so. The comparison is a one-off script, not a check that
+       runs in ``make signoff``.
+     - sign-off ir, fed at release 1.0's supply points; the comparison in
+       run grade04's record
+   * - H7
+     - The denser M5 grid costs routing in the quad channels, and the trials
+       judged IR only.
+     - serious
+     - The grade routed with no violation, and the classes at risk kept
+       their margins (clk_pix register to register +59.3 ps, bank read
+       +210.8 ps).
+     - sign-off routing and drc; worst paths by class
+   * - h8
+     - Two grid trials (M8 at 5 µm, M5 and M6 at 2.7 µm) raised the drop for
+       no known reason, which casts doubt on the generator.
+     - minor
+     - Their cause was not found, and both were left out. The chosen grid
+       passes sign-off's grid check (every supply pin on a net in one piece).
+     - sign-off grid of readout_slice_1200
+   * - h9
+     - The fixed outline departs from the 53% start.
+     - minor
+     - None. The outline is the drop-in's and the locked die area goal's; the
+       start is 53.2%.
+     - floorplan check of the grade
+   * - h10
+     - An RTL lever would ship changed RTL under the same ID.
+     - minor
+     - The lever was not used. The grade's netlist is proved equal to release
+       1.1's patched RTL.
+     - the equivalence check of the grade's netlist
+   * - h11
+     - The controllers' scan-enable flops are left out of the skew check, and
+       the flop mean is given as 320 and as 325 ps.
+     - minor
+     - They are reported on their own with no skew target, because they share
+       no data path with a domain's flops. Sign-off times their clock and
+       port skew. The clk_pix flop mean is 322.4 ps.
+     - clock report of the grade; sign-off clocks (scan_clk port skew
+       0.22 ns of 0.5 ns)
+   * - h12
+     - CI does not cover the grade, and both grades share the cell name, pins
+       and ID, so a top cannot tell them apart.
+     - minor
+     - CI now runs the grade's placement and early sign-off. The shared name
+       and ID stay, as the drop-in asks. The integration notes say that the
+       views under views/1.2 are the only ones for a 1,200 MHz top.
+     - CI (``make ci``); integration notes, Release 1.2

@@ -54,8 +54,7 @@ Release 1.2 is a second grade of release 1.1 for a product whose ISP runs at
 1,200 MHz. Its function, registers and ID (0x5244_0101) are release 1.1's. It
 is a new layout that closes with clk_pix at 1,200 MHz (833.3 ps), made with its
 own constraints and flow configuration (specification, Release 1.2, the
-1,200 MHz grade). None of its layout figures are given here yet, because they
-come from its own runs. For the top:
+1,200 MHz grade). Its figures are those of run grade04. For the top:
 
 * clk_pix runs at 1,200 MHz from the logic-die PLL through the top, and the
   top's clock tree must bring it to the block's clk_pix pin balanced with the
@@ -81,12 +80,26 @@ come from its own runs. For the top:
   protocol.
 * The grade has its own views in views/1.2. Its timing models, SDC, scan
   chains and clock report replace release 1.1's, and its chain lengths come
-  with them.
+  with them. The cell is still called ``readout_slice`` in both grades, with
+  the same pins and ID, so nothing in the views tells them apart: a
+  1,200 MHz top must take its views from views/1.2 and time the block with
+  them at 833.3 ps.
+* The abstract's outline and pins are release 1.0's, and its supply straps
+  differ: M8 and M9 straps are 2.0 µm wide on release 1.0's center lines,
+  and the M5 straps lie at half the pitch.
 * The macros' power for the IR limit rises with the clk_pix rate to 3.4, 1.7
   and 1.1 mW per 256x256, 2048x39 and 64x64 macro, 35.0 mW in all against
-  31.0 mW. The block's share of the IR limit for the grade is given in the
-  specification's grade section (Release 1.2, the 1,200 MHz grade, Power
-  grid), and the top's part of the drop follows from it.
+  31.0 mW. One slice draws 109.8 mW in the workload at TT (release 1.1:
+  98.4 mW), 87.5 mW of it in the macros, 1.85 mW of leakage.
+* The block takes 2.5% of the 3% IR limit per rail and leaves 0.5 points
+  (3.5 mV) to the bumps, the package and the die's grid above it
+  (specification, Release 1.2, Power grid). The grade's drop is 1.81% on VDD
+  and 1.79% on VSS. The top's part rests on the chip's own analysis with
+  both slices at the grade's current, which no run of ours has made.
+* Hold at FF is +12.2 ps inside the block (release 1.1: +5.4 ps), so the 4
+  to 6 ps that flat timing at a top usually costs leaves about 6 ps. Setup
+  is +61.0 ps at SS, 7.3% of the period. The worst setup path starts at
+  ``raster_ready``, so a late ready at the top takes from that margin.
 
 The 1,062.5 MHz product takes release 1.1, and the 1,200 MHz product takes
 release 1.2. Both return ID 0x5244_0101, so firmware cannot tell the grades

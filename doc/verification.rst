@@ -1064,3 +1064,54 @@ Sign-off's own RTL check leaves 5 compare points of the ECO's netlist to random
 cycles: ``u_defect_walker.event_parity[3:1]`` (release 1.0 left two of them), and
 ``u_transpose_correct.event_corrected[2:1]``, the middle bits of the new
 16-lane bit count. The ECO's equivalence proof covers all five.
+
+Release 1.2 grade
+-----------------
+
+The 1,200 MHz grade has release 1.1's RTL, model and bench, so its design
+description (``design_1200.json``) names the same patched copy in
+build/eco/source, with clk_pix at 0.833333 ns. Sign-off then runs the bench,
+the gate-level runs, coverage and mutants at 833.3 ps, and the project's
+simulations take ``PIX_PERIOD_NS=0.833333`` from ``make GRADE=1200``.
+
+Bench and mutants
+~~~~~~~~~~~~~~~~~
+
+The twelve runs pass at 833.3 ps with the cycle goals of release 1.1 (1,024
+cycles a row, a latency of 21 cycles), in 20.9 s of simulation. The first
+function check of the grade caught 30 of 30 mutants but only 19 of 20 in
+control logic. The survivor forces the load of one column's counted lanes
+(``transpose_correct.sv`` line 490, ``output_advance_column[3]`` stuck at 1),
+so a lane is counted again when the output waits while that column's pick
+stage is empty. The same mutant is caught by ``random_ready`` at 941.2 ps. At
+833.3 ps the FIFO runs further ahead of the bond side and that run's first
+seed never meets the case.
+
+The bench is release 1.1's and locked, so the better test is the same run
+with a second seed, added to the grade's configuration as an extra bench.
+``+test=random_ready +seed=2`` passes on the RTL and fails with the mutant
+(CORRECTED_COUNT read 0x70 where 0x6F was due), and with it the grade catches
+20 of 20. At a release sign-off counts the main bench alone, which catches 19
+of 20 (95%, the bar is 70%). Lines and branches are 100% with the extra
+benches and 100% and 99.7% from the main bench alone (run grade04).
+
+Netlist
+~~~~~~~
+
+============================== =====================================================================
+check                          on the grade's routed netlist, run grade04
+============================== =====================================================================
+sign-off equiv and rtl         against the grade's synthesis and the patched RTL; 6 compare points
+                               rest on random cycles (``event_parity[3:1]`` and
+                               ``event_corrected[3:1]``)
+``make GRADE=1200 eqcheck``    the routed netlist against the patched RTL, registers free: a proof
+                               that the equivalence checker's own checker replays, which covers the
+                               six points above
+gatesim                        the twelve runs at 833.3 ps on the grade's synthesis and routed
+                               netlist, from three random starts and all ones
+``scan-shift-sim``             every chain of the grade's netlist at 833.3 ps
+``reset-x-sim``                the three resets from an unknown state, netlist and RTL, at 833.3 ps
+``controller-netlist-sim``     every flop's clock edges in func, shift and the captures at 833.3 ps,
+                               half periods judged against 416.7 ps, and its self-test
+``controller-sim``             both controllers' RTL at 833.3 ps with the broken controllers
+============================== =====================================================================
