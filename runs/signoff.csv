@@ -14,6 +14,21 @@ readout_slice,setup_slack_ns,0.06202
 readout_slice,synth_cells,33043
 readout_slice,timed_endpoints,78399
 readout_slice,wire_length_um,493174
+readout_slice_1200,bench_row_cycles,1024
+readout_slice_1200,bench_row_latency_cycles,21
+readout_slice_1200,cell_area_um2,6244.61
+readout_slice_1200,core_area_um2,65751.8
+readout_slice_1200,die_area_um2,67963.4
+readout_slice_1200,excepted_endpoints,71096
+readout_slice_1200,exceptions,38
+readout_slice_1200,hold_slack_ns,0.012193
+readout_slice_1200,max_delays_ns,58.5
+readout_slice_1200,period_ns,0.833333
+readout_slice_1200,power_mw,109.822
+readout_slice_1200,setup_slack_ns,0.061025
+readout_slice_1200,synth_cells,33355
+readout_slice_1200,timed_endpoints,78991
+readout_slice_1200,wire_length_um,502925
 readout_slice_eco,bench_row_cycles,1024
 readout_slice_eco,bench_row_latency_cycles,21
 readout_slice_eco,cell_area_um2,6198.18
