@@ -211,3 +211,49 @@ its own in this folder.
      - 0
      - 40,402 placed
      - 6,198
+   * - grade01
+     - 7cc567c
+     - the 1,200 MHz grade's first layout to GDS, without the hold pass, and
+       sign-off's timing; the IR trial of eco04's layout at the grade's power
+     - +39.4 (SS, all modes)
+     - 0
+     - +4.4 (FF)
+     - not kept
+     - not run
+     - not kept
+     - not kept
+   * - grade02
+     - 84626d9
+     - grid trials judged by sign-off's IR alone; the hold pass on the first
+       layout's grid
+     - not run
+     - not run
+     - +12.5 (FF, flow)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - grade03
+     - 8ac3bd0
+     - the grade with its grid and hold pass, in the working tree, and its
+       whole sign-off: all pass but the record, which had no rows yet
+     - +61.0 (SS, all modes)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 40,731 placed
+     - 6,245
+   * - grade04
+     - 7d90f13
+     - make signoff --record on a clean clone: releases 1.0 and 1.1 rebuilt and
+       signed off, the grade to GDS and signed off, SIGNOFF PASS for all three,
+       and the grade's release run; release 1.2
+     - +61.0 (SS, all modes)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 40,731 placed
+     - 6,245
+
