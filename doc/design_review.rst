@@ -528,7 +528,7 @@ runs/ has the figures; run grade03 found the same on the working tree).
      - floorplan check of the grade (``make GRADE=1200 check-floorplan``);
        sign-off frozen check of readout_slice_1200 (ports, pins, pin order,
        outline). Both pass, and the outline check failed once on a die given
-       0.53 µm short. Start 53.2% and routed 55.2%, against 53.1% and 55.4%
+       0.53 µm short. Start 53.2% and routed 55.5%, against 53.1% and 55.4%
        in release 1.1.
    * - G3
      - Besides the Gray pointers and the capture select, the FIFO write

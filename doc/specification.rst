@@ -849,6 +849,14 @@ ones leave:
    32 cycles of latency. For example, the FIFO's read address could be
    registered within those goals.
 
+In the grade's layout the first two levers were enough. Synthesis for
+833.3 ps and the release's repair left every one of these classes with
+margin on the flow's parasitics (median +59.3 ps, walker +67.0 ps, FIFO read
+data +80.4 ps, macro inputs +118.3 ps at SS and +15.7 ps at FF, macro outputs
++59.5 ps, ``raster_ready`` +57.5 ps, run grade04). No placement constraint,
+useful skew or RTL change was made, and the raster registers sit at the
+clk_pix mean.
+
 Vt plan
 ~~~~~~~
 

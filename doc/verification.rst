@@ -1104,7 +1104,7 @@ check                          on the grade's routed netlist, run grade04
 sign-off equiv and rtl         against the grade's synthesis and the patched RTL; 6 compare points
                                rest on random cycles (``event_parity[3:1]`` and
                                ``event_corrected[3:1]``)
-``make GRADE=1200 eqcheck``    the routed netlist against the patched RTL, registers free: a proof
+equivalence step of the grade  the routed netlist against the patched RTL, registers free: a proof
                                that the equivalence checker's own checker replays, which covers the
                                six points above
 gatesim                        the twelve runs at 833.3 ps on the grade's synthesis and routed

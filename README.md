@@ -8,8 +8,11 @@ a SEC-DED defect table and the bond parity, buffers a cluster row in eight
 256×256 SRAM banks and sends raster lines of 16 pixels a cycle to the ISP,
 with each flagged pixel replaced by the median of its same-color neighbors.
 Release 1.1 adds CORRECTED_COUNT, the number of pixels replaced in the last
-frame, as a functional ECO on release 1.0's routed layout. The block is flat:
-40,402 placed cells and 14 SRAM macros in a 314 × 209 µm core.
+frame, as a functional ECO on release 1.0's routed layout. Release 1.2 is a
+second grade of release 1.1, laid out anew to close with clk_pix at 1,200 MHz
+for a product whose ISP runs at that rate, in release 1.0's outline and pins.
+The block is flat: 40,402 placed cells (release 1.1) or 40,731 (release 1.2)
+and 14 SRAM macros in a 314 × 209 µm core.
 
 ![Routed layout of release 1.1](runs/eco04.png)
 
@@ -26,31 +29,33 @@ bits in the south band. Every other cell is release 1.0's, in its place.
 ## Targets
 
 Figures name the run that made them (the runs table in runs/). Figures that rest on the
-kit's typical-only SRAM views are estimates. Release 1.1 is run eco04; release 1.0's
-figures are in the Release 1.1 section's table.
+kit's typical-only SRAM views are estimates. Release 1.1 is run eco04 and its grade at
+1,200 MHz, release 1.2, is run grade04 (table in the Release 1.2 section); release
+1.0's figures are in the Release 1.1 section's table.
 
-| target | limit | measured | run |
+| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | eco04 |
-| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.0's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | eco04 |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | eco04 |
-| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | eco04 |
-| clk_pix mean insertion | near 320 ps | 319.2 ps | eco04 |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | eco04 |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | eco04 |
-| SLVT share of cells | at most 25% | 2.9% | eco04 |
-| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | eco04 |
-| starting utilization | 53% | 53.1% (55.4% routed) | eco04 |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | eco04 |
-| static IR drop per rail | 3% | VDD 2.93%, VSS 2.78% | eco04 |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | eco04 |
-| raster time per row, ready high | 1,024 cycles | 1,024 | eco04 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | eco04 |
-| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | eco04 |
-| ECO: release 1.0's ports, pins, pin order, outline, placement | unchanged | unchanged (frozen check) | eco04 |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | eco04 |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | eco04 |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | eco04 |
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps |
+| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps |
+| SLVT share of cells | at most 25% | 2.9% | 5.1% |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 |
+| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same |
+| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) |
+| raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 |
+| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) |
+| release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized |
 
 Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
 1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
@@ -61,26 +66,30 @@ script; sign-off times the whole block.
 
 ## Worst paths by class
 
-Setup at SS and hold at FF on the flow's extracted parasitics of release 1.1
-(`make LAYOUT=eco path-classes`, run eco04). Sign-off extracts its own
-parasitics and reads the worst setup path 24 ps better. The full table of
-release 1.0, with depth and limits, is in route05's run record, and the
-classes that the ECO changed are in eco04's.
+Setup at SS and hold at FF on the flow's extracted parasitics, of release 1.1
+(`make LAYOUT=eco path-classes`, run eco04) at 941.2 ps and of release 1.2
+(`make GRADE=1200 path-classes`, run grade04) at 833.3 ps. Sign-off extracts
+its own parasitics and reads the worst setup path 24 ps (release 1.1) and
+3.5 ps (release 1.2, `raster_ready`) better. The full table of release 1.0, with depth and
+limits, is in route05's run record, the classes that the ECO changed are in
+eco04's, and the grade's are in grade04's.
 
-| class | setup, SS | hold, FF |
+| class | setup, SS: 1.1, 1.2 | hold, FF: 1.1, 1.2 |
 |---|---|---|
-| clk_pix register to register | +38.8 ps | +9.1 ps |
-| bank read into the transpose registers | +288.7 ps | +165.4 ps |
-| walker compare and advance | +133.1 ps | +11.7 ps |
-| FIFO read data into the walker | +133.8 ps | +11.8 ps |
-| macro inputs, macro outputs | +111.2, +59.9 ps | +7.2, +144.3 ps |
-| clk_bond register to register, bond inputs | +891.9, +913.8 ps | +13.8, +37.1 ps |
-| raster_ready, raster outputs | +102.9, +181.5 ps | +16.9, +43.8 ps |
-| APB ports, pclk register to register | +884.0, +9,012.1 ps | +11.0, +15.9 ps |
-| crossings (bounded paths) | +359.4 ps or more | cut |
-| scan enable (capture bound 7.82 ns) | +2,421.6 ps | +140.5 ps |
-| scan in, scan out | +5,048.4, +1,165.2 ps | +27.0, +127.6 ps |
-| test-mode resets, capture selects | +1,178.0 ps or more, +889.9 ps | cut |
+| clk_pix register to register | +38.8, +59.3 ps | +9.1, +12.4 ps |
+| bank read into the transpose registers | +288.7, +210.8 ps | +165.4, +176.2 ps |
+| walker compare and advance | +133.1, +67.0 ps | +11.7, +13.1 ps |
+| FIFO read data into the walker | +133.8, +80.4 ps | +11.8, +14.8 ps |
+| macro inputs | +111.2, +118.3 ps | +7.2, +15.7 ps |
+| macro outputs | +59.9, +59.5 ps | +144.3, +147.4 ps |
+| clk_bond register to register, bond inputs | +891.9 and +913.8, +667.5 and +895.0 ps | +13.8 and +37.1, +15.6 and +47.4 ps |
+| raster_ready | +102.9, +57.5 ps | +16.9, +10.3 ps |
+| raster outputs | +181.5, +119.1 ps | +43.8, +46.7 ps |
+| APB ports | +884.0, +777.6 ps | +11.0, +15.0 ps |
+| crossings (bounded paths) | +359.4, +274.1 ps or more | cut |
+| scan enable (capture bound 7.82 ns, 7.5 ns) | +2,421.6, +2,335.5 ps | +140.5, +115.9 ps |
+| scan in, scan out | +5,048.4 and +1,165.2, +5,075.1 and +1,126.3 ps | +27.0 and +127.6, +52.1 and +107.6 ps |
+| test-mode resets, capture selects | +1,178.0 and +889.9, +1,041.1 and +779.1 ps | cut |
 
 ## Status
 
@@ -89,6 +98,8 @@ classes that the ECO changed are in eco04's.
   func, shift and capture, the flow from synthesis to GDS with scan chains, a
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
+- Release 1.2 is run grade04 (commit 7d90f13), below: the 1,200 MHz grade of
+  release 1.1, laid out anew in release 1.0's outline.
 - Release 1.1 is run eco04 (commit 1efe945), below: the corrected-pixel count,
   made as a functional ECO on release 1.0's routed database.
 - Release 1.0 is run route07 (commit 2f60499), further below. Run eco04 rebuilt
@@ -112,12 +123,15 @@ classes that the ECO changed are in eco04's.
     project's equivalence checks prove the placed netlist of release 1.0 and
     the ECO's routed netlist equal to their RTL in full, these bits included
     (Verification).
-  - The scan_clk tree reaches the pclk domain's flops over 132.5 ps (133.1 ps
-    in release 1.1), for which no target is set (its shift paths pass hold).
-  - Hold at FF is +5.4 ps, on a bank write-data bit, in both releases. The
-    trim of the macro clock branches after routing slows them after hold
-    repair, which takes this margin; a hold pass after the trim belongs in the
-    next layout that is built anew, since an ECO keeps release 1.0's cells.
+  - Releases 1.0 and 1.1 report 132.5 and 133.1 ps of scan_clk spread in the
+    pclk domain, with no target. The spread is the two clock controllers'
+    scan-enable flops, counted in with the domain; the grade's clock report
+    lists them apart and holds 80 ps per domain (release 1.2's pclk domain
+    spans 1.5 ps). The release reports are left as they are.
+  - Hold at FF is +5.4 ps, on a bank write-data bit, in releases 1.0 and 1.1.
+    The trim of the macro clock branches after routing slows them after hold
+    repair, which takes this margin. Release 1.2 runs a hold pass after the
+    trim and reads +12.2 ps.
   - Sign-off counts the extra benches (the fill-tag wrap and row 1535) for
     coverage except at a release, where branches read 99.7%.
   - The slowest ready pattern that the bench drives (35% high) leaves a row
@@ -130,6 +144,93 @@ classes that the ECO changed are in eco04's.
   - The full list of points where release 1.0's netlist differs from the
     patched RTL was not extracted; the terms were written from the RTL change
     and the proof of the ECO's netlist shows them exact.
+  - Release 1.2: six compare points of sign-off's RTL check
+    (event_parity[3:1], event_corrected[3:1]) rest on random cycles; the
+    project's equivalence proof of the grade's netlist covers them.
+  - Release 1.2: the locked bench catches 19 of 20 control mutants at
+    833.3 ps; the twentieth is caught by the random ready run with a second
+    seed, an extra bench that sign-off does not count at a release
+    (Verification, Release 1.2 grade).
+  - Release 1.2: two grid trials (M8 straps at 5 µm pitch, M5 and M6 straps
+    at 2.7 µm) raised the drop for reasons not found, and were left out
+    (run grade02). The grid's M8 and M9 center lines were compared with
+    release 1.0's once, by a script of the run, not by a check in `make
+    signoff`.
+  - Release 1.2: the block takes 2.5% of the 3% IR limit and leaves 0.5
+    points to the top; no run of ours has analysed the top's part.
+  - Release 1.2: both grades share the cell name, pins and ID, so a top tells
+    them apart only by the views it reads (integration notes, Release 1.2).
+
+## Release 1.2
+
+Release 1.2 is the 1,200 MHz grade of release 1.1, commit 7d90f13 and its run
+grade04 (run records grade01 to grade04). It is release 1.1's function, ID,
+model and bench, laid out anew so that clk_pix closes at 833.3 ps, for a product
+whose ISP runs at 1,200 MHz; the 1,062.5 MHz product keeps release 1.1. On a
+clean clone, `make signoff` rebuilt and signed off releases 1.0 and 1.1 as
+before and then the grade: SIGNOFF PASS for all three configurations, every
+one of the project's own checks passing on all three layouts and
+signoff/pending empty. `signoff run signoff/readout_slice_1200.toml --release`
+then passed on the same build with nothing open.
+
+- Where it lives: `make GRADE=1200` builds it in build/1200 from the patched
+  copy of the RTL, with its own constraints (constraints/1200, where
+  `clock.tcl` holds the period and the nine bounds that follow it), a flow
+  configuration that includes the release's (flow/1200), its sign-off
+  configuration (signoff/readout_slice_1200.toml, with a frozen table against
+  release 1.0's routed layout) and its views (views/1.2). Release 1.0's
+  constraints and flow are untouched.
+- What changed in the layout: release 1.0's die and core set explicitly, the
+  grid (M5 straps at half the pitch, M8 and M9 straps 2.0 µm wide on the same
+  center lines) for the block's 2.5% share of the IR limit, and a hold pass
+  after the last clock change in the route stage, with every cell and clock
+  net held and only its buffers routed. Synthesis and repair at 833.3 ps closed
+  every class that the period put at risk, so no placement constraint, useful
+  skew or RTL change was needed (specification, Release 1.2).
+- The clock report of the grade holds 80 ps of skew in every domain under
+  scan_clk too. The 132.5 ps that releases 1.0 and 1.1 report for the pclk
+  domain under scan_clk is the two clock controllers' scan-enable flops, which
+  scan_clk clocks ahead of every tree; the grade's report lists them apart
+  (the pclk domain's flops span 1.5 ps).
+- Signed off as release 1.1, at 833.3 ps: function (the bench at 833.3 ps,
+  gate-level runs, coverage, mutants), equivalence, crossings, timing in every
+  mode and corner, port budgets, electrical rules, placement, routing, grid,
+  IR within the share, LVS, DRC, the frozen outline and pins, and the
+  committed views. The netlist is proved equal to the patched RTL by the
+  project's equivalence check.
+- Estimates: every path through a macro, the power and the IR drop rest on the
+  kit's typical-only SRAM views.
+
+| figure | release 1.1 (eco04) | release 1.2 (grade04) |
+|---|---|---|
+| clk_pix period | 941.2 ps | 833.3 ps |
+| setup, SS | +63.2 ps | +61.0 ps (worst path from raster_ready) |
+| hold, SS and FF | +31.6 ps, +5.4 ps | +33.5 ps, +12.2 ps |
+| clk_pix flops insertion | 307.4 to 332.2 ps, mean 319.2 | 313.8 to 334.1 ps, mean 322.4 |
+| placed cells | 40,402 | 40,731 |
+| hold buffers | 2,196 | 2,884 (358 from the hold pass) |
+| SLVT cells | 1,175 (2.9%) | 2,066 (5.1%) |
+| cell area, start and routed utilization | 6,198 µm², 53.1%, 55.4% | 6,245 µm², 53.2%, 55.5% |
+| wire length | 517,196 µm | 502,925 µm |
+| grid | release 1.0's | M5 straps at 2.7 µm pitch, M8 and M9 2.0 µm wide |
+| IR drop, VDD and VSS | 2.93%, 2.78% | 1.81%, 1.79% |
+| power, workload, TT: total, macros, other dynamic, leakage | 98.4, 78.3, 18.2, 1.83 mW | 109.8, 87.5, 20.5, 1.85 mW |
+| views | views/1.1 | views/1.2 |
+
+The cell area grows by 0.8% and the routed utilization by 0.1 point. The
+grade has 688 more hold buffers (358 of them from the hold pass, the rest from
+repair), while synthesis at 833.3 ps gave 55 fewer cells than release 1.1's
+patched synthesis at 941.2 ps. The
+period took 891 more cells into SLVT, all chosen by synthesis and repair, still
+far from the 25% limit. Dynamic power rises 12%, close to the clock rate's
+12.9%, because clk_bond's side stays at 500 MHz; leakage rises 1%.
+
+![Routed layout of release 1.2](runs/grade04.png)
+
+The routed layout of release 1.2, run grade04: the same floorplan as release
+1.0, the defect tables and the FIFO row in the west band and the two bank
+quads each around its logic channel, with the walker between the tables' read
+pins and the FIFO row.
 
 ## Release 1.1
 
@@ -202,11 +303,14 @@ open. The lock check compared the specification's locked limits.
 
 ## Hand-off views
 
-`make views` writes release 1.0's to build/views from its routed database, and
-`make LAYOUT=eco views` release 1.1's to build/eco/views. The small views are
-committed, release 1.0's in views/ and release 1.1's in views/1.1 (Hand-off
-views, in that folder), and each configuration's rebuilt check holds them
-equal to the rebuilt ones. Release 1.1's abstract equals release 1.0's.
+`make views` writes release 1.0's to build/views from its routed database,
+`make LAYOUT=eco views` release 1.1's to build/eco/views and `make GRADE=1200
+views` release 1.2's to build/1200/views. The small views are committed,
+release 1.0's in views/, release 1.1's in views/1.1 and release 1.2's in
+views/1.2 (each with a note in its folder), and each configuration's rebuilt
+check holds them equal to the rebuilt ones. Release 1.1's abstract equals
+release 1.0's. Release 1.2's has the same outline and pins and wider M8 and
+M9 supply straps on the same center lines.
 
 | view | file | committed |
 |---|---|---|
@@ -228,13 +332,14 @@ only, so the models' macro paths are estimates.
 
     make ci
 
-It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants,coverage`,
-the same for the ECO's configuration on the patched copy of the sources
-(`make eco-check-function`, which applies the patches of eco/ first), the
-controller simulation, the flow through placement with its floorplan and scan
-check and the equivalence of the placed netlist with the RTL, the scan shift and
-reset simulations on the placed netlist, and `signoff run --early` on the placed
-layout. `.ci/run` calls it.
+It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants,coverage`
+and, side by side, the same for the ECO's configuration on the patched copy of
+the sources (`make eco-check-function`, which applies the patches of eco/
+first), the controller simulation, the flow through placement with its
+floorplan and scan check and the equivalence of the placed netlist with the
+RTL, the scan shift and reset simulations on the placed netlist, the grade's
+flow through placement (`make GRADE=1200 place`), and `signoff run --early` on
+release 1.0's and the grade's placed layouts, side by side. `.ci/run` calls it.
 
 `make signoff` rebuilds every stage from a clean build to GDS, writes the clock
 report and the hand-off views, and runs the whole sign-off command, which also
@@ -249,9 +354,14 @@ on the routed netlist and the layout picture. Then it makes the ECO on that
 routed database (`make eco`), writes release 1.1's clock report and views,
 runs the sign-off command on the ECO's configuration and the same own checks
 on the ECO's layout, and proves the ECO's netlist equal to the patched RTL
-(`make eco-equivalence`). It takes about 51 minutes on 8 threads and runs outside
-CI. `make eco-trial` runs the ECO's join and placement alone and judges them
-by the frozen check.
+(`make eco-equivalence`). Last it builds the 1,200 MHz grade from synthesis to
+GDS (`make GRADE=1200 final`), writes its clock report and views, runs the
+sign-off command on the grade's configuration, the same own checks on the
+grade's layout at 833.3 ps and the equivalence of its netlist with the patched
+RTL. It takes about 96 minutes on 8 threads and runs outside CI. `make
+eco-trial` runs the ECO's join and placement alone and judges them by the
+frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
+layout at the grade's power.
 
 `make controller-sim` runs the clock controller simulation, the hand-off
 deliverable, and prints one line per case (Verification, Controller
@@ -265,12 +375,13 @@ simulation).
 | macros/ | simulation models of the three SRAM macros |
 | model/, tb/ | reference model and the self-checking testbench |
 | eco/ | release 1.1: the patches of the RTL, model and bench, the ECO's design description, its added terms and the join, placement, repair and routing scripts |
+| design_1200.json | release 1.2's design description: the patched copy with clk_pix at 0.833333 ns |
 | tests/ | the clock controller simulations on the RTL and on a netlist, their broken inputs, and the scan and reset simulations |
-| constraints/ | SDC for the func, shift and capture modes |
-| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks |
+| constraints/ | SDC for the func, shift and capture modes; constraints/1200 holds the grade's set |
+| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks; flow/1200 holds the grade's configuration, grid and route hook |
 | scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture |
-| views/ | the committed hand-off views of release 1.0, and of release 1.1 in views/1.1 |
-| signoff/ | sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
+| views/ | the committed hand-off views of release 1.0, of release 1.1 in views/1.1 and of release 1.2 in views/1.2 |
+| signoff/ | sign-off configurations of release 1.0, of the ECO and of the grade, and the specification's locked limits |
 | tools/ | the tool bindings; tools/README.rst names the tools and versions |
 | doc/ | specification, interface, design review, verification, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
