@@ -3,7 +3,8 @@ DESIGN := readout_slice
 # RELEASE OR GRADE
 # GRADE=1200 points the flow, its checks and its views at the 1,200 MHz grade
 # of release 1.1: the patched RTL, the grade's constraints and flow
-# configuration, and a build folder of its own.
+# configuration, and a build folder of its own. GRADE=lp points them at release 1.3,
+# the power recovery of release 1.1, in the same way.
 GRADE ?= release
 ifeq ($(GRADE),1200)
 RTL_LIST := build/eco/source/rtl/files.f
@@ -14,6 +15,16 @@ FLOW_DIR := $(GRADE_BUILD)/flow
 GRADE_FLOORPLAN_HOOKS := $(wildcard flow/1200/pdn.tcl)
 GRADE_ROUTE_HOOKS := flow/1200/route_finish.tcl
 PIX_PERIOD_NS := 0.833333
+else ifeq ($(GRADE),lp)
+RTL_LIST := build/lp/source/rtl/files.f
+SDC_DIR := constraints/lp
+FLOW_CONFIG := flow/lp/config.mk
+GRADE_BUILD ?= build/lp
+FLOW_DIR := $(GRADE_BUILD)/flow
+GRADE_PLACE_HOOKS := flow/lp/scan_enable_tree.tcl
+GRADE_CTS_HOOKS := flow/lp/clock_tree_setup.tcl flow/lp/clock_tree_balance.tcl
+GRADE_ROUTE_HOOKS := flow/lp/route_finish.tcl flow/lp/clock_trim.tcl
+CLOCK_GATES := 1
 else
 RTL_LIST := rtl/files.f
 SDC_DIR := constraints
@@ -114,7 +125,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement.
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/detail_place_setup.tcl flow/clock_roots.tcl flow/macro_ties.tcl \
-  flow/port_buffers.tcl flow/report_place.tcl
+  flow/port_buffers.tcl flow/report_place.tcl $(GRADE_PLACE_HOOKS)
 
 $(SUMS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_sum,$@,$(SUMS)/floorplan.sum $(PLACE_SCRIPTS),\
@@ -139,7 +150,7 @@ place: $(PLACE_DIR)/$(DESIGN).v
 # propagated clocks.
 CTS_DIR := $(FLOW_DIR)/cts
 CTS_SCRIPTS = flow/clock_tree_setup.tcl flow/clock_tree_balance.tcl flow/clock_arrivals.tcl \
-  flow/timing_modes.tcl
+  flow/timing_modes.tcl $(GRADE_CTS_HOOKS)
 
 $(SUMS)/cts.sum: $(PLACE_DIR)/$(DESIGN).v FORCE
 	$(call update_sum,$@,$(SUMS)/place.sum $(CTS_SCRIPTS) $(FLOW_SDC) $(SDC_SOURCES) $(MODE_SDCS),\
@@ -228,14 +239,14 @@ endif
 
 # CLOCK INSERTION
 # The grade also holds the skew of each functional domain under scan_clk.
-ifeq ($(GRADE),1200)
+ifneq ($(filter 1200 lp,$(GRADE)),)
 CLOCK_DOMAIN_SKEW := 80
 endif
 # Insertion and skew of clk_pix and clk_bond in each mode, on the routed layout
 # with extracted parasitics. The self-test runs it on the placed layout, which
 # has no tree, and must see it fail.
 CLOCK_MODES = func shift capture
-clock_report = CLOCK_DOMAIN_SKEW=$(CLOCK_DOMAIN_SKEW) CLOCK_SETTINGS=$(FLOW_DIR)/settings.txt CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+clock_report = $(if $(CLOCK_GATES),CLOCK_GATES=1) CLOCK_DOMAIN_SKEW=$(CLOCK_DOMAIN_SKEW) CLOCK_SETTINGS=$(FLOW_DIR)/settings.txt CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
   CLOCK_SDC=$(SDC_DIR)/$(3).sdc CLOCK_MODE=$(3) CLOCK_REPORT=$(4) $(PNR_RUN) scripts/clock_report.tcl
 
 .PHONY: clock-report
@@ -296,6 +307,26 @@ check-layout-self-test: $(FINAL_DIR)/$(DESIGN).gds
 	fi
 	grep -E '^FAIL' build/check_layout/self_test.log
 
+# SUPPLY STRAPS
+# The top lands its bumps on the M8 and M9 straps, so every layout keeps each
+# of them on the center line of release 1.0's. Widths are reported but may
+# differ. The self-test moves one M9 VDD strap by 1 um and must see it fail.
+STRAP_REFERENCE := build/flow/final/$(DESIGN).def
+
+.PHONY: check-straps
+check-straps: $(FINAL_DIR)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/check_straps.py $(STRAP_REFERENCE) $(FINAL_DIR)/$(DESIGN).def 2>&1 | tee $(FINAL_DIR)/check_straps.log
+
+.PHONY: check-straps-self-test
+check-straps-self-test: $(FINAL_DIR)/$(DESIGN).gds
+	mkdir -p build/check_straps
+	cp $(FINAL_DIR)/$(DESIGN).def build/check_straps/moved.def
+	$(PYTHON_EXE) tests/cases/strap_move.py build/check_straps/moved.def
+	status=0; $(PYTHON_EXE) scripts/check_straps.py $(STRAP_REFERENCE) build/check_straps/moved.def \
+	  > build/check_straps/self_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "strap check ended with $$status on a moved strap, not 1"; exit 1; fi
+	grep -E '^FAIL: M9 VDD' build/check_straps/self_test.log
+
 # LAYOUT PICTURE
 # Placed cells and macros of the routed layout, without fill and taps
 PYTHON_EXE ?= python3
@@ -324,6 +355,11 @@ endif
 ifeq ($(GRADE),1200)
 VIEWS_RUN := $(GRADE_VIEWS_RUN)
 VIEWS_DIR := build/1200/views
+endif
+LP_VIEWS_RUN := lp04
+ifeq ($(GRADE),lp)
+VIEWS_RUN := $(LP_VIEWS_RUN)
+VIEWS_DIR := build/lp/views
 endif
 VIEW_MODES = func shift capture
 VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST
@@ -399,7 +435,7 @@ CHECK_DB_FILE = $(RESULTS)/6_final
 endif
 
 # The grade holds release 1.0's die and core in place of a starting utilization.
-ifeq ($(GRADE),1200)
+ifneq ($(filter 1200 lp,$(GRADE)),)
 CHECK_OUTLINE := die 0 0 318.282 213.532 core 2.052 2.160 316.278 211.410
 endif
 
@@ -438,7 +474,7 @@ flow: place check-floorplan $(EQUIV_TARGET)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_DIR) build/eco build/1200
+	rm -rf $(FLOW_DIR) build/eco build/1200 build/lp
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
@@ -449,6 +485,11 @@ ifeq ($(GRADE),1200)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
 SIGNOFF_OUT = build/signoff/1200
 FUNCTION_SOURCES = eco-source
+endif
+ifeq ($(GRADE),lp)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
+SIGNOFF_OUT = build/signoff/lp
+FUNCTION_SOURCES = lp-source
 endif
 
 # Lock, design, bench, mutants and coverage: what needs only the sources
@@ -470,6 +511,17 @@ grade-ir-trial:
 	$(MAKE) --no-print-directory eco
 	signoff run signoff/$(DESIGN)_1200.toml --only power,ir -D final=$(ECO_FINAL_DIR) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/1200/ir_trial
+
+# POWER BY PART
+# Sign-off's power run split into macros, clock network, flops and logic, with
+# the macros' clock edges in cycles where they are not enabled. With
+# CELLS_DYNAMIC_MAX set (mW), the cells' dynamic power must stay within it.
+POWER_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: power-parts
+power-parts:
+	python3 scripts/power_parts.py $(POWER_RUN) $(FINAL_DIR)/$(DESIGN).def \
+	  $(if $(CELLS_DYNAMIC_MAX),--cells-max $(CELLS_DYNAMIC_MAX))
 
 # Every check on a fresh build to GDS, of release 1.0 and then of the ECO on
 # its routed database: the sign-off command and the project's own scripts. All
@@ -550,6 +602,41 @@ eco-source: $(ECO_SOURCE)/applied
 ifeq ($(GRADE),1200)
 $(SUMS)/synth.sum: $(ECO_SOURCE)/applied
 endif
+
+# RELEASE 1.3 SOURCES
+# Release 1.1's patched copy with the power patch set on top, in a copy of its own
+LP_SOURCE := build/lp/source
+LP_SUMS := build/lp/sums
+LP_PATCHES := lp/rtl.patch
+
+$(LP_SUMS)/source.sum: $(ECO_SOURCE)/applied FORCE
+	@mkdir -p $(LP_SUMS)
+	$(call update_sum,$@,$(ECO_SUMS)/source.sum $(LP_PATCHES),"$$(patch --version | head -1)")
+
+$(LP_SOURCE)/applied: $(LP_SUMS)/source.sum
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(LP_SOURCE)/
+	for file in $(LP_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(LP_SOURCE) < $$file || exit 1; \
+	done
+	sed -i 's:^$(ECO_SOURCE)/rtl/:$(LP_SOURCE)/rtl/:' $(LP_SOURCE)/rtl/files.f
+	touch $@
+
+.PHONY: lp-source
+lp-source: $(LP_SOURCE)/applied
+
+ifeq ($(GRADE),lp)
+$(SUMS)/synth.sum: $(LP_SOURCE)/applied
+endif
+
+# REGISTER GATES
+# The locked bench on release 1.3's copy, with checkers bound into each gated
+# register group that compare it with release 1.1's loads. The copy is taken as
+# it stands, without lp-source, so that a test patch applied to it stays in place.
+.PHONY: lp-gate-check
+lp-gate-check:
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/register_gates \
+	  tests/run_register_gates.sh $(LP_SOURCE)
 
 # The whole patched RTL, synthesized with release 1.0's script. Sign-off's
 # equivalence check compares the ECO's netlist with it, and the ECO takes the

@@ -58,6 +58,35 @@ proc summary {values} {
   return [list [lindex $values 0] $mean [lindex $values end]]
 }
 
+# Clock pins behind a clock gate, through the buffers of its subtree
+proc gate_sinks {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
 proc in_range {value range} {
   lassign $range low high
   return [expr {$value >= $low && $value <= $high}]
@@ -89,6 +118,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
 set listed_found 0
+set gates_found 0
 set report [open $::env(CLOCK_REPORT) w]
 puts $report [format "%-8s %-9s %-6s %6s %8s %8s %8s %8s" mode clock kind sinks min mean max skew]
 
@@ -230,8 +260,42 @@ dict for {clock target} $targets {
       fail "$mode: $clock mean insertion [format %.1f $mean] ps, outside [dict get $target mean] ps"
     }
   }
+
+  # CLOCK_GATES lists the flops and macros behind each clock gate of the RTL's
+  # macros and register groups, one line a gate, held to the clock's window.
+  if {[info exists ::env(CLOCK_GATES)]} {
+    foreach inst [$block getInsts] {
+      if {![string match "ICG*" [[$inst getMaster] getName]] || [string match "u_clock_controller_*" [$inst getName]]} {
+        continue
+      }
+      set gate_times {}
+      foreach pin [gate_sinks $inst] {
+        set time [insertion $pin $clock]
+        if {$time ne ""} {
+          lappend gate_times $time
+        }
+      }
+      if {![llength $gate_times]} {
+        continue
+      }
+      incr gates_found
+      lassign [summary $gate_times] low mean high
+      puts $report [format "%-8s %-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f %s" $mode $clock gate \
+        [llength $gate_times] $low $mean $high [expr {$high - $low}] [$inst getName]]
+      if {$held && [dict exists $target all]} {
+        foreach value [list $low $high] {
+          if {![in_range $value [dict get $target all]]} {
+            fail "$mode: $clock behind [$inst getName] [format %.1f $value] ps, outside [dict get $target all] ps"
+          }
+        }
+      }
+    }
+  }
 }
 close $report
+if {[info exists ::env(CLOCK_GATES)] && $gates_found == 0} {
+  fail "$mode: no clock gate of the RTL reaches a clock pin"
+}
 if {[info exists ::env(CLOCK_LISTED)] && $listed_found == 0} {
   fail "$mode: no clock reaches a listed flop"
 }
