@@ -76,8 +76,10 @@ module controller_netlist_tb;
   readout_slice dut (.*);
 
   // PROBES
-  // The run script writes PROBES, PROBE_NAME, PROBE_DOMAIN, PROBE_LISTED and the
-  // probe_clock wires, each tied to one flop's CLK pin.
+  // The run script writes PROBES, GATES, PROBE_NAME, PROBE_DOMAIN, PROBE_LISTED,
+  // PROBE_GATE and the probe_clock wires, each tied to one CLK pin. The last GATES
+  // probes are the RTL clock gates, and PROBE_GATE gives the probe of the gate that
+  // a flop is behind, or -1.
   `include "controller_probes.svh"
 
   // SOURCE EDGES
@@ -136,17 +138,25 @@ module controller_netlist_tb;
   int      fast_count [PROBES];
   int      scan_count [PROBES];
   int      other_count [PROBES];
+  int      unknown_count [PROBES];
   longint  first_edge [PROBES];
   longint  last_edge [PROBES];
   realtime last_fast [PROBES];
 
+  // A flop behind a gate can see an unknown rise where its gate's functional enable
+  // is unknown (after a capture from a macro that was never written, for one). That
+  // rise counts as an edge of the source that rose at the same time, so the count
+  // stays an upper bound. Where the gate must be open, an unknown rise fails.
   function automatic void note_edge(int probe);
     int domain;
+    bit unknown;
     domain = PROBE_DOMAIN[probe];
     if (!counting) begin
       return;
     end
-    if (probe_clock[probe] !== 1'b1) begin
+    unknown = PROBE_GATE[probe] >= 0 && probe_clock[probe] === 1'bx;
+    unknown_count[probe] += unknown;
+    if (probe_clock[probe] !== 1'b1 && !unknown) begin
       other_count[probe]++;
     end else if ($realtime == scan_rise) begin
       scan_count[probe]++;
@@ -172,12 +182,15 @@ module controller_netlist_tb;
   int listed_failures [string];
   int reports [string];
   longint flop_edges [string];
+  int gated_short [string];
+  int gated_unknown [string];
 
   task automatic open_window();
     for (int probe = 0; probe < PROBES; probe++) begin
       fast_count[probe] = 0;
       scan_count[probe] = 0;
       other_count[probe] = 0;
+      unknown_count[probe] = 0;
       first_edge[probe] = -1;
       last_edge[probe] = -1;
       last_fast[probe] = -1.0;
@@ -197,27 +210,51 @@ module controller_netlist_tb;
   // Every flop must have taken exactly the expected edges of its own domain's fast
   // clock and of scan_clk, and no edge from anything else. A closing time of zero or
   // more also asks for the fast pulses on consecutive edges within 16 ns of it.
+  // A flop behind an RTL clock gate is held to this only with gates_open (test_se
+  // high all through the window). Otherwise its functional enable decides, so it may
+  // take fewer edges than its gate's CLK pin, but never more, and its fast edges must
+  // lie within the gate's.
   task automatic close_window(input string case_name, input string label,
                               input int expected_fast [DOMAINS], input int expected_scan [DOMAINS],
-                              input realtime closing);
+                              input realtime closing, input bit gates_open);
     counting = 1'b0;
     windows[case_name]++;
     for (int probe = 0; probe < PROBES; probe++) begin
       int    domain;
+      int    gate;
+      bit    exact;
       string fault;
       domain = PROBE_DOMAIN[probe];
+      gate = PROBE_GATE[probe];
+      exact = gate < 0 || gates_open;
       flop_edges[case_name] += fast_count[probe] + scan_count[probe] + other_count[probe];
+      gated_unknown[case_name] += unknown_count[probe];
       fault = "";
-      if (fast_count[probe] != expected_fast[domain] || scan_count[probe] != expected_scan[domain]) begin
+      if (exact && (fast_count[probe] != expected_fast[domain] || scan_count[probe] != expected_scan[domain])) begin
         fault = $sformatf("%0d %s and %0d scan_clk edges for %0d and %0d", fast_count[probe],
                           DOMAIN_NAME[domain], scan_count[probe], expected_fast[domain],
                           expected_scan[domain]);
+      end else if (exact && unknown_count[probe] != 0) begin
+        fault = $sformatf("%0d unknown edges", unknown_count[probe]);
+      end else if (!exact && (fast_count[probe] > fast_count[gate] || scan_count[probe] > scan_count[gate])) begin
+        fault = $sformatf("%0d %s and %0d scan_clk edges, more than the %0d and %0d of its gate %s",
+                          fast_count[probe], DOMAIN_NAME[domain], scan_count[probe], fast_count[gate],
+                          scan_count[gate], PROBE_NAME[gate]);
+      end else if (!exact && fast_count[probe] > 0
+                   && (first_edge[probe] < first_edge[gate] || last_edge[probe] > last_edge[gate])) begin
+        fault = $sformatf("%s edges %0d to %0d, outside the %0d to %0d of its gate %s", DOMAIN_NAME[domain],
+                          first_edge[probe], last_edge[probe], first_edge[gate], last_edge[gate],
+                          PROBE_NAME[gate]);
       end else if (other_count[probe] != 0) begin
         fault = $sformatf("%0d edges from no source of its own", other_count[probe]);
       end else if (closing >= 0.0 && fast_count[probe] > 1 && last_edge[probe] - first_edge[probe] != fast_count[probe] - 1) begin
         fault = $sformatf("pulses %0d %s edges apart", last_edge[probe] - first_edge[probe], DOMAIN_NAME[domain]);
       end else if (closing >= 0.0 && fast_count[probe] > 0 && last_fast[probe] - closing > CAPTURE_WINDOW) begin
         fault = $sformatf("last pulse %0.3f ns after the closing edge", last_fast[probe] - closing);
+      end
+      if (fault == "" && !exact
+          && (fast_count[probe] < fast_count[gate] || scan_count[probe] < scan_count[gate])) begin
+        gated_short[case_name]++;
       end
       if (fault != "") begin
         failures[case_name]++;
@@ -268,7 +305,7 @@ module controller_netlist_tb;
       report("func", $sformatf("%s: only %0d, %0d and %0d source edges", label, port_edges[PIX],
                                port_edges[BOND], port_edges[PCLK]));
     end
-    close_window("func", label, port_edges, expected_scan, -1.0);
+    close_window("func", label, port_edges, expected_scan, -1.0, 1'b0);
   endtask
 
   // TEST PATTERN
@@ -303,7 +340,7 @@ module controller_netlist_tb;
     expected_fast = '{0, 0, 0};
     expected_scan = '{shift_cycles, shift_cycles, shift_cycles};
     close_window("shift", $sformatf("pattern %0d, %0d shift cycles", pattern, shift_cycles),
-                 expected_fast, expected_scan, -1.0);
+                 expected_fast, expected_scan, -1.0, 1'b1);
 
     // CAPTURE
     open_window();
@@ -319,7 +356,7 @@ module controller_netlist_tb;
       report(case_name, $sformatf("pattern %0d: %0d scan_clk edges in capture", pattern, scan_edges));
     end
     close_window(case_name, $sformatf("pattern %0d, select %b, %0d pclk capture pulses", pattern, select,
-                                      pclk_pulses), expected_fast, expected_scan, closing);
+                                      pclk_pulses), expected_fast, expected_scan, closing, 1'b0);
     #(SCAN_LOW + random_ns(0.0, 20.0));
   endtask
 
@@ -330,6 +367,7 @@ module controller_netlist_tb;
 
   initial begin
     int listed;
+    int gated;
     int per_domain [DOMAINS];
     bit passed;
 
@@ -343,18 +381,30 @@ module controller_netlist_tb;
     void'($urandom(seed));
     per_domain = '{0, 0, 0};
     listed = 0;
-    for (int probe = 0; probe < PROBES; probe++) begin
+    gated = 0;
+    for (int probe = 0; probe < PROBES - GATES; probe++) begin
       per_domain[PROBE_DOMAIN[probe]]++;
       listed += PROBE_LISTED[probe];
+      gated += PROBE_GATE[probe] >= 0;
     end
-    $display("%0d flops probed: %0d clk_pix, %0d clk_bond, %0d pclk, %0d of them listed", PROBES,
+    $display("%0d flops probed: %0d clk_pix, %0d clk_bond, %0d pclk, %0d of them listed", PROBES - GATES,
              per_domain[PIX], per_domain[BOND], per_domain[PCLK], listed);
+    if (GATES > 0) begin
+      per_domain = '{0, 0, 0};
+      for (int probe = PROBES - GATES; probe < PROBES; probe++) begin
+        per_domain[PROBE_DOMAIN[probe]]++;
+      end
+      $display("%0d RTL clock gates probed: %0d clk_pix, %0d clk_bond, %0d pclk, %0d flops behind them", GATES,
+               per_domain[PIX], per_domain[BOND], per_domain[PCLK], gated);
+    end
     foreach (cases[index]) begin
       windows[cases[index]] = 0;
       failures[cases[index]] = 0;
       listed_failures[cases[index]] = 0;
       reports[cases[index]] = 0;
       flop_edges[cases[index]] = 0;
+      gated_short[cases[index]] = 0;
+      gated_unknown[cases[index]] = 0;
     end
 
     // FUNCTIONAL, in reset and out of it
@@ -402,9 +452,11 @@ module controller_netlist_tb;
       if (windows[name] == 0 || reports[name] != 0) begin
         passed = 1'b0;
       end
-      $display("CASE %s %s: %0d windows, %0d flop edges, %0d flop windows failing, %0d of them listed",
+      $display("CASE %s %s: %0d windows, %0d flop edges, %0d flop windows failing, %0d of them listed%s",
                name, windows[name] != 0 && reports[name] == 0 ? "PASS" : "FAIL", windows[name],
-               flop_edges[name], failures[name], listed_failures[name]);
+               flop_edges[name], failures[name], listed_failures[name],
+               GATES > 0 ? $sformatf(", %0d gated windows short of their gate, %0d unknown gated edges",
+                                     gated_short[name], gated_unknown[name]) : "");
     end
     $display("%0.1f ns simulated, seed %0d", $realtime, seed);
     if (passed) begin

@@ -53,15 +53,92 @@ if [ -n "$flop_list" ]; then
   [ -s "$flop_list" ] || fail "no flop list at $flop_list"
 fi
 
+# RTL CLOCK GATES
+# Every ICG cell outside the two clock controllers, and every flop or gate whose clock
+# pin is reached from a gate's GCLK through buffers and inverters alone, written to
+# DIR/gates.tsv as "gate NAME" and "behind NAME GATE"
+find_gates() {
+  awk -v RS=';' -v table="$2/gates.tsv" '
+    $1 ~ /^[A-Za-z][A-Za-z0-9_]*$/ && $2 != "" && $3 ~ /^\(/ {
+      cell = $1
+      name = $2
+      sub(/^\\/, "", name)
+      delete pin
+      rest = $0
+      while (match(rest, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
+        connection = substr(rest, RSTART + 1, RLENGTH - 2)
+        rest = substr(rest, RSTART + RLENGTH)
+        split_at = index(connection, "(")
+        net = substr(connection, split_at + 1)
+        gsub(/[ \t\n]/, "", net)
+        pin[substr(connection, 1, split_at - 1)] = net
+      }
+      if (cell ~ /^(BUF|HB|INV|CKINV)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ && ("A" in pin) && ("Y" in pin)) {
+        driver_input[pin["Y"]] = pin["A"]
+      } else if (cell ~ /^ICG/ && name !~ /^u_clock_controller_/) {
+        if (!("CLK" in pin) || !("GCLK" in pin)) {
+          print "gate " name " has no CLK or GCLK pin" > "/dev/stderr"
+          failed = 1
+        }
+        gate_output[pin["GCLK"]] = name
+        gate[gates++] = name
+        clock_of[name] = pin["CLK"]
+      } else if (cell ~ /^(SDF|DFF|ASYNC_DFF)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ && ("CLK" in pin)) {
+        clock_of[name] = pin["CLK"]
+      }
+    }
+    END {
+      if (failed) {
+        exit 1
+      }
+      printf "" > table
+      for (i = 0; i < gates; i++) {
+        print "gate\t" gate[i] > table
+      }
+      if (gates == 0) {
+        exit 0
+      }
+      for (name in clock_of) {
+        net = clock_of[name]
+        for (steps = 0; steps < 1000 && !(net in gate_output) && (net in driver_input); steps++) {
+          net = driver_input[net]
+        }
+        if (net in gate_output) {
+          print "behind\t" name "\t" gate_output[net] > table
+        }
+      }
+    }
+  ' "$1"
+}
+
 # PROBES
-# Every flop but the controllers' own, which hang on the free-running branches. Its
-# domain follows from the RTL instance that it came from, never from the clock net
-# that the layout gave it. A flop of no known instance stops the run.
+# Every flop but the controllers' own, which hang on the free-running branches, then
+# the clock pin of every RTL clock gate. A domain follows from the RTL instance that
+# the flop or gate came from, never from the clock net that the layout gave it. A
+# flop or gate of no known instance stops the run, and so does a flop behind a gate
+# of another domain.
 write_probes() {
-  awk -v probes="$2/controller_probes.svh" -v names="$2/probes.tsv" -v list="$flop_list" '
+  awk -v probes="$2/controller_probes.svh" -v names="$2/probes.tsv" -v list="$flop_list" \
+      -v gate_table="$2/gates.tsv" '
+    # The FIFO macros write on clk_bond, so a gate named for their write clock is a
+    # clk_bond gate.
+    function domain_of(name) {
+      if (name ~ /^u_(bond_receiver|reset_bond|reset_fifo_write)\./ \
+          || name ~ /^u_crossing_fifo\.(u_sync_read_pointer\.|write_pointer|write_gray)/ \
+          || name ~ /^u_crossing_fifo\.u_fifo_ram_[0-9]+\.[^.]*write/) {
+        return 1
+      } else if (name ~ /^u_(apb_registers|reset_apb)\./) {
+        return 2
+      } else if (name ~ /^u_(raster_output|transpose_correct|defect_walker|frame_banks|pixel_registers|reset_pix|reset_fifo_read|crossing_fifo)\./) {
+        return 0
+      }
+      return -1
+    }
     BEGIN {
       count = 0
       listed_flops = 0
+      gates = 0
+      gated_flops = 0
       if (list != "") {
         while ((getline line < list) > 0) {
           split(line, field, "\t")
@@ -70,6 +147,14 @@ write_probes() {
           if (name != "") {
             listed[name] = 1
           }
+        }
+      }
+      while ((getline line < gate_table) > 0) {
+        split(line, field, "\t")
+        if (field[1] == "gate") {
+          gate[gates++] = field[2]
+        } else {
+          ahead[field[2]] = field[3]
         }
       }
     }
@@ -84,14 +169,8 @@ write_probes() {
       if (name ~ /^u_clock_controller_(pix|bond)\./) {
         next
       }
-      if (name ~ /^u_(bond_receiver|reset_bond|reset_fifo_write)\./ \
-          || name ~ /^u_crossing_fifo\.(u_sync_read_pointer\.|write_pointer|write_gray)/) {
-        domain = 1
-      } else if (name ~ /^u_(apb_registers|reset_apb)\./) {
-        domain = 2
-      } else if (name ~ /^u_(raster_output|transpose_correct|defect_walker|frame_banks|pixel_registers|reset_pix|reset_fifo_read|crossing_fifo)\./) {
-        domain = 0
-      } else {
+      domain = domain_of(name)
+      if (domain < 0) {
         print "no domain for flop " name > "/dev/stderr"
         failed = 1
         next
@@ -114,10 +193,34 @@ write_probes() {
         print "the list names no flop of the netlist" > "/dev/stderr"
         failed = 1
       }
-      if (failed || count == 0) {
+      flops = count
+      for (i = 0; i < gates; i++) {
+        domain = domain_of(gate[i])
+        if (domain < 0) {
+          print "no domain for gate " gate[i] > "/dev/stderr"
+          failed = 1
+        }
+        flop[count] = gate[i]
+        flop_domain[count] = domain
+        probe_of[gate[i]] = count
+        count++
+      }
+      for (i = 0; i < count; i++) {
+        gate_probe[i] = -1
+        if (flop[i] in ahead) {
+          gate_probe[i] = probe_of[ahead[flop[i]]]
+          gated_flops += (i < flops)
+          if (flop_domain[i] != flop_domain[gate_probe[i]]) {
+            print flop[i] " is behind " ahead[flop[i]] ", a gate of another domain" > "/dev/stderr"
+            failed = 1
+          }
+        }
+      }
+      if (failed || flops == 0) {
         exit 1
       }
       printf "localparam int PROBES = %d;\n", count > probes
+      printf "localparam int GATES = %d;\n", gates > probes
       printf "localparam string PROBE_NAME [PROBES] = '\''{\n" > probes
       for (i = 0; i < count; i++) {
         printf "  \"%s\"%s\n", flop[i], i < count - 1 ? "," : "};" > probes
@@ -130,12 +233,20 @@ write_probes() {
       for (i = 0; i < count; i++) {
         printf "%s%d%s", i % 40 ? "" : "  ", flop[i] in listed, i < count - 1 ? (i % 40 == 39 ? ",\n" : ", ") : "};\n" > probes
       }
+      printf "localparam int PROBE_GATE [PROBES] = '\''{\n" > probes
+      for (i = 0; i < count; i++) {
+        printf "%s%d%s", i % 40 ? "" : "  ", gate_probe[i], i < count - 1 ? (i % 40 == 39 ? ",\n" : ", ") : "};\n" > probes
+      }
       printf "wire [PROBES-1:0] probe_clock;\n" > probes
       for (i = 0; i < count; i++) {
         printf "assign probe_clock[%d] = dut.\\%s .CLK;\n", i, flop[i] > probes
-        printf "%s\t%d\t%d\n", flop[i], flop_domain[i], flop[i] in listed > names
+        printf "%s\t%d\t%d%s\n", flop[i], flop_domain[i], flop[i] in listed,
+               gate_probe[i] < 0 ? "" : "\t" ahead[flop[i]] > names
       }
-      printf "%d flops probed, %d listed flops among them\n", count, listed_flops
+      printf "%d flops probed, %d listed flops among them\n", flops, listed_flops
+      if (gates > 0) {
+        printf "%d RTL clock gates probed at their CLK pins, %d flops behind them\n", gates, gated_flops
+      }
     }
   ' "$1"
 }
@@ -146,7 +257,8 @@ run_netlist() {
   rm -rf "$2"
   mkdir -p "$2"
   "$root/tests/cell_models.sh" "$2" "$1" || return 2
-  write_probes "$1" "$2" > "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
+  find_gates "$1" "$2" > "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
+  write_probes "$1" "$2" >> "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
   {
     echo "+incdir+$2"
     cat "$2/cells.f"
@@ -189,6 +301,7 @@ echo "netlist: $netlist"
 if run_netlist "$netlist" "$out/netlist"; then
   cat "$out/netlist/probes.log"
   grep -m 1 'flops probed:' "$out/netlist/controller_netlist.log" || true
+  grep -m 1 'RTL clock gates probed:' "$out/netlist/controller_netlist.log" || true
   print_cases "$out/netlist" || status=1
   grep -m 1 'ns simulated' "$out/netlist/controller_netlist.log" || true
   grep -m 10 '^ERROR' "$out/netlist/controller_netlist.log" || true

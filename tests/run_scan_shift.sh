@@ -104,6 +104,48 @@ awk -F '\t' -v out="$out" -v expected="$chains_expected" '
   }
 ' "$chain_list" > "$out/chains.txt" || fail "chain list $chain_list is not usable"
 
+# RTL CLOCK GATES
+# Every ICG cell outside the two clock controllers has its functional enable forced low
+# for the whole run, so only its test enable can pass the shift clock to the flops
+# behind it. The force goes on the enable inside the kit's model (delayed_ENA, in the
+# RVT cell that cell_models.sh wraps for other flavours), because a force on the ENA
+# pin acts on the whole net, and that net can also feed a scan input.
+awk -v RS=';' -v file="$out/gate_enables.svh" '
+  $1 ~ /^ICG/ {
+    if ($1 !~ /^ICG[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ || $2 == "" || $3 !~ /^\(/) {
+      print "not a gate instance: " $1 " " $2 > "/dev/stderr"
+      failed = 1
+      exit 1
+    }
+    name = $2
+    sub(/^\\/, "", name)
+    if (name !~ /^u_clock_controller_/) {
+      enable[count++] = "dut.\\" name " ." ($1 ~ /_R$/ ? "" : "u_cell.") "delayed_ENA"
+    }
+  }
+  END {
+    if (failed) {
+      exit 1
+    }
+    printf "localparam int GATES = %d;\n", count > file
+    if (count > 0) {
+      printf "initial begin\n" > file
+      for (i = 0; i < count; i++) {
+        printf "  force %s = 1'\''b0;\n", enable[i] > file
+      }
+      printf "end\n" > file
+    }
+    printf "function automatic int gate_enables_low();\n  int low = 0;\n" > file
+    for (i = 0; i < count; i++) {
+      printf "  low += %s === 1'\''b0;\n", enable[i] > file
+    }
+    printf "  return low;\nendfunction\n" > file
+    if (count > 0) {
+      printf "%d RTL clock gates\n", count
+    }
+  }
+' "$netlist" || fail "the clock gates of $netlist could not be listed"
+
 {
   echo "+incdir+$out"
   cat "$out/cells.f"
@@ -116,7 +158,7 @@ log=$out/scan_shift.log
 status=0
 timeout "$time_limit" $simulate -f "$out/files.f" --top scan_shift_tb +seed=1 "+pix_period_ns=$period" \
   > "$log" 2>&1 || status=$?
-grep -E '^chain +[0-9]+:|flop states checked' "$log" || true
+grep -E '^chain +[0-9]+:|flop states checked|gate enables held' "$log" || true
 if [ $status -eq 124 ]; then
   fail "simulation took over $time_limit s, see $log"
 fi

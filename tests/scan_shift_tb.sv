@@ -70,6 +70,9 @@ module scan_shift_tb;
   // Every flop's QN, by chain and position
   `include "scan_probes.svh"
 
+  // GATES, the forces on the RTL clock gates' functional enables and gate_enables_low()
+  `include "gate_enables.svh"
+
   // FREE-RUNNING FUNCTIONAL CLOCKS
   always #(pix_period / 2.0) clk_pix = ~clk_pix;
   always #(BOND_PERIOD / 2.0) clk_bond = ~clk_bond;
@@ -204,6 +207,15 @@ module scan_shift_tb;
       end
     end
     $display("%0d flop states checked", flops_checked);
+    if (GATES > 0) begin
+      int held;
+      held = gate_enables_low();
+      $display("%0d of %0d gate enables held at 0", held, GATES);
+      if (held != GATES) begin
+        $error("%0d gate enables left 0", GATES - held);
+        total_errors++;
+      end
+    end
     if (total_errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
