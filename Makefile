@@ -564,12 +564,33 @@ signoff:
 	  $(MAKE) GRADE=1200 $$check NETLIST=$(GRADE_FINAL_DIR)/$(DESIGN).v || { echo "grade $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) GRADE=1200 $(EQUIV_TARGET) EQ_NETLIST=$(GRADE_FINAL_DIR)/$(DESIGN).v || { echo "grade equivalence failed"; failed=1; }; \
+	$(MAKE) GRADE=1200 check-straps || { echo "grade check-straps failed"; failed=1; }; \
+	$(MAKE) GRADE=lp final || { echo "release 1.3 final failed"; exit 1; }; \
+	for check in clock-report views; do \
+	  $(MAKE) GRADE=lp $$check || { echo "release 1.3 $$check failed"; failed=1; }; \
+	done; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in clock-report-self-test check-layout check-layout-self-test check-floorplan \
+	  check-floorplan-self-test path-classes controller-sim controller-netlist-sim controller-netlist-self-test \
+	  scan-shift-sim reset-x-sim picture check-straps check-straps-self-test lp-gate-check; do \
+	  $(MAKE) GRADE=lp $$check NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=lp power-parts POWER_RUN=build/signoff/$(DESIGN)_lp CELLS_DYNAMIC_MAX=$(LP_CELLS_DYNAMIC_MAX) \
+	  || { echo "release 1.3 power-parts failed"; failed=1; }; \
+	$(MAKE) GRADE=lp $(EQUIV_TARGET) EQ_NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 equivalence failed"; failed=1; }; \
 	exit $$failed
 
 # RELEASE 1.2 GRADE
 # The grade's routed layout and configuration, for the release targets above
 GRADE_FINAL_DIR := build/1200/flow/final
 GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
+
+# RELEASE 1.3
+# Its routed layout and configuration, and the limit on the cells' dynamic
+# power, 10% below release 1.1's 20.05 mW by the same split (run lp01)
+LP_FINAL_DIR := build/lp/flow/final
+LP_CONFIG := signoff/$(DESIGN)_lp.toml
+LP_CELLS_DYNAMIC_MAX := 18.04
 
 # RELEASE 1.1 ECO
 # The corrected-pixel count, made on release 1.0's routed layout. Release 1.0's

@@ -732,3 +732,136 @@ grade04.
        and ID stay, as the drop-in asks. The integration notes say that the
        views under views/1.2 are the only ones for a 1,200 MHz top.
      - CI (``make ci``); integration notes, Release 1.2
+
+Release 1.2 as signed off, and the plan for release 1.3
+-------------------------------------------------------
+
+These findings are on release 1.2 as signed off (run grade04) and on the plan
+for release 1.3 (specification, Release 1.3, power recovery at 1,062.5 MHz).
+The last column gives the check that covers each and what it found, on
+release 1.3's layout of run lp04 where it names one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The M8 and M9 strap center lines of the grade were compared with
+       release 1.0's once, by a script outside the repository, so a later
+       grid change could move a strap unseen.
+     - serious
+     - ``make check-straps`` compares each M8 and M9 supply strap's net,
+       direction and center line with release 1.0's DEF, and its self-test
+       moves one M9 VDD strap by 1 µm and must see it fail.
+     - check-straps on the grade's and release 1.3's layouts; its self-test
+   * - R2
+     - The grade's grid raised the DRC deck's unjudged stock-rule markers
+       from 52,412 to 77,060, unread.
+     - serious
+     - The markers are counted by rule and layer for releases 1.1 and 1.2
+       before release 1.3's grid is chosen. Release 1.3 keeps release 1.0's
+       grid.
+     - sign-off drc of releases 1.1 and 1.2 (run lp02); see the open items
+       of the README for what was judged
+   * - R3
+     - Two grid trials of the grade raised the drop for a cause not found.
+     - serious
+     - No grid other than release 1.0's or the grade's is tried for release
+       1.3, so the cause is not needed for it, and it stays open.
+     - open
+   * - P1
+     - Most of the planned saving is idle-edge energy of the kit's SRAM
+       views, which silicon would not have spent.
+     - serious
+     - Sign-off's figure and the project's own figure without idle macro
+       edges are reported side by side for releases 1.1 and 1.3, with the
+       cells' dynamic power apart and its own target of a 10% fall.
+     - ``make power-parts`` on runs lp01 and lp04
+   * - P2
+     - The FIFO's read gate saves little while its enable stays high on most
+       of a row's cycles.
+     - serious
+     - The trial measured the enable at 61% of the workload's cycles, so the
+       gate with release 1.1's enable saves 4.5 mW by the views. The enable is
+       not narrowed in release 1.3.
+     - run lp01
+   * - P3
+     - The gates' test-enable pins would stay on the port's net and be timed
+       only against scan_clk in capture.
+     - serious
+     - The scan enable tree takes every gate's SE pin, and the capture bound
+       from ``test_se`` takes them with the scan flops'. The two controllers
+       stay alone on the port's net.
+     - sign-off exceptions and slack in capture; the netlist controller
+       simulation
+   * - P4
+     - No netlist of release 1.3 can be proved equal to release 1.1's RTL.
+     - serious
+     - The netlist is proved against release 1.3's patched RTL. Release 1.3's
+       RTL is judged against release 1.1 by the locked bench, and each
+       register gate by a checker that compares its group with release 1.1's
+       loads. The bank write staging stays ungated.
+     - sign-off equiv and bench; ``make lp-gate-check``
+   * - P5
+     - A gate whose enable leaves out a synchronous reset keeps its group from
+       resetting.
+     - serious
+     - None of the gated groups has a reset, so no enable takes one. The
+       register gate checker compares each group with release 1.1's loads,
+       its reset included.
+     - ``make lp-gate-check``
+   * - P6
+     - Gated branches come out later than the balanced tree, and a macro's
+       gate delays the macro pin.
+     - serious
+     - The tree builder balances each register gate's subtree against the
+       ungated flops. A macro's gate, the kit's strongest in SLVT, sits at the
+       end of the macro's own branch, which is built and trimmed for the macro
+       pin behind the gate. The clock report lists each gate's sinks.
+     - clock report of release 1.3: gated flops 307.4 to 328.8 ps, macros
+       287.3 to 297.2 ps, every target met
+   * - P7
+     - The controllers' wrapper has no test enable, so groups behind it would
+       shift wrong data.
+     - serious
+     - A new wrapper, ``scan_clock_gate``, with its test enable from
+       ``test_se``, serves every macro and register gate. ``clock_gate`` and
+       the controllers stay as they are. The shift simulation holds the
+       functional enables at 0.
+     - the scan shift simulation of release 1.3's netlist
+   * - p8
+     - The walker queue and the FIFO head sit on setup-critical cones.
+     - minor
+     - Both stay ungated, and so does the pixel side's table write group,
+       whose enable ends on release 1.1's worst synthesis path.
+     - the gating plan of the specification
+   * - p9
+     - The FIFO's write gate may save nothing.
+     - minor
+     - The trial found the write enable high on 65% of the clk_bond cycles,
+       so the write gate is drawn (1.9 mW by the views).
+     - run lp01
+   * - p10
+     - Gates inferred by synthesis would not stand behind a wrapper.
+     - minor
+     - Every gate is an instance of ``scan_clock_gate`` in the RTL. The
+       netlist holds the 26 of them and the controllers' four, and no other.
+     - the synthesis log of release 1.3
+   * - p11
+     - An assertion on a macro gate whose enable is the macro's own ce cannot
+       fail.
+     - minor
+     - No such assertion is written. The checks go to the register groups.
+     - ``make lp-gate-check``
+   * - p12
+     - ``test_se`` into the gates' SE pins is a tester path in both test
+       modes.
+     - minor
+     - It is timed in shift against scan_clk and bounded in capture, as the
+       scan flops' SE pins are.
+     - sign-off slack and exceptions of readout_slice_lp

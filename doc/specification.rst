@@ -956,3 +956,144 @@ M5 and M6 straps at 2.7 µm pitch             15.2%         14.4%
 A denser M8 mesh raised the drop on VDD, and doubled M6 straps broke the
 grid's feed. We did not find the cause of either and left both out. The
 figures rest on the kit's typical-only SRAM views and are estimates.
+
+Release 1.3, power recovery at 1,062.5 MHz
+------------------------------------------
+
+The slice sits under the pixel array, so its heat reaches the photodiodes as
+dark current. Release 1.3 is release 1.1's function at 1,062.5 MHz (clk_pix
+941.2 ps, ID 0x5244_0101, the same registers, bench and model) with clock
+gates in front of the macros and of the largest register groups, laid out
+anew as a drop-in for release 1.0 (release 1.0's outline, pins, pin order and
+supply points). Every target of release 1.1 holds, and sign-off's power on
+the workload must be at most 78.7 mW, 20% below release 1.1's 98.4 mW.
+
+Where it lives
+~~~~~~~~~~~~~~
+
+Release 1.3 is arranged as the grade is, beside the files of release 1.0:
+
+* The RTL is release 1.1's patched copy with one more patch, ``lp/rtl.patch``,
+  applied to a copy in ``build/lp/source``.
+* Constraints in ``constraints/lp``, copies of release 1.0's with the gates'
+  test enables added to the capture bound of the scan enable.
+* A flow configuration, ``flow/lp/config.mk``, which includes the release's
+  and sets release 1.0's die and core, and copies of the hooks that must
+  know the gates (scan enable tree, macro clock branches, clock trim and the
+  route stage's clock report and hold pass).
+* ``make GRADE=lp`` builds in ``build/lp``; the sign-off configuration is
+  ``signoff/readout_slice_lp.toml``, with a [frozen] table against release
+  1.0's routed layout that keeps ports, pins, pin order and outline.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The trial read release 1.1's routed layout (run lp01, sign-off's power check
+on the locked workload at TT, split by ``make power-parts``). Sign-off's total
+adds the macros' declared figures (3.0, 1.5 and 1.0 mW a copy, 31.0 mW) to
+what the Liberty views give.
+
+==================================== ========= ===============================
+part                                 mW        what sets it
+==================================== ========= ===============================
+macros, declared figures             31.0      fixed by the limits
+macro clock pins, by the kit's views 45.4      1.345 pJ on each clock edge,
+                                               enabled or not
+of these, edges in idle cycles       32.0      banks 20.0, tables 5.7, FIFO 6.3
+other macro pins and leakage         1.9
+clock network                        5.4       553 buffers and inverters
+flops                                11.3      8,980 flops, every one clocked
+                                               on every cycle
+logic                                3.3
+cells' leakage                       0.02
+total                                98.4
+==================================== ========= ===============================
+
+The cells' dynamic power (clock network, flops and logic, without macros and
+leakage) is 20.0 mW by this split. The 18.2 mW of the plan subtracts the
+macros' leakage (1.8 mW) along with their dynamic power, so it is not the
+same quantity. Release 1.3's target for the cells is a 10% fall on the same
+split, at most 18.0 mW.
+
+The macros' enables in the workload, as a share of cycles:
+
+================== ======= ====================== ======================
+macro              copies  enable                 share of cycles
+================== ======= ====================== ======================
+bank, buffer 0     4       ``ce_in``              14.2%
+bank, buffer 1     4       ``ce_in``              10.9%
+table              2       ``ce_in``              0.34%
+FIFO read side     4       ``ren_in`` (clk_pix)   61.0%
+FIFO write side    4       ``wen_in`` (clk_bond)  64.8%
+================== ======= ====================== ======================
+
+The FIFO's read enable is high on 61% of the workload's cycles, not the 94%
+of a row, because the workload also holds idle time between rows. Its write
+side writes on 65% of the clk_bond cycles, so a write gate pays too (1.9 mW by
+the views).
+
+Two power figures
+~~~~~~~~~~~~~~~~~
+
+The kit's SRAM views charge each clock edge whether or not the macro is
+enabled, and a real SRAM spends far less on an idle edge. Almost all of the
+macro gates' saving is therefore idle-edge energy of the views, which silicon
+would not have spent. We report two figures for each release:
+
+* sign-off's ``power_mw`` on the kit's views, which the locked goal judges,
+* the project's own figure, the same total less each macro's clock edges in
+  cycles where its enable is low (from sign-off's instance table and the
+  activity of each macro's clock and enable pins).
+
+The cells' dynamic power is reported beside both, since it is the part that
+silicon keeps. For release 1.1 the project's figure is 66.4 mW.
+
+Gating plan
+~~~~~~~~~~~
+
+Every gate is an instance of a new wrapper, ``scan_clock_gate``, around the
+kit's integrated clock gate with its test enable taken from ``test_se``.
+``clock_gate`` stays as it is for the two clock controllers, whose gates
+never see ``test_se``. No gate is inferred by synthesis.
+
+Each SRAM wrapper clocks its macro through its own gate, enabled by that
+macro's own access in the cycle: the bank's ``ce_in``, the table's enable,
+and the FIFO's read enable on clk_pix and write enable on clk_bond. These
+gates are exact by construction, so no assertion is written for them. The
+FIFO's read enable stays release 1.1's, and narrowing it to the fetch and
+hold cycles is left for a later release.
+
+The register groups with one load enable and many bits get a gate each. The
+transpose window slots load a line or a partner line on a bank read
+(``land_line[s]``, ``land_partner[s]``), one gate per slot and half, six in
+all. The pixel side's register request fields and the walker's access
+registers have a gate each. The walker queue and the FIFO head stay ungated,
+because their enables end setup-critical cones, and the bank write staging
+stays ungated, because it loads in every cycle.
+
+The gate-enable paths form a class of their own in the path report, setup at
+SS and hold at FF. A macro gate's clock pin is reached earlier than the macro
+pin by the gate's own delay, so its enable is timed against that earlier
+arrival.
+
+Gated branches in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each register gate's subtree against the ungated
+flops, so the flops behind a gate are held to the same 280 to 350 ps window.
+A macro's gate sits beside its macro at the end of the macro's own clock
+branch. The branch is hung on the tree at the tap that brings the macro pin,
+behind the gate, nearest its target (the flops' mean less 25 ps), as in
+release 1.0, and the trim after routing slows the branch cells while that
+brings the pin nearer. The gate drives the macro's 25 fF clock pin directly,
+so it is the kit's strongest gate, in SLVT (about 25 ps at SS).
+
+Test modes
+~~~~~~~~~~
+
+In shift, every gate is open through its test enable. In capture the
+functional enables decide, so a flop behind a closed gate takes no pulse. The
+gates' test-enable pins join the scan enable tree, and the capture bound on
+``test_se`` (7,823.5 ps from the port) takes them with the scan flops' SE
+pins, so no gate can still be open at the first capture pulse. The two clock
+controllers stay alone on the port's net.

@@ -222,3 +222,26 @@ top = "readout_slice_tb"
 files = ["build/lp/source/model/readout_model.sv", "build/lp/source/tb/readout_slice_tb.sv"]
 plusargs = ["+test=row_1535"]
 
+
+# One RTL gate's test enable tied low: the scan shift, which holds every gate's
+# functional enable at 0, must break that gate's chains.
+[[fault]]
+name = "gate_test_enable_low"
+build = "python3 tests/cases/gate_se_low.py build/lp/flow/final/readout_slice.v build/lp/gate_se_low.v"
+needs = ["build/lp/flow/final/readout_slice.v", "build/lp/flow/final/scan_chains.tsv"]
+command = "make GRADE=lp scan-shift-sim NETLIST=build/lp/gate_se_low.v CHAIN_LIST=build/lp/flow/final/scan_chains.tsv"
+says = "SCAN SHIFT FAIL"
+
+# The gated register groups compared every cycle with copies loaded as in release 1.1,
+# since the locked bench sees a missed load only where it reaches the output.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/lp/source/model/readout_model.sv", "build/lp/source/tb/readout_slice_tb.sv", "tests/register_gates_check.sv"]
+plusargs = ["+test=workload", "+test=random_ready", "+test=dense_defects", "+test=rows", "+test=resets", "+test=test_modes"]
+
+# A window slot's line gate opened by the next slot's load
+[[fault]]
+name = "slot_gate_wrong_enable"
+patch = "tests/cases/slot_gate_wrong_enable.patch"
+command = "make lp-gate-check"
+says = "slot 0 column 0: line word differs from release 1.1"

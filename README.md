@@ -161,6 +161,36 @@ eco04's, and the grade's are in grade04's.
   - Release 1.2: both grades share the cell name, pins and ID, so a top tells
     them apart only by the views it reads (integration notes, Release 1.2).
 
+## Release 1.3 (not a release yet)
+
+Release 1.3 is release 1.1's function at 1,062.5 MHz with clock gating of the
+macros and of the largest register groups, laid out anew as a drop-in for
+release 1.0 (specification, Release 1.3). It is not signed off: run lp04 on
+commit 4f6d01d with the working tree of this commit's parents (the layout of
+`make GRADE=lp final`, sign-off without `make signoff`) gave SIGNOFF FAIL with
+four open items, listed in signoff/pending: the crossing of `test_se` into the
+gates' SE pins has no bound in shift and capture, one gate-level run of the
+bench gave no verdict within 20 minutes, and the views and record rows are not
+committed. `make signoff` now builds and checks release 1.3 after the other
+three, but has not yet been run whole.
+
+| figure | release 1.1 (eco04, lp01) | release 1.3 (lp04) |
+|---|---|---|
+| power, workload, TT, sign-off | 98.4 mW | 58.8 mW (goal 78.7) |
+| power, own figure without idle macro edges | 66.4 mW | not yet split |
+| cells' dynamic power (clock network, flops, logic) | 20.0 mW | not yet split (limit 18.04) |
+| setup, SS, every mode | +63.2 ps | +76.6 ps |
+| hold, FF | +5.4 ps | +12.9 ps |
+| clk_pix flops, macros | 307.4 to 332.2 ps, about 296 ps | 305.9 to 330.8 ps, 287.3 to 297.2 ps |
+| cell area | 6,198 µm² | 6,503 µm² (1,484 hold-pass buffers) |
+| wire length | 517,196 µm | 510,020 µm |
+
+Most of the fall of sign-off's figure is idle-edge energy that the kit's SRAM
+views charge on every clock edge (32.0 mW of release 1.1's 98.4 mW, run
+lp01); a real SRAM spends far less on an idle edge, so silicon keeps only
+the cells' part and the macro clock branches. The IR drop of release 1.3 on
+release 1.0's grid is 2.08% in lp04, within the block's 2.5% share.
+
 ## Release 1.2
 
 Release 1.2 is the 1,200 MHz grade of release 1.1, commit 7d90f13 and its run
