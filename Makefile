@@ -276,11 +276,30 @@ path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	rm -f $(FINAL_DIR)/path_classes.tsv
 	for mode in $(CLOCK_MODES); do \
 	  CLASS_MODE=$$mode CLASS_SDC=$(SDC_DIR)/$$mode.sdc CLASS_DB=$(RESULTS)/6_final.odb CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-	    CLASS_SETTINGS=$(FLOW_DIR)/settings.txt CLASS_OUT=$(FINAL_DIR)/path_classes.tsv \
+	    CLASS_SETTINGS=$(FLOW_DIR)/settings.txt CLASS_OUT=$(FINAL_DIR)/path_classes.tsv $(class_gates) \
 	    $(PNR_RUN) scripts/path_classes.tcl > $(FINAL_DIR)/path_classes_$$mode.log 2>&1 \
 	    || { grep -E '^ERROR' $(FINAL_DIR)/path_classes_$$mode.log; tail -5 $(FINAL_DIR)/path_classes_$$mode.log; exit 1; }; \
 	done
 	column -t -s "$$(printf '\t')" $(FINAL_DIR)/path_classes.tsv
+
+# With clock gates, the classes of their enables and the bound on their test
+# enables: the capture bound of the scan enable pins, 7.82 ns from the scan_clk
+# edge (interface, Test protocol). The self-test reads capture with a copy of
+# the constraints that lacks the gates' bound, and must fail.
+SE_BOUND_PS := 7823.5
+class_gates = $(if $(CLOCK_GATES),CLOCK_GATES=1 CLASS_SE_BOUND=$(SE_BOUND_PS))
+
+.PHONY: path-classes-self-test
+path-classes-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	rm -rf build/path_classes && mkdir -p build/path_classes
+	python3 tests/cases/gate_bound_dropped.py $(SDC_DIR) build/path_classes/sdc
+	if CLASS_MODE=capture CLASS_SDC=build/path_classes/sdc/capture.sdc CLASS_DB=$(RESULTS)/6_final.odb \
+	  CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef CLASS_SETTINGS=$(FLOW_DIR)/settings.txt \
+	  CLASS_OUT=build/path_classes/path_classes.tsv $(class_gates) \
+	  $(PNR_RUN) scripts/path_classes.tcl > build/path_classes/capture.log 2>&1; then \
+	  echo "path classes passed gate test enables without their bound"; exit 1; \
+	fi
+	grep -E '^ERROR: capture, .*over the bound' build/path_classes/capture.log | head -3
 
 # The flops that the ECO added, alone
 .PHONY: clock-report-added
@@ -572,7 +591,7 @@ signoff:
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in clock-report-self-test check-layout check-layout-self-test check-floorplan \
 	  check-floorplan-self-test path-classes controller-sim controller-netlist-sim controller-netlist-self-test \
-	  scan-shift-sim reset-x-sim picture check-straps check-straps-self-test lp-gate-check; do \
+	  scan-shift-sim reset-x-sim picture check-straps check-straps-self-test lp-gate-check path-classes-self-test; do \
 	  $(MAKE) GRADE=lp $$check NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) GRADE=lp power-parts POWER_RUN=build/signoff/$(DESIGN)_lp CELLS_DYNAMIC_MAX=$(LP_CELLS_DYNAMIC_MAX) \

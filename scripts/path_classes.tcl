@@ -93,6 +93,29 @@ if {$mode eq "func"} {
     "capture selects" [list -from [get_ports {test_occ_pix test_occ_bond}]]
 }
 
+# CLOCK GATES
+# With CLOCK_GATES set (release 1.3), the RTL's clock gates, without the two
+# clock controllers' own, form a class by their functional enable in every
+# mode and one by their test enable in the test modes.
+set gates {}
+if {[info exists ::env(CLOCK_GATES)]} {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {![string match u_clock_controller_* [get_full_name $cell]]} {
+      lappend gates $cell
+    }
+  }
+  if {![llength $gates]} {
+    puts "ERROR: CLOCK_GATES is set and the netlist has no clock gate outside the controllers"
+    exit 2
+  }
+  set gate_enable_pins [get_pins -of_objects $gates -filter "name == ENA"]
+  set gate_test_pins [get_pins -of_objects $gates -filter "name == SE"]
+  lappend classes "clock gate enables" [list -to $gate_enable_pins]
+  if {$mode ne "func"} {
+    lappend classes "clock gate test enables" [list -from [get_ports test_se] -to $gate_test_pins]
+  }
+}
+
 # PATHS
 # Depth counts the cells after the launch point. The largest step is the pin
 # at which the path gains the most delay, which is what limits it.
@@ -162,6 +185,46 @@ if {$mode ne "func"} {
   set latest [expr {$latest - 4000.0}]
   puts $out [join [list $mode "scan enable tree" insertion "ss ff" [llength $scan_enable_pins] \
     [format "%.1f to %.1f" $earliest $latest] [format "slew %.1f" $slew]] "\t"]
+}
+# GATE TEST ENABLE BOUND
+# Each gate's test enable must be timed from test_se with positive slack in
+# both test modes, and in capture under the bound that the constraints give
+# the scan enable pins (CLASS_SE_BOUND, in ps from the scan_clk edge): the
+# required time of its worst path, with the clock latency ignored, is at most
+# the bound. In shift the path is timed against scan_clk, the clock that
+# pulses there.
+if {[llength $gates] && $mode ne "func"} {
+  if {![info exists ::env(CLASS_SE_BOUND)]} {
+    puts "ERROR: CLASS_SE_BOUND is not set"
+    exit 2
+  }
+  set bound $::env(CLASS_SE_BOUND)
+  set bounded 0
+  foreach pin $gate_test_pins {
+    set name [get_full_name $pin]
+    set ends [find_timing_paths -from [get_ports test_se] -to $pin -path_delay max -corner ss]
+    if {![llength $ends]} {
+      puts "ERROR: $mode, $name: no setup path from test_se"
+      set failed 1
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set arrival [get_property [lindex [get_property $end points] end] arrival]
+    set required [expr {$arrival + $slack}]
+    if {$slack < 0} {
+      puts "ERROR: $mode, $name: slack [format %.1f $slack] ps from test_se"
+      set failed 1
+    } elseif {$mode eq "capture" && $required > $bound} {
+      puts "ERROR: capture, $name: required [format %.1f $required] ps, over the bound of $bound ps"
+      set failed 1
+    } else {
+      incr bounded
+    }
+  }
+  puts $out [join [list $mode "clock gate test enable bound" setup ss [llength $gate_test_pins] \
+    "$bounded of [llength $gate_test_pins] timed from test_se[expr {$mode eq "capture" ? " within $bound ps" : ""}]"] "\t"]
+  puts "$mode: $bounded of [llength $gate_test_pins] gate test enables timed from test_se"
 }
 close $out
 exit $failed
