@@ -1,6 +1,13 @@
 include = "signoff/readout_slice_lp.limits.toml"
 design = "lp/design.json"
 
+# Every tool's time-out, doubled. On the routed netlist, with the clock gates
+# and the tree in it, the simulator takes 10 to 14 times as long as on the
+# synthesized one; the bench's corrected_count run, about 100 s on the
+# synthesized netlist, needs more than the 20 minutes that a single run is
+# given (run lp04).
+patience = 2
+
 # The trial sets final to release 1.1's layout.
 [vars]
 final = "build/lp/flow/final"
