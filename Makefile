@@ -352,8 +352,11 @@ PYTHON_EXE ?= python3
 
 .PHONY: picture
 picture: $(FINAL_DIR)/$(DESIGN).gds
+ifeq ($(GRADE),lp)
+	GATES_DB=$(RESULTS)/6_final.odb GATES_OUT=$(FINAL_DIR)/clock_gates.tsv $(PNR_RUN) scripts/gate_cells.tcl
+endif
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).png \
-	  $(if $(filter eco,$(LAYOUT)),$(ECO_LAYOUT_DIR)/added_cells.tsv)
+	  $(if $(filter eco,$(LAYOUT)),$(ECO_LAYOUT_DIR)/added_cells.tsv)$(if $(filter lp,$(GRADE)),$(FINAL_DIR)/clock_gates.tsv)
 
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics as the flow wrote them, with their sums, and the
