@@ -781,7 +781,8 @@ release 1.3's layout of run lp04 where it names one.
      - Sign-off's figure and the project's own figure without idle macro
        edges are reported side by side for releases 1.1 and 1.3, with the
        cells' dynamic power apart and its own target of a 10% fall.
-     - ``make power-parts`` on runs lp01 and lp04
+     - ``make power-parts`` on runs lp01 and lp04: cells' dynamic power
+       20.0 and 12.4 mW, the project's figure 66.4 and 58.8 mW
    * - P2
      - The FIFO's read gate saves little while its enable stays high on most
        of a row's cycles.
@@ -797,8 +798,13 @@ release 1.3's layout of run lp04 where it names one.
      - The scan enable tree takes every gate's SE pin, and the capture bound
        from ``test_se`` takes them with the scan flops'. The two controllers
        stay alone on the port's net.
-     - sign-off exceptions and slack in capture; the netlist controller
-       simulation
+     - ``make path-classes``, which checks that each of the 26 test enables
+       is timed from ``test_se`` in both test modes and within the bound in
+       capture (slack +2,722.9 ps, run lp04), and its self-test; the netlist
+       controller simulation. Sign-off's constrained check counts the
+       test enables' clk_pix and clk_bond copies as unbounded crossings,
+       which it does not for the scan flops' SE pins: two tool rows in
+       signoff/pending
    * - P4
      - No netlist of release 1.3 can be proved equal to release 1.1's RTL.
      - serious
@@ -864,4 +870,5 @@ release 1.3's layout of run lp04 where it names one.
      - minor
      - It is timed in shift against scan_clk and bounded in capture, as the
        scan flops' SE pins are.
-     - sign-off slack and exceptions of readout_slice_lp
+     - the gate test enable rows of ``make path-classes`` (shift +4,820.6 ps,
+       capture +2,722.9 ps at SS, hold +33.6 ps at FF, run lp04)

@@ -1097,3 +1097,61 @@ gates' test-enable pins join the scan enable tree, and the capture bound on
 ``test_se`` (7,823.5 ps from the port) takes them with the scan flops' SE
 pins, so no gate can still be open at the first capture pulse. The two clock
 controllers stay alone on the port's net.
+
+The test enables are timed from ``test_se`` in both test modes: against
+scan_clk in shift, and within the bound in capture. Sign-off's check that
+every crossing has a bound counts their clk_pix and clk_bond copies, which the
+exclusive clock groups of the test modes remove, as unbounded, though it does
+not count the same copies of the scan flops' SE pins. ``make path-classes``
+checks each of the 26 test enables in both modes instead (README, Release
+1.3).
+
+Gate-enable class
+~~~~~~~~~~~~~~~~~
+
+The paths into the gates' functional enables (``ENA``) form a class of the
+path report in every mode, setup at SS and hold at FF, and the paths from
+``test_se`` into their test enables a class in the test modes. A macro gate's
+clock pin is reached by the macro's branch ahead of the macro pin, so its
+enable has a shorter cycle than the macro's inputs; the plan budgeted it at
+about +60 ps. On run lp04's layout the class has +169.2 ps of setup slack
+(``u_crossing_fifo.fetch_gray[0]`` into FIFO slice 3's read gate, ten cells)
+and +95.5 ps of hold at FF, in every mode.
+
+Power grid and IR share
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.0's grid, so that its supply straps are release
+1.0's and the top's bump map stands; ``make check-straps`` holds every M8 and
+M9 strap's net and center line to release 1.0's. The block's share of the 3%
+limit is 2.5% per rail, as for the grade, and sign-off's IR drop on the
+workload's power is 2.08% in run lp04 (release 1.1 on the same grid: 2.93%),
+because the block draws 40% less. No other grid was tried.
+
+Results
+~~~~~~~
+
+Run lp04 against release 1.1 (run eco04, split in run lp01), both on the
+locked workload at TT; the split is ``make power-parts`` on sign-off's
+instance table. Every macro figure rests on the kit's typical-only SRAM views
+and is an estimate.
+
+=========================================== ============== ==============
+figure                                      release 1.1    release 1.3
+=========================================== ============== ==============
+sign-off's ``power_mw`` (goal at most 78.7) 98.4 mW        58.8 mW
+project's figure, idle macro edges at 0     66.4 mW        58.8 mW
+macros in all                               78.3 mW        46.3 mW
+of which on clock pins                      45.4 mW        13.3 mW
+clock network                               5.4 mW         3.4 mW
+flops                                       11.3 mW        5.6 mW
+logic                                       3.3 mW         3.4 mW
+cells' dynamic power (limit 18.04 mW)       20.0 mW        12.4 mW
+leakage, cells and macros                   1.8 mW         1.8 mW
+=========================================== ============== ==============
+
+The macro gates take out the idle edges (32.0 mW), so both figures agree for
+release 1.3. The register gates halve the flops' power and the clock
+network's: the transpose window slots load on about 2.5% of the cycles and
+the walker's and pixel side's gated registers on under 0.3%. The FIFO slices
+still take 15.0 mW, most of it on clock edges in cycles that read or write.

@@ -257,3 +257,47 @@ its own in this folder.
      - 40,731 placed
      - 6,245
 
+   * - lp01
+     - a6f663f
+     - release 1.3's trial: sign-off's power check on release 1.1's rebuilt
+       layout, split by part (98.38 mW)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 40,402 placed
+     - 6,198
+   * - lp02
+     - a6f663f
+     - sign-off's drc on releases 1.1 and 1.2, markers counted by rule and
+       layer
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (stock-rule markers counted)
+     - not counted
+     - not counted
+   * - lp03
+     - working tree of 57fb249
+     - release 1.3's first layout to GDS, read by the clock report; macro
+       pins late behind ICGx2 gates
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - not kept
+   * - lp04
+     - 4f6d01d's tree, rebuilt from 06573b3
+     - release 1.3 to GDS and its whole sign-off: 28 passed, failed
+       constrained, gatesim, rebuilt and record (pending)
+     - +76.6 (SS, all modes)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 44,045 placed
+     - 6,503
