@@ -829,8 +829,8 @@ release 1.3's layout of run lp04 where it names one.
        ungated flops. A macro's gate, the kit's strongest in SLVT, sits at the
        end of the macro's own branch, which is built and trimmed for the macro
        pin behind the gate. The clock report lists each gate's sinks.
-     - clock report of release 1.3: gated flops 307.4 to 328.8 ps, macros
-       287.3 to 297.2 ps, every target met
+     - clock report of release 1.3 (run lp04): gated flops 308.0 to 327.9 ps,
+       macros 287.2 to 297.2 ps, every target met
    * - P7
      - The controllers' wrapper has no test enable, so groups behind it would
        shift wrong data.
@@ -872,3 +872,72 @@ release 1.3's layout of run lp04 where it names one.
        scan flops' SE pins are.
      - the gate test enable rows of ``make path-classes`` (shift +4,820.6 ps,
        capture +2,722.9 ps at SS, hold +33.6 ps at FF, run lp04)
+
+Fresh review of the release 1.3 specification
+---------------------------------------------
+
+The specification's plan departs from the shared plan (fewer register groups
+gated, the FIFO's read enable not narrowed), so one reviewer who had not
+worked on release 1.3 read its section Release 1.3 against that plan, the RTL
+patch and run lp04's record. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A fault at the gates that only the routed netlist shows could pass:
+       the gate-level corrected_count run had no verdict, and the
+       equivalence check holds ``test_se`` at 0 and takes each gate as an
+       enable.
+     - serious
+     - The gate-level runs are given twice the time-out, and their verdicts
+       are recorded.
+     - sign-off gatesim of the release 1.3 run in ``make signoff``
+   * - F2
+     - About 1,170 flops in groups with one load enable stay ungated with no
+       reason given, and the plan names the walker's records and the APB
+       registers.
+     - minor
+     - The specification lists each ungated group with its reason and bounds
+       their power at about 1.5 mW, an estimate.
+     - specification, Release 1.3, Gating plan
+   * - F3
+     - A later gate on the injection and control registers, which have a
+       synchronous reset, would keep them from resetting while closed.
+     - minor
+     - They stay ungated; the reason is written. None of the gated groups has
+       a reset, which the reviewer read in the RTL.
+     - ``make lp-gate-check`` for the gated groups
+   * - F4
+     - The patch's comment on the slots says they have no scan chains, while
+       every slot flop is scanned; and a gate's functional enable stuck at 1
+       is masked by the registers' own load enable, so 26 faults cannot be
+       tested.
+     - minor
+     - The untestable faults are written in the specification. The comment
+       is left in the patch that the signed layout was built from and is to
+       be corrected with the next change to it.
+     - open (comment)
+   * - F5
+     - FIFO slice 2's write clock pin arrives at 176.4 ps, after every
+       clk_bond flop (151.0 to 165.4 ps), so hold into its write pins has
+       less margin than on the clk_pix macros.
+     - minor
+     - Not changed. Hold at FF is met by sign-off (+12.9 ps at the worst
+       endpoint of the block).
+     - sign-off slack at FF; the clock report lists each macro's gate
+   * - F6
+     - The power text overstated the silicon gain: "the block draws 40%
+       less", "halve the clock network", and leakage counted twice in the
+       results table.
+     - minor
+     - The fall is given by figure (sign-off's 40%, the project's 11%, flops
+       50%, clock network 37%), leakage is marked as part of the rows above,
+       and the workload's idle time between rows is named.
+     - specification, Release 1.3, Results

@@ -1063,13 +1063,35 @@ gates are exact by construction, so no assertion is written for them. The
 FIFO's read enable stays release 1.1's, and narrowing it to the fetch and
 hold cycles is left for a later release.
 
-The register groups with one load enable and many bits get a gate each. The
-transpose window slots load a line or a partner line on a bank read
-(``land_line[s]``, ``land_partner[s]``), one gate per slot and half, six in
-all. The pixel side's register request fields and the walker's access
-registers have a gate each. The walker queue and the FIFO head stay ungated,
-because their enables end setup-critical cones, and the bank write staging
-stays ungated, because it loads in every cycle.
+Four register groups get gates. The transpose window slots load a line or a
+partner line on a bank read (``land_line[s]``, ``land_partner[s]``), one gate
+per slot and half, six in all, over 4,824 flops. The pixel side's register
+request fields (41 flops) and the walker's access registers (52) have a gate
+each. The walker queue and the FIFO head stay ungated, because their enables
+end setup-critical cones, and the bank write staging stays ungated, because
+it loads in every cycle.
+
+Other groups that load under one enable stay ungated in release 1.3, about
+1,170 flops in all:
+
+=================================== ======= ==========================================
+group                               flops   why it stays ungated
+=================================== ======= ==========================================
+walker's output beats               464     loads with every beat, on about half of a
+                                            row's cycles
+banks' input beats                  462     the same
+pixel side's table write group      45      its enable ends release 1.1's worst
+                                            synthesis path
+injection and control registers     41      synchronous reset, which a gate's enable
+                                            would have to take
+table word, response, last key      87      small groups, not measured
+APB registers                       <107    pclk at 100 MHz, where they cost little
+=================================== ======= ==========================================
+
+At release 1.1's 1.26 µW a flop (11.3 mW over 8,980 flops), these groups take
+at most about 1.5 mW, an estimate that no run has measured. The registers
+behind a gate keep their load enable, so a gate's functional enable stuck at 1
+changes no value and such a fault cannot be tested; there are 26 of them.
 
 The gate-enable paths form a class of their own in the path report, setup at
 SS and hold at FF. A macro gate's clock pin is reached earlier than the macro
@@ -1126,7 +1148,7 @@ Release 1.3 keeps release 1.0's grid, so that its supply straps are release
 M9 strap's net and center line to release 1.0's. The block's share of the 3%
 limit is 2.5% per rail, as for the grade, and sign-off's IR drop on the
 workload's power is 2.08% in run lp04 (release 1.1 on the same grid: 2.93%),
-because the block draws 40% less. No other grid was tried.
+because the block draws 40% less by the kit's views. No other grid was tried.
 
 Results
 ~~~~~~~
@@ -1147,11 +1169,14 @@ clock network                               5.4 mW         3.4 mW
 flops                                       11.3 mW        5.6 mW
 logic                                       3.3 mW         3.4 mW
 cells' dynamic power (limit 18.04 mW)       20.0 mW        12.4 mW
-leakage, cells and macros                   1.8 mW         1.8 mW
+of which leakage, cells and macros          1.8 mW         1.8 mW
 =========================================== ============== ==============
 
 The macro gates take out the idle edges (32.0 mW), so both figures agree for
-release 1.3. The register gates halve the flops' power and the clock
-network's: the transpose window slots load on about 2.5% of the cycles and
-the walker's and pixel side's gated registers on under 0.3%. The FIFO slices
-still take 15.0 mW, most of it on clock edges in cycles that read or write.
+release 1.3. Sign-off's figure falls by 40%, and the project's by 11%
+(7.6 mW), all of it in the cells: the flops' power falls by 50% and the clock
+network's by 37%, since the transpose window slots load on about 2.5% of the
+cycles and the walker's and pixel side's gated registers on under 0.3%. The
+FIFO slices still take 15.0 mW, most of it on clock edges in cycles that read
+or write. The duties are the locked workload's, which holds idle time between
+rows; with rows back to back the gates are open more often and save less.

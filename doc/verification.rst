@@ -1115,3 +1115,61 @@ gatesim                        the twelve runs at 833.3 ps on the grade's synthe
                                half periods judged against 416.7 ps, and its self-test
 ``controller-sim``             both controllers' RTL at 833.3 ps with the broken controllers
 ============================== =====================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's model and bench, locked, and its own RTL: the
+copy of release 1.1's patched RTL with ``lp/rtl.patch`` in build/lp/source,
+which ``lp/design.json`` names, with clk_pix at 941.2 ps. Sign-off runs the
+bench, the gate-level runs, coverage and mutants on it, and the project's
+simulations take it from ``make GRADE=lp``. Release 1.3 is judged against
+release 1.1 by the locked bench and by the checks below; no equivalence of its
+netlist with release 1.1's RTL is claimed, since the gates change the
+registers' clocks.
+
+Register gates
+~~~~~~~~~~~~~~
+
+``tests/register_gates_check.sv`` binds into each gated register group a copy
+of that group loaded as release 1.1 loads it, on the ungated clock, and
+compares the two in every cycle after reset: the six transpose window slot
+groups (line and partner words), the walker's access registers and the pixel
+side's request fields. A gate that stays closed in a cycle where release
+1.1's register would take a new value leaves the group differing from its
+copy, and the checker stops the run. ``make lp-gate-check`` runs it over six
+runs of the bench (workload, random_ready, dense_defects, rows, resets,
+test_modes), and release 1.3's configuration runs the same as an extra bench.
+A copy of the RTL in which slot 0's line gate takes the next slot's load
+(``tests/cases/slot_gate_wrong_enable.patch``) fails it, as a listed fault.
+
+The macro gates are enabled by the macro's own access (bank ``ce``, table
+enable, FIFO read and write enables), so the macro sees an edge in every cycle
+in which it acts, and no checker is written for them; the bench's reads and
+writes through every macro cover them.
+
+Netlist
+~~~~~~~
+
+=============================== ======================================================================
+check                           on release 1.3's routed netlist
+=============================== ======================================================================
+equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0:
+                                EQUIVALENT, the checker replaying the certificate (run lp04)
+gatesim                         the twelve runs on the synthesized and the routed netlist, from three
+                                random starts and all ones; every time-out doubled, since the
+                                routed netlist runs corrected_count for about 20 minutes
+``scan-shift-sim``              every chain, with each RTL gate's functional enable held at 0, so
+                                that only its test enable opens it; a copy of the netlist with one
+                                gate's test enable tied low fails it (fault gate_test_enable_low)
+``controller-netlist-sim``      the capture pulses counted at each gate's clock pin and at the flops
+                                behind it: each gated flop takes at most the two pulses of its
+                                domain's capture and none outside it
+``reset-x-sim``                 the three resets from an unknown state, netlist and RTL
+``path-classes``                the gates' enables in every mode and their test enables in both
+                                test modes, each test enable timed from ``test_se`` and, in capture,
+                                within the 7,823.5 ps bound; its self-test drops the bound
+=============================== ======================================================================
+
+The shift simulation forces each gate's functional enable inside the kit's
+cell model (its ``delayed_ENA``), so it rests on that model's internal name.

@@ -5,9 +5,10 @@ lp04: release 1.3's layout, first sign-off
 
   signoff run signoff/readout_slice_lp.toml -j 8 --out build/signoff/lp04
 
-The layout was built again from commit 06573b3 in an empty build folder,
-with the same result: its clock report, timing models and abstract equal the
-first build's, and views/1.3 holds them. The checks below that name no other
+The layout was built again from commit 06573b3 in an empty build folder.
+The first build's reports were not kept; the second's clock report gives the
+same flop and macro insertion as the first (305.9 to 330.8 ps and 287.3 to
+297.2 ps in func), and views/1.3 holds the second build's views. The checks below that name no other
 run were made on that second build.
 
 Sign-off
@@ -76,8 +77,15 @@ On the synthesized netlist the corrected_count run takes about 100 s of
 simulator time; on the routed netlist the other runs take 10 to 14 times as
 long as on the synthesized one (table_reload 1.3 s against 17.7 s,
 dense_defects 2.8 s against 32.6 s), so corrected_count needs about 20
-minutes, the time-out of a single run. One run of seed 1 from its command
-line, without the time-out, is recorded below.
+minutes, the time-out of a single run. Seed 1 from its command line
+(the ``.cmd`` file beside its log), without the time-out, passed::
+
+  BENCH PASS
+  - Verilator: $finish at 2ms; walltime 1243.021 s; speed 1.812 us/s
+
+That is 20 minutes 43 seconds, just over the limit, while the machine ran
+a layout and a synthesis beside it. Release 1.3's configuration now doubles
+every time-out (``patience = 2``).
 
 Power by part
 -------------

@@ -154,8 +154,8 @@ eco04's, and the grade's are in grade04's.
   - Release 1.2: two grid trials (M8 straps at 5 µm pitch, M5 and M6 straps
     at 2.7 µm) raised the drop for reasons not found, and were left out
     (run grade02). The grid's M8 and M9 center lines were compared with
-    release 1.0's once, by a script of the run, not by a check in `make
-    signoff`.
+    release 1.0's once, by a script of the run; `make check-straps` now
+    compares them in `make signoff` (release 1.3's review row R1).
   - Release 1.2: the block takes 2.5% of the 3% IR limit and leaves 0.5
     points to the top; no run of ours has analysed the top's part.
   - Release 1.2: both grades share the cell name, pins and ID, so a top tells
@@ -163,33 +163,81 @@ eco04's, and the grade's are in grade04's.
 
 ## Release 1.3 (not a release yet)
 
-Release 1.3 is release 1.1's function at 1,062.5 MHz with clock gating of the
-macros and of the largest register groups, laid out anew as a drop-in for
-release 1.0 (specification, Release 1.3). It is not signed off: run lp04 on
-commit 4f6d01d with the working tree of this commit's parents (the layout of
-`make GRADE=lp final`, sign-off without `make signoff`) gave SIGNOFF FAIL with
-four open items, listed in signoff/pending: the crossing of `test_se` into the
-gates' SE pins has no bound in shift and capture, one gate-level run of the
-bench gave no verdict within 20 minutes, and the views and record rows are not
-committed. `make signoff` now builds and checks release 1.3 after the other
-three, but has not yet been run whole.
+Release 1.3 is release 1.1's function, registers and ID at 1,062.5 MHz with
+clock gates ahead of every macro and of four register groups, laid out anew
+as a drop-in for release 1.0 (specification, Release 1.3; run records lp01
+to lp04). It is not a release: two items of sign-off's constrained check stay
+open as tool rows (below), so its sign-off can end in SIGNOFF OPEN at best,
+and `make signoff` has not yet been run whole with it. The figures are run
+lp04's, on commit 4f6d01d's tree rebuilt from 06573b3.
 
-| figure | release 1.1 (eco04, lp01) | release 1.3 (lp04) |
+| figure | release 1.1 (eco04, split in lp01) | release 1.3 (lp04) |
 |---|---|---|
-| power, workload, TT, sign-off | 98.4 mW | 58.8 mW (goal 78.7) |
-| power, own figure without idle macro edges | 66.4 mW | not yet split |
-| cells' dynamic power (clock network, flops, logic) | 20.0 mW | not yet split (limit 18.04) |
-| setup, SS, every mode | +63.2 ps | +76.6 ps |
-| hold, FF | +5.4 ps | +12.9 ps |
-| clk_pix flops, macros | 307.4 to 332.2 ps, about 296 ps | 305.9 to 330.8 ps, 287.3 to 297.2 ps |
-| cell area | 6,198 µm² | 6,503 µm² (1,484 hold-pass buffers) |
-| wire length | 517,196 µm | 510,020 µm |
+| power, workload, TT, sign-off's figure on the kit's views | 98.4 mW | 58.8 mW (goal at most 78.7) |
+| power, the project's figure, idle macro clock edges at no energy | 66.4 mW | 58.8 mW |
+| macros (estimate, typical-only views) | 78.3 mW | 46.3 mW |
+| cells' dynamic power: clock network, flops, logic | 20.0 mW (5.4, 11.3, 3.3) | 12.4 mW (3.4, 5.6, 3.4), limit 18.04 |
+| leakage, cells and macros | 1.8 mW | 1.8 mW |
+| setup, SS, every mode (sign-off) | +63.2 ps | +76.6 ps |
+| hold, FF (sign-off) | +5.4 ps | +12.9 ps |
+| clk_pix insertion: flops, macros | 307.4 to 332.2 ps, 291.9 to 296.1 ps | 305.9 to 330.8 ps, 287.3 to 297.2 ps |
+| flops behind the register gates | (no gates) | 308.0 to 327.9 ps, 4,917 flops behind 8 gates |
+| clock gate enables, setup SS and hold FF | (no gates) | +169.2 ps, +95.5 ps (flow's parasitics) |
+| clock gate test enables, capture | (no gates) | +2,722.9 ps within the 7.82 ns bound, hold +33.6 ps |
+| IR drop, on release 1.0's grid (the block's share: 2.5%) | 2.93% | 2.08% |
+| cells placed, SLVT share | 40,402, 2.9% | 44,045, 2.2% |
+| cell area, routed utilization | 6,198 µm², 55.4% | 6,503 µm², 55.6% |
+| wire length | 517,196 µm | 510,023 µm |
+| views | views/1.1 | views/1.3 |
 
-Most of the fall of sign-off's figure is idle-edge energy that the kit's SRAM
-views charge on every clock edge (32.0 mW of release 1.1's 98.4 mW, run
-lp01); a real SRAM spends far less on an idle edge, so silicon keeps only
-the cells' part and the macro clock branches. The IR drop of release 1.3 on
-release 1.0's grid is 2.08% in lp04, within the block's 2.5% share.
+Which part of the saving is real: of the 39.6 mW that sign-off's figure
+falls, 32.0 mW is the macros' clock-pin energy in cycles where the macro is
+idle. The kit's SRAM views charge 1.345 pJ on every clock edge, enabled or
+not, and a real SRAM spends far less on an idle edge, so that part rests on
+the kit's views alone. The project's figure leaves those edges out for both
+releases and falls from 66.4 to 58.8 mW; the cells' dynamic power, which
+silicon keeps, falls by 38%, from 20.0 to 12.4 mW (`make power-parts`, which
+fails above 18.04 mW). Every macro figure is an estimate.
+
+- Where it lives: `make GRADE=lp` builds it in build/lp from release 1.1's
+  patched copy with `lp/rtl.patch`, with constraints/lp, flow/lp and its
+  sign-off configuration (signoff/readout_slice_lp.toml, with a frozen table
+  against release 1.0's routed layout). `make signoff` builds and checks it
+  after the other three releases.
+- Gates: a new wrapper, `scan_clock_gate`, around the kit's integrated clock
+  gate with its test enable from `test_se`, in front of each of the 14 macros
+  (enabled by the macro's own access; the FIFO has a read and a write gate)
+  and of the six transpose window slot groups, the walker's access registers
+  and the pixel side's request fields: 26 gates.
+- Checks of the project on its layout: the clock report with a row for each
+  gate, the register gate checkers (`make lp-gate-check`, and an extra bench),
+  the strap check against release 1.0's DEF (`make check-straps`, also on
+  release 1.2) and its self-test, the path classes with the gates' enables and
+  the test enable bound and its self-test, the scan shift with every gate's
+  functional enable held at 0, and the equivalence of the routed netlist with
+  the patched RTL (EQUIVALENT on lp04's netlist).
+- Tool rows: sign-off's constrained check counts `test_se` into the 26 gates'
+  test enables as a scan_clk to clk_pix and clk_bond crossing without a bound,
+  in shift and capture, and leaves out the same paths into the 8,898 scan
+  flops' SE pins. The exclusive clock groups of the test modes remove both
+  kinds of path, and a bound cannot stand against them without timing every
+  path between the clocks. Two rows in signoff/pending, whose reasons start
+  with `tool:`, hold these items open; `make path-classes` stands in for them,
+  checking that each gate's test enable is timed from `test_se` in both test
+  modes and within the 7.82 ns bound in capture, and its self-test fails
+  without the bound.
+- Not done: the FIFO's read enable is not narrowed (specification, Release
+  1.3, Gating plan). CI does not run release 1.3's function checks or its
+  early placement check: its mutants alone would double CI's time. Review
+  row R3 (the grade's two grid trials that raised the drop) stays open, since
+  release 1.3 keeps release 1.0's grid.
+
+![Routed layout of release 1.3](runs/lp04.png)
+
+The routed layout of release 1.3, run lp04, with the 26 RTL clock gates
+marked in red: one at the clock pin corner of each bank, the FIFO's and the
+tables' gates in the west band beside their macros, and the register gates in
+the logic channels.
 
 ## Release 1.2
 
