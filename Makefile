@@ -811,21 +811,31 @@ eco-check-function: eco-source
 	  --out build/signoff/eco_function
 
 # CONTINUOUS INTEGRATION
-# Release 1.0's and release 1.1's function checks run side by side, and so do
-# the early checks of release 1.0 and the grade on their placed layouts.
+# The function checks of releases 1.0, 1.1 and 1.3 run side by side, and so do
+# the early checks of release 1.0, the grade and release 1.3 on their placed
+# layouts.
 .PHONY: ci ci-function ci-early
 ci:
 	$(MAKE) eco-source
-	$(MAKE) -j 2 --output-sync=recurse ci-function SIGNOFF_JOBS=7
+	$(MAKE) lp-source
+	$(MAKE) -j 3 --output-sync=recurse ci-function SIGNOFF_JOBS=5
 	$(MAKE) controller-sim
 	$(MAKE) flow
 	$(MAKE) scan-shift-sim reset-x-sim
 	$(MAKE) GRADE=1200 place
-	$(MAKE) -j 2 --output-sync=recurse ci-early SIGNOFF_JOBS=7
+	$(MAKE) GRADE=lp place
+	$(MAKE) -j 3 --output-sync=recurse ci-early SIGNOFF_JOBS=5
 
-ci-function: check-function eco-check-function
+ci-function: check-function eco-check-function lp-check-function
 
-ci-early: check-early grade-early
+ci-early: check-early grade-early lp-early
+
+.PHONY: lp-check-function lp-early
+lp-check-function:
+	$(MAKE) --no-print-directory GRADE=lp check-function
+
+lp-early:
+	$(MAKE) --no-print-directory GRADE=lp check-early
 
 .PHONY: grade-early
 grade-early:
