@@ -68,10 +68,12 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*+/d' $(
 # their dates. Each sum file is only rewritten when its content changes, so
 # its date marks the last change. Later stages take the earlier stage's sum
 # or netlist among their inputs.
+# The new sum is written to a file of this shell's own, since parallel makes
+# can renew the same sum at once.
 define update_sum
 	@mkdir -p $(SUMS)
-	@{ sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+	@new=$(1).$$$$.new; { sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
 config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' $(sort flow/config.mk $(FLOW_CONFIG))
@@ -87,8 +89,8 @@ SYNTH_SETTINGS = SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_DONT_USE P
 
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@$(ORFS) $(addprefix print-,$(SYNTH_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(ORFS) $(addprefix print-,$(SYNTH_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(SUMS)/synth.sum: $(SYNTH_DIR)/settings.txt FORCE
 	$(call update_sum,$@,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) tools/synth.tcl tools/module_paths.tcl tools/inputs.tcl $<,"$(SYNTH_VERSION)")
@@ -444,8 +446,8 @@ export_settings = eval "$$(sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' $(
 
 $(FLOW_DIR)/settings.txt: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) | grep -E '^[A-Z_]+:' > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # FLOORPLAN AND SCAN CHECK
 # Release 1.0's placed layout, or the ECO's routed one
