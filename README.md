@@ -98,6 +98,9 @@ eco04's, and the grade's are in grade04's.
   func, shift and capture, the flow from synthesis to GDS with scan chains, a
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
+- Release 1.3, the power recovery of release 1.1 with clock gates, is laid
+  out and checked (runs lp01 to lp04, section Release 1.3 below) but not
+  signed off: two items of sign-off's constrained check are open as tool rows.
 - Release 1.2 is run grade04 (commit 7d90f13), below: the 1,200 MHz grade of
   release 1.1, laid out anew in release 1.0's outline.
 - Release 1.1 is run eco04 (commit 1efe945), below: the corrected-pixel count,
@@ -416,8 +419,12 @@ the sources (`make eco-check-function`, which applies the patches of eco/
 first), the controller simulation, the flow through placement with its
 floorplan and scan check and the equivalence of the placed netlist with the
 RTL, the scan shift and reset simulations on the placed netlist, the grade's
-flow through placement (`make GRADE=1200 place`), and `signoff run --early` on
-release 1.0's and the grade's placed layouts, side by side. `.ci/run` calls it.
+and release 1.3's flows through placement (`make GRADE=1200 place`, `make
+GRADE=lp place`), and `signoff run --early` on release 1.0's, the grade's and
+release 1.3's placed layouts, side by side. Release 1.3's function checks
+(`make GRADE=lp check-function`, on the copy patched with lp/rtl.patch) run
+beside the other two. `.ci/run` calls it. Release 1.3's early run ends in two
+open items, the constrained tool rows of signoff/pending.
 
 `make signoff` rebuilds every stage from a clean build to GDS, writes the clock
 report and the hand-off views, and runs the whole sign-off command, which also
@@ -436,7 +443,11 @@ on the ECO's layout, and proves the ECO's netlist equal to the patched RTL
 GDS (`make GRADE=1200 final`), writes its clock report and views, runs the
 sign-off command on the grade's configuration, the same own checks on the
 grade's layout at 833.3 ps and the equivalence of its netlist with the patched
-RTL. It takes about 96 minutes on 8 threads and runs outside CI. `make
+RTL. Then it builds release 1.3 (`make GRADE=lp final`) and runs the same
+on it, with the strap check against release 1.0's DEF and its self-test, the
+register gate checkers, the path classes' self-test and the power split
+(`make power-parts`, which fails if the cells' dynamic power exceeds
+18.04 mW). It runs outside CI. `make
 eco-trial` runs the ECO's join and placement alone and judges them by the
 frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
 layout at the grade's power.
@@ -454,12 +465,13 @@ simulation).
 | model/, tb/ | reference model and the self-checking testbench |
 | eco/ | release 1.1: the patches of the RTL, model and bench, the ECO's design description, its added terms and the join, placement, repair and routing scripts |
 | design_1200.json | release 1.2's design description: the patched copy with clk_pix at 0.833333 ns |
+| lp/ | release 1.3: the RTL patch with the clock gates and its design description |
 | tests/ | the clock controller simulations on the RTL and on a netlist, their broken inputs, and the scan and reset simulations |
-| constraints/ | SDC for the func, shift and capture modes; constraints/1200 holds the grade's set |
-| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks; flow/1200 holds the grade's configuration, grid and route hook |
+| constraints/ | SDC for the func, shift and capture modes; constraints/1200 and constraints/lp hold the grade's and release 1.3's sets |
+| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks; flow/1200 and flow/lp hold the grade's and release 1.3's configurations and hooks |
 | scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture |
-| views/ | the committed hand-off views of release 1.0, of release 1.1 in views/1.1 and of release 1.2 in views/1.2 |
-| signoff/ | sign-off configurations of release 1.0, of the ECO and of the grade, and the specification's locked limits |
+| views/ | the committed hand-off views of release 1.0, and of releases 1.1, 1.2 and 1.3 in views/1.1, views/1.2 and views/1.3 |
+| signoff/ | sign-off configurations of release 1.0, of the ECO, of the grade and of release 1.3, the specification's locked limits and the pending list |
 | tools/ | the tool bindings; tools/README.rst names the tools and versions |
 | doc/ | specification, interface, design review, verification, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
