@@ -110,3 +110,28 @@ PIX_PERIOD_NS ?= 0.941176
 controller-sim:
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CONTROLLER_SIM_DIR) \
 	  tests/run_clock_controller.sh --self-test
+
+# RELEASE 1.3 MODULES
+# The register-gated modules of release 1.3 against release 1.1's RTL, each
+# gate taken as the enable that it stands for (make GRADE=lp). The self-test proves a copy
+# whose slot line gates open on the next slot's load, and must see it differ.
+LP_MODULE_DIR = $(realpath build)/lp/modules
+LP_MODULES = pixel_registers transpose_correct
+
+.PHONY: lp-module-equivalence lp-module-equivalence-self-test
+lp-module-equivalence: lp-source $(SYNTH_DIR)/settings.txt
+	for module in $(LP_MODULES); do \
+	  case $$module in transpose_correct) flags="-G READ_WINDOW=3" ;; *) flags="" ;; esac; \
+	  echo "$$module:"; \
+	  LIB_SETTINGS=$(SYNTH_DIR)/settings.txt tools/module_equivalence.sh $$module $(ECO_SOURCE)/rtl/files.f $(LP_SOURCE)/rtl/files.f \
+	    $(LP_MODULE_DIR)/$$module $$flags || exit 1; \
+	done
+
+lp-module-equivalence-self-test: lp-source $(SYNTH_DIR)/settings.txt
+	rm -rf $(LP_MODULE_DIR)/bad_copy && mkdir -p $(LP_MODULE_DIR)/bad_copy
+	cp -r --parents $(LP_SOURCE)/rtl $(LP_MODULE_DIR)/bad_copy/
+	patch -p1 -s -d $(LP_MODULE_DIR)/bad_copy < tests/cases/slot_gate_wrong_enable.patch
+	sed 's:^$(LP_SOURCE)/:$(LP_MODULE_DIR)/bad_copy/$(LP_SOURCE)/:' $(LP_SOURCE)/rtl/files.f > $(LP_MODULE_DIR)/bad_copy/files.f
+	status=0; LIB_SETTINGS=$(SYNTH_DIR)/settings.txt tools/module_equivalence.sh transpose_correct $(ECO_SOURCE)/rtl/files.f $(LP_MODULE_DIR)/bad_copy/files.f \
+	  $(LP_MODULE_DIR)/bad_transpose_correct -G READ_WINDOW=3 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the wrong slot gate ended with $$status, not 1 (not equivalent)"; exit 1; fi
