@@ -826,6 +826,7 @@ ci:
 	$(MAKE) scan-shift-sim reset-x-sim
 	$(MAKE) GRADE=1200 place
 	$(MAKE) GRADE=lp place
+	$(MAKE) GRADE=lp lp-module-equivalence lp-module-equivalence-self-test
 	$(MAKE) -j 3 --output-sync=recurse ci-early SIGNOFF_JOBS=5
 
 ci-function: check-function eco-check-function lp-check-function

@@ -1143,6 +1143,15 @@ test_modes), and release 1.3's configuration runs the same as an extra bench.
 A copy of the RTL in which slot 0's line gate takes the next slot's load
 (``tests/cases/slot_gate_wrong_enable.patch``) fails it, as a listed fault.
 
+The two register-gated modules that hold no macro, ``pixel_registers`` and
+``transpose_correct`` (at READ_WINDOW 3), are also proved equal to release
+1.1's RTL of each module, each gate taken as the enable it stands for, with
+the new ``test_enable`` input held at 0 (``make GRADE=lp
+lp-module-equivalence``, in CI). Both are equivalent, and the same proof on a
+copy with the wrong slot gate above finds them different (its self-test). The
+walker cannot be proved so, because its table macros' clock pins see the
+gated clock.
+
 The macro gates are enabled by the macro's own access (bank ``ce``, table
 enable, FIFO read and write enables), so the macro sees an edge in every cycle
 in which it acts, and no checker is written for them; the bench's reads and

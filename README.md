@@ -216,7 +216,8 @@ fails above 18.04 mW). Every macro figure is an estimate.
   gate, the register gate checkers (`make lp-gate-check`, and an extra bench),
   the strap check against release 1.0's DEF (`make check-straps`, also on
   release 1.2) and its self-test, the path classes with the gates' enables and
-  the test enable bound and its self-test, the scan shift with every gate's
+  the test enable bound and its self-test, the proofs of the two register-gated
+  modules without macros against release 1.1's RTL, the scan shift with every gate's
   functional enable held at 0, and the equivalence of the routed netlist with
   the patched RTL (EQUIVALENT on lp04's netlist).
 - Tool rows: sign-off's constrained check counts `test_se` into the 26 gates'
@@ -421,7 +422,9 @@ floorplan and scan check and the equivalence of the placed netlist with the
 RTL, the scan shift and reset simulations on the placed netlist, the grade's
 and release 1.3's flows through placement (`make GRADE=1200 place`, `make
 GRADE=lp place`), and `signoff run --early` on release 1.0's, the grade's and
-release 1.3's placed layouts, side by side. Release 1.3's function checks
+release 1.3's placed layouts, side by side, and the proofs of release 1.3's
+register-gated modules against release 1.1's (`make GRADE=lp
+lp-module-equivalence` and its self-test). Release 1.3's function checks
 (`make GRADE=lp check-function`, on the copy patched with lp/rtl.patch) run
 beside the other two. `.ci/run` calls it. Release 1.3's early run ends in two
 open items, the constrained tool rows of signoff/pending.
