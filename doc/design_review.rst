@@ -812,7 +812,9 @@ release 1.3's layout of run lp04 where it names one.
        RTL is judged against release 1.1 by the locked bench, and each
        register gate by a checker that compares its group with release 1.1's
        loads. The bank write staging stays ungated.
-     - sign-off equiv and bench; ``make lp-gate-check``
+     - sign-off equiv and bench; ``make lp-gate-check``; ``make GRADE=lp
+       lp-module-equivalence``, which proves the two register-gated modules
+       without macros equal to release 1.1's
    * - P5
      - A gate whose enable leaves out a synchronous reset keeps its group from
        resetting.
