@@ -465,7 +465,7 @@ endif
 
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_STAGE) $(FLOW_DIR)/settings.txt
-	CHECK_OUTLINE="$(CHECK_OUTLINE)" \
+	$(if $(CLOCK_GATES),CLOCK_GATES=1) CHECK_OUTLINE="$(CHECK_OUTLINE)" \
 	CHECK_DB=$(CHECK_DB_FILE).odb \
 	CHECK_SDC=$(CHECK_DB_FILE).sdc \
 	CHECK_SETTINGS=$(FLOW_DIR)/settings.txt \
@@ -477,7 +477,7 @@ check-floorplan: $(CHECK_STAGE) $(FLOW_DIR)/settings.txt
 .PHONY: check-floorplan-self-test
 check-floorplan-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 	mkdir -p build/check_floorplan
-	if CHECK_SELF_TEST=free_running CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(RESULTS)/3_place.sdc \
+	if $(if $(CLOCK_GATES),CLOCK_GATES=1) CHECK_SELF_TEST=free_running CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(RESULTS)/3_place.sdc \
 	  CHECK_SETTINGS=$(FLOW_DIR)/settings.txt CHECK_SYNTH_FIGURES=$(SYNTH_DIR)/figures.txt \
 	  CHECK_MODULE_PATHS=$(SYNTH_DIR)/module_paths.tsv \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > build/check_floorplan/self_test.log 2>&1; then \

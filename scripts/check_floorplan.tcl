@@ -554,6 +554,14 @@ foreach inst [$block getInsts] {
   }
   lappend scan_flops $inst
   set clock_source [lindex [source_of [[$inst findITerm CLK] getNet]] 0]
+
+  # With CLOCK_GATES (release 1.3), a flop may sit behind one of the RTL's
+  # clock gates, whose own clock must then come from the root.
+  if {[info exists ::env(CLOCK_GATES)] && $clock_source ne "" && ![string match "*dbBTerm*" $clock_source]
+      && [string match "ICG*" [[$clock_source getMaster] getName]]
+      && ![dict exists $clock_roots [plain_name $clock_source]]} {
+    set clock_source [lindex [source_of [[$clock_source findITerm CLK] getNet]] 0]
+  }
   if {$clock_source eq ""} {
     set clock_name "nothing"
   } elseif {[catch {plain_name $clock_source} clock_name]} {
