@@ -234,9 +234,9 @@ plusargs = ["+test=row_1535"]
 # functional enable at 0, must break that gate's chains.
 [[fault]]
 name = "gate_test_enable_low"
-build = "python3 tests/cases/gate_se_low.py build/lp/flow/final/readout_slice.v build/lp/gate_se_low.v"
+build = "python3 tests/cases/gate_se_low.py build/lp/flow/final/readout_slice.v build/lp/gate_se_low.v && mv build/lp/gate_se_low.v build/lp/flow/final/readout_slice.v"
 needs = ["build/lp/flow/final/readout_slice.v", "build/lp/flow/final/scan_chains.tsv"]
-command = "make GRADE=lp scan-shift-sim NETLIST=build/lp/gate_se_low.v CHAIN_LIST=build/lp/flow/final/scan_chains.tsv"
+command = "make GRADE=lp scan-shift-sim NETLIST=build/lp/flow/final/readout_slice.v CHAIN_LIST=build/lp/flow/final/scan_chains.tsv"
 says = "SCAN SHIFT FAIL"
 
 # The gated register groups compared every cycle with copies loaded as in release 1.1,
