@@ -301,3 +301,16 @@ its own in this folder.
      - 0
      - 44,045 placed
      - 6,503
+   * - lp05
+     - 5956d8e
+     - make signoff --record on a clean clone: releases 1.0 to 1.2 rebuilt
+       byte for byte and SIGNOFF PASS; release 1.3 SIGNOFF FAIL on a fault
+       whose command needed its own file, with the constrained tool rows
+       open, and its floorplan check failing on the gated flops
+     - +76.6 (SS, all modes)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 44,045 placed
+     - 6,503
