@@ -314,3 +314,15 @@ its own in this folder.
      - 0
      - 44,045 placed
      - 6,503
+   * - lp06
+     - b0bb2cf
+     - release 1.3's floorplan check and whole sign-off on lp05's build
+       after the fixes: SIGNOFF OPEN, 31 passed, the constrained tool rows
+       open
+     - +76.6 (SS, all modes)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 44,045 placed
+     - 6,503

@@ -99,8 +99,9 @@ eco04's, and the grade's are in grade04's.
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
 - Release 1.3, the power recovery of release 1.1 with clock gates, is laid
-  out and checked (runs lp01 to lp04, section Release 1.3 below) but not
-  signed off: two items of sign-off's constrained check are open as tool rows.
+  out and checked (runs lp01 to lp06, section Release 1.3 below) but not
+  signed off: SIGNOFF OPEN, with two items of sign-off's constrained check
+  open as tool rows.
 - Release 1.2 is run grade04 (commit 7d90f13), below: the 1,200 MHz grade of
   release 1.1, laid out anew in release 1.0's outline.
 - Release 1.1 is run eco04 (commit 1efe945), below: the corrected-pixel count,
@@ -169,10 +170,15 @@ eco04's, and the grade's are in grade04's.
 Release 1.3 is release 1.1's function, registers and ID at 1,062.5 MHz with
 clock gates ahead of every macro and of four register groups, laid out anew
 as a drop-in for release 1.0 (specification, Release 1.3; run records lp01
-to lp04). It is not a release: two items of sign-off's constrained check stay
-open as tool rows (below), so its sign-off can end in SIGNOFF OPEN at best,
-and `make signoff` has not yet been run whole with it. The figures are run
-lp04's, on commit 4f6d01d's tree rebuilt from 06573b3.
+to lp06). It is not a release: two items of sign-off's constrained check stay
+open as tool rows (below), so its sign-off ends in SIGNOFF OPEN and its
+release run cannot pass. Run lp05 was `make signoff --record` on a clean
+clone of 5956d8e: releases 1.0, 1.1 and 1.2 were rebuilt byte for byte and
+passed, and release 1.3 failed on a wrongly written fault and on the
+floorplan check's tracing of gated flops. Both were fixed, and run lp06
+(commit b0bb2cf, on lp05's build) gave SIGNOFF OPEN with 31 checks passed and
+only the two tool rows open; the floorplan check passed. The figures below
+are lp04's layout, which lp05 rebuilt with the same netlist and parasitics.
 
 | figure | release 1.1 (eco04, split in lp01) | release 1.3 (lp04) |
 |---|---|---|
@@ -188,6 +194,7 @@ lp04's, on commit 4f6d01d's tree rebuilt from 06573b3.
 | clock gate enables, setup SS and hold FF | (no gates) | +169.2 ps, +95.5 ps (flow's parasitics) |
 | clock gate test enables, capture | (no gates) | +2,722.9 ps within the 7.82 ns bound, hold +33.6 ps |
 | IR drop, on release 1.0's grid (the block's share: 2.5%) | 2.93% | 2.08% |
+| clock slew, worst (sign-off) | 37.9 ps | 39.2 ps |
 | cells placed, SLVT share | 40,402, 2.9% | 44,045, 2.2% |
 | cell area, routed utilization | 6,198 µm², 55.4% | 6,503 µm², 55.6% |
 | wire length | 517,196 µm | 510,023 µm |
@@ -450,7 +457,8 @@ RTL. Then it builds release 1.3 (`make GRADE=lp final`) and runs the same
 on it, with the strap check against release 1.0's DEF and its self-test, the
 register gate checkers, the path classes' self-test and the power split
 (`make power-parts`, which fails if the cells' dynamic power exceeds
-18.04 mW). It runs outside CI. `make
+18.04 mW). Run lp05 took 2 hours 13 minutes on 8 threads. It runs outside
+CI. `make
 eco-trial` runs the ECO's join and placement alone and judges them by the
 frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
 layout at the grade's power.
