@@ -900,7 +900,7 @@ patch and run lp04's record. Its findings:
      - serious
      - The gate-level runs are given twice the time-out, and their verdicts
        are recorded.
-     - sign-off gatesim of the release 1.3 run in ``make signoff``
+     - sign-off gatesim of release 1.3: 24 of 24 in runs lp05 and lp06
    * - F2
      - About 1,170 flops in groups with one load enable stay ungated with no
        reason given, and the plan names the walker's records and the APB
