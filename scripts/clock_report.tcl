@@ -87,6 +87,35 @@ proc gate_sinks {inst} {
   return $pins
 }
 
+# Fast domain of a clock pin by its tree: the clock controller whose join
+# drives it through buffers and gates, or none
+proc tree_domain {pin} {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    foreach {name domain} {u_clock_controller_pix.u_join pix u_clock_controller_bond.u_join bond} {
+      if {[$inst getName] eq $name} {
+        return $domain
+      }
+    }
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc in_range {value range} {
   lassign $range low high
   return [expr {$value >= $low && $value <= $high}]
@@ -131,9 +160,13 @@ dict for {clock target} $targets {
     continue
   }
 
-  # Flops, without clock gates and macros
+  # Flops, without clock gates and macros. A register whose clock the mode's
+  # case analysis stops short of it is not reached in this mode.
   set flops {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -208,10 +241,10 @@ dict for {clock target} $targets {
   }
   dict set times all $all
 
-  # scan_clk by functional domain: the fast clock that also reaches the pin,
-  # or the pclk domain where neither does. CLOCK_DOMAIN_SKEW holds each
-  # domain's skew, and then the clock controllers' own scan-enable flops,
-  # which scan_clk clocks ahead of every tree, are reported on their own.
+  # scan_clk by functional domain: the fast clock that also reaches the pin
+  # or whose controller drives its tree, or the pclk domain. CLOCK_DOMAIN_SKEW
+  # holds each domain's skew, and then the clock controllers' own scan-enable
+  # flops, which scan_clk clocks ahead of every tree, are reported on their own.
   set kinds {flops macros all}
   if {$clock eq "scan_clk"} {
     set kinds {pix bond pclk all}
@@ -221,6 +254,11 @@ dict for {clock target} $targets {
     foreach pin [concat $flops $macros] {
       set reached [lmap found [get_property $pin clocks] {get_name $found}]
       set domain [expr {"clk_pix" in $reached ? "pix" : ("clk_bond" in $reached ? "bond" : "pclk")}]
+      # Where the mode holds the fast gates closed, only scan_clk reaches the
+      # pin, and the tree tells its domain.
+      if {$domain eq "pclk" && [tree_domain $pin] ne ""} {
+        set domain [tree_domain $pin]
+      }
       if {$domain_skew ne "" && [string match "u_clock_controller_*" [get_full_name [get_cells -of_objects $pin]]]} {
         set domain controllers
       }

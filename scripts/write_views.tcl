@@ -62,6 +62,40 @@ set expected_arcs {
     {^test_occ_pix$} clk_pix {setup_rising}
     {^test_occ_bond$} clk_bond {setup_rising}
   }
+  shift_by_case {
+    {^bond_} scan_clk {setup_rising hold_rising}
+    {^raster_ready$} scan_clk {setup_rising hold_rising}
+    {^raster_(valid|data\[\d+\]|frame_start|line_start|line_end)$} scan_clk {rising_edge}
+    {^apb_(psel|penable|pwrite|pwdata\[\d+\]|paddr\[([2-9]|1[01])\])$} scan_clk {setup_rising hold_rising}
+    {^apb_(prdata\[\d+\]|pready|pslverr|irq)$} scan_clk {rising_edge}
+    {^test_si\[\d+\]$} scan_clk {setup_rising hold_rising}
+    {^test_so\[\d+\]$} scan_clk {rising_edge}
+    {^test_se$} scan_clk {setup_rising hold_rising}
+    {^rst_(pix|bond|apb)_n$} scan_clk {setup_rising}
+    {^test_occ_pix$} clk_pix {setup_rising}
+    {^test_occ_bond$} clk_bond {setup_rising}
+  }
+  capture_by_case {
+    {^bond_} clk_bond {setup_rising hold_rising}
+    {^raster_ready$} clk_pix {setup_rising hold_rising}
+    {^raster_(valid|data\[\d+\]|frame_start|line_start|line_end)$} clk_pix {rising_edge}
+    {^apb_(psel|penable|pwrite|pwdata\[\d+\]|paddr\[([2-9]|1[01])\])$} scan_clk {setup_rising hold_rising}
+    {^apb_(prdata\[\d+\]|pready|pslverr|irq)$} scan_clk {rising_edge}
+    {^test_si\[([0-9]|1[0-3])\]$} clk_pix {setup_rising}
+    {^test_si\[14\]$} clk_bond {setup_rising}
+    {^test_si\[15\]$} scan_clk {setup_rising hold_rising}
+    {^test_so\[([0-9]|1[0-3])\]$} clk_pix {rising_edge}
+    {^test_so\[14\]$} clk_bond {rising_edge}
+    {^test_so\[15\]$} scan_clk {rising_edge}
+    {^test_se$} scan_clk {setup_rising hold_rising}
+    {^test_se$} clk_pix {setup_rising}
+    {^test_se$} clk_bond {setup_rising}
+    {^rst_(pix|bond)_n$} clk_pix {setup_rising}
+    {^rst_(pix|bond)_n$} clk_bond {setup_rising}
+    {^rst_apb_n$} scan_clk {setup_rising}
+    {^test_occ_pix$} clk_pix {setup_rising}
+    {^test_occ_bond$} clk_bond {setup_rising}
+  }
 }
 
 # The interface ignores the two byte address bits. In func the tester is
@@ -70,6 +104,8 @@ set expected_arcs {
 set static_ports {
   func {^(apb_paddr\[[01]\]|scan_clk|test_.*)$}
   test {^(apb_paddr\[[01]\]|pclk|test_mode)$}
+  shift_by_case {^(apb_paddr\[[01]\]|pclk|test_mode)$}
+  capture_by_case {^(apb_paddr\[[01]\]|pclk|test_mode)$}
 }
 
 proc liberty_pins {file} {
@@ -109,6 +145,13 @@ proc check_arcs {file mode clock_ports {ports {}}} {
       puts "ERROR: no arcs are listed for mode $mode"
       exit 2
     }
+  }
+  # VIEW_TEST_MODES_BY_CASE: the constraints hold each clock controller's
+  # closed gate by case analysis, so in shift scan_clk alone clocks the
+  # domains, and in capture it reaches only the pclk domain. The fast domains'
+  # chain ends and resets then face their own clocks in capture.
+  if {$group eq "test" && [info exists ::env(VIEW_TEST_MODES_BY_CASE)]} {
+    set group ${mode}_by_case
   }
   set pins [liberty_pins $file]
   set failures 0
