@@ -287,9 +287,10 @@ path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 # With clock gates, the classes of their enables and the bound on their test
 # enables: the capture bound of the scan enable pins, 7.82 ns from the scan_clk
 # edge (interface, Test protocol). The self-test reads capture with a copy of
-# the constraints that lacks the gates' bound, and must fail.
+# the constraints that lacks the gates' bound, and must fail, since the test
+# enables are then timed at the edge relation of scan_clk and the fast clocks.
 SE_BOUND_PS := 7823.5
-class_gates = $(if $(CLOCK_GATES),CLOCK_GATES=1 CLASS_SE_BOUND=$(SE_BOUND_PS))
+class_gates = $(if $(CLOCK_GATES),CLOCK_GATES=1 CLASS_SE_BOUND=$(SE_BOUND_PS) CLASS_TEST_MODES_BY_CASE=1)
 
 .PHONY: path-classes-self-test
 path-classes-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
@@ -301,7 +302,7 @@ path-classes-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	  $(PNR_RUN) scripts/path_classes.tcl > build/path_classes/capture.log 2>&1; then \
 	  echo "path classes passed gate test enables without their bound"; exit 1; \
 	fi
-	grep -E '^ERROR: capture, .*over the bound' build/path_classes/capture.log | head -3
+	grep -E '^ERROR: capture, .*slack -[0-9.]+ ps from test_se' build/path_classes/capture.log | head -3
 
 # CLOCK PAIRS
 # For each mode, the endpoints timed between each launch and capture clock, by

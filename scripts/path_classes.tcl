@@ -87,10 +87,31 @@ if {$mode eq "func"} {
     "scan enable, other loads" [list -from [get_ports test_se] -to [get_cells u_clock_controller_*]] \
     "scan in" [list -from [get_ports test_si*]] \
     "scan out" [list -to [get_ports test_so*]] \
-    "test-mode resets into clk_pix" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_pix]] \
-    "test-mode resets into clk_bond" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_bond]] \
     "test-mode resets into scan_clk" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks scan_clk]] \
     "capture selects" [list -from [get_ports {test_occ_pix test_occ_bond}]]
+
+  # CLASS_TEST_MODES_BY_CASE (release 1.3): the constraints hold each clock
+  # controller's closed gate, so in shift scan_clk alone clocks the domains
+  # and the resets reach no fast clock, and in capture the APB side on
+  # scan_clk and the pixel side on clk_pix cross.
+  if {![info exists ::env(CLASS_TEST_MODES_BY_CASE)] || $mode eq "capture"} {
+    lappend classes \
+      "test-mode resets into clk_pix" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_pix]] \
+      "test-mode resets into clk_bond" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}] -to [get_clocks clk_bond]]
+  }
+  if {[info exists ::env(CLASS_TEST_MODES_BY_CASE)] && $mode eq "shift"} {
+    lappend classes \
+      "bond inputs" [list -from [get_ports bond_*]] \
+      "raster_ready" [list -from [get_ports raster_ready]] \
+      "raster outputs" [list -to [get_ports -filter "direction == output" raster_*]]
+  }
+  if {[info exists ::env(CLASS_TEST_MODES_BY_CASE)] && $mode eq "capture"} {
+    lappend classes \
+      "crossing, register request" [list -to [get_cells u_pixel_registers.u_sync_request.first_stage*]] \
+      "crossing, request fields" [list -from [get_cells {u_apb_registers.cross_address* u_apb_registers.cross_write* u_apb_registers.cross_wdata*}] -to [get_clocks clk_pix]] \
+      "crossing, acknowledge and status" [list -to [get_cells u_apb_registers.u_sync_*.first_stage*]] \
+      "crossing, response fields" [list -from [get_cells {u_pixel_registers.cross_rdata* u_pixel_registers.cross_error*}] -to [get_clocks scan_clk]]
+  }
 }
 
 # CLOCK GATES
