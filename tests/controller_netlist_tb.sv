@@ -265,6 +265,216 @@ module controller_netlist_tb;
     end
   endtask
 
+  // CONTROLLER JOINS
+  // The constraints hold pin A of each join, the fast gate output, low in shift and
+  // pin B, the scan gate output, low in capture. Pin A is watched from the rise of a
+  // pattern's first shift pulse to the closing edge, and pin B from the closing edge
+  // to the end of the back-to-shift pulse, so that it brackets the capture pulses.
+  // By the first shift pulse test_mode has been high for 30 ns or more, and test_se
+  // since before the falling edge of an earlier scan_clk pulse, the settling that the
+  // test protocol gives.
+  localparam int CONTROLLERS = 2;
+  localparam string CONTROLLER_NAME [CONTROLLERS] = '{"u_clock_controller_pix", "u_clock_controller_bond"};
+  localparam real JOIN_SETTLE = 0.001;  // closing edge to the first level check of pin B
+
+  wire [CONTROLLERS-1:0] join_fast;
+  wire [CONTROLLERS-1:0] join_scan;
+
+  assign join_fast[PIX] = dut.\u_clock_controller_pix.u_join .A;
+  assign join_scan[PIX] = dut.\u_clock_controller_pix.u_join .B;
+  assign join_fast[BOND] = dut.\u_clock_controller_bond.u_join .A;
+  assign join_scan[BOND] = dut.\u_clock_controller_bond.u_join .B;
+
+  // Window state
+  bit      shift_watch;
+  bit      capture_watch;
+  event    capture_opened;
+  int      shift_cycle;
+  int      last_failing_cycle [CONTROLLERS];
+  int      failing_cycles [CONTROLLERS];
+  int      first_failing_cycle [CONTROLLERS];
+  realtime first_departure [CONTROLLERS];
+  logic    departure_value [CONTROLLERS];
+  int      scan_departures [CONTROLLERS];
+  int      fast_pulses [CONTROLLERS];
+  int      fast_unknown [CONTROLLERS];
+  realtime first_rise [CONTROLLERS];
+  realtime last_fall [CONTROLLERS];
+
+  // Totals per controller
+  int      shift_patterns [CONTROLLERS];
+  int      shift_cycles_checked [CONTROLLERS];
+  int      shift_cycles_failing [CONTROLLERS];
+  int      capture_patterns [CONTROLLERS];
+  int      capture_failing [CONTROLLERS];
+  int      pulsed_patterns [CONTROLLERS];
+  realtime least_lead [CONTROLLERS];
+  realtime least_trail [CONTROLLERS];
+
+  // Pin A not low in the current shift cycle
+  function automatic void fail_cycle(int controller, logic value);
+    if (last_failing_cycle[controller] == shift_cycle) begin
+      return;
+    end
+    last_failing_cycle[controller] = shift_cycle;
+    if (failing_cycles[controller] == 0) begin
+      first_failing_cycle[controller] = shift_cycle;
+      first_departure[controller] = $realtime;
+      departure_value[controller] = value;
+    end
+    failing_cycles[controller]++;
+  endfunction
+
+  function automatic void note_join_fast(int controller);
+    logic value;
+    value = join_fast[controller];
+    if (shift_watch && value !== 1'b0) begin
+      fail_cycle(controller, value);
+    end
+    if (capture_watch) begin
+      if (value === 1'b1) begin
+        if (fast_pulses[controller] == 0) begin
+          first_rise[controller] = $realtime;
+        end
+        fast_pulses[controller]++;
+      end else if (value === 1'b0) begin
+        last_fall[controller] = $realtime;
+      end else begin
+        fast_unknown[controller]++;
+      end
+    end
+  endfunction
+
+  function automatic void note_join_scan(int controller);
+    logic value;
+    value = join_scan[controller];
+    if (capture_watch && value !== 1'b0) begin
+      if (scan_departures[controller] == 0) begin
+        first_departure[controller] = $realtime;
+        departure_value[controller] = value;
+      end
+      scan_departures[controller]++;
+    end
+  endfunction
+
+  for (genvar controller = 0; controller < CONTROLLERS; controller++) begin : g_join
+    always @(join_fast[controller]) note_join_fast(controller);
+    always @(join_scan[controller]) note_join_scan(controller);
+  end
+
+  // PIN A IN SHIFT
+  task automatic open_shift_watch();
+    last_failing_cycle = '{0, 0};
+    failing_cycles = '{0, 0};
+    shift_cycle = 0;
+    shift_watch = 1'b1;
+  endtask
+
+  // Before the cycle's scan_clk rise, so that a pin A already high fails the cycle
+  task automatic start_shift_cycle(input int cycle);
+    shift_cycle = cycle;
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      if (join_fast[controller] !== 1'b0) begin
+        fail_cycle(controller, join_fast[controller]);
+      end
+    end
+  endtask
+
+  task automatic close_shift_watch(input int pattern, input int cycles);
+    shift_watch = 1'b0;
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      shift_patterns[controller]++;
+      shift_cycles_checked[controller] += cycles;
+      shift_cycles_failing[controller] += failing_cycles[controller];
+      if (failing_cycles[controller] != 0) begin
+        report("fast_gate_low", $sformatf({"pattern %0d, %0d shift cycles: %s.u_join pin A, the fast gate ",
+                                           "output, not low in %0d of them, first %b in cycle %0d at %0.3f ns, ",
+                                           "window ending"},
+                                          pattern, cycles, CONTROLLER_NAME[controller],
+                                          failing_cycles[controller], departure_value[controller],
+                                          first_failing_cycle[controller], first_departure[controller]));
+      end
+    end
+  endtask
+
+  // PIN B IN CAPTURE
+  task automatic open_capture_watch();
+    scan_departures = '{0, 0};
+    fast_pulses = '{0, 0};
+    fast_unknown = '{0, 0};
+    first_rise = '{-1.0, -1.0};
+    last_fall = '{-1.0, -1.0};
+    capture_watch = 1'b1;
+    -> capture_opened;
+  endtask
+
+  // A process of its own, since a fork in the sequence would change its random draws
+  initial forever begin
+    @(capture_opened);
+    #(JOIN_SETTLE);
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      if (capture_watch && join_scan[controller] !== 1'b0) begin
+        note_join_scan(controller);
+      end
+    end
+  end
+
+  // A selected controller must give its two capture pulses at pin A within the window,
+  // and the other none. The margins of each controller's pin B count from the first and
+  // to the last capture pulse of either controller, of those that gave the pulses expected.
+  task automatic close_capture_watch(input int pattern, input logic [1:0] select, input realtime closing);
+    realtime pattern_first_rise;
+    realtime pattern_last_fall;
+    capture_watch = 1'b0;
+    pattern_first_rise = -1.0;
+    pattern_last_fall = -1.0;
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      if (fast_pulses[controller] == 0 || fast_unknown[controller] != 0
+          || fast_pulses[controller] != (select[controller] ? 2 : 0) || join_fast[controller] !== 1'b0) begin
+        continue;
+      end
+      if (pattern_first_rise < 0.0 || first_rise[controller] < pattern_first_rise) begin
+        pattern_first_rise = first_rise[controller];
+      end
+      if (last_fall[controller] > pattern_last_fall) begin
+        pattern_last_fall = last_fall[controller];
+      end
+    end
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      int    expected;
+      string fault;
+      expected = select[controller] ? 2 : 0;
+      capture_patterns[controller]++;
+      fault = "";
+      if (scan_departures[controller] != 0) begin
+        fault = $sformatf("pin B, the scan gate output, %b at %0.3f ns, %0.3f ns after the closing edge",
+                          departure_value[controller], first_departure[controller],
+                          first_departure[controller] - closing);
+      end else if (join_scan[controller] !== 1'b0) begin
+        fault = $sformatf("pin B, the scan gate output, %b at the end of the window", join_scan[controller]);
+      end else if (fast_unknown[controller] != 0) begin
+        fault = $sformatf("pin A, the fast gate output, unknown %0d times", fast_unknown[controller]);
+      end else if (fast_pulses[controller] != expected) begin
+        fault = $sformatf("pin A, the fast gate output, %0d pulses for %0d", fast_pulses[controller], expected);
+      end else if (join_fast[controller] !== 1'b0) begin
+        fault = $sformatf("pin A, the fast gate output, %b at the end of the window", join_fast[controller]);
+      end
+      if (fault != "") begin
+        capture_failing[controller]++;
+        report("scan_gate_low", $sformatf("pattern %0d, select %b: %s.u_join %s, window ending", pattern, select,
+                                          CONTROLLER_NAME[controller], fault));
+      end else if (pattern_first_rise >= 0.0) begin
+        pulsed_patterns[controller]++;
+        if (pattern_first_rise - closing < least_lead[controller]) begin
+          least_lead[controller] = pattern_first_rise - closing;
+        end
+        if ($realtime - pattern_last_fall < least_trail[controller]) begin
+          least_trail[controller] = $realtime - pattern_last_fall;
+        end
+      end
+    end
+  endtask
+
   // SCAN_CLK PULSE
   // A negative time leaves the input alone.
   task automatic scan_pulse(input real se_at, input logic se_value,
@@ -330,19 +540,23 @@ module controller_netlist_tb;
 
     // SHIFT
     open_window();
+    open_shift_watch();
     for (int cycle = 1; cycle <= shift_cycles; cycle++) begin
+      start_shift_cycle(cycle);
       scan_pulse(cycle == shift_cycles ? se_fall_at : -1.0, 1'b0, cycle == 1 ? 1.0 : -1.0, select);
       if (cycle < shift_cycles) begin
         #(SCAN_LOW + random_ns(0.0, 3.0));
       end
     end
     closing = $realtime;
+    close_shift_watch(pattern, shift_cycles);
     expected_fast = '{0, 0, 0};
     expected_scan = '{shift_cycles, shift_cycles, shift_cycles};
     close_window("shift", $sformatf("pattern %0d, %0d shift cycles", pattern, shift_cycles),
                  expected_fast, expected_scan, -1.0, 1'b1);
 
     // CAPTURE
+    open_capture_watch();
     open_window();
     for (int cycle = 0; cycle < pclk_pulses; cycle++) begin
       #(SCAN_LOW);
@@ -350,6 +564,7 @@ module controller_netlist_tb;
     end
     #(CAPTURE_WINDOW - SCAN_LOW * pclk_pulses + random_ns(0.0, 20.0));
     scan_pulse(se_rise_at, 1'b1, -1.0, 2'b00);
+    close_capture_watch(pattern, select, closing);
     expected_fast = '{select[0] ? 2 : 0, select[1] ? 2 : 0, 0};
     expected_scan = '{0, 0, scan_edges};
     if (scan_edges != pclk_pulses + 1) begin
@@ -364,6 +579,7 @@ module controller_netlist_tb;
   string cases [6] = '{"func", "shift", "capture_pix", "capture_bond", "capture_both", "capture_pclk"};
   logic [1:0] selects [4] = '{2'b01, 2'b10, 2'b00, 2'b11};
   string select_cases [4] = '{"capture_pix", "capture_bond", "capture_pclk", "capture_both"};
+  string held_cases [2] = '{"scan_gate_low", "fast_gate_low"};
 
   initial begin
     int listed;
@@ -405,6 +621,13 @@ module controller_netlist_tb;
       flop_edges[cases[index]] = 0;
       gated_short[cases[index]] = 0;
       gated_unknown[cases[index]] = 0;
+    end
+    foreach (held_cases[index]) begin
+      reports[held_cases[index]] = 0;
+    end
+    for (int controller = 0; controller < CONTROLLERS; controller++) begin
+      least_lead[controller] = 1.0e9;
+      least_trail[controller] = 1.0e9;
     end
 
     // FUNCTIONAL, in reset and out of it
@@ -457,6 +680,40 @@ module controller_netlist_tb;
                flop_edges[name], failures[name], listed_failures[name],
                GATES > 0 ? $sformatf(", %0d gated windows short of their gate, %0d unknown gated edges",
                                      gated_short[name], gated_unknown[name]) : "");
+    end
+
+    // HELD JOIN INPUTS
+    // Each controller must have been checked in shift and in captures with fast pulses.
+    begin
+      string scan_text;
+      string fast_text;
+      bit    scan_passed;
+      bit    fast_passed;
+      scan_text = "";
+      fast_text = "";
+      scan_passed = reports["scan_gate_low"] == 0;
+      fast_passed = reports["fast_gate_low"] == 0;
+      for (int controller = 0; controller < CONTROLLERS; controller++) begin
+        scan_passed &= capture_patterns[controller] > 0 && pulsed_patterns[controller] > 0;
+        fast_passed &= shift_patterns[controller] > 0 && shift_cycles_checked[controller] > 0;
+        scan_text = {scan_text, controller > 0 ? "; " : "",
+                     $sformatf("%s %0d capture patterns, %0d failing", CONTROLLER_NAME[controller],
+                               capture_patterns[controller], capture_failing[controller])};
+        if (pulsed_patterns[controller] > 0) begin
+          scan_text = {scan_text, $sformatf({", pin B low from %0.3f ns or more before the first capture ",
+                                             "pulse to %0.3f ns or more after the last in the %0d with fast ",
+                                             "capture pulses"},
+                                            least_lead[controller], least_trail[controller],
+                                            pulsed_patterns[controller])};
+        end
+        fast_text = {fast_text, controller > 0 ? "; " : "",
+                     $sformatf("%s %0d shift cycles in %0d patterns, %0d failing", CONTROLLER_NAME[controller],
+                               shift_cycles_checked[controller], shift_patterns[controller],
+                               shift_cycles_failing[controller])};
+      end
+      passed &= scan_passed && fast_passed;
+      $display("CASE scan_gate_low %s: %s", scan_passed ? "PASS" : "FAIL", scan_text);
+      $display("CASE fast_gate_low %s: %s", fast_passed ? "PASS" : "FAIL", fast_text);
     end
     $display("%0.1f ns simulated, seed %0d", $realtime, seed);
     if (passed) begin

@@ -4,7 +4,8 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 usage="usage: $0 [--self-test] NETLIST [FLOP_LIST]"
 # --self-test also runs a copy of the netlist with one flop moved onto the free-running
-# clk_pix branch, which must fail.
+# clk_pix branch, and copies with a gate enable of one controller tied high, which must
+# all fail.
 self_test=0
 if [ "${1:-}" = "--self-test" ]; then
   self_test=1
@@ -20,7 +21,7 @@ out=$(realpath -m "${BUILD_DIR:-$root/build/simulation/controller_netlist}")
 # "-f LIST --top TOP +ARGS", compiles, runs and exits nonzero on an error.
 simulate=${SIMULATE:-}
 time_limit=${TIME_LIMIT:-240}
-cases="func shift capture_pix capture_bond capture_both capture_pclk"
+cases="func shift capture_pix capture_bond capture_both capture_pclk scan_gate_low fast_gate_low"
 
 fail() {
   echo "CONTROLLER NETLIST FAIL: $*"
@@ -35,6 +36,8 @@ describe() {
     capture_bond) echo "test_occ_bond: two clk_bond pulses on consecutive edges within 16 ns, none at clk_pix flops" ;;
     capture_both) echo "both selects: two pulses at the flops of each fast domain" ;;
     capture_pclk) echo "both selects low, 1 to 3 scan_clk pulses: no fast pulse, pclk flops take scan_clk" ;;
+    scan_gate_low) echo "every capture, both controllers: join pin B low from the closing edge to the back-to-shift fall" ;;
+    fast_gate_low) echo "every shift cycle, both controllers: join pin A low" ;;
   esac
 }
 
@@ -107,6 +110,35 @@ find_gates() {
           print "behind\t" name "\t" gate_output[net] > table
         }
       }
+    }
+  ' "$1"
+}
+
+# CONTROLLER JOINS
+# The bench watches pins A and B of both controllers' joins, so both must be in the
+# netlist with those pins.
+find_joins() {
+  awk -v RS=';' '
+    $2 ~ /^\\u_clock_controller_(pix|bond)\.u_join$/ && match($0, /\.A\([^()]*\)/) {
+      net_a = substr($0, RSTART + 3, RLENGTH - 4)
+      if (match($0, /\.B\([^()]*\)/)) {
+        net_b = substr($0, RSTART + 3, RLENGTH - 4)
+        gsub(/[ \t\n]/, "", net_a)
+        gsub(/[ \t\n]/, "", net_b)
+        found[substr($2, 2)] = $1 ", pin A on " net_a ", pin B on " net_b
+      }
+    }
+    END {
+      for (i = 1; i <= 2; i++) {
+        name = "u_clock_controller_" (i == 1 ? "pix" : "bond") ".u_join"
+        if (name in found) {
+          print "join " name ": " found[name]
+        } else {
+          print "no " name " with pins A and B" > "/dev/stderr"
+          failed = 1
+        }
+      }
+      exit failed
     }
   ' "$1"
 }
@@ -258,6 +290,7 @@ run_netlist() {
   mkdir -p "$2"
   "$root/tests/cell_models.sh" "$2" "$1" || return 2
   find_gates "$1" "$2" > "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
+  find_joins "$1" >> "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
   write_probes "$1" "$2" >> "$2/probes.log" 2>&1 || { cat "$2/probes.log"; return 2; }
   {
     echo "+incdir+$2"
@@ -336,6 +369,45 @@ if [ $self_test -eq 1 ]; then
     echo "self-test clock_on_free_branch: FAIL (no broken netlist)"
     status=1
   fi
+fi
+
+# GATE ENABLE TIED HIGH
+# A scan gate enable tied high must fail scan_gate_low and a fast gate enable tied high
+# fast_gate_low, each with an error that names the controller. Only the bench's own
+# FAIL line counts.
+enable_high() {
+  controller=$1
+  gate=$2
+  check=$3
+  label=${controller}_${gate}_gate_high
+  broken=$out/$label
+  mkdir -p "$broken"
+  if python3 "$root/tests/cases/controller_enable_high.py" "$netlist" "$broken/readout_slice.v" \
+       "u_clock_controller_$controller.u_${gate}_gate" > "$broken/case.log" 2>&1; then
+    cat "$broken/case.log"
+    if run_netlist "$broken/readout_slice.v" "$broken/simulation" \
+       && grep -q "^CASE $check FAIL" "$broken/simulation/controller_netlist.log" \
+       && grep -q "$check: .*u_clock_controller_$controller\.u_join" "$broken/simulation/controller_netlist.log"; then
+      grep -m 1 "^CASE $check " "$broken/simulation/controller_netlist.log"
+      grep -m 1 "^ERROR.*$check: " "$broken/simulation/controller_netlist.log" || true
+      echo "self-test $label: PASS (the bench fails $check on u_clock_controller_$controller)"
+    else
+      grep -m 1 "^CASE $check " "$broken/simulation/controller_netlist.log" 2>/dev/null || true
+      echo "self-test $label: FAIL (the bench did not fail $check on u_clock_controller_$controller)"
+      status=1
+    fi
+  else
+    cat "$broken/case.log"
+    echo "self-test $label: FAIL (no broken netlist)"
+    status=1
+  fi
+}
+
+if [ $self_test -eq 1 ]; then
+  enable_high pix scan scan_gate_low
+  enable_high bond scan scan_gate_low
+  enable_high pix fast fast_gate_low
+  enable_high bond fast fast_gate_low
 fi
 
 if [ $status -eq 0 ]; then
