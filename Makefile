@@ -319,6 +319,32 @@ clock-pairs: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 	  column -t -s "$$(printf '\t')" $(PLACE_DIR)/clock_pairs_$$mode.tsv; \
 	done
 
+# HOLD PASS BUFFERS
+# The buffers that the route stage's hold pass added, by endpoint group, with
+# their area, power (from a sign-off power run, where POWER_RUN has one) and
+# each group's hold slack in every mode before and after the pass. The
+# self-test gives the final database as its own start and must fail.
+hold_buffers_run = HOLD_DATABASE=$(RESULTS)/6_final.odb HOLD_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+  HOLD_SETTINGS=$(FLOW_DIR)/settings.txt HOLD_CONSTRAINTS=$(SDC_DIR) $(PNR_RUN) scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers hold-buffers-self-test
+hold-buffers: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	HOLD_BEFORE_DATABASE=$(RESULTS)/5_1_grt.odb HOLD_TRIM_SPEF=$(RESULTS)/5_2_route_trim.spef \
+	  HOLD_MARGIN=$$(sed -n 's/^export ROUTE_HOLD_MARGIN = //p' $(FLOW_CONFIG)) \
+	  HOLD_LOG=$(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_2_route.log \
+	  $(if $(wildcard $(POWER_RUN)/power/instances.tsv),HOLD_POWER=$(POWER_RUN)/power/instances.tsv) \
+	  HOLD_TABLE=$(FINAL_DIR)/hold_buffers.tsv $(hold_buffers_run) > $(FINAL_DIR)/hold_buffers.log 2>&1 \
+	  || { grep -E '^ERROR' $(FINAL_DIR)/hold_buffers.log; tail -5 $(FINAL_DIR)/hold_buffers.log; exit 1; }
+	grep -E '^hold_buffers' $(FINAL_DIR)/hold_buffers.log
+	column -t -s "$$(printf '\t')" $(FINAL_DIR)/hold_buffers.tsv
+
+hold-buffers-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	rm -rf build/hold_buffers && mkdir -p build/hold_buffers
+	status=0; HOLD_BEFORE_DATABASE=$(RESULTS)/6_final.odb HOLD_TABLE=build/hold_buffers/self_test.tsv \
+	  $(hold_buffers_run) > build/hold_buffers/self_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "hold buffer report ended with $$status on one database given twice, not 1"; exit 1; fi
+	grep -E '^ERROR: no hold-pass buffer' build/hold_buffers/self_test.log
+
 # The flops that the ECO added, alone
 .PHONY: clock-report-added
 clock-report-added: $(FLOW_DIR)/settings.txt
