@@ -644,6 +644,9 @@ signoff:
 	done; \
 	$(MAKE) GRADE=lp power-parts POWER_RUN=build/signoff/$(DESIGN)_lp CELLS_DYNAMIC_MAX=$(LP_CELLS_DYNAMIC_MAX) \
 	  || { echo "release 1.3 power-parts failed"; failed=1; }; \
+	for check in hold-buffers hold-buffers-self-test clock-pairs; do \
+	  $(MAKE) GRADE=lp $$check POWER_RUN=build/signoff/$(DESIGN)_lp || { echo "release 1.3 $$check failed"; failed=1; }; \
+	done; \
 	$(MAKE) GRADE=lp $(EQUIV_TARGET) EQ_NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 equivalence failed"; failed=1; }; \
 	exit $$failed
 
