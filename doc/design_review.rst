@@ -923,9 +923,10 @@ patch and run lp04's record. Its findings:
        tested.
      - minor
      - The untestable faults are written in the specification. The comment
-       is left in the patch that the signed layout was built from and is to
-       be corrected with the next change to it.
-     - open (comment)
+       was corrected with the next change to the patch, the layout of run
+       lp07, whose synthesized netlist it leaves unchanged.
+     - ``lp/rtl.patch`` (window slots); synthesis of run lp07 equal to run
+       lp05's
    * - F5
      - FIFO slice 2's write clock pin arrives at 176.4 ps, after every
        clk_bond flop (151.0 to 165.4 ps), so hold into its write pins has
@@ -943,3 +944,96 @@ patch and run lp04's record. Its findings:
        50%, clock network 37%), leakage is marked as part of the rows above,
        and the workload's idle time between rows is named.
      - specification, Release 1.3, Results
+
+Review of release 1.3 as built, and the plan for its closure
+------------------------------------------------------------
+
+A reviewer read the README's Release 1.3 section and test command,
+signoff/pending, the constraints of release 1.3, the clock controller's RTL,
+the sign-off configuration and run records lp04 to lp06, and then the plan to
+hold the test modes' clocks by case analysis. Rows L1 to L5 are its findings
+on the release as built, rows Q1 to Q3 on that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The two constrained rows were not shown to be faults of the sign-off
+       command: the exclusive clock groups of scan_clk with clk_pix and
+       clk_bond in shift and capture are the constraints' choice, and a clock
+       group removes a crossing's bound, so ``test_se`` into the 26 gates'
+       test enables lost its 7,823.5 ps bound.
+     - serious
+     - In each test mode the controller holds one gate closed, so release
+       1.3's constraints hold that gate's output at the join by case analysis
+       and drop the groups; every crossing that then appears is bounded from
+       the test protocol (specification, Release 1.3, Test modes).
+     - early sign-off on the placed layout and the whole sign-off of run
+       lp07: constrained 26 of 26, sdc and exceptions pass; the rows left
+       signoff/pending
+   * - L2
+     - A tool row was taken to stop the release, though the requirements let
+       a fault of the command stand listed while the release goes on.
+     - serious
+     - Release 1.3 is released from one clean ``make signoff``, with the
+       release run's output recorded.
+     - run lp08
+   * - L3
+     - The README said that CI does not run release 1.3's function checks or
+       its early placement check, while the test command and CI do.
+     - minor
+     - The stale line is gone.
+     - README, Release 1.3
+   * - L4
+     - The hold pass added 1,484 buffers, four times the grade's 358, with no
+       account of which endpoints and which clock relation made them.
+     - minor
+     - ``make hold-buffers`` gives the pass's buffers by endpoint group, with
+       area, power and each group's hold slack before and after. In run lp07
+       1,555 of its 1,591 buffers pad endpoints that met the 10 ps margin
+       already, mostly scan hops between flops of one clk_pix domain with 0
+       to 4 ps of real skew, and 36 serve table and bank inputs that the trim
+       of their branches pulls under the margin. The macros already sit at
+       287 ps against the window's floor of 280 ps, so the tree cannot lead
+       them further. The buffers take 92.8 µm² and 0.03 mW.
+     - ``make GRADE=lp hold-buffers`` and its self-test (run lp07)
+   * - L5
+     - The README's power table counted the macros' leakage twice, so its
+       parts added to 100.1 mW against 98.4 mW.
+     - minor
+     - The table's parts add to the total, with the macros' leakage in the
+       macros' row only.
+     - README, Release 1.3
+   * - Q1
+     - With the fast gate held closed in shift, the bond receiver, the FIFO's
+       write side and the raster output are clocked by scan_clk alone, while
+       the bond and raster ports stay referred to clk_bond and clk_pix.
+     - serious
+     - In shift those ports are referred to scan_clk with the same budgets,
+       the bond ports from the edge at the port and the raster ports from the
+       mean arrival.
+     - early and whole sign-off of run lp07, port and constrained checks;
+       the shift views' arc check
+   * - Q2
+     - Repair reads the test modes, so an unbounded pair of clocks would be
+       timed at an arbitrary edge relation and padded.
+     - serious
+     - Every bound landed with the case values, before the layout, and each
+       mode's clock pairs are listed from the timer on the placed layout.
+     - ``make GRADE=lp clock-pairs`` (run lp07): no pair of two clocks timed
+       by the clock relation alone in any mode
+   * - Q3
+     - Case values set after the shared file would leave the port delays
+       that count from the mean arrival referred to registers that the mode's
+       clock no longer reaches.
+     - minor
+     - Both case values stand in each mode's first block, ahead of the shared
+       file.
+     - ``constraints/lp/shift.sdc`` and ``capture.sdc``; sign-off's clocks
+       check of run lp07

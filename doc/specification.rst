@@ -976,7 +976,9 @@ Release 1.3 is arranged as the grade is, beside the files of release 1.0:
 * The RTL is release 1.1's patched copy with one more patch, ``lp/rtl.patch``,
   applied to a copy in ``build/lp/source``.
 * Constraints in ``constraints/lp``, copies of release 1.0's with the gates'
-  test enables added to the capture bound of the scan enable.
+  test enables added to the capture bound of the scan enable, and with the
+  test modes' clocks held by case analysis at the clock controllers (Test
+  modes, below).
 * A flow configuration, ``flow/lp/config.mk``, which includes the release's
   and sets release 1.0's die and core, and copies of the hooks that must
   know the gates (scan enable tree, macro clock branches, clock trim and the
@@ -1120,13 +1122,71 @@ gates' test-enable pins join the scan enable tree, and the capture bound on
 pins, so no gate can still be open at the first capture pulse. The two clock
 controllers stay alone on the port's net.
 
-The test enables are timed from ``test_se`` in both test modes: against
-scan_clk in shift, and within the bound in capture. Sign-off's check that
-every crossing has a bound counts their clk_pix and clk_bond copies, which the
-exclusive clock groups of the test modes remove, as unbounded, though it does
-not count the same copies of the scan flops' SE pins. ``make path-classes``
-checks each of the 26 test enables in both modes instead (README, Release
-1.3).
+Release 1.3's test-mode constraints describe each mode's clocks as the clock
+controllers make them, in place of the exclusive clock groups between
+scan_clk and the fast clocks that releases 1.0 to 1.2 use. In each test mode
+one gate of each controller is closed for the whole mode:
+
+* Shift. With ``test_mode`` and ``test_se`` high, the controller's capture
+  flags stay clear and its fast gate enable is low, once the synchronizer has
+  taken ``test_mode`` and, after a capture, once the second pulse has passed.
+  The fast gate's output is held low at the join (case analysis on
+  ``u_join/A``), so scan_clk alone clocks every domain, and clk_pix and
+  clk_bond reach only the controllers' own nine flops each.
+* Capture. The scan gate enable takes ``test_se`` low at the scan_clk falling
+  edge 5.0 ns after the rising edge in which it falls, ahead of the first
+  capture pulse at 7.82 ns, and scan_clk does not pulse again until
+  ``test_se`` has risen. The scan gate's output is held low at the join
+  (``u_join/B``), so the fast clocks alone clock their domains, and scan_clk
+  reaches only the pclk domain (through its clock select) and the
+  controllers' scan gate enable flops.
+
+The case values stand in each mode's first block, ahead of the shared file,
+since the port delays that count from the mean clock arrival read the clock
+network that the case values leave. The netlist controller simulation shows
+both held values on the routed netlist (Verification, Controller
+simulation).
+
+Every path that then joins scan_clk and a fast clock is a crossing with a
+bound (``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``),
+derived from the interface's test protocol:
+
+=================================== ========= ========================================
+crossing, capture                   bound     reason
+=================================== ========= ========================================
+``test_se`` to the fast domains'    7,823.5   first clk_pix capture pulse; hold cut,
+SE pins, scan flops and gates       ps        since test_se is static through the
+                                              pulses
+``test_si`` to the fast chains'     10 ns     the next shift edge samples it; capture
+heads                                         does not read it
+fast chains' tails to ``test_so``   10 ns     with the 4.0 ns output delay, the 6.0 ns
+                                              that shift gives; test_se holds test_so
+                                              low through capture
+register request into clk_pix       941.2 ps  the functional mode's bounds with scan_clk
+request fields into clk_pix         1,882.4   in pclk's place, since in test mode the
+acknowledge and status into APB     10 ns     APB side runs on scan_clk, whose period
+side                                          is pclk's
+response fields into APB side       20 ns
+=================================== ========= ========================================
+
+In shift the bond receiver and the raster output run on scan_clk, so the
+bond, ``raster_ready`` and raster output budgets are referred to scan_clk
+there, with the same figures: the bond inputs from the scan_clk edge at the
+port, the raster ports from its mean arrival at the registers. The bond
+inputs' hold in shift is then checked against scan_clk's arrival at the bond
+receiver (about 260 ps at SS), later than clk_bond's (about 155 ps), and
+repair pads them for it. Every other path in shift joins registers of
+scan_clk, or stays inside a controller on its fast clock. The reset bounds into clk_pix and clk_bond, and the capture
+selects' bounds, are unchanged.
+
+With these constraints no pair of different clocks in either test mode has an
+endpoint timed by the clock relation alone (``make GRADE=lp clock-pairs``).
+Every endpoint that was timed for setup before the change is timed after it.
+In capture, 8,879 endpoints lose a hold check that was only made against
+scan_clk under the old groups, a clock that does not reach them in capture:
+8,839 SE pins, the 15 fast chains' heads and 25 synchronizer first stages.
+All keep their hold check in shift, against scan_clk, or in func (run record
+lp07).
 
 Gate-enable class
 ~~~~~~~~~~~~~~~~~

@@ -587,23 +587,37 @@ three rounds of four patterns, one per capture case. Each pattern shifts 3 to
 12 cycles, captures and returns to shift, with random idle gaps that move the
 fast clocks against scan_clk.
 
-================ ============================================ =================================================
-case             window                                       expected at every flop
-================ ============================================ =================================================
-``func``         100 ns in reset and 100 ns out of it, before every edge of its own clock, no scan_clk edge,
-                 test mode and after it, scan_clk pulsing     though scan_clk pulses throughout. Each source
-                                                              gives at least one edge fewer than its whole
-                                                              periods in the window
-``shift``        the shift cycles of each pattern             one scan_clk edge per cycle in all three domains,
-                                                              no fast edge
-``capture_pix``  closing edge to the end of the               clk_pix flops two consecutive clk_pix edges within
-                 back-to-shift pulse, test_occ_pix alone      16 ns of the closing edge, clk_bond flops none,
-                                                              pclk flops the scan_clk edges only
-``capture_bond`` as above, test_occ_bond alone                the same with the domains exchanged
-``capture_both`` as above, both selects                       two pulses at the flops of each fast domain
-``capture_pclk`` as above, both selects low, 1 to 3 scan_clk  no fast edge anywhere, every scan_clk edge at the
-                 pulses with test_se low                      pclk flops
-================ ============================================ =================================================
+=================== ============================================ =================================================
+case                window                                       expected at every flop
+=================== ============================================ =================================================
+``func``            100 ns in reset and 100 ns out of it, before every edge of its own clock, no scan_clk edge,
+                    test mode and after it, scan_clk pulsing     though scan_clk pulses throughout. Each source
+                                                                 gives at least one edge fewer than its whole
+                                                                 periods in the window
+``shift``           the shift cycles of each pattern             one scan_clk edge per cycle in all three domains,
+                                                                 no fast edge
+``capture_pix``     closing edge to the end of the               clk_pix flops two consecutive clk_pix edges within
+                    back-to-shift pulse, test_occ_pix alone      16 ns of the closing edge, clk_bond flops none,
+                                                                 pclk flops the scan_clk edges only
+``capture_bond``    as above, test_occ_bond alone                the same with the domains exchanged
+``capture_both``    as above, both selects                       two pulses at the flops of each fast domain
+``capture_pclk``    as above, both selects low, 1 to 3 scan_clk  no fast edge anywhere, every scan_clk edge at the
+                    pulses with test_se low                      pclk flops
+``scan_gate_low``   every capture pattern, closing edge to the   each controller's scan gate output (join pin B)
+                    fall of the back-to-shift pulse              low, and in the chosen controller exactly two fast
+                                                                 gate pulses inside the window
+``fast_gate_low``   every shift cycle of each pattern, from its  each controller's fast gate output (join pin A)
+                    first shift pulse to the closing edge        low; an unknown value fails
+=================== ============================================ =================================================
+
+The last two cases show the values that release 1.3's test-mode constraints
+hold by case analysis at each controller's join (specification, Release 1.3,
+Test modes). Each fails if it has checked no pattern or no cycle. The scan
+gate's window runs to the back-to-shift fall because, under the protocol,
+scan_clk does not pulse between the two capture pulses, so a scan gate left
+open would first pass a pulse there. Neither case covers the pulse that
+enters test mode or the idle gaps, and the netlist runs without cell delays,
+so a glitch that only delays would make is not seen.
 
 ``make controller-netlist-sim`` runs the bench once on ``NETLIST`` and prints
 one line per case, and fails if any case fails or the bench does not reach
@@ -617,7 +631,11 @@ controller's fast gate. It takes the first ``u_pixel_registers.corrected_*``
 flop of the ECO, or ``u_pixel_registers.access_busy`` where the netlist has no
 ECO flop. ``make controller-netlist-self-test`` runs the clean netlist and
 then the copy, and passes only when the copy ends with the bench's own FAIL
-line.
+line. ``tests/cases/controller_enable_high.py`` then makes four more copies,
+each with one controller gate's enable tied high (the scan or the fast gate of
+either controller), and the self-test passes only when each fails its own
+case, ``scan_gate_low`` or ``fast_gate_low``, with an error that names that
+controller.
 
 We ran both targets at commit 6359cb6 with four simulator threads, seed 1 and
 2.1 µs of simulated time per run.
