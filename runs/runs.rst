@@ -326,3 +326,15 @@ its own in this folder.
      - 0
      - 44,045 placed
      - 6,503
+   * - lp07
+     - c0c3c76
+     - release 1.3 with the test modes by case analysis, laid out again from
+       placement and signed off in the working build: SIGNOFF FAIL on the
+       record check alone (lp05's rows), constrained 26 of 26
+     - +68.1 (SS, all modes)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 46,229 placed
+     - 6,695
