@@ -111,16 +111,15 @@ Release 1.3, power recovery at 1,062.5 MHz
 
 Release 1.3 is release 1.1's function, registers and ID (0x5244_0101) at
 1,062.5 MHz, with clock gates ahead of every macro and of four register
-groups, laid out anew (specification, Release 1.3). It is not signed off yet:
-the README's Release 1.3 section lists what is open. Its figures are those of
-run lp04. For the top:
+groups, laid out anew (specification, Release 1.3). Its figures are those of
+run lp07's layout, which the release run lp08 rebuilt. For the top:
 
-* Power in the workload at TT, sign-off's figure on the kit's views: 58.8 mW
-  a slice (release 1.1: 98.4 mW), 46.3 mW of it in the macros (78.3 mW),
-  with 1.84 mW of leakage. The fall is mostly the macros' clock-pin energy in
-  cycles where the macro is idle, which the kit's SRAM views charge and a real
-  SRAM spends far less on; the cells' own dynamic power falls from 20.0 to
-  12.4 mW, which silicon keeps. A top that budgets heat from the real
+* Power in the workload at TT, sign-off's figure on the kit's views: 59.0 mW
+  a slice (release 1.1: 98.4 mW), 46.3 mW of it in the macros with their
+  1.8 mW of leakage (78.3 mW). The fall is mostly the macros' clock-pin energy
+  in cycles where the macro is idle, which the kit's SRAM views charge and a
+  real SRAM spends far less on. The cells' own dynamic power falls from 20.0
+  to 12.6 mW, which silicon keeps. A top that budgets heat from the real
   memories' data should take the cells' part from us and the macros' part
   from those memories.
 * The outline, pins, pin order and supply straps are release 1.0's, held by
@@ -128,20 +127,31 @@ run lp04. For the top:
   M8 and M9 strap's net and center line, so release 1.3 takes release 1.0's
   (or release 1.1's) place in the top, plain or mirrored, with the same bump
   map.
-* The block's IR drop is 2.08% in lp04, within its 2.5% share of the 3%
-  limit, on release 1.0's grid. At the top the block draws less current than
-  release 1.1 (a 40% fall in sign-off's figure), so release 1.1's bump
-  analysis is conservative for it.
-* Clocks and port budgets are release 1.1's: clk_pix 280 to 350 ps of
-  insertion (flops 305.9 to 330.8 ps, macros 287.3 to 297.2 ps in lp04),
-  clk_bond at most 350 ps, 80 ps of skew per domain in every mode. The gates
-  are inside the block; the top sees no new clock pin or generated clock.
+* The block's IR drop is 2.08%, within its 2.5% share of the 3% limit, on
+  release 1.0's grid. At the top the block draws less current than release
+  1.1 (a 40% fall in sign-off's figure), so release 1.1's bump analysis is
+  conservative for it.
+* Clocks and port budgets in func are release 1.1's: clk_pix 280 to 350 ps of
+  insertion (flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps), clk_bond at
+  most 350 ps, 80 ps of skew per domain in every mode. The gates are inside
+  the block; the top sees no new clock pin or generated clock.
+* Test modes. The block's shift and capture constraints hold each clock
+  controller's closed gate by case analysis, not by clock groups. In shift
+  scan_clk alone clocks every domain, so the bond, ``raster_ready`` and raster
+  output ports are timed against scan_clk there, with the same budgets, and
+  the shift timing models relate them to scan_clk. In capture scan_clk
+  reaches only the pclk domain, and the fast domains' scan enables, chain
+  heads, chain tails and resets are bounded crossings into or out of clk_pix
+  and clk_bond. A top that merges our SDC into its own test modes should hold
+  the same pins (``u_clock_controller_*.u_join/A`` in shift, ``/B`` in
+  capture) and keep no clock group between scan_clk and the fast clocks. The
+  tester's protocol is unchanged (interface, Test protocol).
 * Test: the gates' test enables hang on the scan enable tree, so shift clocks
   every flop as before and the chains, their lengths and test_so timing are in
   views/1.3. In capture a gate passes the capture pulses only if its
   functional enable is high, as in mission mode, so patterns from an ATPG
   tool must model the gates (the kit's integrated clock gate with its test
-  enable). The tester's protocol is unchanged (interface, Test protocol).
+  enable).
 * Views: views/1.3, with the same kinds of file as release 1.1's. The cell is
   still called ``readout_slice`` with the same pins and ID, so a top takes
   release 1.3's views from views/1.3 by choice.

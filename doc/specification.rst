@@ -1196,9 +1196,9 @@ path report in every mode, setup at SS and hold at FF, and the paths from
 ``test_se`` into their test enables a class in the test modes. A macro gate's
 clock pin is reached by the macro's branch ahead of the macro pin, so its
 enable has a shorter cycle than the macro's inputs; the plan budgeted it at
-about +60 ps. On run lp04's layout the class has +169.2 ps of setup slack
-(``u_crossing_fifo.fetch_gray[0]`` into FIFO slice 3's read gate, ten cells)
-and +95.5 ps of hold at FF, in every mode.
+about +60 ps. On run lp07's layout the class has +181.7 ps of setup slack
+(``u_crossing_fifo.fetch_gray[4]`` into a FIFO slice's read gate) and
++96.7 ps of hold at FF, in every mode.
 
 Power grid and IR share
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1207,34 +1207,36 @@ Release 1.3 keeps release 1.0's grid, so that its supply straps are release
 1.0's and the top's bump map stands; ``make check-straps`` holds every M8 and
 M9 strap's net and center line to release 1.0's. The block's share of the 3%
 limit is 2.5% per rail, as for the grade, and sign-off's IR drop on the
-workload's power is 2.08% in run lp04 (release 1.1 on the same grid: 2.93%),
-because the block draws 40% less by the kit's views. No other grid was tried.
+workload's power is 2.08% in runs lp04 and lp07 (release 1.1 on the same
+grid: 2.93%), because the block draws 40% less by the kit's views. No other
+grid was tried.
 
 Results
 ~~~~~~~
 
-Run lp04 against release 1.1 (run eco04, split in run lp01), both on the
+Run lp07 against release 1.1 (run eco04, split in run lp01), both on the
 locked workload at TT; the split is ``make power-parts`` on sign-off's
 instance table. Every macro figure rests on the kit's typical-only SRAM views
-and is an estimate.
+and is an estimate. The rows from the macros to the cells' leakage add up to
+the total.
 
 =========================================== ============== ==============
 figure                                      release 1.1    release 1.3
 =========================================== ============== ==============
-sign-off's ``power_mw`` (goal at most 78.7) 98.4 mW        58.8 mW
-project's figure, idle macro edges at 0     66.4 mW        58.8 mW
-macros in all                               78.3 mW        46.3 mW
+sign-off's ``power_mw`` (goal at most 78.7) 98.4 mW        59.0 mW
+project's figure, idle macro edges at 0     66.4 mW        59.0 mW
+macros, with their leakage (1.8 mW)         78.3 mW        46.3 mW
 of which on clock pins                      45.4 mW        13.3 mW
 clock network                               5.4 mW         3.4 mW
 flops                                       11.3 mW        5.6 mW
-logic                                       3.3 mW         3.4 mW
-cells' dynamic power (limit 18.04 mW)       20.0 mW        12.4 mW
-of which leakage, cells and macros          1.8 mW         1.8 mW
+logic                                       3.3 mW         3.6 mW
+cells' dynamic power (limit 18.04 mW)       20.0 mW        12.6 mW
+cells' leakage                              0.02 mW        0.04 mW
 =========================================== ============== ==============
 
 The macro gates take out the idle edges (32.0 mW), so both figures agree for
 release 1.3. Sign-off's figure falls by 40%, and the project's by 11%
-(7.6 mW), all of it in the cells: the flops' power falls by 50% and the clock
+(7.4 mW), all of it in the cells: the flops' power falls by 50% and the clock
 network's by 37%, since the transpose window slots load on about 2.5% of the
 cycles and the walker's and pixel side's gated registers on under 0.3%. The
 FIFO slices still take 15.0 mW, most of it on clock edges in cycles that read
