@@ -800,11 +800,10 @@ release 1.3's layout of run lp04 where it names one.
        stay alone on the port's net.
      - ``make path-classes``, which checks that each of the 26 test enables
        is timed from ``test_se`` in both test modes and within the bound in
-       capture (slack +2,722.9 ps, run lp04), and its self-test; the netlist
-       controller simulation. Sign-off's constrained check counts the
-       test enables' clk_pix and clk_bond copies as unbounded crossings,
-       which it does not for the scan flops' SE pins: two tool rows in
-       signoff/pending
+       capture (slack +2,502.5 ps, run lp07), and its self-test; the netlist
+       controller simulation; sign-off's constrained check, which passes
+       since the test modes hold the controllers' closed gates by case
+       analysis (row L1, run lp07)
    * - P4
      - No netlist of release 1.3 can be proved equal to release 1.1's RTL.
      - serious
