@@ -46,16 +46,16 @@ readout_slice_eco,timed_endpoints,78991
 readout_slice_eco,wire_length_um,517196
 readout_slice_lp,bench_row_cycles,1024
 readout_slice_lp,bench_row_latency_cycles,21
-readout_slice_lp,cell_area_um2,6502.59
+readout_slice_lp,cell_area_um2,6694.64
 readout_slice_lp,core_area_um2,65751.8
 readout_slice_lp,die_area_um2,67963.4
-readout_slice_lp,excepted_endpoints,71250
-readout_slice_lp,exceptions,39
-readout_slice_lp,hold_slack_ns,0.012914
+readout_slice_lp,excepted_endpoints,21007
+readout_slice_lp,exceptions,50
+readout_slice_lp,hold_slack_ns,0.012741
 readout_slice_lp,max_delays_ns,59.4705
 readout_slice_lp,period_ns,0.941176
-readout_slice_lp,power_mw,58.7683
-readout_slice_lp,setup_slack_ns,0.076576
+readout_slice_lp,power_mw,58.9993
+readout_slice_lp,setup_slack_ns,0.068129
 readout_slice_lp,synth_cells,33388
 readout_slice_lp,timed_endpoints,79121
-readout_slice_lp,wire_length_um,510023
+readout_slice_lp,wire_length_um,515297
