@@ -1182,7 +1182,8 @@ Netlist
 check                           on release 1.3's routed netlist
 =============================== ======================================================================
 equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0:
-                                EQUIVALENT, the checker replaying the certificate (run lp04)
+                                EQUIVALENT, the checker replaying the certificate (runs lp04
+                                and lp08)
 gatesim                         the twelve runs on the synthesized and the routed netlist, from three
                                 random starts and all ones; every time-out doubled, since the
                                 routed netlist runs corrected_count for about 20 minutes
@@ -1191,11 +1192,17 @@ gatesim                         the twelve runs on the synthesized and the route
                                 gate's test enable tied low fails it (fault gate_test_enable_low)
 ``controller-netlist-sim``      the capture pulses counted at each gate's clock pin and at the flops
                                 behind it: each gated flop takes at most the two pulses of its
-                                domain's capture and none outside it
+                                domain's capture and none outside it; and the two controllers'
+                                join inputs that the test-mode constraints hold, scan gate output
+                                low around the capture pulses, fast gate output low in shift
 ``reset-x-sim``                 the three resets from an unknown state, netlist and RTL
 ``path-classes``                the gates' enables in every mode and their test enables in both
                                 test modes, each test enable timed from ``test_se`` and, in capture,
-                                within the 7,823.5 ps bound; its self-test drops the bound
+                                within the 7,823.5 ps bound; its self-test drops the bound and
+                                sees the test enables timed at the clocks' edge relation
+``clock-pairs``                 each mode's endpoints by launch and capture clock, bounded or by the
+                                clock relation, on the placed layout (a report, with no pass or fail
+                                of its own)
 =============================== ======================================================================
 
 The shift simulation forces each gate's functional enable inside the kit's
