@@ -338,3 +338,15 @@ its own in this folder.
      - 0
      - 46,229 placed
      - 6,695
+   * - lp08
+     - 2a23895
+     - make signoff --record on a clean clone: releases 1.0 to 1.2 rebuilt
+       byte for byte and SIGNOFF PASS; release 1.3 rebuilt as lp07 and
+       SIGNOFF PASS with every own check passing; then its release run
+     - +68.1 (SS, all modes)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 46,229 placed
+     - 6,695

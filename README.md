@@ -31,31 +31,32 @@ bits in the south band. Every other cell is release 1.0's, in its place.
 Figures name the run that made them (the runs table in runs/). Figures that rest on the
 kit's typical-only SRAM views are estimates. Release 1.1 is run eco04 and its grade at
 1,200 MHz, release 1.2, is run grade04 (table in the Release 1.2 section); release
-1.0's figures are in the Release 1.1 section's table.
+1.0's figures are in the Release 1.1 section's table. Release 1.3's are run lp07's
+layout, which the release run lp08 rebuilt (Release 1.3 section).
 
-| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) |
-|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps |
-| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps |
-| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) |
-| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps |
-| SLVT share of cells | at most 25% | 2.9% | 5.1% |
-| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 |
-| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same |
-| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) |
-| raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 |
-| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) |
-| release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized |
+| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) |
+|---|---|---|---|---|
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps |
+| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) | (laid out anew) |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps |
+| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 |
+| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same | the same |
+| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW |
+| raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 | 1,024 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 | 21 |
+| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) | (laid out anew) |
+| release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps | the same at 941.2 ps, and the held gate outputs of the test modes |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized |
 
 Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
 1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
@@ -98,10 +99,9 @@ eco04's, and the grade's are in grade04's.
   func, shift and capture, the flow from synthesis to GDS with scan chains, a
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
-- Release 1.3, the power recovery of release 1.1 with clock gates, is laid
-  out and checked (runs lp01 to lp06, section Release 1.3 below) but not
-  signed off: SIGNOFF OPEN, with two items of sign-off's constrained check
-  open as tool rows.
+- Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
+  of release 1.1 with clock gates, laid out anew in release 1.0's outline,
+  with its test modes constrained by case analysis at the clock controllers.
 - Release 1.2 is run grade04 (commit 7d90f13), below: the 1,200 MHz grade of
   release 1.1, laid out anew in release 1.0's outline.
 - Release 1.1 is run eco04 (commit 1efe945), below: the corrected-pixel count,
@@ -164,50 +164,90 @@ eco04's, and the grade's are in grade04's.
     points to the top; no run of ours has analysed the top's part.
   - Release 1.2: both grades share the cell name, pins and ID, so a top tells
     them apart only by the views it reads (integration notes, Release 1.2).
+  - Release 1.3: in shift the bond inputs' hold is checked against scan_clk,
+    which reaches the bond receiver about 105 ps after clk_bond would, so
+    repair pads the 211 bond inputs with 1,401 more buffers than run lp04
+    (about 0.2 mW). In shift those D inputs are not selected, so the padding
+    serves only the check that the port budget in shift gives.
+  - Release 1.3: the held gate outputs of the test modes rest on the test
+    protocol's settling. The netlist controller simulation shows them
+    without cell delays, and leaves out the pulse that enters test mode and
+    the idle gaps.
+  - Release 1.3: the route stage's hold pass pads with a cell that the
+    platform's don't-use list names, and 1,555 of its 1,591 buffers pad
+    endpoints that already met its margin (tools/README.rst).
 
-## Release 1.3 (not a release yet)
+## Release 1.3
 
 Release 1.3 is release 1.1's function, registers and ID at 1,062.5 MHz with
 clock gates ahead of every macro and of four register groups, laid out anew
 as a drop-in for release 1.0 (specification, Release 1.3; run records lp01
-to lp06). It is not a release: two items of sign-off's constrained check stay
-open as tool rows (below), so its sign-off ends in SIGNOFF OPEN and its
-release run cannot pass. Run lp05 was `make signoff --record` on a clean
-clone of 5956d8e: releases 1.0, 1.1 and 1.2 were rebuilt byte for byte and
-passed, and release 1.3 failed on a wrongly written fault and on the
-floorplan check's tracing of gated flops. Both were fixed, and run lp06
-(commit b0bb2cf, on lp05's build) gave SIGNOFF OPEN with 31 checks passed and
-only the two tool rows open; the floorplan check passed. The figures below
-are lp04's layout, which lp05 rebuilt with the same netlist and parasitics.
+to lp08). It is commit 2a23895 and its run lp08: `make signoff --record` on
+a clean clone rebuilt and signed off releases 1.0, 1.1 and 1.2 byte for
+byte, and gave release 1.3 SIGNOFF PASS with every one of the project's own
+checks passing and signoff/pending empty. Its record rows are in commit
+af1f147. `signoff run signoff/readout_slice_lp.toml --release` then passed
+on the same build with nothing open (SIGNOFF PASS, 32 passed, run record
+lp08).
 
-| figure | release 1.1 (eco04, split in lp01) | release 1.3 (lp04) |
+Its test modes are constrained by case analysis at the two clock controllers
+(specification, Release 1.3, Test modes). In shift each controller's fast
+gate, and in capture its scan gate, is closed for the whole mode, and the
+constraints hold that gate's output low at the controller's join in place of
+the exclusive clock groups between scan_clk and the fast clocks. Every
+crossing that then appears is bounded from the interface's test protocol,
+and in shift the bond and raster ports are referred to scan_clk, which alone
+clocks their registers there. The netlist controller simulation shows both
+held values on the routed netlist. This closed the two items of sign-off's
+constrained check that runs lp04 to lp06 had left open, which were the
+constraints' and not the command's (run record lp07).
+
+The figures are run lp07's layout, which lp08 rebuilt (see the run records),
+against release 1.1 (run eco04, split in run lp01). Power is on the locked
+workload at TT; every macro figure rests on the kit's typical-only SRAM views
+and is an estimate.
+
+| figure | release 1.1 | release 1.3 (lp07) |
 |---|---|---|
-| power, workload, TT, sign-off's figure on the kit's views | 98.4 mW | 58.8 mW (goal at most 78.7) |
-| power, the project's figure, idle macro clock edges at no energy | 66.4 mW | 58.8 mW |
-| macros (estimate, typical-only views) | 78.3 mW | 46.3 mW |
-| cells' dynamic power: clock network, flops, logic | 20.0 mW (5.4, 11.3, 3.3) | 12.4 mW (3.4, 5.6, 3.4), limit 18.04 |
-| leakage, cells and macros | 1.8 mW | 1.8 mW |
-| setup, SS, every mode (sign-off) | +63.2 ps | +76.6 ps |
-| hold, FF (sign-off) | +5.4 ps | +12.9 ps |
-| clk_pix insertion: flops, macros | 307.4 to 332.2 ps, 291.9 to 296.1 ps | 305.9 to 330.8 ps, 287.3 to 297.2 ps |
-| flops behind the register gates | (no gates) | 308.0 to 327.9 ps, 4,917 flops behind 8 gates |
-| clock gate enables, setup SS and hold FF | (no gates) | +169.2 ps, +95.5 ps (flow's parasitics) |
-| clock gate test enables, capture | (no gates) | +2,722.9 ps within the 7.82 ns bound, hold +33.6 ps |
+| power, sign-off's figure on the kit's views (goal at most 78.7 mW) | 98.4 mW | 59.0 mW |
+| power, the project's figure, idle macro clock edges at no energy | 66.4 mW | 59.0 mW |
+| macros, with their leakage (1.8 mW) | 78.3 mW | 46.3 mW |
+| cells' dynamic power: clock network, flops, logic (limit 18.04 mW) | 20.0 mW (5.4, 11.3, 3.3) | 12.6 mW (3.4, 5.6, 3.6) |
+| cells' leakage | 0.02 mW | 0.04 mW |
+| setup, SS, every mode (sign-off) | +63.2 ps | +68.1 ps |
+| hold, FF (sign-off) | +5.4 ps | +12.7 ps |
+| clk_pix insertion, func and capture: flops, macros | 307.4 to 332.2 ps, 291.9 to 296.1 ps | 305.9 to 330.4 ps, 287.4 to 297.0 ps |
+| flops behind the register gates | (no gates) | 307.6 to 330.4 ps, 4,917 flops behind 8 gates |
+| clk_bond insertion, skew per domain in every mode | 138.6 to 155.9 ps, 40.4 and 17.3 ps | 151.1 to 178.4 ps with the FIFO macros; clk_pix 43.0, clk_bond 27.3, scan_clk by domain 43.0, 27.3 and 2.2 ps |
+| clock gate enables, setup SS and hold FF | (no gates) | +181.7 ps, +96.7 ps (flow's parasitics) |
+| clock gate test enables, capture | (no gates) | +2,502.5 ps within the 7.82 ns bound |
 | IR drop, on release 1.0's grid (the block's share: 2.5%) | 2.93% | 2.08% |
-| clock slew, worst (sign-off) | 37.9 ps | 39.2 ps |
-| cells placed, SLVT share | 40,402, 2.9% | 44,045, 2.2% |
-| cell area, routed utilization | 6,198 µm², 55.4% | 6,503 µm², 55.6% |
-| wire length | 517,196 µm | 510,023 µm |
+| clock slew, worst (sign-off) | 37.9 ps | 40.3 ps |
+| cells placed, SLVT share | 40,402, 2.9% | 46,229, 2.4% |
+| cell area, routed utilization | 6,198 µm², 55.4% | 6,695 µm², 55.9% |
+| wire length | 517,196 µm | 515,297 µm |
 | views | views/1.1 | views/1.3 |
 
-Which part of the saving is real: of the 39.6 mW that sign-off's figure
+Which part of the saving is real: of the 39.4 mW that sign-off's figure
 falls, 32.0 mW is the macros' clock-pin energy in cycles where the macro is
 idle. The kit's SRAM views charge 1.345 pJ on every clock edge, enabled or
 not, and a real SRAM spends far less on an idle edge, so that part rests on
 the kit's views alone. The project's figure leaves those edges out for both
-releases and falls from 66.4 to 58.8 mW; the cells' dynamic power, which
-silicon keeps, falls by 38%, from 20.0 to 12.4 mW (`make power-parts`, which
-fails above 18.04 mW). Every macro figure is an estimate.
+releases and falls from 66.4 to 59.0 mW. The cells' dynamic power, which
+silicon keeps, falls by 37%, from 20.0 to 12.6 mW (`make power-parts`, which
+fails above 18.04 mW).
+
+Against release 1.3's first layout (run lp04, with the clock groups), the
+layout of run lp07 has 2,184 more cells and 192 µm² more cell area, and
+0.2 mW more power. Most of it is padding on the 211 bond inputs, 2,435
+buffers against 1,034: in shift their hold is now checked against scan_clk,
+which reaches the bond receiver at about 260 ps against clk_bond's 155 ps,
+from the same 100 ps minimum delay at the port. Setup fell from +76.6 to
++68.1 ps and hold at FF from +12.9 to +12.7 ps. The route stage's hold pass
+added 1,591 buffers (92.8 µm², 0.03 mW). Of them 1,555 pad endpoints that
+already met its 10 ps margin, mostly scan hops between flops of one clk_pix
+branch, and 36 serve table and bank inputs that the trim of their clock
+branches put under it (`make GRADE=lp hold-buffers`, run record lp07).
 
 - Where it lives: `make GRADE=lp` builds it in build/lp from release 1.1's
   patched copy with `lp/rtl.patch`, with constraints/lp, flow/lp and its
@@ -223,29 +263,21 @@ fails above 18.04 mW). Every macro figure is an estimate.
   gate, the register gate checkers (`make lp-gate-check`, and an extra bench),
   the strap check against release 1.0's DEF (`make check-straps`, also on
   release 1.2) and its self-test, the path classes with the gates' enables and
-  the test enable bound and its self-test, the proofs of the two register-gated
-  modules without macros against release 1.1's RTL, the scan shift with every gate's
-  functional enable held at 0, and the equivalence of the routed netlist with
-  the patched RTL (EQUIVALENT on lp04's netlist).
-- Tool rows: sign-off's constrained check counts `test_se` into the 26 gates'
-  test enables as a scan_clk to clk_pix and clk_bond crossing without a bound,
-  in shift and capture, and leaves out the same paths into the 8,898 scan
-  flops' SE pins. The exclusive clock groups of the test modes remove both
-  kinds of path, and a bound cannot stand against them without timing every
-  path between the clocks. Two rows in signoff/pending, whose reasons start
-  with `tool:`, hold these items open; `make path-classes` stands in for them,
-  checking that each gate's test enable is timed from `test_se` in both test
-  modes and within the 7.82 ns bound in capture, and its self-test fails
-  without the bound.
+  test enables and its self-test, the clock pairs of each mode (`make
+  clock-pairs`), the hold pass's buffers by group (`make hold-buffers`) and
+  its self-test, the proofs of the two register-gated modules without macros
+  against release 1.1's RTL, the scan shift with every gate's functional
+  enable held at 0, the netlist controller simulation with the held gate
+  outputs, and the equivalence of the routed netlist with the patched RTL.
+- CI runs release 1.3's function checks, its placement, its early sign-off
+  and the module proofs (Test command).
 - Not done: the FIFO's read enable is not narrowed (specification, Release
-  1.3, Gating plan). CI does not run release 1.3's function checks or its
-  early placement check: its mutants alone would double CI's time. Review
-  row R3 (the grade's two grid trials that raised the drop) stays open, since
-  release 1.3 keeps release 1.0's grid.
+  1.3, Gating plan). Review row R3 (the grade's two grid trials that raised
+  the drop) stays open, since release 1.3 keeps release 1.0's grid.
 
-![Routed layout of release 1.3](runs/lp04.png)
+![Routed layout of release 1.3](runs/lp07.png)
 
-The routed layout of release 1.3, run lp04, with the 26 RTL clock gates
+The routed layout of release 1.3, run lp07, with the 26 RTL clock gates
 marked in red: one at the clock pin corner of each bank, the FIFO's and the
 tables' gates in the west band beside their macros, and the register gates in
 the logic channels.
@@ -393,13 +425,15 @@ open. The lock check compared the specification's locked limits.
 ## Hand-off views
 
 `make views` writes release 1.0's to build/views from its routed database,
-`make LAYOUT=eco views` release 1.1's to build/eco/views and `make GRADE=1200
-views` release 1.2's to build/1200/views. The small views are committed,
-release 1.0's in views/, release 1.1's in views/1.1 and release 1.2's in
-views/1.2 (each with a note in its folder), and each configuration's rebuilt
-check holds them equal to the rebuilt ones. Release 1.1's abstract equals
-release 1.0's. Release 1.2's has the same outline and pins and wider M8 and
-M9 supply straps on the same center lines.
+`make LAYOUT=eco views` release 1.1's to build/eco/views, `make GRADE=1200
+views` release 1.2's to build/1200/views and `make GRADE=lp views` release
+1.3's to build/lp/views. The small views are committed, release 1.0's in
+views/ and the others in views/1.1, views/1.2 and views/1.3 (each with a note
+in its folder), and each configuration's rebuilt check holds them equal to
+the rebuilt ones. Release 1.1's abstract equals release 1.0's. Release 1.2's
+has the same outline and pins and wider M8 and M9 supply straps on the same
+center lines. Release 1.3's has release 1.0's outline, pins and straps, and
+its shift and capture models follow its test modes by case analysis.
 
 | view | file | committed |
 |---|---|---|
@@ -433,8 +467,7 @@ release 1.3's placed layouts, side by side, and the proofs of release 1.3's
 register-gated modules against release 1.1's (`make GRADE=lp
 lp-module-equivalence` and its self-test). Release 1.3's function checks
 (`make GRADE=lp check-function`, on the copy patched with lp/rtl.patch) run
-beside the other two. `.ci/run` calls it. Release 1.3's early run ends in two
-open items, the constrained tool rows of signoff/pending.
+beside the other two. `.ci/run` calls it.
 
 `make signoff` rebuilds every stage from a clean build to GDS, writes the clock
 report and the hand-off views, and runs the whole sign-off command, which also
@@ -455,9 +488,10 @@ sign-off command on the grade's configuration, the same own checks on the
 grade's layout at 833.3 ps and the equivalence of its netlist with the patched
 RTL. Then it builds release 1.3 (`make GRADE=lp final`) and runs the same
 on it, with the strap check against release 1.0's DEF and its self-test, the
-register gate checkers, the path classes' self-test and the power split
+register gate checkers, the path classes' self-test, the power split
 (`make power-parts`, which fails if the cells' dynamic power exceeds
-18.04 mW). Run lp05 took 2 hours 13 minutes on 8 threads. It runs outside
+18.04 mW), the hold pass's buffers by group and its self-test, and the clock
+pairs of each mode. Run lp08 took 2 hours 21 minutes on 8 threads. It runs outside
 CI. `make
 eco-trial` runs the ECO's join and placement alone and judges them by the
 frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
