@@ -1036,3 +1036,129 @@ on the release as built, rows Q1 to Q3 on that plan.
        file.
      - ``constraints/lp/shift.sdc`` and ``capture.sdc``; sign-off's clocks
        check of run lp07
+
+Release 1.3 as released, and the plan for release 1.4
+-----------------------------------------------------
+
+These findings are on release 1.3 as released (runs lp07 and lp08) and on
+the plan for release 1.4 (specification, Release 1.4). Rows M1 to M4 are on
+the release, rows S1 to S5 on the plan. No flow was run for them, so the
+last column names the check that will cover each on release 1.4's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The released layouts carry a cell that the flow's own don't-use list
+       names. The route stage's hold pass pads with ``HB1xp67_ASAP7_75t_R``,
+       which ``*xp*_ASAP7*`` matches, 1,591 times in release 1.3 and 358 times
+       in release 1.2, and the Tools document leaves it as the router's
+       behaviour.
+     - serious
+     - One don't-use list applies in every step that adds or resizes cells, the
+       hold pass included, and a wanted hold cell is admitted by name with its
+       reason. Releases 1.2 and 1.3 stay as released and list the cell as a
+       known gap.
+     - the hold-buffer report, which names the cell of each buffer that the
+       pass adds (release 1.4 runs)
+   * - M2
+     - 1,555 of the hold pass's 1,591 buffers sit on endpoints that the
+       hold-buffer report puts above the 10 ps margin. The report gives FF
+       slack only, while the pass times every mode at both corners and may time
+       its later steps on other parasitics, so no run shows that the router
+       keeps slack in hand.
+     - serious
+     - The mode, corner and parasitics under which the pass saw each group
+       below 10 ps are found, and that cause is fixed, not the margin. The
+       report gives them for each group, and the cause and fix are recorded
+       with the run.
+     - the hold-buffer report by group in every mode and corner (release 1.4
+       runs)
+   * - M3
+     - In shift the bond ports are referred to scan_clk with the functional
+       100 ps minimum (row Q1's fix in the review of release 1.3 as built).
+       scan_clk reaches the receiver about 105 ps after clk_bond would, and SE
+       high deselects every D input, so 1,401 buffers pad the bond inputs for a
+       check that no capture needs. The locked shift budgets forced the
+       reference.
+     - serious
+     - Release 1.4's locked limits bind the functional port budgets in func and
+       capture. In shift the bond, raster and APB ports are unclocked, with
+       each path bounded from the test protocol and its hold check cut
+       (specification, Release 1.4, Test modes).
+     - sign-off's constrained check in shift, ``make GRADE=spare clock-pairs``
+       and the scan shift simulation with toggling inputs on the routed netlist
+       (release 1.4 runs)
+   * - M4
+     - No release has spare cells or a revision code that metal can change, so
+       a fault found after tape-out needs every mask. The ID is folded into the
+       read multiplexer.
+     - serious
+     - Release 1.4 adds about 70 clusters of 17 spare cells, with every
+       register within 25 µm of one, and draws the ID's low byte from 16 tie
+       cells, one separate net a bit (specification, Release 1.4).
+     - the spare cell check and its self-test, the trial (release 1.4 runs)
+   * - S1
+     - Case analysis on ``test_se`` in shift would stop the clock at the 26
+       gates. Every gate's SE is on the test_se tree, and with SE held at 1 the
+       timer passes no rising edge through the kit's ICG, so the 14 macros and
+       4,917 gated flops would go untimed in shift (the hazard of the first
+       review's row R5), and the buffers would go for want of a check, not by a
+       fix.
+     - serious
+     - No case value on ``test_se`` or on any SE pin.
+     - sign-off's constrained check in shift, which fails on an unclocked
+       register, and the clock report under scan_clk (release 1.4 runs)
+   * - S2
+     - Holding ``test_se`` would not remove the D checks anyway. The kit's scan
+       flop has setup and hold checks on D that no SE value conditions, beside
+       the ``!SE`` ones, so with SE at 1 the D checks of the 211 bond inputs
+       stay. Unclocked inputs with no bound would be unconstrained endpoints.
+     - serious
+     - In shift the functional ports are unclocked and bounded from the test
+       protocol with ``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold``. The hold check goes because SE deselects D.
+       The finding also held that dropping the shift budgets relaxes a locked
+       target. That part was not taken, because the bond budget is a relation
+       to clk_bond, which does not clock the receiver in shift, and release
+       1.3's reference to scan_clk there is a relation that nothing launches.
+     - sign-off's constrained check, and the scan shift simulation with
+       toggling inputs on the routed netlist (release 1.4 runs)
+   * - S3
+     - A spare flop with its clock tied low is an unclocked register. 140 such
+       flops fail check_setup in every mode, and sign-off's constrained check
+       with it. A spare clock gate held closed by ties does the same, since the
+       timer carries its constant enable to the output.
+     - serious
+     - Each spare flop is a sink of its region's ungated clock, on the nearest
+       leaf within the insertion window. The clusters hold no clock gate. The
+       clock report lists the spare flops apart, and their power counts against
+       the goals (about 0.15 mW for 140 flops).
+     - the clock report, sign-off's constrained check and the power split
+       against 12.90 mW (release 1.4 runs)
+   * - S4
+     - A trial that only moves a revision bit to its other tie touches no spare
+       gate, flop or clock, so it would pass with spare pins that the router
+       cannot reach or spares that repair moved.
+     - serious
+     - The trial also wires a spare flop and a spare gate from a real signal to
+       an unused read bit (bit 8 of IRQ_ENABLE), judged by the frozen check
+       with ``base_layers``, timing in every mode and the clock window
+       (integration notes, Release 1.4).
+     - the trial (release 1.4 runs)
+   * - S5
+     - CI would stop reading release 1.3's constraints, so a change made for
+       release 1.4 that breaks release 1.3 would show only in ``make signoff``.
+     - minor
+     - CI keeps a check that reads release 1.3's constraints. Release 1.4
+       copies those constraints, so what it shares with release 1.3 is the
+       included flow configuration and hooks, which ``make signoff`` checks by
+       rebuilding release 1.3 byte for byte.
+     - CI (``make ci``) and the rebuild of release 1.3 in ``make signoff``
+       against run lp08's netlist and parasitics (release 1.4 runs)

@@ -156,6 +156,110 @@ run lp07's layout, which the release run lp08 rebuilt. For the top:
   still called ``readout_slice`` with the same pins and ID, so a top takes
   release 1.3's views from views/1.3 by choice.
 
+Release 1.4, spare cells and metal-only fixes
+---------------------------------------------
+
+Release 1.4 is release 1.3's function, registers, clocks, gating and ID
+(0x5244_0101) at 1,062.5 MHz, laid out anew with spare cells through the
+logic and with an ID revision byte that metal alone can change, so that a
+fault found on silicon can be fixed in the metal and via layers
+(specification, Release 1.4). Its figures come from its own runs, from sp01
+on. For the top:
+
+* The outline, pins, pin order and supply points are release 1.0's, held by
+  the frozen check and the strap check as for release 1.3. Release 1.4 takes
+  the same place in the top, plain or mirrored, with the same bump map.
+* Clocks and port budgets in func and capture are release 1.3's. In shift
+  the bond, raster and APB ports are unclocked, each path from or to them
+  bounded with its hold check cut, because every scan flop takes its scan
+  input there. A top that merges our shift constraints should time those
+  ports as bounded asynchronous paths, not against scan_clk, and release
+  1.4's shift timing models treat them so.
+* Hold at FF must stay at or above +5.4 ps inside the block, release 1.1's
+  margin, in place of release 1.3's +12.7 ps, since padding that serves no
+  check is dropped. Flat timing at a top usually costs 4 to 6 ps of hold
+  (Timing margins), so the top must time the block flat at FF, as for
+  release 1.1.
+* Power on the workload must stay within 59.6 mW a slice, 1% above release
+  1.3's, with about 0.15 mW of it in the clocks of the 140 spare flops.
+* The ID's low byte is the revision code (interface, Revision code). It
+  reads 0x01 in release 1.4 and changes with a metal-only fix, so firmware
+  can tell a fixed die from the base layout. The ID does not tell releases
+  1.1 to 1.4 apart.
+* Views are in views/1.4. The cell is still ``readout_slice`` with the same
+  pins.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes the wiring of release 1.4's routed layout and
+nothing below it. Every cell keeps its type, place and orientation, fill
+included, so the masks of the devices and of the cells' own shapes stay and
+only the wiring masks change. A fix can:
+
+* connect placed cells anew, the spare cells included, by moving a spare
+  input from its tie to a signal and joining a spare output to a load,
+* change a revision bit by moving its net from one tie cell of its pair to
+  the other,
+* add and cut signal wiring on M1 to M7 and the vias V1 to V6.
+
+A fix cannot:
+
+* add, remove, move or resize a cell, fill included,
+* change a clock, other than by using a spare flop as it is placed, on the
+  leaf that it hangs on,
+* change the supply grid. The M1 and M2 rails, the M5 and M6 straps, M8, M9
+  and the vias V7 and V8 stay, and a fix draws only the current that the
+  existing straps carry to its cells,
+* change a pin or the outline.
+
+====================================== ======================================
+layers                                 in a metal-only fix
+====================================== ======================================
+wells, devices, V0 and the cells'      unchanged
+own shapes
+signal wiring on M1 to M7, V1 to V6    may change
+supply wiring on M1, M2, M5 and M6     unchanged
+V7, M8, V8 and M9                      unchanged
+pins (M4 on the west edge, M5 on the   unchanged
+north and south edges)
+====================================== ======================================
+
+A few points decide what a fix can do:
+
+* The spare flops are the kit's SDFHx1, whose only output is inverted (QN),
+  so a fix that needs Q takes one of its cluster's three inverters. SE and SI
+  stay on their ties, so a flop that a fix uses stays outside the scan
+  chains and the logic around it is not covered by the base layout's
+  patterns.
+* A spare flop is on the domain of its region (clk_pix, clk_bond or pclk), so
+  a fix takes a flop of the domain that it fixes, from the nearest cluster
+  of that domain.
+* Every register lies within 25 µm of the middle of a cluster, so the wire
+  to a spare runs up to about 35 µm when routed along the tracks.
+* Only the touched nets are routed again, with every other wire held as it
+  is, since the router otherwise also moves neighbouring wires and clock
+  trunks.
+* Both slices are the same layout, so a fix reaches both on the die. The
+  fixed layout comes with a new netlist, parasitics, GDS, timing models and
+  clock report, and its abstract stays release 1.4's.
+
+Before a real fix is needed, a trial on a copy of release 1.4's routed
+database shows that the spares serve:
+
+* Revision bit 1 moves from its TIELO to its TIEHI, so the copy's ID reads
+  0x5244_0103.
+* A spare gate and a spare flop of a cluster at the APB edge, whose flops
+  are on pclk, take a signal of the pclk domain (for example IRQ_ENABLE
+  bit 0) to bit 8 of IRQ_ENABLE at 0x004, which reads 0 in release 1.4
+  (interface, Registers). The flop is used as placed, with no clock edit.
+* Only the touched nets are routed again.
+* Sign-off's frozen check with ``base_layers`` judges the copy against
+  release 1.4 (the same cells in the same places, fill too), with timing in
+  every mode and corner and the clock report's window and skew.
+
+The copy is not a release. The trial is recorded with release 1.4's runs.
+
 Views
 -----
 

@@ -218,7 +218,7 @@ read-only register has no effect and no error.
 ============ ================== ====== ==========================================================
 address      name               side   access and meaning
 ============ ================== ====== ==========================================================
-0x000        ID                 APB    RO 0x5244_0101 (0x5244_0100 in release 1.0)
+0x000        ID                 APB    RO 0x5244_0101 (0x5244_0100 in release 1.0), with the revision code in [7:0]
 0x004        IRQ_ENABLE         APB    RW [7:0], reset 0: enables of STATUS[7:0] onto apb_irq
 0x100        CONTROL            pixel  RW [0] walker_enable (reset 0), [1] correction_enable (reset 1)
 0x104        STATUS             pixel  [7:0] sticky, write 1 to clear; [18:16] read-only
@@ -257,6 +257,17 @@ bit   name                  set by
 
 Sticky bits and counters are reset by a pixel-domain reset only (``pixel_reset``
 is set by it).
+
+Revision code
+~~~~~~~~~~~~~
+
+Bits 7:0 of ID are the revision code. From release 1.4 on each of these bits
+is drawn from a tie cell with a tie of the other value beside it, so a fix
+made in the metal and via layers alone can change any of them, and firmware
+can tell such a fix from the layout that it was made on. Bits 31:8 are part
+of the logic and change only with a new layout. In releases 1.0 to 1.3 no bit
+of ID can be changed by metal alone. Release 1.4 returns 0x5244_0101, as
+releases 1.1 to 1.3 do, so the ID does not tell those releases apart.
 
 Corrected count
 ~~~~~~~~~~~~~~~

@@ -1242,3 +1242,370 @@ cycles and the walker's and pixel side's gated registers on under 0.3%. The
 FIFO slices still take 15.0 mW, most of it on clock edges in cycles that read
 or write. The duties are the locked workload's, which holds idle time between
 rows; with rows back to back the gates are open more often and save less.
+
+Release 1.4, spare cells and a revision code
+--------------------------------------------
+
+No release so far has cells that a fix after tape-out could use, so a fault
+found on silicon would need every mask again. Release 1.4 is release 1.3's
+function, clocks and gating at 1,062.5 MHz (ID 0x5244_0101, the same
+registers, bench and model), laid out anew with spare cells spread through
+the logic and with an ID revision byte that metal alone can change. A later
+fix can then be made in the metal and via layers of release 1.4's routed
+database. The same layout drops the hold padding that release 1.3's records
+show to serve no check of the function.
+
+The outline, pins, pin order, supply points and grid are release 1.0's, so
+release 1.4 takes release 1.0's place in the top with the same bump map.
+Every target of release 1.3 holds, with the changes below.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= =================================== ===================================
+item                                    release 1.3                         release 1.4
+======================================= =================================== ===================================
+function, registers, bench, model, ID   release 1.1's, ID 0x5244_0101       release 1.3's, the same ID, its low
+                                                                            byte drawn from tie cells
+clocks, modes, uncertainty, derates,    release 1.1's                       the same
+insertion window, skew, SLVT, layers
+outline, pins, pin order, supply        release 1.0's                       release 1.0's
+points, grid
+budgets of the bond, raster and APB     every mode                          func and capture, none in shift
+ports
+power on the workload at TT             59.0 mW (lp08), goal at most        goal at most 59.6 mW
+                                        78.7 mW
+cells' dynamic power                    12.65 mW, limit 18.04 mW            at most 12.90 mW
+hold at FF                              +12.7 ps                            not below +5.4 ps
+hold buffers                            1,591 from the route stage's pass,  only where a check of the function
+                                        and 1,401 on the bond inputs for    needs them
+                                        shift
+spare cells                             none                                about 70 clusters of 17 cells
+======================================= =================================== ===================================
+
+Where it lives
+~~~~~~~~~~~~~~
+
+Release 1.4 is arranged as release 1.3 is. Release 1.3's sources,
+constraints, flow, views and records stay as released.
+
+* The RTL is release 1.3's patched copy with one more patch,
+  ``spare/rtl.patch``, which adds the revision code. It is applied to a copy
+  in ``build/spare/source``, which ``spare/design.json`` names.
+* Constraints in ``constraints/spare``, copies of release 1.3's with the
+  change of the shift mode (Test modes, below).
+* A flow configuration, ``flow/spare/config.mk``, which includes release
+  1.3's and adds hooks of its own for the spare cells and for the route
+  stage's hold pass.
+* ``make GRADE=spare`` builds in ``build/spare``. The sign-off configuration
+  is ``signoff/readout_slice_spare.toml`` with the locked limits
+  ``signoff/readout_slice_spare.limits.toml``, and it holds the same [frozen]
+  table against release 1.0's routed layout as release 1.3's (ports, pins,
+  pin order and outline). The views go to ``views/1.4`` and the run records
+  start at sp01.
+* ``make signoff`` builds and signs off releases 1.0 to 1.4, and rebuilds
+  release 1.3 byte for byte. CI runs release 1.4's placement and early
+  sign-off in place of release 1.3's, to stay near 20 minutes, and keeps one
+  check that reads release 1.3's constraints.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are inserted by the flow after the floorplan and are not
+written in the RTL. Each has a name that starts with ``spare_`` at the top
+level of the netlist, apart from the skid buffer's own ``spare_valid`` and
+``spare_data`` registers inside ``u_raster_output``. They stand in clusters
+of 17 cells, side by side in one placement row. All cells of a cluster are
+RVT, none is on the flow's don't-use list, and the flops are the design's
+scan flop, so a fix that takes one gets the flop that the rest of the design
+uses.
+
+=========== ===== ========== ===========
+cell        count width (µm) in the row
+=========== ===== ========== ===========
+SDFHx1      2     1.350      2.700
+NAND2x1     2     0.324      0.648
+NOR2x1      2     0.324      0.648
+INVx1       3     0.162      0.486
+AOI22x1     2     0.540      1.080
+OAI22x1     2     0.540      1.080
+XOR2x1      1     0.648      0.648
+BUFx2       1     0.270      0.270
+TIEHIx1     1     0.162      0.162
+TIELOx1     1     0.162      0.162
+cluster     17               7.884
+=========== ===== ========== ===========
+
+The widths are those of the kit's LEF at its row height of 0.27 µm. A
+cluster is 7.884 µm long, 146 sites of 0.054 µm, and takes
+7.884 × 0.27 = 2.13 µm².
+
+* The inputs of all spares, the flops' D, SI and SE included, are on their
+  cluster's two tie cells, and all outputs are open. No spare is in a scan
+  chain.
+* The clusters are placed at fixed sites after the floorplan and before
+  global placement, so the placer works around them. Each cluster takes a
+  run of 146 free sites in one row, clear of taps, macro keep-outs and
+  blockages.
+* The gates and ties carry dont_touch. The flops do not, because the tree
+  builder must connect their clock pins, which it does not do on a
+  dont_touch flop. Repair, the hold pass, the clock trim and fill leave every
+  spare alone.
+* Each spare flop is a sink of its region's clock domain, so it takes its
+  clock from the nearest leaf within that domain's insertion window (Spare
+  clocks and power, below).
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+At about 70 clusters the spares take 70 × 2.13 = 149 µm², 2.2% of release
+1.3's 6,695 µm² of cells (run lp07), and 1,190 cells, 140 of them flops. They
+raise the core's utilization by 0.23 points (149 of 65,750 µm²). Every
+register must lie within 25 µm of a cluster, measured from the register's
+center to the middle of the cluster.
+
+* A square grid of pitch p leaves its worst point at p / √2 from the nearest
+  cluster, so p ≤ 25 × √2 = 35.4 µm and we take 35 µm where logic fills an
+  area.
+* A channel of width w with one column of clusters at its middle reaches
+  √((w / 2)² + (p / 2)²) at its worst point. A quad channel's 30 µm of rows
+  gives p ≤ 2 × √(25² − 15²) = 40 µm, so six clusters reach a channel of the
+  core's whole height (209 µm). The walker channel's 25 µm gives
+  p ≤ 43 µm.
+* A strip along an edge is a channel of its depth. One row of clusters in a
+  strip up to 30 µm deep along the 218 µm of the north pins needs at most
+  six.
+* 70 clusters at a pitch of 35 µm would cover 70 × 35² = 85,750 µm², more
+  than the whole core of 65,750 µm², of which the macros and their keep-outs
+  take over half. The reach therefore costs few clusters beyond the share.
+
+Each region gets clusters in proportion to its registers, at least one, and
+at least as many as its reach needs. By domain, release 1.1's 8,960 flops
+outside the controllers (8,336 on clk_pix, 517 on clk_bond and 107 on pclk,
+as counted in verification, Controller simulation on the netlist) give about
+65, 4 and 1 clusters, one for every 128 flops. The window slots alone (4,824 flops) take
+about 38 clusters in the two quad channels, far more than the twelve that
+their reach needs. At the north strip and the APB edge the reach can set the
+count.
+
+================================= ========= =================================================
+region                            domain    what it holds
+================================= ========= =================================================
+west band, walker channel         clk_pix   walker and ECC logic, the FIFO's read side, the
+                                            pixel side of the register crossing
+west band, APB edge               pclk      APB registers, beside the reset, clock and test
+                                            ports
+quad A channel                    clk_pix   buffer select, window slots, pick and median
+                                            lanes of cx 0 and 2
+quad B channel                    clk_pix   the same for cx 1 and 3
+north strip                       clk_bond  bond receiver under the north pins, the entry bus
+                                            to the FIFO row
+south strip                       clk_pix   skid buffer, output registers, the counted-lane
+                                            mask and the running count
+================================= ========= =================================================
+
+The spare flops of a region are on the region's domain. A register near a
+cluster of another domain (a reset synchronizer at the west edge, for example) is
+served by that cluster's gates, and a fix that needs a flop of its own
+domain takes the nearest cluster of that domain, which may lie further. The
+count of each region and the measured reach come from the layout and are
+given with the run that makes it.
+
+Spare clocks and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flop whose clock pin is tied is an unclocked register to the timer, so 140
+such flops would fail sign-off's constrained check in every mode. A spare
+clock gate held closed by ties would leave its flops unclocked too, because
+the timer carries its constant enable to the gate's output (the hazard of
+design review, First review, row R5). The clusters therefore hold no clock
+gate, and each spare flop's clock pin is joined to its region's ungated
+clock net when the cluster is inserted. The tree builder takes it as a sink,
+hangs it on the nearest leaf and balances it into the window with the other
+flops. In shift and capture it takes what its domain's controller gives, as
+every flop of the domain does. A fix that uses a spare flop then needs no
+clock edit, which is the hardest part of a metal-only change.
+
+* The clock report lists the spare flops apart, by domain, and holds them to
+  the window and skew of their domain in every mode.
+* Their clock pins switch on every cycle. At release 1.1's 1.26 µW a flop
+  (11.3 mW over 8,980 flops, data included) 140 flops would take 0.18 mW,
+  and with their data held we estimate about 0.15 mW. That is 1.2% of
+  release 1.3's cells' dynamic power and 60% of the 0.25 mW between release
+  1.3's 12.65 mW and the limit of 12.90 mW.
+* The padding on the bond inputs that release 1.4 drops took about 0.2 mW in
+  run lp07, so the cells' dynamic power is expected near release 1.3's. The
+  gates and ties only leak, at about 1 nW a cell (0.04 mW over 46,229 cells
+  in run lp07).
+
+Revision code
+~~~~~~~~~~~~~
+
+The ID's low byte (bits 7:0, 0x01 in 0x5244_0101) is the revision code. A
+new wrapper drives it, and each bit is the output of a tie cell of its value
+with a tie cell of the other value beside it. Bit 0 comes from a TIEHI with a
+TIELO beside it, and bits 7 to 1 from a TIELO with a TIEHI beside it, 16 tie
+cells in all. Every bit is thus a separate net, and a bit changes by moving
+its net from one tie's output to the other's, a wire and a via on the metal
+and via layers.
+
+* Release 1.3's synthesis folded the constant ID into the read multiplexer,
+  so no net carries a revision bit there and a change would need new cells.
+  The wrapper's ties carry dont_touch, so synthesis keeps the 16 ties and
+  the 8 nets, and the flow's tie repair leaves them. Bits 31:8 stay folded
+  as before.
+* The flow places each pair side by side in one row near the APB side's read
+  multiplexer.
+* The value is unchanged and the read data at every address is release
+  1.3's, so release 1.3's bench, model and equivalence with the patched RTL
+  stand for it.
+
+Hold padding from need
+~~~~~~~~~~~~~~~~~~~~~~
+
+One don't-use list applies in every step that adds or resizes cells: repair
+after placement, the tree builder and its hold repair, the clock trim and
+the route stage's hold pass. Synthesis takes the same list with the scan
+flops added, since the flow swaps them in after the floorplan. Release 1.3's
+hold pass padded with ``HB1xp67_ASAP7_75t_R``, which the flow's list names
+(``*xp*_ASAP7*``), 1,591 times in run lp07 and 358 times in release 1.2.
+Releases 1.2 and 1.3 ship it, and the README lists it under Status as a
+known gap. Where a hold cell is wanted, the list admits it by name with its
+reason, and then for every step.
+
+In run lp07, 1,555 of the pass's 1,591 buffers pad endpoints that the
+hold-buffer report puts above the pass's 10 ps margin at FF. The pass times
+every mode at both corners and may time its later steps on other
+parasitics. The mode, corner and parasitics under which the pass saw each
+group below the margin are found, and the cause is fixed, not the margin.
+The hold-buffer report gives for each group the mode, corner and parasitics
+that put it under the margin beside its slack at FF, so a buffer on an
+endpoint above the margin everywhere shows as such. The cause and the fix
+are recorded with the run that finds them.
+
+The goal at FF is release 1.1's +5.4 ps, not release 1.3's +12.7 ps, since
+part of that margin is padding that serves no check. The pass keeps its
+10 ps margin above it. With the 1,401 buffers on the bond inputs and those
+of the 1,555 whose cause is fixed, release 1.4 has up to about 3,000 fewer
+hold buffers than release 1.3, and adds the 1,190 spare cells.
+
+Test modes
+~~~~~~~~~~
+
+In shift ``test_se`` selects the scan input of every scan flop, and nothing
+launches the bond bus, ``raster_ready`` or the APB inputs with scan_clk.
+Release 1.3 referred those ports to scan_clk in shift with the functional
+budgets' minimum delays. scan_clk reaches the bond receiver about 105 ps
+after clk_bond would (about 260 against 155 ps at SS), so repair padded the
+211 bond inputs with 1,401 buffers for a check that no capture needs.
+
+In release 1.4 those ports are unclocked in shift, with no input or output
+delay. Each path from a bond, ``raster_ready`` or APB input, and each path to
+a raster or APB output, is bounded with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, the form that sign-off
+takes for asynchronous inputs and that release 1.3 uses for the resets. The
+APB side's path from ``apb_paddr`` to ``apb_prdata``, which passes no
+register, is bounded in the same way.
+
+========================================= ======= ============================================
+path in shift                             bound   reason
+========================================= ======= ============================================
+bond, ``raster_ready`` and APB inputs to  10 ns   one scan_clk period, the shift cycle of the
+the registers                                     test protocol. The input may change at any
+                                                  time and no scan flop takes its D input
+registers to the raster and APB outputs   10 ns   the same period. The tester samples only
+                                                  ``test_so`` in shift
+``apb_paddr`` and the APB controls to     10 ns   the same period
+``apb_prdata``, ``apb_pready`` and
+``apb_pslverr``
+========================================= ======= ============================================
+
+* The hold check goes because the D input is not selected while ``test_se``
+  is high. The scan shift simulation on the routed netlist shows it, since
+  the functional inputs toggle throughout its shift (Verification, Scan
+  shift).
+* No case value goes on ``test_se`` or on any SE pin. The kit's scan flop
+  keeps setup and hold checks on D that no SE value conditions, so a case
+  value would not remove them. The timer passes no rising edge through the
+  kit's ICG with SE held at 1, so the 14 macros and the 4,917 gated flops
+  would be left untimed in shift (design review, First review, row R5).
+* The locked limits bind the bond, raster and APB budgets in func and
+  capture only. This relaxes no target, because the bond budget is a
+  relation to clk_bond, which does not clock the receiver in shift, and
+  release 1.3's reference to scan_clk there is a relation that nothing
+  launches.
+* Release 1.3's shift constraints otherwise stay, the case value on each
+  controller's join included, and its func and capture constraints stay as
+  they are.
+
+Targets
+~~~~~~~
+
+=================================== ============================================ ===============================
+target                              limit                                        judged by
+=================================== ============================================ ===============================
+setup, every mode                   0 ps at SS with 5% OCV (10% on the macros)   sign-off
+hold, every mode                    0 ps at SS and FF, at FF not below +5.4 ps   sign-off
+clk_pix insertion, func and capture 280 to 350 ps to every flop, gated flop,     the clock report
+                                    spare flop and macro, the flops' mean near
+                                    320 ps
+clk_bond insertion                  at most 350 ps                               the clock report
+skew                                at most 80 ps per domain in every mode,      the clock report
+                                    under scan_clk too
+SLVT share                          at most 25% of the cells                     the layout check
+layers                              signals on M1 to M7, supply on M8 and M9     the floorplan check, sign-off
+static IR drop                      the block's 2.5% share per rail, on release  sign-off, the strap check
+                                    1.0's grid
+power on the locked workload, TT    at most 59.6 mW, 1% above release 1.3's      the locked goal
+                                    59.0 mW (run lp08)
+cells' dynamic power                at most 12.90 mW, release 1.3's 12.65 mW     the power split
+                                    plus 2%
+row time and latency                1,024 cycles a row, 32 cycles                the locked bench
+controller simulations              release 1.3's cases at 941.2 ps, the held    the controller simulations
+                                    gate outputs of the test modes included
+outline, pins, pin order, supply    release 1.0's                                the frozen check, the strap
+points                                                                           check
+spare cells                         every register within 25 µm of a cluster,    the spare cell check
+                                    every spare input on its cluster's ties,
+                                    none in a chain
+revision code                       8 bit nets, each on a tie of its pair, ID    synthesis log, bench, the trial
+                                    0x5244_0101
+=================================== ============================================ ===============================
+
+Checks
+~~~~~~
+
+* A project check lists each cluster with its place, its ties and the
+  distance to the farthest register that it serves. It fails when a register
+  lies more than 25 µm from every cluster, when a spare input is not on its
+  cluster's ties, when a spare is in a scan chain, and when a spare was
+  moved, resized or removed. Its self-test runs a copy with one spare input
+  left open and must see it fail.
+* Every sign-off check that reads the netlist takes the spares as they are.
+  Equivalence sees registers and gates whose outputs reach nothing, the scan
+  and gate-level runs see flops outside every chain, and power counts their
+  clocks and leakage. A check that cannot take them is first shown to be at
+  fault in the command, on a small copy, before it is listed as open.
+* The floorplan and scan check takes the ``spare_`` flops outside the
+  chains. The netlist controller simulation takes each spare flop's domain
+  from its cluster, since no RTL instance names it, and counts its edges in
+  every case.
+* The clock pairs of each mode (``make GRADE=spare clock-pairs``) show no
+  pair of clocks timed by the clock relation alone, and the shift mode's
+  bond, raster and APB ports under a bound.
+* The hold-buffer report of release 1.4 gives each group of the pass with
+  the mode, corner and parasitics that put it under the margin.
+
+Trial of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a real fix is needed, a copy of release 1.4's routed database is
+changed in metal. One revision bit moves to its other tie, and a spare flop
+and a spare gate of one cluster take a real signal to an unused read bit.
+Only the touched nets are routed again, and sign-off's frozen check with
+``base_layers`` judges the copy against release 1.4 (the same cells in the
+same places, fill too), with timing in every mode and the clock window. The
+copy is not a release. It shows that the router reaches the spare pins and
+that a spare flop serves without a clock edit. What a fix may change, and
+the trial's target, are in the integration notes (Release 1.4, Metal-only
+fixes).
