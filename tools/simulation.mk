@@ -13,10 +13,14 @@ SIM_DIR = $(CURDIR)/build/simulation
 GATE_SIMULATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
 
 # SCAN SHIFT
-# A random pattern through all 16 chains at once, checked at test_so and at every flop
+# A random pattern through all 16 chains at once, checked at test_so and at every flop.
+# Release 1.4 drives the functional inputs apart from scan_clk in shift, and its
+# spare scan flops lie in no chain.
+SCAN_SHIFT_SWITCHES = $(if $(filter spare,$(GRADE)),ASYNC_INPUTS=1 SPARE_PREFIX=spare_)
+
 .PHONY: scan-shift-sim
 scan-shift-sim: $(NETLIST)
-	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/scan_shift \
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/scan_shift $(SCAN_SHIFT_SWITCHES) \
 	  tests/run_scan_shift.sh $(NETLIST) $(CHAIN_LIST)
 
 # RESET FROM UNKNOWN
