@@ -115,6 +115,12 @@ three resets only within 4.0 ns after a rising edge of ``scan_clk``, and samples
 * In test mode the domain resets follow their ports directly and have no effect
   on the clock controllers. A reset may change in the same ``scan_clk`` period
   as ``test_se``.
+* Functional ports. While ``test_se`` is high the bond bus, ``raster_ready``
+  and the APB inputs may change at any time. For a capture the tester sets them
+  within 4.0 ns after the rising edge of ``scan_clk`` in which ``test_se``
+  falls, and holds them until ``test_se`` has risen again. Where the tester
+  reads a raster or APB output in test mode, it samples it as it samples
+  ``test_so``, at least 4.0 ns before a rising edge of ``scan_clk``.
 
 Each clock controller samples the scan gate enable from ``test_se`` on the
 falling edge of ``scan_clk``, takes it through a two-flop synchronizer on its
@@ -140,6 +146,9 @@ a reset, its clk_bond domain    11.0 ns            first clk_bond capture pulse
 a reset, a domain on scan_clk   10 ns              next ``scan_clk`` edge
 test_occ_pix, its controller    4.94 ns  4.83 ns   end of one clk_pix period after the change
 test_occ_bond, its controller   6.0 ns             end of one clk_bond period after the change
+a bond input, the receiver      11.0 ns            first clk_bond capture pulse (release 1.4)
+raster_ready, clk_pix           7.82 ns            first clk_pix capture pulse (release 1.4)
+an APB input, the pclk domain   10 ns              next ``scan_clk`` edge (release 1.4)
 =============================== ======== ========= ==================================================
 
 A reset changes at most 4.0 ns after the ``scan_clk`` edge, so counted from

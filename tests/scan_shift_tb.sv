@@ -11,6 +11,9 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int WARM_UP = 8;            // scan_clk pulses before the pattern starts
   localparam int REPORT_LIMIT = 10;
+  localparam int FUNCTIONAL_BITS = 259;  // bond bus, raster_ready and the APB inputs
+  localparam int LONGEST_GAP_PS = 3333;  // between free changes, so a cycle holds three or more
+  localparam int RESET_WINDOW_PS = 4000; // the tester's window after a scan_clk rising edge
 
   // CHAIN_LENGTH, LONGEST_CHAIN and FLOP_POLARITY, written by the runner from the chain list
   `include "scan_chains.svh"
@@ -27,6 +30,9 @@ module scan_shift_tb;
   endfunction
 
   real pix_period = read_pix_period();
+
+  // +async_inputs drives the functional inputs apart from scan_clk
+  bit async_inputs = $test$plusargs("async_inputs");
 
   // PORTS
   logic         clk_pix = 1'b0;
@@ -89,6 +95,11 @@ module scan_shift_tb;
   // Functional inputs and resets take random values in every cycle, to show that
   // nothing but the chains moves the scan flops in shift.
   task automatic randomize_functional_inputs();
+    randomize_port_inputs();
+    randomize_resets();
+  endtask
+
+  task automatic randomize_port_inputs();
     bond_valid = $urandom_range(1);
     for (int word = 0; word < 6; word++) begin
       bond_code[32 * word +: 32] = $urandom;
@@ -102,9 +113,81 @@ module scan_shift_tb;
     apb_pwrite = $urandom_range(1);
     apb_paddr = $urandom;
     apb_pwdata = $urandom;
+  endtask
+
+  task automatic randomize_resets();
     rst_pix_n = $urandom_range(1);
     rst_bond_n = $urandom_range(1);
     rst_apb_n = $urandom_range(1);
+  endtask
+
+  // ASYNCHRONOUS INPUTS
+  // With +async_inputs the bond bus, raster_ready and the APB inputs change at
+  // random times, independent of scan_clk, and also in the same time step as each
+  // of its rising edges, where a flop that took D would race with them. Every
+  // other free change inverts every bit, so each bit toggles in every cycle.
+  int functional_changes;
+  int edge_changes;
+  int windows_checked;
+  int windows_short;
+  logic [FUNCTIONAL_BITS-1:0] toggled = '0;
+
+  function automatic logic [FUNCTIONAL_BITS-1:0] functional_inputs();
+    return {bond_valid, bond_code, bond_parity, bond_row_start, bond_frame_start, raster_ready,
+            apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata};
+  endfunction
+
+  function automatic logic [FUNCTIONAL_BITS-1:0] random_functional_inputs();
+    logic [FUNCTIONAL_BITS+31:0] value;
+    for (int word = 0; word * 32 < FUNCTIONAL_BITS; word++) begin
+      value[32 * word +: 32] = $urandom;
+    end
+    return value[FUNCTIONAL_BITS-1:0];
+  endfunction
+
+  task automatic drive_functional_inputs(input logic [FUNCTIONAL_BITS-1:0] value);
+    toggled |= functional_inputs() ^ value;
+    {bond_valid, bond_code, bond_parity, bond_row_start, bond_frame_start, raster_ready,
+     apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = value;
+    functional_changes++;
+  endtask
+
+  task automatic drive_free_inputs();
+    bit invert = 1'b0;
+    forever begin
+      #($urandom_range(LONGEST_GAP_PS, 1) / 1000.0);
+      drive_functional_inputs(invert ? ~functional_inputs() : random_functional_inputs());
+      invert = ~invert;
+    end
+  endtask
+
+  always @(posedge scan_clk) begin
+    if (async_inputs) begin
+      drive_functional_inputs(random_functional_inputs());
+      edge_changes++;
+    end
+  end
+
+  // The resets change once a cycle, at a random time inside the tester's window.
+  task automatic change_resets_in_window();
+    fork
+      begin
+        #($urandom_range(RESET_WINDOW_PS, 1) / 1000.0);
+        randomize_resets();
+      end
+    join_none
+  endtask
+
+  // Every functional input bit must have changed since the last sample.
+  task automatic check_toggles(input int cycle);
+    int unchanged;
+    unchanged = FUNCTIONAL_BITS - $countones(toggled);
+    windows_checked++;
+    if (unchanged != 0) begin
+      windows_short++;
+      report($sformatf("cycle %0d: %0d functional input bits did not toggle", cycle, unchanged));
+    end
+    toggled = '0;
   endtask
 
   task automatic report(input string text);
@@ -160,6 +243,10 @@ module scan_shift_tb;
     end
     $display("clk_pix period %0.6f ns", pix_period);
     void'($urandom(seed));
+    if (async_inputs) begin
+      $display("functional inputs asynchronous to scan_clk, resets within %0d ps of its rising edges",
+               RESET_WINDOW_PS);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
         pattern[chain][cycle] = $urandom_range(1);
@@ -170,6 +257,11 @@ module scan_shift_tb;
     // WARM-UP
     // The controllers open their scan_clk gates at the first falling edge of scan_clk
     // with test_se high and close their fast gates a few fast edges later.
+    if (async_inputs) begin
+      fork
+        drive_free_inputs();
+      join_none
+    end
     #(3 * SCAN_PERIOD);
     repeat (WARM_UP) begin
       scan_pulse();
@@ -180,17 +272,25 @@ module scan_shift_tb;
     // the cycle before. Its own bit is driven 1 ns later.
     for (int cycle = 0; cycle <= SHIFT_CYCLES; cycle++) begin
       scan_clk = 1'b1;
+      if (async_inputs) begin
+        change_resets_in_window();
+      end
       #(INPUT_DELAY);
       if (cycle < SHIFT_CYCLES) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
           test_si[chain] = pattern[chain][cycle];
         end
       end
-      randomize_functional_inputs();
+      if (!async_inputs) begin
+        randomize_functional_inputs();
+      end
       #(SCAN_PERIOD / 2.0 - INPUT_DELAY);
       scan_clk = 1'b0;
       #(SAMPLE_DELAY - SCAN_PERIOD / 2.0);
       check_chains(cycle);
+      if (async_inputs) begin
+        check_toggles(cycle);
+      end
       #(SCAN_PERIOD - SAMPLE_DELAY);
     end
 
@@ -207,6 +307,15 @@ module scan_shift_tb;
       end
     end
     $display("%0d flop states checked", flops_checked);
+    if (async_inputs) begin
+      $display("%0d functional input changes, %0d of them at scan_clk rising edges, every bit toggled in %0d of %0d cycles",
+               functional_changes, edge_changes, windows_checked - windows_short, windows_checked);
+      total_errors += windows_short;
+      if (windows_checked != SHIFT_CYCLES + 1) begin
+        $error("functional inputs checked in %0d cycles, not %0d", windows_checked, SHIFT_CYCLES + 1);
+        total_errors++;
+      end
+    end
     if (GATES > 0) begin
       int held;
       held = gate_enables_low();
