@@ -49,7 +49,12 @@ define run_term_synthesis
 endef
 
 # PLACE AND ROUTE
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL)
+# Release 1.4's route-stage hold pass takes the router's own options from here:
+# no cell moves, and only endpoints under the margin padded. Without the second,
+# the router keeps slack in hand on endpoints that already meet the margin, and
+# release 1.3's pass added 1,591 buffers where 38 missed it (run lp07).
+ROUTE_HOLD_ARGS = -skip_cell_moves -hold_missed_only
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) ROUTE_HOLD_ARGS='$(ROUTE_HOLD_ARGS)'
 PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -exit
 
 # EQUIVALENCE
