@@ -4,7 +4,8 @@ DESIGN := readout_slice
 # GRADE=1200 points the flow, its checks and its views at the 1,200 MHz grade
 # of release 1.1: the patched RTL, the grade's constraints and flow
 # configuration, and a build folder of its own. GRADE=lp points them at release 1.3,
-# the power recovery of release 1.1, in the same way.
+# the power recovery of release 1.1, in the same way, and GRADE=spare at release
+# 1.4, release 1.3 with spare cells and a revision code.
 GRADE ?= release
 ifeq ($(GRADE),1200)
 RTL_LIST := build/eco/source/rtl/files.f
@@ -25,6 +26,18 @@ GRADE_PLACE_HOOKS := flow/lp/scan_enable_tree.tcl
 GRADE_CTS_HOOKS := flow/lp/clock_tree_setup.tcl flow/lp/clock_tree_balance.tcl
 GRADE_ROUTE_HOOKS := flow/lp/route_finish.tcl flow/lp/clock_trim.tcl
 CLOCK_GATES := 1
+else ifeq ($(GRADE),spare)
+RTL_LIST := build/spare/source/rtl/files.f
+SDC_DIR := constraints/spare
+FLOW_CONFIG := flow/spare/config.mk
+GRADE_BUILD ?= build/spare
+FLOW_DIR := $(GRADE_BUILD)/flow
+GRADE_FLOORPLAN_HOOKS := $(wildcard flow/spare/floorplan_*.tcl)
+GRADE_PLACE_HOOKS := flow/lp/scan_enable_tree.tcl $(wildcard flow/spare/place_*.tcl)
+GRADE_CTS_HOOKS := flow/lp/clock_tree_setup.tcl flow/lp/clock_tree_balance.tcl $(wildcard flow/spare/cts_*.tcl)
+GRADE_ROUTE_HOOKS := flow/spare/route_finish.tcl flow/lp/clock_trim.tcl flow/timing_modes.tcl
+CLOCK_GATES := 1
+SPARE_CELLS := 1
 else
 RTL_LIST := rtl/files.f
 SDC_DIR := constraints
@@ -189,7 +202,7 @@ grt: $(RESULTS)/5_1_grt.odb
 ROUTE_SCRIPTS = flow/clock_trim.tcl flow/clock_arrivals.tcl $(GRADE_ROUTE_HOOKS)
 
 $(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call update_sum,$@,$(SUMS)/grt.sum $(ROUTE_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,DETAILED ROUTE))")
+	$(call update_sum,$@,$(SUMS)/grt.sum $(ROUTE_SCRIPTS),"$(PNR_VERSION)" "$$($(call config_section,DETAILED ROUTE))"$(if $(filter spare,$(GRADE)), "$(ROUTE_HOLD_ARGS)"))
 
 $(RESULTS)/5_route.odb: $(SUMS)/route.sum
 	$(call stage_start,detailed_route)
@@ -241,7 +254,7 @@ endif
 
 # CLOCK INSERTION
 # The grade also holds the skew of each functional domain under scan_clk.
-ifneq ($(filter 1200 lp,$(GRADE)),)
+ifneq ($(filter 1200 lp spare,$(GRADE)),)
 CLOCK_DOMAIN_SKEW := 80
 endif
 # Insertion and skew of clk_pix and clk_bond in each mode, on the routed layout
@@ -330,7 +343,7 @@ hold_buffers_run = HOLD_DATABASE=$(RESULTS)/6_final.odb HOLD_SPEF=$(FINAL_DIR)/$
 .PHONY: hold-buffers hold-buffers-self-test
 hold-buffers: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	HOLD_BEFORE_DATABASE=$(RESULTS)/5_1_grt.odb HOLD_TRIM_SPEF=$(RESULTS)/5_2_route_trim.spef \
-	  HOLD_MARGIN=$$(sed -n 's/^export ROUTE_HOLD_MARGIN = //p' $(FLOW_CONFIG)) \
+	  HOLD_MARGIN=$$(sed -n 's/^export ROUTE_HOLD_MARGIN = //p' $(FLOW_CONFIG) flow/lp/config.mk | head -1) \
 	  HOLD_LOG=$(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_2_route.log \
 	  $(if $(wildcard $(POWER_RUN)/power/instances.tsv),HOLD_POWER=$(POWER_RUN)/power/instances.tsv) \
 	  HOLD_TABLE=$(FINAL_DIR)/hold_buffers.tsv $(hold_buffers_run) > $(FINAL_DIR)/hold_buffers.log 2>&1 \
@@ -344,6 +357,26 @@ hold-buffers-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	  $(hold_buffers_run) > build/hold_buffers/self_test.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "hold buffer report ended with $$status on one database given twice, not 1"; exit 1; fi
 	grep -E '^ERROR: no hold-pass buffer' build/hold_buffers/self_test.log
+	python3 tests/cases/hold_log_extra_round.py $(ORFS_DIR)/logs/asap7/$(DESIGN)/base/5_2_route.log \
+	  build/hold_buffers/extra_round.log
+	status=0; HOLD_BEFORE_DATABASE=$(RESULTS)/5_1_grt.odb HOLD_TRIM_SPEF=$(RESULTS)/5_2_route_trim.spef \
+	  HOLD_LOG=build/hold_buffers/extra_round.log HOLD_TABLE=build/hold_buffers/extra_round.tsv \
+	  $(hold_buffers_run) > build/hold_buffers/extra_round_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "hold buffer report ended with $$status on a log with a round too many, not 1"; exit 1; fi
+	grep -E 'the log counts' build/hold_buffers/extra_round_test.log
+
+# REVISION TIES
+# Release 1.4's floorplan hook on its synthesized database with the spare tie
+# of revision bit 3 removed, as synthesis leaves it without its keep
+# attributes, must stop with FLW-0933.
+.PHONY: revision-ties-self-test
+revision-ties-self-test: $(RESULTS)/2_floorplan.odb
+	mkdir -p $(FLOW_DIR)/revision_ties
+	status=0; TIES_DB=$(RESULTS)/1_synth.odb MODULE_PATHS=$(CURDIR)/$(SYNTH_DIR)/module_paths.tsv \
+	  CLOCK_MODULES="clock_controller test_clock_select" \
+	  $(PNR_RUN) tests/cases/revision_tie_removed.tcl > $(FLOW_DIR)/revision_ties/self_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "revision tie hook ended with $$status on a database without a spare tie, not 1"; exit 1; fi
+	grep -E 'FLW-0933' $(FLOW_DIR)/revision_ties/self_test.log
 
 # The flops that the ECO added, alone
 .PHONY: clock-report-added
@@ -369,6 +402,29 @@ check-layout-self-test: $(FINAL_DIR)/$(DESIGN).gds
 	  echo "layout check passed a layout of SLVT cells"; exit 1; \
 	fi
 	grep -E '^FAIL' build/check_layout/self_test.log
+
+# SPARE CELLS
+# On the routed layout: each cluster's cells, ties, clock and reach. The
+# self-test takes a copy with one spare input open and must see it fail.
+.PHONY: spare-cells
+spare-cells: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	SPARE_DB=$(RESULTS)/6_final.odb SPARE_SDC=$(RESULTS)/6_final.sdc \
+	  SPARE_SETTINGS=$(FLOW_DIR)/settings.txt SPARE_CHAINS=$(FINAL_DIR)/scan_chains.tsv \
+	  $(PNR_RUN) scripts/spare_cells.tcl 2>&1 | tee $(FINAL_DIR)/spare_cells.log
+
+.PHONY: spare-cells-self-test
+spare-cells-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	mkdir -p build/spare_cells
+	SPARE_START_DB=$(RESULTS)/6_final.odb SPARE_BROKEN_DB=build/spare_cells/input_open.odb \
+	  $(PNR_RUN) tests/cases/spare_input_open.tcl > build/spare_cells/input_open.log 2>&1 \
+	  || { tail -5 build/spare_cells/input_open.log; exit 1; }
+	grep '^self-test' build/spare_cells/input_open.log
+	if SPARE_DB=build/spare_cells/input_open.odb SPARE_SDC=$(RESULTS)/6_final.sdc \
+	  SPARE_SETTINGS=$(FLOW_DIR)/settings.txt SPARE_CHAINS=$(FINAL_DIR)/scan_chains.tsv \
+	  $(PNR_RUN) scripts/spare_cells.tcl > build/spare_cells/self_test.log 2>&1; then \
+	  echo "spare cell check passed a spare input left open"; exit 1; \
+	fi
+	grep -E '^FAIL: input spare_.* is open' build/spare_cells/self_test.log
 
 # SUPPLY STRAPS
 # The top lands its bumps on the M8 and M9 straps, so every layout keeps each
@@ -396,11 +452,11 @@ PYTHON_EXE ?= python3
 
 .PHONY: picture
 picture: $(FINAL_DIR)/$(DESIGN).gds
-ifeq ($(GRADE),lp)
+ifneq ($(filter lp spare,$(GRADE)),)
 	GATES_DB=$(RESULTS)/6_final.odb GATES_OUT=$(FINAL_DIR)/clock_gates.tsv $(PNR_RUN) scripts/gate_cells.tcl
 endif
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).png \
-	  $(if $(filter eco,$(LAYOUT)),$(ECO_LAYOUT_DIR)/added_cells.tsv)$(if $(filter lp,$(GRADE)),$(FINAL_DIR)/clock_gates.tsv)
+	  $(if $(filter eco,$(LAYOUT)),$(ECO_LAYOUT_DIR)/added_cells.tsv)$(if $(filter lp spare,$(GRADE)),$(FINAL_DIR)/clock_gates.tsv)
 
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics as the flow wrote them, with their sums, and the
@@ -427,6 +483,11 @@ ifeq ($(GRADE),lp)
 VIEWS_RUN := $(LP_VIEWS_RUN)
 VIEWS_DIR := build/lp/views
 endif
+SPARE_VIEWS_RUN := sp01
+ifeq ($(GRADE),spare)
+VIEWS_RUN := $(SPARE_VIEWS_RUN)
+VIEWS_DIR := build/spare/views
+endif
 VIEW_MODES = func shift capture
 VIEW_CORNERS = ss SLOW tt TYPICAL ff FAST
 VIEW_CLOCK_PORTS = clk_pix clk_bond pclk scan_clk
@@ -434,7 +495,7 @@ view_header = Generated by make $(1) from run $(VIEWS_RUN). Do not edit.
 view_libs = $$(sed -n 's/^$(1)_LIB_FILES: //p' $(FLOW_DIR)/settings.txt)
 view_run = VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
   VIEW_HEADER="$(call view_header,views)" VIEW_CLOCK_PORTS="$(VIEW_CLOCK_PORTS)" \
-  $(if $(filter lp,$(GRADE)),VIEW_TEST_MODES_BY_CASE=1) $(PNR_RUN) scripts/write_views.tcl
+  $(if $(filter lp spare,$(GRADE)),VIEW_TEST_MODES_BY_CASE=1) $(PNR_RUN) scripts/write_views.tcl
 
 .PHONY: views
 views: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
@@ -502,7 +563,7 @@ CHECK_DB_FILE = $(RESULTS)/6_final
 endif
 
 # The grade holds release 1.0's die and core in place of a starting utilization.
-ifneq ($(filter 1200 lp,$(GRADE)),)
+ifneq ($(filter 1200 lp spare,$(GRADE)),)
 CHECK_OUTLINE := die 0 0 318.282 213.532 core 2.052 2.160 316.278 211.410
 endif
 
@@ -541,7 +602,7 @@ flow: place check-floorplan $(EQUIV_TARGET)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_DIR) build/eco build/1200 build/lp
+	rm -rf $(FLOW_DIR) build/eco build/1200 build/lp build/spare
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
@@ -557,6 +618,11 @@ ifeq ($(GRADE),lp)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
 SIGNOFF_OUT = build/signoff/lp
 FUNCTION_SOURCES = lp-source
+endif
+ifeq ($(GRADE),spare)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_spare.toml
+SIGNOFF_OUT = build/signoff/spare
+FUNCTION_SOURCES = spare-source
 endif
 
 # Lock, design, bench, mutants and coverage: what needs only the sources
@@ -648,6 +714,20 @@ signoff:
 	  $(MAKE) GRADE=lp $$check POWER_RUN=build/signoff/$(DESIGN)_lp || { echo "release 1.3 $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) GRADE=lp $(EQUIV_TARGET) EQ_NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 equivalence failed"; failed=1; }; \
+	$(MAKE) GRADE=spare final || { echo "release 1.4 final failed"; exit 1; }; \
+	for check in clock-report views; do \
+	  $(MAKE) GRADE=spare $$check || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in $(SPARE_CHECKS); do \
+	  $(MAKE) GRADE=spare $$check NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=spare power-parts POWER_RUN=build/signoff/$(DESIGN)_spare CELLS_DYNAMIC_MAX=$(SPARE_CELLS_DYNAMIC_MAX) \
+	  || { echo "release 1.4 power-parts failed"; failed=1; }; \
+	for check in hold-buffers hold-buffers-self-test clock-pairs; do \
+	  $(MAKE) GRADE=spare $$check POWER_RUN=build/signoff/$(DESIGN)_spare || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=spare $(EQUIV_TARGET) EQ_NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 equivalence failed"; failed=1; }; \
 	exit $$failed
 
 # RELEASE 1.2 GRADE
@@ -661,6 +741,19 @@ GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
 LP_FINAL_DIR := build/lp/flow/final
 LP_CONFIG := signoff/$(DESIGN)_lp.toml
 LP_CELLS_DYNAMIC_MAX := 18.04
+
+# RELEASE 1.4
+# Its routed layout, configuration and own checks, and the limit on the cells'
+# dynamic power, release 1.3's 12.65 mW plus 2% (run lp08)
+SPARE_FINAL_DIR := build/spare/flow/final
+SPARE_CONFIG := signoff/$(DESIGN)_spare.toml
+SPARE_CELLS_DYNAMIC_MAX := 12.90
+SPARE_CHECKS = clock-report-self-test check-layout check-layout-self-test check-floorplan check-floorplan-self-test \
+  path-classes path-classes-self-test controller-sim controller-netlist-sim controller-netlist-self-test \
+  scan-shift-sim reset-x-sim picture check-straps check-straps-self-test spare-gate-check revision-ties-self-test spare-cells spare-cells-self-test
+ifeq ($(GRADE),spare)
+export SPARE_CELLS := 1
+endif
 
 # RELEASE 1.1 ECO
 # The corrected-pixel count, made on release 1.0's routed layout. Release 1.0's
@@ -720,6 +813,32 @@ ifeq ($(GRADE),lp)
 $(SUMS)/synth.sum: $(LP_SOURCE)/applied
 endif
 
+# RELEASE 1.4 SOURCES
+# Release 1.3's patched copy with the revision code on top, in a copy of its own
+SPARE_SOURCE := build/spare/source
+SPARE_SUMS := build/spare/sums
+SPARE_PATCHES := spare/rtl.patch
+
+$(SPARE_SUMS)/source.sum: $(LP_SOURCE)/applied FORCE
+	@mkdir -p $(SPARE_SUMS)
+	$(call update_sum,$@,$(LP_SUMS)/source.sum $(SPARE_PATCHES),"$$(patch --version | head -1)")
+
+$(SPARE_SOURCE)/applied: $(SPARE_SUMS)/source.sum
+	rm -rf $(SPARE_SOURCE) && mkdir -p $(SPARE_SOURCE)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(SPARE_SOURCE)/
+	for file in $(SPARE_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(SPARE_SOURCE) < $$file || exit 1; \
+	done
+	sed -i 's:^$(LP_SOURCE)/rtl/:$(SPARE_SOURCE)/rtl/:' $(SPARE_SOURCE)/rtl/files.f
+	touch $@
+
+.PHONY: spare-source
+spare-source: $(SPARE_SOURCE)/applied
+
+ifeq ($(GRADE),spare)
+$(SUMS)/synth.sum: $(SPARE_SOURCE)/applied
+endif
+
 # REGISTER GATES
 # The locked bench on release 1.3's copy, with checkers bound into each gated
 # register group that compare it with release 1.1's loads. The copy is taken as
@@ -728,6 +847,12 @@ endif
 lp-gate-check:
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/register_gates \
 	  tests/run_register_gates.sh $(LP_SOURCE)
+
+# Release 1.4's copy alike
+.PHONY: spare-gate-check
+spare-gate-check:
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/register_gates \
+	  tests/run_register_gates.sh $(SPARE_SOURCE)
 
 # The whole patched RTL, synthesized with release 1.0's script. Sign-off's
 # equivalence check compares the ECO's netlist with it, and the ECO takes the
@@ -859,13 +984,16 @@ eco-check-function: eco-source
 	  --out build/signoff/eco_function
 
 # CONTINUOUS INTEGRATION
-# The function checks of releases 1.0, 1.1 and 1.3 run side by side, and so do
-# the early checks of release 1.0, the grade and release 1.3 on their placed
-# layouts.
+# The function checks of releases 1.0, 1.1 and 1.4 run side by side, and so do
+# the early checks of release 1.0, the grade and release 1.4 on their placed
+# layouts. Release 1.4 takes release 1.3's place there, since its RTL is
+# release 1.3's with the revision code; release 1.3 is still placed on its own
+# constraints, which release 1.4's copy, and its modules are still proved.
 .PHONY: ci ci-function ci-early
 ci:
 	$(MAKE) eco-source
 	$(MAKE) lp-source
+	$(MAKE) spare-source
 	$(MAKE) -j 3 --output-sync=recurse ci-function SIGNOFF_JOBS=5
 	$(MAKE) controller-sim
 	$(MAKE) flow
@@ -873,18 +1001,25 @@ ci:
 	$(MAKE) GRADE=1200 place
 	$(MAKE) GRADE=lp place
 	$(MAKE) GRADE=lp lp-module-equivalence lp-module-equivalence-self-test
+	$(MAKE) GRADE=spare flow
 	$(MAKE) -j 3 --output-sync=recurse ci-early SIGNOFF_JOBS=5
 
-ci-function: check-function eco-check-function lp-check-function
+ci-function: check-function eco-check-function spare-check-function
 
-ci-early: check-early grade-early lp-early
+ci-early: check-early grade-early spare-early
 
-.PHONY: lp-check-function lp-early
+.PHONY: lp-check-function lp-early spare-check-function spare-early
 lp-check-function:
 	$(MAKE) --no-print-directory GRADE=lp check-function
 
 lp-early:
 	$(MAKE) --no-print-directory GRADE=lp check-early
+
+spare-check-function:
+	$(MAKE) --no-print-directory GRADE=spare check-function
+
+spare-early:
+	$(MAKE) --no-print-directory GRADE=spare check-early
 
 .PHONY: grade-early
 grade-early:

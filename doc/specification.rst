@@ -1347,8 +1347,8 @@ cluster is 7.884 µm long, 146 sites of 0.054 µm, and takes
   global placement, so the placer works around them. Each cluster takes a
   run of 146 free sites in one row, clear of taps, macro keep-outs and
   blockages.
-* The gates and ties carry dont_touch. The flops do not, because the tree
-  builder must connect their clock pins, which it does not do on a
+* The gates and ties carry dont_touch. The flops get it once the tree is
+  built, because the tree builder does not connect the clock pin of a
   dont_touch flop. Repair, the hold pass, the clock trim and fill leave every
   spare alone.
 * Each spare flop is a sink of its region's clock domain, so it takes its
@@ -1391,18 +1391,27 @@ count.
 ================================= ========= =================================================
 region                            domain    what it holds
 ================================= ========= =================================================
-west band, walker channel         clk_pix   walker and ECC logic, the FIFO's read side, the
-                                            pixel side of the register crossing
-west band, APB edge               pclk      APB registers, beside the reset, clock and test
-                                            ports
+APB edge, west of the tables,     pclk      APB registers, beside the reset, clock and test
+up to their top                             ports
+band over the tables to quad A,   clk_pix   the FIFO's read side
+the FIFO row and the north-west
+corner
+walker channel                    clk_pix   walker and ECC logic, the pixel side of the
+                                            register crossing
 quad A channel                    clk_pix   buffer select, window slots, pick and median
                                             lanes of cx 0 and 2
 quad B channel                    clk_pix   the same for cx 1 and 3
-north strip                       clk_bond  bond receiver under the north pins, the entry bus
-                                            to the FIFO row
+north strip over quad A           clk_bond  bond receiver under the north pins
+north strip over quad B           clk_pix   no registers of its own, only reach
 south strip                       clk_pix   skid buffer, output registers, the counted-lane
                                             mask and the running count
 ================================= ========= =================================================
+
+The bond receiver lies over quad A, so the strip over quad B takes clk_pix.
+Spare flops there on clk_bond stretched the clk_bond tree by about 20 ps in
+a trial placement. Registers are counted by region from the netlist's
+hierarchy, with each top-level instance in the region where release 1.3
+placed it.
 
 The spare flops of a region are on the region's domain. A register near a
 cluster of another domain (a reset synchronizer at the west edge, for example) is
@@ -1454,8 +1463,9 @@ and via layers.
   The wrapper's ties carry dont_touch, so synthesis keeps the 16 ties and
   the 8 nets, and the flow's tie repair leaves them. Bits 31:8 stay folded
   as before.
-* The flow places each pair side by side in one row near the APB side's read
-  multiplexer.
+* The flow places each pair side by side on fixed sites at the west edge,
+  beside the read data port of the same bit, before global placement. The
+  placer then takes the read multiplexer's gate to the pair.
 * The value is unchanged and the read data at every address is release
   1.3's, so release 1.3's bench, model and equivalence with the patched RTL
   stand for it.
@@ -1474,14 +1484,27 @@ known gap. Where a hold cell is wanted, the list admits it by name with its
 reason, and then for every step.
 
 In run lp07, 1,555 of the pass's 1,591 buffers pad endpoints that the
-hold-buffer report puts above the pass's 10 ps margin at FF. The pass times
-every mode at both corners and may time its later steps on other
-parasitics. The mode, corner and parasitics under which the pass saw each
-group below the margin are found, and the cause is fixed, not the margin.
-The hold-buffer report gives for each group the mode, corner and parasitics
-that put it under the margin beside its slack at FF, so a buffer on an
-endpoint above the margin everywhere shows as such. The cause and the fix
-are recorded with the run that finds them.
+hold-buffer report puts above the pass's 10 ps margin at FF. Replayed on
+release 1.3's state before the pass, with its extraction, only 35 endpoints
+were under the margin, all memory inputs in the fast scenes. No endpoint was
+under it at SS with OCV, and the parasitics that the pass estimates for the
+nets it changes put none under it either. The router's hold repair keeps
+slack in hand on endpoints that already meet the margin: from the same state
+it added 38 buffers with the derates off, 848 with the clock derates alone,
+and 1,592 with both, and the same count at FF alone. Release 1.4's pass
+therefore pads only the endpoints under its margin, with the margin kept at
+10 ps. The router's own option for this stands with the tools' notes.
+
+* After each round the buffers are placed and routed, the routes are
+  extracted again, and the pass runs again while an endpoint is under the
+  margin, at most three rounds. Replayed on release 1.3's state, the first
+  round left two endpoints at 8.7 ps once routed.
+* The pass applies the flow's don't-use list after the modes' libraries are
+  read, so it pads with ``BUFx2_ASAP7_75t_R``. No hold cell is admitted: on
+  release 1.3's state the pass met the margin with 39 buffers either way.
+* The hold-buffer report gives each group's slack before and after the pass
+  in every mode at both corners, and the count of endpoints under the margin
+  at SS.
 
 The goal at FF is release 1.1's +5.4 ps, not release 1.3's +12.7 ps, since
 part of that margin is padding that serves no check. The pass keeps its
@@ -1504,21 +1527,25 @@ delay. Each path from a bond, ``raster_ready`` or APB input, and each path to
 a raster or APB output, is bounded with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, the form that sign-off
 takes for asynchronous inputs and that release 1.3 uses for the resets. The
-APB side's path from ``apb_paddr`` to ``apb_prdata``, which passes no
-register, is bounded in the same way.
+bounds follow the interface's Test protocol. The tester sets the functional
+inputs for a capture within 4.0 ns after the ``scan_clk`` edge in which
+``test_se`` falls, and reads a functional output at least 4.0 ns before an
+edge.
 
-========================================= ======= ============================================
-path in shift                             bound   reason
-========================================= ======= ============================================
-bond, ``raster_ready`` and APB inputs to  10 ns   one scan_clk period, the shift cycle of the
-the registers                                     test protocol. The input may change at any
-                                                  time and no scan flop takes its D input
-registers to the raster and APB outputs   10 ns   the same period. The tester samples only
-                                                  ``test_so`` in shift
-``apb_paddr`` and the APB controls to     10 ns   the same period
-``apb_prdata``, ``apb_pready`` and
-``apb_pslverr``
-========================================= ======= ============================================
+========================================= ========= ============================================
+path in shift                             bound     reason
+========================================= ========= ============================================
+bond inputs to the bond receiver          7.0 ns    first clk_bond capture pulse at 11.0 ns,
+                                                    less the 4.0 ns in which the input changes
+``raster_ready`` to clk_pix registers     3.82 ns   first clk_pix capture pulse at 7.82 ns,
+                                                    less 4.0 ns
+APB inputs to the pclk domain             6.0 ns    next ``scan_clk`` edge at 10 ns, less 4.0 ns
+registers to the raster and APB outputs   5.5 ns    6.0 ns from an edge to the tester's read,
+                                                    less 0.5 ns for the scan_clk tree (0.31 ns
+                                                    in release 1.3)
+APB inputs and ``rst_apb_n`` to the APB   2.0 ns    4.0 ns in and 4.0 ns out, as in capture
+outputs
+========================================= ========= ============================================
 
 * The hold check goes because the D input is not selected while ``test_se``
   is high. The scan shift simulation on the routed netlist shows it, since

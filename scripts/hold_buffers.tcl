@@ -1,5 +1,6 @@
 # INPUTS
 set modes {func shift capture}
+set corners {fast slow}
 foreach name {HOLD_BEFORE_DATABASE HOLD_DATABASE HOLD_SPEF HOLD_SETTINGS HOLD_CONSTRAINTS HOLD_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
@@ -95,17 +96,17 @@ proc timing_pins {names} {
   return [list $ends $throughs]
 }
 
-# Worst hold path by pin
-proc hold_paths {mode ends throughs} {
+# Worst hold path by pin in one scene
+proc hold_paths {scene ends throughs} {
   set paths {}
   if {[llength $ends]} {
-    foreach end [find_timing_paths -to $ends -path_delay min -scenes ${mode}_fast \
+    foreach end [find_timing_paths -to $ends -path_delay min -scenes $scene \
       -group_path_count 1000000 -endpoint_path_count 1] {
       lappend paths [get_full_name [get_property $end endpoint]] $end
     }
   }
   foreach pin $throughs {
-    foreach end [find_timing_paths -through $pin -path_delay min -scenes ${mode}_fast \
+    foreach end [find_timing_paths -through $pin -path_delay min -scenes $scene \
       -group_path_count 1 -endpoint_path_count 1] {
       lappend paths [get_full_name $pin] $end
     }
@@ -154,31 +155,45 @@ proc clock_relation {end scene} {
 }
 
 # Group slacks in one state
-# The worst path's clock relation comes with every mode that has its slack.
+# Every mode at both corners, as the pass times them. The worst path's clock
+# relation, at the fast corner, comes with every mode that has its slack.
 proc time_groups {state} {
-  global group_names group_ends modes slack under relation
+  global group_names group_ends modes corners slack under relation
   foreach group $group_names {
     lassign [timing_pins [dict keys [dict get $group_ends $group]]] ends throughs
-    set pin_slack [dict create]
+    foreach corner $corners {
+      set pin_slack($corner) [dict create]
+    }
     set worst {}
     foreach mode $modes {
-      set slack($state,$group,$mode) "no path"
-      set mode_worst ""
-      dict for {name end} [hold_paths $mode $ends $throughs] {
-        set value [get_property $end slack]
-        if {![dict exists $pin_slack $name] || $value < [dict get $pin_slack $name]} {
-          dict set pin_slack $name $value
+      foreach corner $corners {
+        set slack($state,$group,$mode,$corner) "no path"
+        set mode_worst ""
+        dict for {name end} [hold_paths ${mode}_$corner $ends $throughs] {
+          set value [get_property $end slack]
+          if {![dict exists $pin_slack($corner) $name] || $value < [dict get $pin_slack($corner) $name]} {
+            dict set pin_slack($corner) $name $value
+          }
+          if {$mode_worst eq "" || $value < [get_property $mode_worst slack]} {
+            set mode_worst $end
+          }
         }
-        if {$mode_worst eq "" || $value < [get_property $mode_worst slack]} {
-          set mode_worst $end
+        if {$mode_worst eq ""} {
+          continue
         }
-      }
-      if {$mode_worst ne ""} {
-        set slack($state,$group,$mode) [format %.1f [get_property $mode_worst slack]]
-        lappend worst [list [get_property $mode_worst slack] $mode $mode_worst]
+        set slack($state,$group,$mode,$corner) [format %.1f [get_property $mode_worst slack]]
+        if {$corner eq "fast"} {
+          lappend worst [list [get_property $mode_worst slack] $mode $mode_worst]
+        }
       }
     }
-    set under($state,$group) "-"
+    foreach corner $corners {
+      set under($state,$group,$corner) "-"
+      if {$::env(HOLD_MARGIN) ne "" && [dict size $pin_slack($corner)]} {
+        set under($state,$group,$corner) [llength [lmap value [dict values $pin_slack($corner)] \
+          {expr {$value < $::env(HOLD_MARGIN) ? $value : [continue]}}]]
+      }
+    }
     if {![llength $worst]} {
       set relation($state,$group) "no path"
       continue
@@ -187,10 +202,6 @@ proc time_groups {state} {
     set tied [lmap entry $worst {expr {[lindex $entry 0] - $least < 0.05 ? $entry : [continue]}}]
     lassign [lindex $tied 0] value mode end
     set relation($state,$group) "[join [lmap entry $tied {lindex $entry 1}] {, }]: [clock_relation $end ${mode}_fast]"
-    if {$::env(HOLD_MARGIN) ne ""} {
-      set under($state,$group) [llength [lmap value [dict values $pin_slack] \
-        {expr {$value < $::env(HOLD_MARGIN) ? $value : [continue]}}]]
-    }
   }
 }
 
@@ -241,13 +252,18 @@ if {![dict size $buffers]} {
 set failed [expr {$left_out(other) > 0}]
 
 # Figures of the log
+# A pass in rounds logs one FLW-0985 line for each.
 set logged(buffers) ""
 set logged(hold) ""
 if {$::env(HOLD_LOG) ne ""} {
   set log [open $::env(HOLD_LOG)]
   foreach line [split [read $log] "\n"] {
-    regexp {FLW-0985\] Hold pass: (\d+) buffers} $line -> logged(buffers)
-    regexp {FLW-0983\] Hold before the pass: (\S+) ps} $line -> logged(hold)
+    if {[regexp {FLW-0985\] Hold pass: (\d+) buffers} $line -> count]} {
+      set logged(buffers) [expr {$logged(buffers) eq "" ? $count : $logged(buffers) + $count}]
+    }
+    if {$logged(hold) eq ""} {
+      regexp {FLW-0983\] Hold before the pass: (\S+) ps} $line -> logged(hold)
+    }
   }
   close $log
   if {$logged(buffers) eq ""} {
@@ -458,35 +474,50 @@ if {$::env(HOLD_TRIM_SPEF) ne ""} {
 } else {
   foreach group $group_names {
     foreach mode $modes {
-      set slack(before,$group,$mode) "-"
+      foreach corner $corners {
+        set slack(before,$group,$mode,$corner) "-"
+      }
     }
-    set under(before,$group) "-"
+    foreach corner $corners {
+      set under(before,$group,$corner) "-"
+    }
   }
 }
 
 # TABLE
-# Hold slacks and early clock arrivals in ps, at the fast corner
+# Hold slacks and early clock arrivals in ps. The columns without a corner in
+# their name are the fast corner's, and the slow corner's follow the path.
 set state [expr {$::env(HOLD_TRIM_SPEF) ne "" ? "before" : "after"}]
 set header [list group buffers endpoints area_um2 power_mw]
-foreach mode $modes {
-  lappend header ${mode}_after
-}
-foreach mode $modes {
-  lappend header ${mode}_before
+foreach when {after before} {
+  foreach mode $modes {
+    lappend header ${mode}_$when
+  }
 }
 lappend header under_margin "worst path $state the pass"
+foreach when {after before} {
+  foreach mode $modes {
+    lappend header ${mode}_slow_$when
+  }
+}
+lappend header under_margin_slow
 set rows [list $header]
 set total 0
 foreach group $group_names {
   set row [list $group [llength [dict get $group_buffers $group]] [dict size [dict get $group_ends $group]] \
     $area($group) $power($group)]
-  foreach mode $modes {
-    lappend row $slack(after,$group,$mode)
+  foreach when {after before} {
+    foreach mode $modes {
+      lappend row $slack($when,$group,$mode,fast)
+    }
   }
-  foreach mode $modes {
-    lappend row $slack(before,$group,$mode)
+  lappend row $under(before,$group,fast) $relation($state,$group)
+  foreach when {after before} {
+    foreach mode $modes {
+      lappend row $slack($when,$group,$mode,slow)
+    }
   }
-  lappend row $under(before,$group) $relation($state,$group)
+  lappend row $under(before,$group,slow)
   lappend rows $row
   incr total [llength [dict get $group_buffers $group]]
 }

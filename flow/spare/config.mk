@@ -1,0 +1,22 @@
+SPARE_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(SPARE_FLOW_DIR)/../lp/config.mk
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(SPARE_FLOW_DIR)/floorplan_ties.tcl
+# Spare cell clusters on fixed sites once the grid is built, every row within
+# reach of one
+export POST_PDN_TCL = $(SPARE_FLOW_DIR)/floorplan_spares.tcl
+export SPARE_CLUSTERS = 70
+export SPARE_REACH = 25
+
+# PLACEMENT
+# The spare flops stay out of the scan chains.
+export POST_GLOBAL_PLACE_TCL = $(SPARE_FLOW_DIR)/place_stitch.tcl
+
+# CLOCK TREE
+# The spare flops are kept once the tree builder has hung them on its leaves.
+export POST_CTS_TCL = $(SPARE_FLOW_DIR)/cts_balance.tcl
+
+# DETAILED ROUTE
+# The hold pass with the flow's don't-use list
+export POST_DETAIL_ROUTE_TCL = $(SPARE_FLOW_DIR)/route_finish.tcl

@@ -1,0 +1,157 @@
+# CLOCK TRIM
+set lp_dir [file join [file dirname [info script]] .. lp]
+source [file join $lp_dir clock_trim.tcl]
+
+# CLOCK REPORT AFTER THE TRIM
+# The hold pass below is the last change of timing, so the trimmed tree must
+# already meet its window: a miss stops the stage here.
+set block [ord::get_db_block]
+foreach {clock low high} $::env(CLOCK_WINDOW) {
+  set flops {}
+  foreach pin [flop_clock_pins $clock] {
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend flops $arrival
+    }
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match "macro_clock_*" [[branch_net [$iterm getNet]] getName]]} {
+        set arrival [clock_arrival [sta_pin $iterm] $clock]
+        if {$arrival ne ""} {
+          lappend macros $arrival
+        }
+      }
+    }
+  }
+  set flops [lsort -real $flops]
+  set macros [lsort -real $macros]
+  set all [lsort -real [concat $flops $macros]]
+  utl::info FLW 981 "$clock after the trim: [llength $flops] flops at [format %.1f [lindex $flops 0]] to\
+    [format %.1f [lindex $flops end]] ps, [llength $macros] macros at [format %.1f [lindex $macros 0]] to\
+    [format %.1f [lindex $macros end]] ps."
+  if {[lindex $all 0] < $low || [lindex $all end] > $high} {
+    utl::error FLW 982 "$clock insertion after the trim leaves $low to $high ps."
+  }
+}
+
+# HOLD PASS
+# On the trimmed tree's extracted wires, in every mode at both corners. Every
+# cell and the clock nets are held, so the pass only adds buffers and no
+# arrival moves. The buffers go into free sites with every other cell locked,
+# and only their nets are routed again.
+source [file join $lp_dir .. timing_modes.tcl]
+setup_timing_modes [list read_spef $::env(RESULTS_DIR)/5_2_route_trim.spef]
+
+# This stage reads no don't-use list of its own, so the flow's is applied once
+# the scenes' Liberty is read.
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc worst_hold {} {
+  return [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+utl::info FLW 983 "Hold before the pass: [worst_hold] ps over every mode and corner."
+
+set start [dict create]
+set held_insts {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [$inst getMaster]
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# ROUNDS
+# The pass times the nets that it changes on estimates, which can leave an
+# endpoint under the margin once its buffer is routed. Each round is timed again
+# on a new extraction, and what is still under the margin goes into the next.
+foreach round {1 2 3} {
+  set round_start [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_start [$inst getName] 1
+  }
+
+  # Left to itself the router also pads endpoints that meet the margin, by
+  # about the derates on their paths. ROUTE_HOLD_ARGS, set with the tools,
+  # keeps the pass to the endpoints that miss it and every cell where it stands.
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -skip_pin_swap {*}$::env(ROUTE_HOLD_ARGS)
+
+  set locked {}
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $round_start [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+
+  set touched [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 985 "Hold pass: [llength $added] buffers, [dict size $touched] nets routed again."
+  if {![llength $added]} {
+    break
+  }
+
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 986 "Routing after the hold pass left [detailed_route_num_drvs] violations."
+  }
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+  foreach inst $added {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+  if {[sta::worst_slack_cmd min] * 1e12 >= $::env(ROUTE_HOLD_MARGIN)} {
+    break
+  }
+}
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [dict get $start [$inst getName]] ne [$inst getMaster]} {
+    utl::error FLW 984 "The hold pass resized [$inst getName]."
+  }
+}
+utl::info FLW 988 "Hold after the pass: [worst_hold] ps over every mode and corner."
