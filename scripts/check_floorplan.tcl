@@ -532,6 +532,10 @@ if {[dict size $clock_roots] == 0} {
   fail "no clock controller or pclk select is listed among the module paths"
 }
 
+# Spare flops, by their top-level names (the RTL's u_raster_output.spare_data
+# registers do not match), keep the clock check but have SE and SI tied and
+# must lie in no chain. SPARE_CELLS requires them.
+set spare_flops {}
 set scan_flops {}
 set enable_loads [dict create]
 set next_of [dict create]
@@ -552,7 +556,12 @@ foreach inst [$block getInsts] {
   if {![string match "SDF*" $master]} {
     continue
   }
-  lappend scan_flops $inst
+  set spare [string match "spare_*" [$inst getName]]
+  if {$spare} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
+  }
   set clock_source [lindex [source_of [[$inst findITerm CLK] getNet]] 0]
 
   # With CLOCK_GATES (release 1.3), a flop may sit behind one of the RTL's
@@ -571,12 +580,14 @@ foreach inst [$block getInsts] {
     fail "clock of [plain_name $inst] comes from $clock_name, not from a gated root" clock_source
   }
   set enable_net [[$inst findITerm SE] getNet]
-  if {$enable_net ne "NULL"} {
-    dict incr enable_loads [$enable_net getName]
-  }
-  set enable [source_of $enable_net]
-  if {[lindex $enable 0] ne "test_se" || [lindex $enable 1] % 2 != 0} {
-    fail "SE of [plain_name $inst] is not driven by test_se" enable
+  if {!$spare} {
+    if {$enable_net ne "NULL"} {
+      dict incr enable_loads [$enable_net getName]
+    }
+    set enable [source_of $enable_net]
+    if {[lindex $enable 0] ne "test_se" || [lindex $enable 1] % 2 != 0} {
+      fail "SE of [plain_name $inst] is not driven by test_se" enable
+    }
   }
   set si_net [[$inst findITerm SI] getNet]
   if {$si_net eq "NULL"} {
@@ -584,6 +595,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set source [lindex [source_of $si_net] 0]
+
+  # A spare's tied scan input is passed over. Any other is traced, so that a
+  # spare stitched into a chain is found.
+  if {$spare && [string match "*dbInst*" $source] && [string match "TIE*" [[$source getMaster] getName]]} {
+    continue
+  }
   if {$source eq ""} {
     fail "SI of [plain_name $inst] has no driver" scan_input
   } elseif {[string match "test_si*" $source]} {
@@ -653,6 +670,16 @@ dict for {net loads} $enable_loads {
 foreach inst $scan_flops {
   if {![dict exists $in_chain $inst]} {
     fail "scan flop [plain_name $inst] is in no chain" chainless
+  }
+}
+if {[llength $spare_flops] || [info exists ::env(SPARE_CELLS)]} {
+  set chained [lmap inst $spare_flops {expr {[dict exists $in_chain $inst] ? $inst : [continue]}}]
+  puts "spare flops: [llength $spare_flops], [llength $chained] of them in a chain"
+  if {![llength $spare_flops]} {
+    fail "no spare flop (spare_*) in the layout"
+  }
+  foreach inst $chained {
+    fail "spare flop [plain_name $inst] is in chain [dict get $in_chain $inst]" spare_chained
   }
 }
 

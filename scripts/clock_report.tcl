@@ -3,10 +3,11 @@
 # clock is reported in the modes under report, its insertion targets are held
 # in those under modes, and its skew limit in every mode reported. pclk and
 # scan_clk have no targets. The check exits 1 on a miss and 2 if it cannot run.
+# Spare flops are held to their clock's whole window.
 set targets {
   clk_pix {report {func shift capture} modes {func capture} all {280 350} mean {310 330} flops {305 345}
-    macros {285 315} skew 80}
-  clk_bond {report {func shift capture} modes {func shift capture} all {0 350} skew 80}
+    spare {280 350} macros {285 315} skew 80}
+  clk_bond {report {func shift capture} modes {func shift capture} all {0 350} spare {0 350} skew 80}
   pclk {report {func}}
   scan_clk {report {shift capture}}
 }
@@ -146,6 +147,20 @@ if {$::env(CLOCK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
+# SPARE FLOPS
+# The spare clusters' flops, by their top-level names. The RTL's own
+# u_raster_output.spare_data registers do not match. Each must be reached by
+# one of the mode's clocks. SPARE_CELLS requires them.
+set spare_seen [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    dict set spare_seen [$inst getName] 0
+  }
+}
+if {[info exists ::env(SPARE_CELLS)] && ![dict size $spare_seen]} {
+  fail "$mode: no spare flop (spare_*) in the layout"
+}
+
 set listed_found 0
 set gates_found 0
 set report [open $::env(CLOCK_REPORT) w]
@@ -163,12 +178,18 @@ dict for {clock target} $targets {
   # Flops, without clock gates and macros. A register whose clock the mode's
   # case analysis stops short of it is not reached in this mode.
   set flops {}
+  set spare {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $spare_seen [$inst getName]]} {
+      dict set spare_seen [$inst getName] 1
+      lappend spare $pin
       continue
     }
     set gate 0
@@ -199,8 +220,8 @@ dict for {clock target} $targets {
     }
   }
 
-  set times [dict create flops {} macros {}]
-  foreach kind {flops macros} {
+  set times [dict create flops {} spare {} macros {}]
+  foreach kind {flops spare macros} {
     foreach pin [set $kind] {
       set time [insertion $pin $clock]
       if {$time eq ""} {
@@ -232,9 +253,10 @@ dict for {clock target} $targets {
     }
     incr listed_found [llength $chosen]
     dict set times flops $chosen
+    dict set times spare {}
     dict set times macros {}
   }
-  set all [concat [dict get $times flops] [dict get $times macros]]
+  set all [concat [dict get $times flops] [dict get $times spare] [dict get $times macros]]
   if {![llength $all]} {
     fail "$mode: $clock reaches no register"
     continue
@@ -245,13 +267,14 @@ dict for {clock target} $targets {
   # or whose controller drives its tree, or the pclk domain. CLOCK_DOMAIN_SKEW
   # holds each domain's skew, and then the clock controllers' own scan-enable
   # flops, which scan_clk clocks ahead of every tree, are reported on their own.
-  set kinds {flops macros all}
+  set kinds {flops spare macros all}
   if {$clock eq "scan_clk"} {
-    set kinds {pix bond pclk all}
+    set kinds {pix bond pclk spare all}
     if {$domain_skew ne ""} {
-      set kinds {pix bond pclk controllers all}
+      set kinds {pix bond pclk controllers spare all}
     }
-    foreach pin [concat $flops $macros] {
+    dict set times spare {}
+    foreach pin [concat $flops $spare $macros] {
       set reached [lmap found [get_property $pin clocks] {get_name $found}]
       set domain [expr {"clk_pix" in $reached ? "pix" : ("clk_bond" in $reached ? "bond" : "pclk")}]
       # Where the mode holds the fast gates closed, only scan_clk reaches the
@@ -265,6 +288,9 @@ dict for {clock target} $targets {
       set time [insertion $pin $clock]
       if {$time ne ""} {
         dict lappend times $domain $time
+        if {$pin in $spare} {
+          dict lappend times spare $time
+        }
       }
     }
   }
@@ -287,6 +313,16 @@ dict for {clock target} $targets {
       fail "$mode: $clock skew in the $kind domain [format %.1f $skew] ps, over $domain_skew ps"
     }
     if {!$held || ![dict exists $target $kind]} {
+      continue
+    }
+    if {$kind eq "spare"} {
+      foreach pin $spare {
+        set time [insertion $pin $clock]
+        if {$time ne "" && ![in_range $time [dict get $target spare]]} {
+          fail "$mode: $clock at spare flop [get_full_name [$pin instance]] [format %.1f $time] ps,\
+            outside [dict get $target spare] ps"
+        }
+      }
       continue
     }
     foreach value [list $low $high] {
@@ -331,6 +367,11 @@ dict for {clock target} $targets {
   }
 }
 close $report
+dict for {name reached} $spare_seen {
+  if {!$reached} {
+    fail "$mode: spare flop $name has no clock of the mode"
+  }
+}
 if {[info exists ::env(CLOCK_GATES)] && $gates_found == 0} {
   fail "$mode: no clock gate of the RTL reaches a clock pin"
 }

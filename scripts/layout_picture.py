@@ -77,6 +77,46 @@ if marked_file:
         sys.exit("layout_picture: no cell to mark in " + marked_file)
     print("layout_picture: %d cells marked" % count)
 
+# Spare clusters and the revision code's tie cells under u_apb_registers, each
+# cell in a box of at least 1.5 um. The revision ties are only looked for where
+# the layout has spares, and SPARE_CELLS requires both.
+component = re.compile(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+spare_cells, revision_ties = [], []
+in_components = False
+for line in open(def_file):
+    if line.startswith("COMPONENTS "):
+        in_components = True
+    elif line.startswith("END COMPONENTS"):
+        break
+    elif in_components:
+        placed = component.match(line)
+        if placed:
+            name, master = placed.group(1).replace("\\", ""), placed.group(2)
+            if name.startswith("spare_"):
+                spare_cells.append(placed.groups()[1:])
+            elif name.startswith("u_apb_registers.") and master.startswith(("TIEHI", "TIELO")):
+                revision_ties.append(placed.groups()[1:])
+if not spare_cells:
+    revision_ties = []
+if os.environ.get("SPARE_CELLS") and not (spare_cells and revision_ties):
+    sys.exit("layout_picture: SPARE_CELLS is set, but %s has %d spare cells and %d revision ties"
+             % (def_file, len(spare_cells), len(revision_ties)))
+
+def mark_cells(placements, layer_number, name):
+    layer = layout.layer(db.LayerInfo(layer_number, 0, name))
+    for master, x, y in placements:
+        size = layout.cell(master).dbbox()
+        box = db.DBox(int(x) / 1000.0, int(y) / 1000.0, int(x) / 1000.0 + size.width(), int(y) / 1000.0 + size.height())
+        grow_x, grow_y = max(0.0, (1.5 - box.width()) / 2), max(0.0, (1.5 - box.height()) / 2)
+        top.shapes(layer).insert(box.enlarged(grow_x, grow_y))
+    return layer
+
+spare_layer = revision_layer = None
+if spare_cells:
+    spare_layer = mark_cells(spare_cells, 1002, "SPARE")
+    revision_layer = mark_cells(revision_ties, 1003, "REVISION")
+    print("layout_picture: %d spare cells and %d revision ties marked" % (len(spare_cells), len(revision_ties)))
+
 # Layer styles, bottom to top
 def show(layer, fill, frame, pattern, width=1, low=None, high=None):
     info = layout.get_info(layer)
@@ -101,6 +141,9 @@ show(core_layer, 0x606060, 0x606060, 1)
 show(outline, 0x202020, 0x202020, 1, width=2, high=1)
 if marked is not None:
     show(marked, 0xd01010, 0xd01010, 0, width=1)
+if spare_layer is not None:
+    show(spare_layer, 0x14a83c, 0x0b5e21, 0, width=1)
+    show(revision_layer, 0x8a2be2, 0x4b0082, 0, width=1)
 
 # Render
 for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "false")):

@@ -79,7 +79,11 @@ if {$mode eq "func"} {
     "crossing, response fields" [list -from [get_cells {u_pixel_registers.cross_rdata* u_pixel_registers.cross_error*}] -to $pclk_flops] \
     "resets" [list -from [get_ports {rst_pix_n rst_bond_n rst_apb_n}]]
 } else {
-  set scan_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == SE"]
+  # Spare flops (spare_* at the top level) have their SE tied and stay out.
+  set scan_flops [lmap cell [get_cells -filter "ref_name =~ SDF*"] {
+    expr {[string match spare_* [get_full_name $cell]] ? [continue] : $cell}
+  }]
+  set scan_enable_pins [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
   lappend classes \
     "clk_pix register to register" [list -from $pix_flops -to $pix_flops] \
     "clk_bond register to register" [list -from $bond_flops -to $bond_flops] \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -20,6 +21,9 @@ MACRO_CLOCKS = {
 }
 
 STANDARD_CELL = re.compile(r".*_ASAP7_75t_[A-Z]+$")
+# Spare clusters sit at the top level, so the RTL's u_raster_output.spare_data
+# registers do not match.
+SPARE = re.compile(r"spare_")
 GATE = re.compile(r"ICG")
 BUFFER = re.compile(r"(BUF|INV|CKINV|HB\d)")
 FLOP = re.compile(r"(DFF|SDF|DHL|DLL)")
@@ -214,6 +218,12 @@ def main():
     for instance, cell, *_ in rows:
         if layout.cells.get(instance) != cell:
             raise Failure(f"{instance} ({cell}) is not in {arguments.layout} as the same cell, so the layout is not the one measured")
+    measured = {instance for instance, *_ in rows}
+    for instance in layout.cells:
+        if SPARE.match(instance) and instance not in measured:
+            raise Failure(f"spare cell {instance} of the layout has no power row")
+    if os.environ.get("SPARE_CELLS") and not any(SPARE.match(instance) for instance in measured):
+        raise Failure("SPARE_CELLS is set, but no spare cell (spare_*) was measured")
     macro_cells = {cell for _, cell, *_ in rows if not STANDARD_CELL.match(cell)}
     for cell in declared:
         if cell not in macro_cells:
@@ -243,16 +253,24 @@ def main():
         macros.append((cell, instance, total * 1e3 + extra_mw, extra_mw, leakage * 1e3, clock_w * 1e3, idle_w * 1e3, ", ".join(enables)))
 
     # CELLS
-    parts = {part: [0, 0.0] for part in ("gates", "clock buffers", "flops", "logic")}
+    parts = {part: [0, 0.0] for part in ("gates", "clock buffers", "flops", "logic", "spare")}
     clock_logic = [0, 0.0]
+    spare_flops = [0, 0.0]
     cells_leakage_mw = 0.0
+    spare_leakage_mw = 0.0
     gates = []
     for instance, cell, internal, switching, leakage, total in rows:
         if cell in macro_cells:
             continue
         dynamic_mw = (internal + switching) * 1e3
         cells_leakage_mw += leakage * 1e3
-        if GATE.match(cell):
+        if SPARE.match(instance):
+            part = "spare"
+            spare_leakage_mw += leakage * 1e3
+            if FLOP.match(cell):
+                spare_flops[0] += 1
+                spare_flops[1] += dynamic_mw
+        elif GATE.match(cell):
             part = "gates"
             gates.append(instance)
         elif BUFFER.match(cell) and layout.drives_clock(instance):
@@ -293,9 +311,18 @@ def main():
     print(row.format("flops", parts["flops"][0], f"{parts['flops'][1]:.3f}"))
     print(row.format("logic", parts["logic"][0], f"{parts['logic'][1]:.3f}"))
     print(row.format("  of which other cells on clock nets", clock_logic[0], f"{clock_logic[1]:.3f}"))
+    # With D, SE and SI tied, a spare flop's own power is that of its clock
+    # pin. The switching power of the clock pins' load is charged to the
+    # buffers that drive them, in the clock network above.
+    if parts["spare"][0]:
+        print(row.format("spare cells", parts["spare"][0], f"{parts['spare'][1]:.3f}"))
+        print(row.format("  flops, at their clock pins", spare_flops[0], f"{spare_flops[1]:.3f}"))
+        print(row.format("  gates, buffers and ties", parts["spare"][0] - spare_flops[0], f"{parts['spare'][1] - spare_flops[1]:.3f}"))
     cells_mw = sum(part[1] for part in parts.values())
     print(row.format("cells' dynamic power", sum(part[0] for part in parts.values()), f"{cells_mw:.3f}"))
     print(row.format("cells' leakage", "", f"{cells_leakage_mw:.3f}"))
+    if parts["spare"][0]:
+        print(row.format("  of which spare cells", "", f"{spare_leakage_mw:.3f}"))
 
     print()
     row = "{:<44}{:>10}{:>14}{:>14}{:>8}"

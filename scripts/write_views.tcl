@@ -75,6 +75,19 @@ set expected_arcs {
     {^test_occ_pix$} clk_pix {setup_rising}
     {^test_occ_bond$} clk_bond {setup_rising}
   }
+  shift_ports_unclocked {
+    {^bond_} scan_clk {setup_rising}
+    {^raster_ready$} scan_clk {setup_rising}
+    {^raster_(valid|data\[\d+\]|frame_start|line_start|line_end)$} scan_clk {rising_edge}
+    {^apb_(psel|penable|pwrite|pwdata\[\d+\]|paddr\[([2-9]|1[01])\])$} scan_clk {setup_rising}
+    {^apb_(prdata\[\d+\]|pready|pslverr|irq)$} scan_clk {rising_edge}
+    {^test_si\[\d+\]$} scan_clk {setup_rising hold_rising}
+    {^test_so\[\d+\]$} scan_clk {rising_edge}
+    {^test_se$} scan_clk {setup_rising hold_rising}
+    {^rst_(pix|bond|apb)_n$} scan_clk {setup_rising}
+    {^test_occ_pix$} clk_pix {setup_rising}
+    {^test_occ_bond$} clk_bond {setup_rising}
+  }
   capture_by_case {
     {^bond_} clk_bond {setup_rising hold_rising}
     {^raster_ready$} clk_pix {setup_rising hold_rising}
@@ -105,6 +118,7 @@ set static_ports {
   func {^(apb_paddr\[[01]\]|scan_clk|test_.*)$}
   test {^(apb_paddr\[[01]\]|pclk|test_mode)$}
   shift_by_case {^(apb_paddr\[[01]\]|pclk|test_mode)$}
+  shift_ports_unclocked {^(apb_paddr\[[01]\]|pclk|test_mode)$}
   capture_by_case {^(apb_paddr\[[01]\]|pclk|test_mode)$}
 }
 
@@ -152,6 +166,12 @@ proc check_arcs {file mode clock_ports {ports {}}} {
   # chain ends and resets then face their own clocks in capture.
   if {$group eq "test" && [info exists ::env(VIEW_TEST_MODES_BY_CASE)]} {
     set group ${mode}_by_case
+  }
+  # VIEW_SHIFT_PORTS_UNCLOCKED: in shift the bond, raster and APB ports are
+  # unclocked and bounded, with no hold check, so their inputs keep only a
+  # setup arc from scan_clk.
+  if {$mode eq "shift" && [info exists ::env(VIEW_SHIFT_PORTS_UNCLOCKED)]} {
+    set group shift_ports_unclocked
   }
   set pins [liberty_pins $file]
   set failures 0

@@ -59,9 +59,12 @@ fi
 # RTL CLOCK GATES
 # Every ICG cell outside the two clock controllers, and every flop or gate whose clock
 # pin is reached from a gate's GCLK through buffers and inverters alone, written to
-# DIR/gates.tsv as "gate NAME" and "behind NAME GATE"
+# DIR/gates.tsv as "gate NAME" and "behind NAME GATE". Spare flops (spare_* at the top
+# level), which no RTL instance names, take the domain of the root that their clock
+# pin is reached from, through buffers, inverters and RTL gates, written to
+# DIR/spare_domains.tsv as "NAME DOMAIN".
 find_gates() {
-  awk -v RS=';' -v table="$2/gates.tsv" '
+  awk -v RS=';' -v table="$2/gates.tsv" -v spare_table="$2/spare_domains.tsv" '
     $1 ~ /^[A-Za-z][A-Za-z0-9_]*$/ && $2 != "" && $3 ~ /^\(/ {
       cell = $1
       name = $2
@@ -88,11 +91,33 @@ find_gates() {
         clock_of[name] = pin["CLK"]
       } else if (cell ~ /^(SDF|DFF|ASYNC_DFF)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ && ("CLK" in pin)) {
         clock_of[name] = pin["CLK"]
+        if (name ~ /^spare_/) {
+          spare[name] = 1
+        }
+      }
+      if (name ~ /^u_clock_controller_(pix|bond)\.u_join$|^u_test_clock_select\.u_select$/ && ("Y" in pin)) {
+        root[pin["Y"]] = name ~ /pix/ ? 0 : (name ~ /bond/ ? 1 : 2)
       }
     }
     END {
       if (failed) {
         exit 1
+      }
+      printf "" > spare_table
+      for (name in spare) {
+        net = clock_of[name]
+        for (steps = 0; steps < 1000 && !(net in root); steps++) {
+          if (net in driver_input) {
+            net = driver_input[net]
+          } else if (net in gate_output) {
+            net = clock_of[gate_output[net]]
+          } else {
+            break
+          }
+        }
+        if (net in root) {
+          print name "\t" root[net] > spare_table
+        }
       }
       printf "" > table
       for (i = 0; i < gates; i++) {
@@ -151,7 +176,7 @@ find_joins() {
 # of another domain.
 write_probes() {
   awk -v probes="$2/controller_probes.svh" -v names="$2/probes.tsv" -v list="$flop_list" \
-      -v gate_table="$2/gates.tsv" '
+      -v gate_table="$2/gates.tsv" -v spare_table="$2/spare_domains.tsv" -v spare_required="${SPARE_CELLS:-}" '
     # The FIFO macros write on clk_bond, so a gate named for their write clock is a
     # clk_bond gate.
     function domain_of(name) {
@@ -189,6 +214,11 @@ write_probes() {
           ahead[field[2]] = field[3]
         }
       }
+      spares = 0
+      while ((getline line < spare_table) > 0) {
+        split(line, field, "\t")
+        spare_domain[field[1]] = field[2]
+      }
     }
     $1 ~ /^[A-Za-z][A-Za-z0-9_]*$/ && $2 != "" && $3 ~ /^\(/ {
       name = $2
@@ -202,6 +232,15 @@ write_probes() {
         next
       }
       domain = domain_of(name)
+      if (name ~ /^spare_/) {
+        spares++
+        domain = name in spare_domain ? spare_domain[name] : -1
+        if (domain < 0) {
+          print "spare flop " name " is reached from no clock root" > "/dev/stderr"
+          failed = 1
+          next
+        }
+      }
       if (domain < 0) {
         print "no domain for flop " name > "/dev/stderr"
         failed = 1
@@ -223,6 +262,10 @@ write_probes() {
       }
       if (list != "" && listed_flops == 0) {
         print "the list names no flop of the netlist" > "/dev/stderr"
+        failed = 1
+      }
+      if (spare_required != "" && spares == 0) {
+        print "SPARE_CELLS is set, but the netlist has no spare flop" > "/dev/stderr"
         failed = 1
       }
       flops = count
@@ -276,6 +319,9 @@ write_probes() {
                gate_probe[i] < 0 ? "" : "\t" ahead[flop[i]] > names
       }
       printf "%d flops probed, %d listed flops among them\n", flops, listed_flops
+      if (spares > 0) {
+        printf "%d spare flops among them, each in the domain of the root that clocks it\n", spares
+      }
       if (gates > 0) {
         printf "%d RTL clock gates probed at their CLK pins, %d flops behind them\n", gates, gated_flops
       }
