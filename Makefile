@@ -696,14 +696,30 @@ power-parts:
 	python3 scripts/power_parts.py $(POWER_RUN) $(FINAL_DIR)/$(DESIGN).def \
 	  $(if $(CELLS_DYNAMIC_MAX),--cells-max $(CELLS_DYNAMIC_MAX))
 
-# Every check on a fresh build to GDS, of release 1.0 and then of the ECO on
-# its routed database: the sign-off command and the project's own scripts. All
-# of them run, and the target fails if any one failed.
+# Every check on a fresh build to GDS of every release: release 1.0's layout
+# first, which the others' frozen and strap checks read, then release 1.4,
+# release 1.0, the ECO on release 1.0's routed database, the grade and release
+# 1.3. The sign-off command and the project's own scripts all run, and the
+# target fails if any one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	failed=0; \
+	$(MAKE) GRADE=spare final || { echo "release 1.4 final failed"; exit 1; }; \
+	for check in clock-report views; do \
+	  $(MAKE) GRADE=spare $$check || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	for check in $(SPARE_CHECKS); do \
+	  $(MAKE) GRADE=spare $$check NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=spare power-parts POWER_RUN=build/signoff/$(DESIGN)_spare CELLS_DYNAMIC_MAX=$(SPARE_CELLS_DYNAMIC_MAX) \
+	  || { echo "release 1.4 power-parts failed"; failed=1; }; \
+	for check in hold-buffers hold-buffers-self-test clock-pairs; do \
+	  $(MAKE) GRADE=spare $$check POWER_RUN=build/signoff/$(DESIGN)_spare || { echo "release 1.4 $$check failed"; failed=1; }; \
+	done; \
+	$(MAKE) GRADE=spare $(EQUIV_TARGET) EQ_NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 equivalence failed"; failed=1; }; \
 	for check in clock-report views; do \
 	  $(MAKE) $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
@@ -754,20 +770,6 @@ signoff:
 	  $(MAKE) GRADE=lp $$check POWER_RUN=build/signoff/$(DESIGN)_lp || { echo "release 1.3 $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) GRADE=lp $(EQUIV_TARGET) EQ_NETLIST=$(LP_FINAL_DIR)/$(DESIGN).v || { echo "release 1.3 equivalence failed"; failed=1; }; \
-	$(MAKE) GRADE=spare final || { echo "release 1.4 final failed"; exit 1; }; \
-	for check in clock-report views; do \
-	  $(MAKE) GRADE=spare $$check || { echo "release 1.4 $$check failed"; failed=1; }; \
-	done; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
-	for check in $(SPARE_CHECKS); do \
-	  $(MAKE) GRADE=spare $$check NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 $$check failed"; failed=1; }; \
-	done; \
-	$(MAKE) GRADE=spare power-parts POWER_RUN=build/signoff/$(DESIGN)_spare CELLS_DYNAMIC_MAX=$(SPARE_CELLS_DYNAMIC_MAX) \
-	  || { echo "release 1.4 power-parts failed"; failed=1; }; \
-	for check in hold-buffers hold-buffers-self-test clock-pairs; do \
-	  $(MAKE) GRADE=spare $$check POWER_RUN=build/signoff/$(DESIGN)_spare || { echo "release 1.4 $$check failed"; failed=1; }; \
-	done; \
-	$(MAKE) GRADE=spare $(EQUIV_TARGET) EQ_NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 equivalence failed"; failed=1; }; \
 	exit $$failed
 
 # RELEASE 1.2 GRADE

@@ -1295,8 +1295,11 @@ constraints, flow, views and records stay as released.
 * Constraints in ``constraints/spare``, copies of release 1.3's with the
   change of the shift mode (Test modes, below).
 * A flow configuration, ``flow/spare/config.mk``, which includes release
-  1.3's and adds hooks of its own for the spare cells and for the route
-  stage's hold pass.
+  1.3's and adds hooks of its own for the spare cells, for a macro clock
+  branch that the tap search leaves more than the trim's room early (one more
+  delay cell beside its pin) and for the route stage's hold pass. Repair
+  keeps slews 5% under their limits, since a routed bank write data net came
+  out 0.1 ps over its limit with none.
 * ``make GRADE=spare`` builds in ``build/spare``. The sign-off configuration
   is ``signoff/readout_slice_spare.toml`` with the locked limits
   ``signoff/readout_slice_spare.limits.toml``, and it holds the same [frozen]

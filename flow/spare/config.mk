@@ -10,6 +10,10 @@ export SPARE_CLUSTERS = 70
 export SPARE_REACH = 25
 
 # PLACEMENT
+# Repair keeps slews 5% under their limits, since the routed wires come out
+# slower than the global routes: a bank write data net read 320.1 ps against
+# its 320 ps limit at sign-off in the first layout.
+export SLEW_MARGIN = 5
 # The spare flops stay out of the scan chains.
 export POST_GLOBAL_PLACE_TCL = $(SPARE_FLOW_DIR)/place_stitch.tcl
 
