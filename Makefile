@@ -720,6 +720,7 @@ signoff:
 	  $(MAKE) GRADE=spare $$check POWER_RUN=build/signoff/$(DESIGN)_spare || { echo "release 1.4 $$check failed"; failed=1; }; \
 	done; \
 	$(MAKE) GRADE=spare $(EQUIV_TARGET) EQ_NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN).v || { echo "release 1.4 equivalence failed"; failed=1; }; \
+	$(MAKE) GRADE=spare spare-trial || { echo "release 1.4 metal-only trial failed"; failed=1; }; \
 	for check in clock-report views; do \
 	  $(MAKE) $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
@@ -896,6 +897,42 @@ lp-gate-check:
 spare-gate-check:
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/register_gates \
 	  tests/run_register_gates.sh $(SPARE_SOURCE)
+
+# METAL-ONLY TRIAL
+# A copy of release 1.4's routed database, changed by metal alone and not
+# released: revision bit 1 moves to the other tie of its pair, and the spare
+# flop, NOR2, inverters and AOI22 of the cluster on pclk nearest the APB
+# registers give IRQ_ENABLE bit 0, one pclk cycle late, at read data bit 8 of
+# address 0x004. Only the touched nets are routed again, then the flow's final
+# report and GDS run as a variant. Sign-off's frozen check with base_layers
+# against release 1.4, its routing check, slack and electrical checks in every
+# mode, and the project's clock report (the insertion window) judge it. Run
+# with GRADE=spare; make signoff runs it after release 1.4's own checks.
+TRIAL_DIR := build/spare_trial
+TRIAL_RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/trial
+
+.PHONY: spare-trial
+spare-trial: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
+	rm -rf $(TRIAL_DIR) $(TRIAL_RESULTS) && mkdir -p $(TRIAL_DIR)/final $(TRIAL_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
+	TRIAL_START_DB=$(RESULTS)/6_final.odb TRIAL_SETTINGS=$(FLOW_DIR)/settings.txt \
+	TRIAL_DB=$(TRIAL_RESULTS)/6_1_fill.odb TRIAL_CHANGES=$(TRIAL_DIR)/changes.tsv \
+	  $(PNR_RUN) spare/metal_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	grep -E 'ECO-00(4[58]|5[02])' $(TRIAL_DIR)/trial.log
+	$(ORFS) FLOW_VARIANT=trial do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=trial do-gds
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_DIR)/final/$(DESIGN).def
+	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL_DIR)/final/$(DESIGN).v
+	cp $(TRIAL_RESULTS)/6_final.spef $(TRIAL_DIR)/final/$(DESIGN).spef
+	cp $(TRIAL_RESULTS)/6_final.gds $(TRIAL_DIR)/final/$(DESIGN).gds
+	failed=0; for mode in $(CLOCK_MODES); do \
+	  $(call clock_report,$(TRIAL_RESULTS)/6_final.odb,$(TRIAL_DIR)/final/$(DESIGN).spef,$$mode,$(TRIAL_DIR)/clock_$$mode.rpt) \
+	    > $(TRIAL_DIR)/clock_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|ERROR)' $(TRIAL_DIR)/clock_$$mode.log || true; \
+	done; \
+	signoff run signoff/$(DESIGN)_spare_trial.toml --only frozen,routing,slack,electrical -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/spare_trial || failed=1; \
+	exit $$failed
 
 # The whole patched RTL, synthesized with release 1.0's script. Sign-off's
 # equivalence check compares the ECO's netlist with it, and the ECO takes the
