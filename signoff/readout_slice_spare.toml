@@ -155,6 +155,12 @@ modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and the tester drives each domain reset from its port, static through capture"
 
 [[crossing]]
+scheme = "other"
+from = ["bond_valid", "bond_code", "bond_parity", "bond_row_start", "bond_frame_start", "raster_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["shift"]
+reason = "in shift test_se selects every scan flop's scan input, so no register captures the bond, raster_ready or APB inputs there; the constraints leave them unclocked in shift and bound each path from them for the capture that follows (specification, Release 1.4, Test modes), and the scan shift simulation on the routed netlist toggles them throughout shift with every chain shifting"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["test_occ_pix", "test_occ_bond"]
 reason = "capture domain selects from the tester, held through a pattern and taken by the clock controller's synchronizer on the free-running fast clock"
