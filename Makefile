@@ -898,6 +898,15 @@ spare-gate-check:
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/register_gates \
 	  tests/run_register_gates.sh $(SPARE_SOURCE)
 
+# HOLD CELLS BY GROUP
+# A report of the routed layout's hold buffers by the register, macro or port
+# that they serve, and of the buffers behind the bond, APB and raster_ready
+# inputs; any release with GRADE, against release 1.3 with GRADE=lp.
+.PHONY: hold-cells
+hold-cells: $(FINAL_DIR)/$(DESIGN).gds
+	HOLD_CELLS_DB=$(RESULTS)/6_final.odb $(PNR_RUN) scripts/hold_cells.tcl 2>&1 \
+	  | grep -E '^(hold cells|inputs|  |ERROR)' | tee $(FINAL_DIR)/hold_cells.txt
+
 # METAL-ONLY TRIAL
 # A copy of release 1.4's routed database, changed by metal alone and not
 # released: revision bit 1 moves to the other tie of its pair, and the spare
