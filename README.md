@@ -99,6 +99,15 @@ eco04's, and the grade's are in grade04's.
   func, shift and capture, the flow from synthesis to GDS with scan chains, a
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
+- Release 1.4 (spare cells, metal-programmable revision byte, hold padding
+  from need) is in work, not released: its working layout, run sp01
+  (runs/sp01.rst, picture runs/sp01.png), passes setup (+60.1 ps), hold
+  (+8.7 ps at FF), power (58.85 mW; cells' dynamic 12.53 mW), the clock
+  window and every own check including the metal-only trial, but its
+  sign-off ended SIGNOFF FAIL on two configuration misses: the shift-mode
+  crossing entry (added since, --only crossings passes) and the fault
+  scan_enable_low, whose netlist its command does not make (open). The clean
+  `make signoff` of releases 1.0 to 1.4 and the release run are not done.
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
@@ -173,6 +182,9 @@ eco04's, and the grade's are in grade04's.
     protocol's settling. The netlist controller simulation shows them
     without cell delays, and leaves out the pulse that enters test mode and
     the idle gaps.
+  - Releases 1.2 and 1.3 ship `HB1xp67_ASAP7_75t_R` hold buffers, a cell
+    that the flow's don't-use list names (358 and 1,591); their route
+    scripts keep `-skip_cell_moves` without the list, as released.
   - Release 1.3: the route stage's hold pass pads with a cell that the
     platform's don't-use list names, and 1,555 of its 1,591 buffers pad
     endpoints that already met its margin (tools/README.rst).
