@@ -263,7 +263,7 @@ says = "slot 0 column 0: line word differs from release 1.1"
 # through shift, its chain must break.
 [[fault]]
 name = "scan_enable_low"
-build = "python3 tests/cases/scan_enable_low.py build/spare/flow/final/readout_slice.v build/spare/scan_enable_low.v"
+build = "python3 tests/cases/scan_enable_low.py build/spare/flow/final/readout_slice.v build/spare/scan_enable_low.v && mv build/spare/scan_enable_low.v build/spare/flow/final/readout_slice.v"
 needs = ["build/spare/flow/final/readout_slice.v", "build/spare/flow/final/scan_chains.tsv"]
-command = "make GRADE=spare scan-shift-sim NETLIST=build/spare/scan_enable_low.v CHAIN_LIST=build/spare/flow/final/scan_chains.tsv"
+command = "make GRADE=spare scan-shift-sim NETLIST=build/spare/flow/final/readout_slice.v CHAIN_LIST=build/spare/flow/final/scan_chains.tsv"
 says = "SCAN SHIFT FAIL"
