@@ -900,12 +900,46 @@ spare-gate-check:
 
 # HOLD CELLS BY GROUP
 # A report of the routed layout's hold buffers by the register, macro or port
-# that they serve, and of the buffers behind the bond, APB and raster_ready
-# inputs; any release with GRADE, against release 1.3 with GRADE=lp.
+# that they serve, with their area, the route stage's share and, from the
+# power table of the sign-off run in POWER_RUN, their power, and of the
+# buffers behind the bond, APB and raster_ready inputs; any release with
+# GRADE, against release 1.3 with GRADE=lp.
 .PHONY: hold-cells
 hold-cells: $(FINAL_DIR)/$(DESIGN).gds
-	HOLD_CELLS_DB=$(RESULTS)/6_final.odb $(PNR_RUN) scripts/hold_cells.tcl 2>&1 \
-	  | grep -E '^(hold cells|inputs|  |ERROR)' | tee $(FINAL_DIR)/hold_cells.txt
+	HOLD_CELLS_DB=$(RESULTS)/6_final.odb HOLD_CELLS_BEFORE_DB=$(RESULTS)/5_1_grt.odb \
+	  $(if $(wildcard $(POWER_RUN)/power/instances.tsv),HOLD_CELLS_POWER=$(POWER_RUN)/power/instances.tsv) \
+	  $(PNR_RUN) scripts/hold_cells.tcl > $(FINAL_DIR)/hold_cells.log 2>&1 \
+	  || { grep -E '^ERROR' $(FINAL_DIR)/hold_cells.log; tail -5 $(FINAL_DIR)/hold_cells.log; exit 1; }
+	grep -E '^(hold cells|inputs|  )' $(FINAL_DIR)/hold_cells.log | tee $(FINAL_DIR)/hold_cells.txt
+
+# HOLD PASS REPLAY
+# Release 1.3's route stage hold pass run again from the state before it, on
+# its extraction: as released, without the derates, with the clock or the
+# data derates alone, with the route stage options of release 1.4, and with
+# those and the flow's don't-use list, as release 1.4's pass runs. Each
+# case counts the endpoints under the margin in every scene before the pass
+# and the buffers that it adds (design review, M2). GRADE=lp only; the
+# variant's folder is rebuilt each time and nothing of release 1.3 changes.
+REPLAY_RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/replay
+REPLAY_LOGS := $(ORFS_DIR)/logs/asap7/$(DESIGN)/replay
+REPLAY_CASES := released no_derates clock_derates data_derates missed_only dont_use
+
+.PHONY: hold-replay
+hold-replay: $(FINAL_DIR)/$(DESIGN).gds
+	test "$(GRADE)" = lp || { echo "hold-replay replays release 1.3's pass: run it with GRADE=lp"; exit 1; }
+	rm -rf $(REPLAY_RESULTS) $(REPLAY_LOGS) $(ORFS_DIR)/reports/asap7/$(DESIGN)/replay
+	mkdir -p $(REPLAY_RESULTS)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide $(REPLAY_RESULTS)/
+	$(ORFS) FLOW_VARIANT=replay REPLAY_FLOW_DIR=$(CURDIR)/flow \
+	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/scripts/hold_replay_state.tcl do-5_2_route > $(FLOW_DIR)/hold_replay_state.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/hold_replay_state.log; exit 1; }
+	grep -E 'FLW-0906' $(REPLAY_LOGS)/5_2_route.log
+	for case in $(REPLAY_CASES); do \
+	  $(ORFS) FLOW_VARIANT=replay REPLAY_FLOW_DIR=$(CURDIR)/flow REPLAY_CASE=$$case \
+	    REPLAY_HOLD_ARGS='$(ROUTE_HOLD_ARGS)' RUN_SCRIPT=$(CURDIR)/scripts/hold_replay.tcl \
+	    RUN_LOG_NAME_STEM=replay_$$case run > /dev/null 2>&1 || { tail -20 $(REPLAY_LOGS)/replay_$$case.log; exit 1; }; \
+	done
+	grep -hE 'FLW-090[789]' $(addprefix $(REPLAY_LOGS)/replay_,$(addsuffix .log,$(REPLAY_CASES))) | tee $(FLOW_DIR)/hold_replay.txt
 
 # METAL-ONLY TRIAL
 # A copy of release 1.4's routed database, changed by metal alone and not
