@@ -1042,8 +1042,9 @@ Release 1.3 as released, and the plan for release 1.4
 
 These findings are on release 1.3 as released (runs lp07 and lp08) and on
 the plan for release 1.4 (specification, Release 1.4). Rows M1 to M4 are on
-the release, rows S1 to S5 on the plan. No flow was run for them, so the
-last column names the check that will cover each on release 1.4's runs.
+the release, rows S1 to S5 on the plan. The last column names the check that
+covers each and what it gave on release 1.4's working layout (run sp01) and
+in the clean ``make signoff`` (run sp02).
 
 .. list-table::
    :header-rows: 1
@@ -1065,8 +1066,10 @@ last column names the check that will cover each on release 1.4's runs.
        hold pass included, and a wanted hold cell is admitted by name with its
        reason. Releases 1.2 and 1.3 stay as released and list the cell as a
        known gap.
-     - the hold-buffer report, which names the cell of each buffer that the
-       pass adds (release 1.4 runs)
+     - the hold-buffer report, which gives the cells and area of the buffers
+       that the pass adds: 13 in run sp01, 0.95 µm², all ``BUFx2_ASAP7_75t_R``;
+       no cell that the list names is in the routed netlist (no ``xp`` cell).
+       Releases 1.2 and 1.3 list the cell as a known gap (README, Status).
    * - M2
      - 1,555 of the hold pass's 1,591 buffers sit on endpoints that the
        hold-buffer report puts above the 10 ps margin. The report gives FF
@@ -1078,8 +1081,13 @@ last column names the check that will cover each on release 1.4's runs.
        below 10 ps are found, and that cause is fixed, not the margin. The
        report gives them for each group, and the cause and fix are recorded
        with the run.
-     - the hold-buffer report by group in every mode and corner (release 1.4
-       runs)
+     - ``make GRADE=lp hold-buffers`` by group in every mode and corner on
+       release 1.3's layout, and ``make GRADE=lp hold-replay``, the pass run
+       again from its state before: 35 endpoints under the margin, at the fast
+       corner only, no endpoint under it at SS, and 1,592 buffers as released
+       against 38 without the derates and 38 with the option that pads only
+       the endpoints under the margin (run record sp02, Hold pass replay).
+       Release 1.4's pass: 13 buffers (run sp01).
    * - M3
      - In shift the bond ports are referred to scan_clk with the functional
        100 ps minimum (row Q1's fix in the review of release 1.3 as built).
@@ -1092,9 +1100,12 @@ last column names the check that will cover each on release 1.4's runs.
        capture. In shift the bond, raster and APB ports are unclocked, with
        each path bounded from the test protocol and its hold check cut
        (specification, Release 1.4, Test modes).
-     - sign-off's constrained check in shift, ``make GRADE=spare clock-pairs``
-       and the scan shift simulation with toggling inputs on the routed netlist
-       (release 1.4 runs)
+     - sign-off's constrained check in shift (26 of 26), ``make GRADE=spare
+       clock-pairs`` (0 pairs without a bound in each mode; in shift 442
+       endpoints from and to the ports bounded with their hold checks cut) and
+       the scan shift simulation with toggling inputs on the routed netlist
+       (16 chains pass), runs sp01 and sp02; 997 buffers behind the bond
+       inputs against lp07's 2,435 (``make hold-cells``).
    * - M4
      - No release has spare cells or a revision code that metal can change, so
        a fault found after tape-out needs every mask. The ID is folded into the
@@ -1103,7 +1114,9 @@ last column names the check that will cover each on release 1.4's runs.
      - Release 1.4 adds about 70 clusters of 17 spare cells, with every
        register within 25 µm of one, and draws the ID's low byte from 16 tie
        cells, one separate net a bit (specification, Release 1.4).
-     - the spare cell check and its self-test, the trial (release 1.4 runs)
+     - the spare cell check (70 clusters, every register within 21.9 µm) and
+       its self-test, the revision tie self-test, the eight bit nets and 16
+       ties in the routed netlist, and the trial (runs sp01 and sp02)
    * - S1
      - Case analysis on ``test_se`` in shift would stop the clock at the 26
        gates. Every gate's SE is on the test_se tree, and with SE held at 1 the
@@ -1114,7 +1127,8 @@ last column names the check that will cover each on release 1.4's runs.
      - serious
      - No case value on ``test_se`` or on any SE pin.
      - sign-off's constrained check in shift, which fails on an unclocked
-       register, and the clock report under scan_clk (release 1.4 runs)
+       register (26 of 26), and the clock report under scan_clk, with every
+       gate's flops and macros clocked (runs sp01 and sp02)
    * - S2
      - Holding ``test_se`` would not remove the D checks anyway. The kit's scan
        flop has setup and hold checks on D that no SE value conditions, beside
@@ -1128,8 +1142,9 @@ last column names the check that will cover each on release 1.4's runs.
        target. That part was not taken, because the bond budget is a relation
        to clk_bond, which does not clock the receiver in shift, and release
        1.3's reference to scan_clk there is a relation that nothing launches.
-     - sign-off's constrained check, and the scan shift simulation with
-       toggling inputs on the routed netlist (release 1.4 runs)
+     - sign-off's constrained check (26 of 26), and the scan shift simulation
+       with toggling inputs on the routed netlist (16 chains pass; runs sp01
+       and sp02)
    * - S3
      - A spare flop with its clock tied low is an unclocked register. 140 such
        flops fail check_setup in every mode, and sign-off's constrained check
@@ -1140,8 +1155,11 @@ last column names the check that will cover each on release 1.4's runs.
        leaf within the insertion window. The clusters hold no clock gate. The
        clock report lists the spare flops apart, and their power counts against
        the goals (about 0.15 mW for 140 flops).
-     - the clock report, sign-off's constrained check and the power split
-       against 12.90 mW (release 1.4 runs)
+     - the clock report (spare flops 307.6 to 335.2 ps on clk_pix, 149.3 to
+       152.4 ps on clk_bond), sign-off's constrained check (26 of 26), the
+       spare checks' self-test with a tied and an early spare clock, and the
+       power split (12.525 mW within 12.90 mW, 0.166 mW at the spare flops'
+       clock pins), runs sp01 and sp02
    * - S4
      - A trial that only moves a revision bit to its other tie touches no spare
        gate, flop or clock, so it would pass with spare pins that the router
@@ -1151,7 +1169,10 @@ last column names the check that will cover each on release 1.4's runs.
        an unused read bit (bit 8 of IRQ_ENABLE), judged by the frozen check
        with ``base_layers``, timing in every mode and the clock window
        (integration notes, Release 1.4).
-     - the trial (release 1.4 runs)
+     - the trial (``make GRADE=spare spare-trial``, runs sp01 and sp02):
+       frozen with ``base_layers`` passed, 0 cells added, moved or resized, 12
+       nets routed again on M2 to M5; routing, slack and electrical checks and
+       the clock report passed. The trial's function was not simulated.
    * - S5
      - CI would stop reading release 1.3's constraints, so a change made for
        release 1.4 that breaks release 1.3 would show only in ``make signoff``.
@@ -1160,5 +1181,6 @@ last column names the check that will cover each on release 1.4's runs.
        copies those constraints, so what it shares with release 1.3 is the
        included flow configuration and hooks, which ``make signoff`` checks by
        rebuilding release 1.3 byte for byte.
-     - CI (``make ci``) and the rebuild of release 1.3 in ``make signoff``
-       against run lp08's netlist and parasitics (release 1.4 runs)
+     - CI (``make ci``), which places release 1.3 on its own constraints,
+       and the rebuild of release 1.3 in ``make signoff`` against run lp08's
+       netlist and parasitics (run sp02)

@@ -1488,23 +1488,25 @@ reason, and then for every step.
 
 In run lp07, 1,555 of the pass's 1,591 buffers pad endpoints that the
 hold-buffer report puts above the pass's 10 ps margin at FF. Replayed on
-release 1.3's state before the pass, with its extraction, only 35 endpoints
-were under the margin, all memory inputs in the fast scenes. No endpoint was
-under it at SS with OCV, and the parasitics that the pass estimates for the
-nets it changes put none under it either. The router's hold repair keeps
-slack in hand on endpoints that already meet the margin: from the same state
-it added 38 buffers with the derates off, 848 with the clock derates alone,
-and 1,592 with both, and the same count at FF alone. Release 1.4's pass
-therefore pads only the endpoints under its margin, with the margin kept at
-10 ps. The router's own option for this stands with the tools' notes.
+release 1.3's state before the pass, with its extraction (``make GRADE=lp
+hold-replay``, run record sp02), only 35 endpoints were under the margin,
+all memory macro inputs in the fast scene of each mode. No endpoint was
+under it in a slow scene (SS with OCV), and after the pass the parasitics
+that it estimates for the nets it changes put none under it either. The
+router's hold repair keeps slack in hand on endpoints that already meet the
+margin: from the same state it added 38 buffers with the derates off, 75
+with the data derates alone, 848 with the clock derates alone and 1,592 with
+both. Release 1.4's pass therefore pads only the endpoints under its margin,
+with the margin kept at 10 ps; replayed so, it added 38. The router's own
+option for this stands with the tools' notes.
 
 * After each round the buffers are placed and routed, the routes are
   extracted again, and the pass runs again while an endpoint is under the
-  margin, at most three rounds. Replayed on release 1.3's state, the first
-  round left two endpoints at 8.7 ps once routed.
+  margin, at most three rounds.
 * The pass applies the flow's don't-use list after the modes' libraries are
   read, so it pads with ``BUFx2_ASAP7_75t_R``. No hold cell is admitted: on
-  release 1.3's state the pass met the margin with 39 buffers either way.
+  release 1.3's state the pass met the margin with 38 buffers with the list
+  and without it (run record sp02).
 * The hold-buffer report gives each group's slack before and after the pass
   in every mode at both corners, and the count of endpoints under the margin
   at SS.

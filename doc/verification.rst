@@ -1207,3 +1207,84 @@ gatesim                         the twelve runs on the synthesized and the route
 
 The shift simulation forces each gate's functional enable inside the kit's
 cell model (its ``delayed_ENA``), so it rests on that model's internal name.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.1's model and bench, locked, and its own RTL: the
+copy of release 1.3's patched RTL with ``spare/rtl.patch`` in
+build/spare/source, which ``spare/design.json`` names. The patch adds the
+revision code wrapper, 16 tie cells that drive the ID's low byte; the ID reads
+0x5244_0101 as in release 1.3, and every other register reads as release
+1.3's. Sign-off runs the bench, the gate-level runs, coverage and mutants on
+this copy, with release 1.3's extra benches (the register gate checkers among
+them), and the project's simulations take it from ``make GRADE=spare``. The
+spare cells are not in the RTL: the flow places them after the floorplan, so
+every check of the netlist must take cells that are in no chain and drive
+nothing.
+
+Spare cells and revision code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ======================================================================
+check                           what it shows, and its failing case
+=============================== ======================================================================
+``spare-cells``                 each cluster on the routed layout with its place, its 17 cells, its
+                                ties, its flops' clock and the distance to the farthest register
+                                that it serves (70 clusters, every register within 21.9 µm in run
+                                sp01); its self-test leaves one spare input open on a copy and
+                                sees ``FAIL: input spare_... is open``
+``spare-checks-self-test``      three broken copies, each failing the check that must catch it: a
+                                spare flop stitched into a chain (the floorplan check), one clocked
+                                from its own tie (the clock report: no clock of the mode) and one
+                                on the clk_pix root ahead of the tree (the clock report: 66.7 ps,
+                                outside the window)
+``revision-ties-self-test``     the floorplan hook, which stops unless the synthesized netlist keeps
+                                the 16 ties and eight bit nets (FLW-0932 lists them), on a copy
+                                without the spare tie of bit 3: it stops with FLW-0933
+floorplan check                 no spare flop in a scan chain, every chain whole
+clock report                    the spare flops listed apart against their domain's window, and
+                                counted in each domain's mean and skew
+``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.166 mW of
+                                12.525 mW in run sp01), against 12.90 mW
+=============================== ======================================================================
+
+Netlist
+~~~~~~~
+
+=============================== ======================================================================
+check                           on release 1.4's routed netlist
+=============================== ======================================================================
+equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0,
+                                the spares' open outputs reaching nothing: EQUIVALENT (run sp01)
+gatesim                         the twelve runs on the synthesized and the routed netlist, 24 of 24
+                                (run sp01)
+``scan-shift-sim``              every chain, each RTL gate's functional enable held at 0, with the
+                                bond, raster_ready and APB inputs changing at random times
+                                throughout shift, some at scan_clk's rising edge, so that every bit
+                                toggles in every scan_clk cycle (8,516 changes, every bit toggled in
+                                1,205 of 1,205 cycles, run sp01). This stands for the hold checks
+                                that the shift constraints cut on those inputs. A copy with one
+                                chain flop's scan enable tied low fails it (fault scan_enable_low)
+``controller-netlist-sim``      as for release 1.3, each spare flop counted in the domain of its
+                                clock root
+``reset-x-sim``                 the three resets from an unknown state, netlist and RTL
+``clock-pairs``                 each mode's endpoints by launch and capture clock against release
+                                1.3 (a report): func and capture pair for pair as release 1.3's, in
+                                shift 442 endpoints from and to the functional ports bounded with
+                                their hold checks cut (run record sp01)
+``hold-buffers``                the route stage's pass by group, before and after, in every mode at
+                                both corners, with the count under the margin (13 buffers in run
+                                sp01), and its two self-tests
+``hold-cells``                  every hold cell of the layout by the register, macro or port that it
+                                serves, with area, power and stage (a report)
+``spare-trial``                 the metal-only trial, judged by sign-off's frozen check with
+                                ``base_layers``, its routing, slack and electrical checks and the
+                                clock report; its function is not simulated
+=============================== ======================================================================
+
+The hold pass of release 1.3 was replayed from its state before the pass
+(``make GRADE=lp hold-replay``, run record sp02): only 35 endpoints, all
+memory macro inputs at the fast corner, were under its margin. With the
+constraints' derates it added 1,592 buffers, without them 38, and with the
+option that pads only the endpoints under the margin 38.

@@ -350,3 +350,16 @@ its own in this folder.
      - 0
      - 46,229 placed
      - 6,695
+   * - sp01
+     - e847c1d
+     - release 1.4 laid out from synthesis with spare cells, revision ties and
+       hold padding from need, signed off in the working build: SIGNOFF FAIL on
+       two configuration misses (shift crossings entry, fault
+       scan_enable_low), every own check and the metal-only trial passing
+     - +60.1 (SS, all modes)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 45,034 placed
+     - 6,680
