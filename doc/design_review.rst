@@ -1044,7 +1044,8 @@ These findings are on release 1.3 as released (runs lp07 and lp08) and on
 the plan for release 1.4 (specification, Release 1.4). Rows M1 to M4 are on
 the release, rows S1 to S5 on the plan. The last column names the check that
 covers each and what it gave on release 1.4's working layout (run sp01) and
-in the clean ``make signoff`` (run sp02).
+on its rebuild in the clean ``make signoff`` of run sp02, which was stopped
+after release 1.4's part.
 
 .. list-table::
    :header-rows: 1
@@ -1183,4 +1184,6 @@ in the clean ``make signoff`` (run sp02).
        rebuilding release 1.3 byte for byte.
      - CI (``make ci``), which places release 1.3 on its own constraints,
        and the rebuild of release 1.3 in ``make signoff`` against run lp08's
-       netlist and parasitics (run sp02)
+       netlist and parasitics. Run sp01's session rebuilt release 1.3 byte
+       for byte with ``make GRADE=lp final``; the clean ``make signoff`` of
+       run sp02 was stopped before it reached release 1.3.
