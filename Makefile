@@ -647,7 +647,11 @@ clean-flow:
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
-SIGNOFF_JOBS ?= 8
+# Jobs of one whole sign-off, which runs alone: release 1.4's release run
+# took 32.6 minutes at 14 jobs on this 15-core machine, its sign-off in make
+# signoff 54.5 minutes at 8 (run record sp02). The flows keep their own
+# thread count, so the layouts do not change with it.
+SIGNOFF_JOBS ?= 14
 FUNCTION_SOURCES =
 ifeq ($(GRADE),1200)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml

@@ -363,3 +363,16 @@ its own in this folder.
      - 0
      - 45,034 placed
      - 6,680
+   * - sp02
+     - 05079da
+     - make signoff --record on a clean clone: release 1.0 rebuilt byte for
+       byte; release 1.4 rebuilt as sp01, SIGNOFF PASS with every own check
+       and the trial passing; stopped before releases 1.1 to 1.3; then
+       release 1.4's release run, SIGNOFF PASS
+     - +60.1 (SS, all modes)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 45,034 placed
+     - 6,680

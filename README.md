@@ -32,31 +32,32 @@ Figures name the run that made them (the runs table in runs/). Figures that rest
 kit's typical-only SRAM views are estimates. Release 1.1 is run eco04 and its grade at
 1,200 MHz, release 1.2, is run grade04 (table in the Release 1.2 section); release
 1.0's figures are in the Release 1.1 section's table. Release 1.3's are run lp07's
-layout, which the release run lp08 rebuilt (Release 1.3 section).
+layout, which the release run lp08 rebuilt (Release 1.3 section). Release 1.4's are run sp01's
+layout, which run sp02 rebuilt (Release 1.4 section).
 
-| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) |
-|---|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps |
-| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps |
-| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) | (laid out anew) |
-| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps |
-| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% |
-| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 |
-| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) |
-| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same | the same |
-| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW |
-| raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 | 1,024 |
-| last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 | 21 |
-| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) | (laid out anew) |
-| release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
-| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps | the same at 941.2 ps, and the held gate outputs of the test modes |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized |
+| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) | release 1.4, sp01 (941.2 ps) |
+|---|---|---|---|---|---|
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps | +60.1 ps |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) | +20.1 ps (SS), +8.7 ps (FF) |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps | flops 308.5 to 335.7 ps, spare flops 307.6 to 335.2 ps, macros 290.5 to 298.7 ps |
+| insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) | (laid out anew) | (laid out anew) |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps | 318.7 ps |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps | 149.0 to 160.9 ps, FIFO macros to 177.9 ps |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps | clk_pix 45.2 ps, clk_bond 29.0 ps with the FIFO macros; under scan_clk pix 45.2, bond 29.0, pclk 5.0 ps |
+| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% | 1.7% |
+| outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 |
+| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) | release 1.0's outline (56.2% routed) |
+| signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same | the same | the same |
+| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% | VDD 2.08%, VSS 1.97% |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW | 58.9 mW, 46.3 mW of it in the macros (estimate); goal at most 59.6 mW; cells' dynamic 12.53 mW, limit 12.90 mW |
+| raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 |
+| last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 | 21 | 21 |
+| ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) | (laid out anew) | (laid out anew); metal-only trial: 0 added, 0 moved, 12 routed again |
+| release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
+| controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps | the same at 941.2 ps, and the held gate outputs of the test modes | the same at 941.2 ps, with the held gate outputs and the spare flops by clock root |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same | the same |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized | 45,034 placed (1,190 spare), 33,457 synthesized |
 
 Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
 1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
@@ -100,14 +101,11 @@ eco04's, and the grade's are in grade04's.
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
 - Release 1.4 (spare cells, metal-programmable revision byte, hold padding
-  from need) is in work, not released: its working layout, run sp01
-  (runs/sp01.rst, picture runs/sp01.png), passes setup (+60.1 ps), hold
-  (+8.7 ps at FF), power (58.85 mW; cells' dynamic 12.53 mW), the clock
-  window and every own check including the metal-only trial, but its
-  sign-off ended SIGNOFF FAIL on two configuration misses: the shift-mode
-  crossing entry (added since, --only crossings passes) and the fault
-  scan_enable_low, whose netlist its command does not make (open). The clean
-  `make signoff` of releases 1.0 to 1.4 and the release run are not done.
+  from need) is in work, not released: its layout (runs sp01 and sp02) has
+  SIGNOFF PASS in its sign-off in a clean `make signoff` and in its release
+  run, with every own check and the metal-only trial passing, but that
+  `make signoff` was stopped after release 1.4's part, so the one clean run
+  of releases 1.0 to 1.4 is still to be done (run record sp02), below.
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
@@ -187,7 +185,129 @@ eco04's, and the grade's are in grade04's.
     scripts keep `-skip_cell_moves` without the list, as released.
   - Release 1.3: the route stage's hold pass pads with a cell that the
     platform's don't-use list names, and 1,555 of its 1,591 buffers pad
-    endpoints that already met its margin (tools/README.rst).
+    endpoints that already met its margin in every mode and corner (run
+    record sp02, Hold pass replay).
+  - Release 1.4: the metal-only trial is judged by sign-off's frozen, routing,
+    slack and electrical checks and by the clock report; its function (the
+    new read bit and the changed ID) was not simulated.
+  - The replay of release 1.3's hold pass adds 1,592 buffers where the
+    released pass added 1,591, from the same extraction (its trim SPEF has
+    the flow's SHA-256). The one buffer's cause was not traced.
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function, registers, ID (0x5244_0101), clocks
+and gating at 1,062.5 MHz, laid out anew as a drop-in for release 1.0 with 70
+clusters of spare cells through the logic and an ID revision byte that metal
+alone can change, and without the hold padding that served no check of the
+function (specification, Release 1.4; run records sp01 and sp02).
+Its layout is run sp01's, which run sp02 rebuilt byte for byte from a
+clean clone in `make signoff` (commit 05079da): release 1.4's sign-off there
+gave SIGNOFF PASS, every one of the project's own checks and the metal-only
+trial passed, and `signoff run signoff/readout_slice_spare.toml --release`
+on that build then passed with nothing open (SIGNOFF PASS, 32 passed,
+signoff/pending empty, no 'tool:' row). It is not yet released: that
+`make signoff` was stopped after release 1.4's part, before releases 1.1 to
+1.3, since the whole target and the release run would not have ended within
+the time the run had, so releases 1.0 to 1.4 have not been signed off in one
+clean run (Status).
+
+What changed against release 1.3:
+
+- Spare cells: 70 clusters of 17 cells (two SDFHx1 scan flops, NAND2, NOR2,
+  three inverters, AOI22, OAI22, XOR2, a buffer and a TIEHI and TIELO of
+  their own), 1,190 cells and 149.0 µm², 2.23% of the cell area, placed by
+  the flow on fixed sites before global placement in proportion to each
+  region's registers: 4 at the APB edge, 11 in the west band, 44 in the two
+  quad channels and the walker channel, 3 and 3 in the north strips and 5
+  in the south strip. Every one of the 8,980 registers lies within 21.9 µm
+  of a cluster (`make GRADE=spare spare-cells`, limit 25 µm). Every spare
+  input is on its cluster's ties, every output open, no spare is in a scan
+  chain, and each spare flop's clock pin is on its region's ungated clock:
+  126 on clk_pix, 6 on clk_bond and 8 on pclk, each inside its domain's
+  window. 9 clusters are the nearest to no register; they are there for
+  reach. The spare flops' clock pins draw 0.17 mW, counted in the cells'
+  dynamic power.
+- Revision code: the ID's low byte comes from 16 tie cells, a pair for each
+  bit beside its read data port at the west edge, eight nets that a wire and
+  a via change (interface, Revision code). The synthesized and routed
+  netlists keep the eight nets: the floorplan stage stops unless the
+  synthesized netlist has them (FLW-0932 lists them), and the routed netlist
+  holds the 16 ties and the eight bit nets (run record sp02).
+- Hold padding from need: the route stage's hold pass applies the flow's
+  don't-use list and pads only the endpoints under its 10 ps margin (13
+  buffers against lp07's 1,591, no `HB1xp67` or other `xp` cell in the
+  netlist), and in shift the bond, raster and APB ports are unclocked and
+  bounded from the test protocol, so the bond inputs carry 997 buffers
+  against lp07's 2,435 (`make hold-cells`). Replayed from release 1.3's
+  state before its pass, the pass saw no endpoint of the 1,555 under its
+  margin in any mode or corner; it padded them because the router keeps
+  slack in hand on endpoints that already meet the margin once the
+  derates are on (run record sp02, Hold pass replay).
+- Test modes: no case value on `test_se` or on any SE pin; in shift every
+  path from or to the functional ports has a bound from the test protocol
+  and no hold check, which the scan shift simulation with the functional
+  inputs toggling covers (specification, Release 1.4, Test modes).
+
+The figures are run sp01's layout against release 1.3 (run lp07). Power is on
+the locked workload at TT; every macro figure rests on the kit's typical-only
+SRAM views and is an estimate.
+
+| figure | release 1.3 (lp07) | release 1.4 (sp01) |
+|---|---|---|
+| power, sign-off's figure on the kit's views (goal at most 59.6 mW) | 59.0 mW | 58.9 mW |
+| macros, with their leakage | 46.3 mW | 46.3 mW |
+| cells' dynamic power: clock network, flops, logic, spare flops (limit 12.90 mW) | 12.6 mW (3.4, 5.6, 3.6, -) | 12.5 mW (3.4, 5.6, 3.4, 0.17) |
+| setup, SS, every mode (sign-off) | +68.1 ps | +60.1 ps |
+| hold, SS and FF (sign-off) | +36.0 ps, +12.7 ps | +20.1 ps, +8.7 ps |
+| clk_pix insertion, func and capture: flops, spare flops, macros | 305.9 to 330.4 ps, -, 287.4 to 297.0 ps | 308.5 to 335.7 ps, 307.6 to 335.2 ps, 290.5 to 298.7 ps |
+| clk_pix mean insertion | 318.2 ps | 318.7 ps |
+| clk_bond insertion, with the FIFO macros | 151.1 to 178.4 ps | 149.0 to 177.9 ps |
+| skew per domain: clk_pix, clk_bond; under scan_clk pix, bond, pclk | 43.0, 27.3; 43.0, 27.3, 2.2 ps | 45.2, 29.0; 45.2, 29.0, 5.0 ps |
+| IR drop, VDD and VSS, on release 1.0's grid (the block's share: 2.5%) | 2.08%, 1.97% | 2.08%, 1.97% |
+| clock slew, worst (sign-off) | 40.3 ps | 38.4 ps |
+| cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% |
+| cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% |
+| spare cells | none | 1,190 in 70 clusters, 149.0 µm² |
+| hold cells, all stages | 7,960 | 5,822, 495.8 µm², 0.26 mW |
+| hold cells behind the bond inputs | 2,435 | 997 |
+| hold cells of the route stage's pass | 1,591 | 13 |
+| wire length | 515,297 µm | 507,548 µm |
+| timed endpoints, exceptions | 79,121, 50 | 79,122, 57 |
+| views | views/1.3 | views/1.4 |
+
+The trial of a metal-only fix (`make GRADE=spare spare-trial`, run sp01), on
+a copy of the routed database: revision bit 1 moved from its TIELO to its
+TIEHI (ID 0x5244_0103), and the flop, NOR2, two inverters and AOI22 of the
+pclk cluster spare_03 return IRQ_ENABLE bit 0, one pclk cycle late, at read
+bit 8 of 0x004. 13 nets were touched (81.4 µm of wire before, 186.6 µm
+after, on M2 to M5), no cell was added, removed, moved or resized, and
+sign-off's frozen check with `base_layers` against release 1.4 passed, with
+12 nets routed again and nothing else; routing, slack and electrical checks
+in every mode passed (setup +60.1 ps, hold +8.7 ps, as release 1.4's), and so
+did the clock report. The trial's function was not simulated.
+
+- Where it lives: `make GRADE=spare` builds it in build/spare from release
+  1.3's patched copy with `spare/rtl.patch`, with constraints/spare,
+  flow/spare and its sign-off configuration
+  (signoff/readout_slice_spare.toml, with a frozen table against release
+  1.0's routed layout). `make signoff` builds and checks it right after
+  release 1.0.
+- Checks of the project on its layout, besides release 1.3's: the spare
+  cell check and its self-test, the revision tie check and its self-test,
+  the spare checks' self-test, the hold pass's buffers in every mode and
+  corner, the clock pairs against release 1.3, the power split against
+  12.90 mW, the equivalence of the routed netlist with the patched RTL and
+  the metal-only trial.
+- CI runs release 1.4's function checks, its placement, equivalence and
+  early sign-off in release 1.3's place, and still places release 1.3 on
+  its own constraints (Test command).
+
+![Routed layout of release 1.4](runs/sp01.png)
+
+The routed layout of release 1.4, run sp01: the 70 spare clusters in green,
+the revision tie pairs in violet at the west edge beside the APB read data
+pins, and the 26 RTL clock gates in red.
 
 ## Release 1.3
 
@@ -438,14 +558,18 @@ open. The lock check compared the specification's locked limits.
 
 `make views` writes release 1.0's to build/views from its routed database,
 `make LAYOUT=eco views` release 1.1's to build/eco/views, `make GRADE=1200
-views` release 1.2's to build/1200/views and `make GRADE=lp views` release
-1.3's to build/lp/views. The small views are committed, release 1.0's in
-views/ and the others in views/1.1, views/1.2 and views/1.3 (each with a note
-in its folder), and each configuration's rebuilt check holds them equal to
-the rebuilt ones. Release 1.1's abstract equals release 1.0's. Release 1.2's
+views` release 1.2's to build/1200/views, `make GRADE=lp views` release
+1.3's to build/lp/views and `make GRADE=spare views` release 1.4's to
+build/spare/views. The small views are committed, release 1.0's in views/
+and the others in views/1.1, views/1.2, views/1.3 and views/1.4 (each with a
+note in its folder), and each configuration's rebuilt check holds them equal
+to the rebuilt ones. Release 1.1's abstract equals release 1.0's. Release 1.2's
 has the same outline and pins and wider M8 and M9 supply straps on the same
 center lines. Release 1.3's has release 1.0's outline, pins and straps, and
 its shift and capture models follow its test modes by case analysis.
+Release 1.4's has release 1.0's outline, pins and straps; its shift models
+carry the functional ports, which are unclocked in shift, as setup and
+output arcs, and its clock report lists the spare flops apart.
 
 | view | file | committed |
 |---|---|---|
@@ -467,19 +591,26 @@ only, so the models' macro paths are estimates.
 
     make ci
 
-It runs `signoff run signoff/readout_slice.toml --only lock,design,bench,mutants,coverage`
-and, side by side, the same for the ECO's configuration on the patched copy of
-the sources (`make eco-check-function`, which applies the patches of eco/
-first), the controller simulation, the flow through placement with its
-floorplan and scan check and the equivalence of the placed netlist with the
-RTL, the scan shift and reset simulations on the placed netlist, the grade's
-and release 1.3's flows through placement (`make GRADE=1200 place`, `make
-GRADE=lp place`), and `signoff run --early` on release 1.0's, the grade's and
-release 1.3's placed layouts, side by side, and the proofs of release 1.3's
-register-gated modules against release 1.1's (`make GRADE=lp
-lp-module-equivalence` and its self-test). Release 1.3's function checks
-(`make GRADE=lp check-function`, on the copy patched with lp/rtl.patch) run
-beside the other two. `.ci/run` calls it.
+It runs, side by side, `signoff run signoff/readout_slice_spare.toml --only
+lock,design,bench,mutants,coverage` on release 1.4's patched copy of the
+sources (`make GRADE=spare check-function`, which applies the patches of
+eco/, lp/ and spare/ first) and the same without mutants for release 1.0 and
+for the ECO's configuration (`make check-function` and `make
+eco-check-function` with `FUNCTION_CHECKS=lock,design,bench,coverage`).
+Release 1.4's copy holds every patch of releases 1.1 and 1.3, so its mutants
+stand in CI for the frozen RTL of releases 1.0 and 1.1, whose mutants run in
+`make signoff`. Then come the controller simulation, the flow through
+placement with its floorplan and scan check and the equivalence of the
+placed netlist with the RTL, the scan shift and reset simulations on the
+placed netlist, the grade's and release 1.3's flows through placement
+(`make GRADE=1200 place`, `make GRADE=lp place`, the latter on release
+1.3's own constraints), the proofs of release 1.3's register-gated modules
+against release 1.1's (`make GRADE=lp lp-module-equivalence` and its
+self-test), release 1.4's flow through placement with its floorplan check and
+equivalence (`make GRADE=spare flow`), and `signoff run --early` on release
+1.0's, the grade's and release 1.4's placed layouts, side by side. Release
+1.4 takes release 1.3's place in the function and early checks, since its
+RTL is release 1.3's with the revision code. `.ci/run` calls it.
 
 `make signoff` rebuilds every stage from a clean build to GDS, writes the clock
 report and the hand-off views, and runs the whole sign-off command, which also
@@ -490,7 +621,14 @@ and utilization (`check-layout`, with a self-test that must fail on an
 all-SLVT copy), the floorplan and scan check, the worst paths by class
 (`path-classes`), the controller simulation, the netlist controller
 simulation and its self-test, the scan shift and four-state reset simulations
-on the routed netlist and the layout picture. Then it makes the ECO on that
+on the routed netlist and the layout picture. Right after release 1.0's
+layout it builds release 1.4 (`make GRADE=spare final`), writes its clock
+report and views and runs the sign-off command on its configuration, then,
+on its layout, the own checks that release 1.3 has, with the spare cell check, the
+revision tie and spare checks' self-tests, the power split against
+12.90 mW, the hold pass's buffers, the clock pairs, the equivalence of its
+routed netlist with the patched RTL and the metal-only trial
+(`make GRADE=spare spare-trial`). Then it makes the ECO on release 1.0's
 routed database (`make eco`), writes release 1.1's clock report and views,
 runs the sign-off command on the ECO's configuration and the same own checks
 on the ECO's layout, and proves the ECO's netlist equal to the patched RTL
@@ -503,7 +641,7 @@ on it, with the strap check against release 1.0's DEF and its self-test, the
 register gate checkers, the path classes' self-test, the power split
 (`make power-parts`, which fails if the cells' dynamic power exceeds
 18.04 mW), the hold pass's buffers by group and its self-test, and the clock
-pairs of each mode. Run lp08 took 2 hours 21 minutes on 8 threads. It runs outside
+pairs of each mode. Run sp02 reached the end of release 1.4's part in 1 hour 34 minutes, with its flows on 8 threads and its sign-off at 8 jobs; run lp08 took 2 hours 21 minutes for four releases on an earlier machine. `make signoff` now runs each sign-off at 14 jobs (`SIGNOFF_JOBS`), at which release 1.4's release run took 33 minutes. It runs outside
 CI. `make
 eco-trial` runs the ECO's join and placement alone and judges them by the
 frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
@@ -523,12 +661,13 @@ simulation).
 | eco/ | release 1.1: the patches of the RTL, model and bench, the ECO's design description, its added terms and the join, placement, repair and routing scripts |
 | design_1200.json | release 1.2's design description: the patched copy with clk_pix at 0.833333 ns |
 | lp/ | release 1.3: the RTL patch with the clock gates and its design description |
+| spare/ | release 1.4: the RTL patch with the revision code, its design description and the metal-only trial's script |
 | tests/ | the clock controller simulations on the RTL and on a netlist, their broken inputs, and the scan and reset simulations |
-| constraints/ | SDC for the func, shift and capture modes; constraints/1200 and constraints/lp hold the grade's and release 1.3's sets |
-| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks; flow/1200 and flow/lp hold the grade's and release 1.3's configurations and hooks |
-| scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture |
-| views/ | the committed hand-off views of release 1.0, and of releases 1.1, 1.2 and 1.3 in views/1.1, views/1.2 and views/1.3 |
-| signoff/ | sign-off configurations of release 1.0, of the ECO, of the grade and of release 1.3, the specification's locked limits and the pending list |
+| constraints/ | SDC for the func, shift and capture modes; constraints/1200, constraints/lp and constraints/spare hold the grade's and releases 1.3 and 1.4's sets |
+| flow/ | floorplan, macro, pin, power-grid, scan and placement hooks; flow/1200, flow/lp and flow/spare hold the grade's and releases 1.3 and 1.4's configurations and hooks |
+| scripts/ | floorplan and scan check, clock report, layout check, path classes, views, layout picture, spare cell check, hold reports and the hold pass replay |
+| views/ | the committed hand-off views of release 1.0, and of releases 1.1 to 1.4 in views/1.1, views/1.2, views/1.3 and views/1.4 |
+| signoff/ | sign-off configurations of release 1.0, of the ECO, of the grade, of releases 1.3 and 1.4 and of the metal-only trial, the specification's locked limits and the pending list |
 | tools/ | the tool bindings; tools/README.rst names the tools and versions |
 | doc/ | specification, interface, design review, verification, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
