@@ -1117,15 +1117,12 @@ eco-check-function: eco-source
 # layouts. Release 1.4 takes release 1.3's place there, since its RTL is
 # release 1.3's with the revision code; release 1.3 is still placed on its own
 # constraints, which release 1.4's copy, and its modules are still proved.
-# Release 1.4's patched copy holds every patch of releases 1.1 and 1.3, so its
-# mutants stand in CI for those of releases 1.0 and 1.1, whose RTL is frozen
-# and whose mutants make signoff runs.
 .PHONY: ci ci-function ci-early
 ci:
 	$(MAKE) eco-source
 	$(MAKE) lp-source
 	$(MAKE) spare-source
-	$(MAKE) -j 3 --output-sync=recurse ci-function
+	$(MAKE) -j 3 --output-sync=recurse ci-function SIGNOFF_JOBS=5
 	$(MAKE) controller-sim
 	$(MAKE) flow
 	$(MAKE) scan-shift-sim reset-x-sim
@@ -1135,17 +1132,7 @@ ci:
 	$(MAKE) GRADE=spare flow
 	$(MAKE) -j 3 --output-sync=recurse ci-early SIGNOFF_JOBS=5
 
-ci-function: ci-function-base ci-function-eco ci-function-spare
-
-.PHONY: ci-function-base ci-function-eco ci-function-spare
-ci-function-base:
-	$(MAKE) --no-print-directory check-function FUNCTION_CHECKS=lock,design,bench,coverage SIGNOFF_JOBS=3
-
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-check-function FUNCTION_CHECKS=lock,design,bench,coverage SIGNOFF_JOBS=3
-
-ci-function-spare:
-	$(MAKE) --no-print-directory GRADE=spare check-function SIGNOFF_JOBS=9
+ci-function: check-function eco-check-function spare-check-function
 
 ci-early: check-early grade-early spare-early
 

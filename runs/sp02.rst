@@ -216,4 +216,16 @@ against the replay's 35.
 CI
 --
 
-@@CI@@
+``bash .ci/run`` on a clean clone of commit 3dafffc with ``CI=true`` and an
+empty HOME, alone on the machine: it passed (exit 0) in 31 minutes 38
+seconds. That commit ran release 1.4's function checks with mutants at 9
+jobs and releases 1.0 and 1.1's without mutants at 3 each. The function
+checks took about 10 minutes (release 1.4's mutants 608 s), the flows
+through placement, the proofs and the simulations about 9, and the three
+early sign-offs side by side about 12 (release 1.4's 484 s, release 1.0's
+699 s, the grade's 731 s; constrained 26 of 26 in each). The CI of commit
+fded3d5, with the mutants of all three, took 32.5 minutes (1,948 s). Leaving
+out two releases' mutants gained about one minute, so it was taken back: CI
+runs every release's mutants again, as at fded3d5. CI stays about 50% over
+the 20 minutes that the plan asks on this machine; the early sign-offs are
+its longest part.

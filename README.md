@@ -269,14 +269,15 @@ SRAM views and is an estimate.
 | cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% |
 | cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% |
 | spare cells | none | 1,190 in 70 clusters, 149.0 µm² |
-| hold cells, all stages | 7,960 | 5,822, 495.8 µm², 0.26 mW |
-| hold cells behind the bond inputs | 2,435 | 997 |
+| hold cells, all stages (`make hold-cells`) | 7,960, 628.7 µm², 0.48 mW | 5,822, 495.8 µm², 0.26 mW |
+| buffers behind the bond inputs (of them hold cells) | 2,435 (2,224) | 997 (788) |
 | hold cells of the route stage's pass | 1,591 | 13 |
 | wire length | 515,297 µm | 507,548 µm |
 | timed endpoints, exceptions | 79,121, 50 | 79,122, 57 |
 | views | views/1.3 | views/1.4 |
 
-The trial of a metal-only fix (`make GRADE=spare spare-trial`, run sp01), on
+The trial of a metal-only fix (`make GRADE=spare spare-trial`, runs sp01 and
+sp02, the same in both), on
 a copy of the routed database: revision bit 1 moved from its TIELO to its
 TIEHI (ID 0x5244_0103), and the flop, NOR2, two inverters and AOI22 of the
 pclk cluster spare_03 return IRQ_ENABLE bit 0, one pclk cycle late, at read
@@ -294,7 +295,7 @@ did the clock report. The trial's function was not simulated.
   1.0's routed layout). `make signoff` builds and checks it right after
   release 1.0.
 - Checks of the project on its layout, besides release 1.3's: the spare
-  cell check and its self-test, the revision tie check and its self-test,
+  cell check and its self-test, the revision tie hook's self-test,
   the spare checks' self-test, the hold pass's buffers in every mode and
   corner, the clock pairs against release 1.3, the power split against
   12.90 mW, the equivalence of the routed netlist with the patched RTL and
@@ -591,15 +592,12 @@ only, so the models' macro paths are estimates.
 
     make ci
 
-It runs, side by side, `signoff run signoff/readout_slice_spare.toml --only
-lock,design,bench,mutants,coverage` on release 1.4's patched copy of the
-sources (`make GRADE=spare check-function`, which applies the patches of
-eco/, lp/ and spare/ first) and the same without mutants for release 1.0 and
-for the ECO's configuration (`make check-function` and `make
-eco-check-function` with `FUNCTION_CHECKS=lock,design,bench,coverage`).
-Release 1.4's copy holds every patch of releases 1.1 and 1.3, so its mutants
-stand in CI for the frozen RTL of releases 1.0 and 1.1, whose mutants run in
-`make signoff`. Then come the controller simulation, the flow through
+It runs, side by side, `signoff run signoff/readout_slice.toml --only
+lock,design,bench,mutants,coverage` for release 1.0, the same for the ECO's
+configuration on the patched copy of the sources (`make eco-check-function`,
+which applies the patches of eco/ first) and for release 1.4's patched copy
+(`make GRADE=spare check-function`, with the patches of eco/, lp/ and
+spare/). Then come the controller simulation, the flow through
 placement with its floorplan and scan check and the equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations on the
 placed netlist, the grade's and release 1.3's flows through placement
