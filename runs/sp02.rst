@@ -126,6 +126,54 @@ lvs, crossings, equiv, placement, electrical, parasitics, slack, corners,
 coverage, rtl, power, grid, routing, gatesim, bench, macros and ir when the
 target was stopped; mutants, drc and the rest did not end.
 
+Releases 1.3 and 1.1, after the stop
+------------------------------------
+
+With the session's time left after the release run, release 1.3's part of
+the target ran on the same build as ``make signoff`` runs it, by a script
+outside the repository with the target's commands, its sign-off at 14 jobs
+into build/signoff/sp02_lp. It is not part of one clean ``make signoff``.
+``make GRADE=lp final`` rebuilt release 1.3 byte for byte (netlist,
+parasitics and DEF e41f20c2…, 2ff72b93… and b297ee4e…, lp08's), and in
+59 minutes::
+
+  PASS  lock         3 of 3 items passed, 3 s
+  PASS  rebuilt      15 of 15 items passed, 29 s
+  PASS  frozen       4 of 4 items passed, 351 s
+  PASS  constrained  26 of 26 items passed, 1208 s
+  PASS  mutants      2 of 2 items passed, 1881 s
+  PASS  gatesim      24 of 24 items passed, 2281 s
+  PASS  faults       5 of 5 items passed, 40 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS readout_slice_lp: 32 passed; not applicable: antenna, levels
+
+Release 1.3's own checks all passed: among them the scan shift (16 chains),
+the register gate checkers, the power split (``PASS: cells' dynamic power
+12.649 mW is within 18.040 mW``), the hold pass's buffers (1,591 in 17
+groups), the clock pairs (0 without a bound in each mode) and the
+equivalence (``Verdict: EQUIVALENT``).
+
+Then release 1.1's part (the ECO on release 1.0's routed layout, ``make
+eco``), the same way, sign-off into build/signoff/sp02_eco, in 36 minutes.
+The ECO's netlist and parasitics have eco04's SHA-256 (36cfc12f… and
+e377b9b9…)::
+
+  PASS  lock         3 of 3 items passed, 10 s
+  PASS  rebuilt      15 of 15 items passed, 33 s
+  PASS  frozen       5 of 5 items passed, 308 s
+  PASS  gatesim      24 of 24 items passed, 1412 s
+  PASS  constrained  26 of 26 items passed, 1524 s
+  PASS  mutants      2 of 2 items passed, 1745 s
+  PASS  faults       3 of 3 items passed, 46 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS readout_slice_eco: 32 passed; not applicable: antenna, levels
+
+Its own checks (layout, floorplan, path classes, picture, the netlist
+controller, scan shift and reset simulations, and ``make eco-equivalence``,
+``Verdict: EQUIVALENT``) all passed. The clone stayed unchanged (``git
+status`` clean) through both. Release 1.2 and release 1.0's whole sign-off
+were not run again in this session.
+
 Hold cells against run lp07
 ---------------------------
 
