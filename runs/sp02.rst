@@ -21,7 +21,6 @@ Release 1.4's netlist, parasitics and DEF equal run sp01's (c55c245b…,
 a3687a29… and 2b485c30…), so sp01's figures, views and picture stand for
 this build. Its sign-off, in part::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  rebuilt      15 of 15 items passed, 18 s
   PASS  equiv        6 of 6 items passed, 259 s
   PASS  frozen       4 of 4 items passed, 279 s
@@ -43,8 +42,8 @@ this build. Its sign-off, in part::
   SIGNOFF PASS readout_slice_spare: 30 passed; not applicable: lock, antenna, levels, record
 
 The clone's neighbour held no copy of the specification's lock when this
-sign-off ran, so its lock check had nothing to compare; the release run
-below compared it. The fault ``scan_enable_low``, mended in commit 05079da,
+sign-off ran, so its lock check was not applicable (N/A, nothing compared);
+the release run below compared it and passed. The fault ``scan_enable_low``, mended in commit 05079da,
 passed with the other five. The record rows that the run wrote equal sp01's.
 
 Release 1.4's own checks, as ``make signoff`` runs them, all passed (none of
