@@ -125,8 +125,8 @@ lvs, crossings, equiv, placement, electrical, parasitics, slack, corners,
 coverage, rtl, power, grid, routing, gatesim, bench, macros and ir when the
 target was stopped; mutants, drc and the rest did not end.
 
-Releases 1.3 and 1.1, after the stop
-------------------------------------
+Releases 1.3, 1.1 and 1.2, after the stop
+-----------------------------------------
 
 With the session's time left after the release run, release 1.3's part of
 the target ran on the same build as ``make signoff`` runs it, by a script
@@ -170,8 +170,24 @@ e377b9b9…)::
 Its own checks (layout, floorplan, path classes, picture, the netlist
 controller, scan shift and reset simulations, and ``make eco-equivalence``,
 ``Verdict: EQUIVALENT``) all passed. The clone stayed unchanged (``git
-status`` clean) through both. Release 1.2 and release 1.0's whole sign-off
-were not run again in this session.
+status`` clean) through both.
+
+Last, release 1.2's part: ``make GRADE=1200 final`` rebuilt the grade byte
+for byte (netlist and parasitics 5762bef4… and 69d9de7c…, grade04's), and
+its sign-off, into build/signoff/sp02_1200, ended::
+
+  PASS  lock         3 of 3 items passed, 7 s
+  PASS  rebuilt      15 of 15 items passed, 29 s
+  PASS  frozen       4 of 4 items passed, 323 s
+  PASS  gatesim      24 of 24 items passed, 1770 s
+  PASS  mutants      2 of 2 items passed, 2257 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS readout_slice_1200: 32 passed; not applicable: antenna, levels
+
+The grade's own checks after its sign-off were stopped unfinished, to land
+within the session, and are not counted. Release 1.0's whole sign-off was
+not run again in this session (its rebuild and its checks up to ir passed
+in the target, above).
 
 Hold cells against run lp07
 ---------------------------

@@ -105,10 +105,10 @@ eco04's, and the grade's are in grade04's.
   SIGNOFF PASS in its sign-off in a clean `make signoff` and in its release
   run, with every own check and the metal-only trial passing, but that
   `make signoff` was stopped after release 1.4's part, so the one clean run
-  of releases 1.0 to 1.4 is still to be done. On the same build, release
-  1.3 and then release 1.1 were rebuilt byte for byte and signed off again
-  (SIGNOFF PASS, own checks passing) outside that run (run record sp02),
-  below.
+  of releases 1.0 to 1.4 is still to be done. On the same build, releases
+  1.3, 1.1 and 1.2 were then rebuilt byte for byte and signed off again
+  (SIGNOFF PASS each; the own checks of 1.3 and 1.1 passing, those of 1.2
+  stopped unfinished) outside that run (run record sp02), below.
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
