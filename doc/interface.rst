@@ -62,8 +62,9 @@ apb_irq            out 1     level interrupt: any enabled sticky status bit is s
 ================== === ===== ===========================================================
 
 An access to the APB side's own registers ends in its first access cycle. An
-access to a pixel-side register waits for the crossing, typically 8 to 12 pclk
-cycles. ``apb_prdata`` is zero outside a read's last access cycle.
+access to a pixel-side register waits for the crossing: at the rated clocks,
+and with clk_pix at 1,200 MHz, it takes four or five wait states (six or seven
+pclk cycles). ``apb_prdata`` is zero outside a read's last access cycle.
 
 Clocks, resets and test (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +106,8 @@ three resets only within 4.0 ns after a rising edge of ``scan_clk``, and samples
   a ``scan_clk`` pulse; that pulse's falling edge closes the scan_clk gates.
   Within 16 ns after that falling edge, each fast domain whose ``test_occ_*`` is
   high gets exactly two pulses of its own clock, on consecutive edges, and no
-  other pulse. ``scan_clk`` must not pulse again until ``test_se`` has risen.
+  other pulse. The next ``scan_clk`` pulse is the one in which ``test_se``
+  rises.
 * Capture of the pclk domain. The pclk domain is clocked by ``scan_clk``
   whenever ``test_mode`` is high; its capture pulses are ``scan_clk`` pulses
   with ``test_se`` low, with both ``test_occ_*`` low.
@@ -236,7 +238,7 @@ address      name               side   access and meaning
 0x110        TABLE_INDEX        pixel  RW [11:0], reset 0: read index for TABLE_DATA
 0x114        ECC_INJECT_DATA    pixel  RW [31:0], reset 0: flipped in the stored data bits of each table write
 0x118        ECC_INJECT_CHECK   pixel  RW [6:0], reset 0: flipped in the stored check bits of each table write
-0x120        PARITY_COUNT       pixel  RO [15:0]: codes received with a parity error; any write clears
+0x120        PARITY_COUNT       pixel  RO [15:0]: codes with a parity error in the beats that the walker takes; any write clears
 0x124        DROP_COUNT         pixel  RO [15:0]: bond beats dropped; any write clears
 0x128        STALE_COUNT        pixel  RO [15:0]: stale words sent; any write clears
 0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears
@@ -251,13 +253,16 @@ STATUS bits:
 ===== ===================== ==================================================================
 bit   name                  set by
 ===== ===================== ==================================================================
-0     parity_error          a code received with a parity error
+0     parity_error          a code with a parity error in a beat that the walker takes
 1     dropped_beat          a bond beat dropped (FIFO full, long row, or waiting for a frame start)
 2     short_row             a row closed before its beat 1,023
 3     long_row              a beat past 1,023 dropped
 4     stale_word            a stale word sent, lost rows included
 5     skipped_entry         a table entry skipped behind the stream
-6     uncorrectable_entry   a table entry read with a double-bit error, and skipped
+6     uncorrectable_entry   a table entry read with a double-bit error, and skipped; it sets this bit only, not
+                            skipped_entry or SKIP_COUNT. The entry is skipped, and the bit set, as soon as it reaches
+                            the head of the active walker's queue while a beat waits, whatever its key, so also
+                            when the stream never reaches its key. A TABLE_DATA read never sets it
 7     pixel_reset           a reset of the clk_pix domain (reset value 1)
 16    walker_active         RO: the walker's effective state
 17    table_full            RO: TABLE_COUNT is 4,096
@@ -324,14 +329,14 @@ increments TABLE_COUNT. It ends with ``apb_pslverr`` and has no effect when:
 * the walker is active (STATUS.walker_active),
 * TABLE_COUNT is 4,096, or
 * TABLE_COUNT is not 0 and the key is not above the key of the last entry
-  appended.
+  appended, as written.
 
 A read of TABLE_DATA returns the corrected 32 data bits of the entry at
 TABLE_INDEX and increments TABLE_INDEX (wrapping at 4,096). It ends with
 ``apb_pslverr`` while the walker is active. A write to TABLE_COUNT sets it to 0
 and ends with ``apb_pslverr`` while the walker is active. Table contents survive
 every reset; TABLE_COUNT returns to 0 on a pixel-domain reset, so the table must
-be loaded again.
+be loaded again. TABLE_INDEX is read and written whatever the walker's state.
 
 Walker enable
 ~~~~~~~~~~~~~
@@ -369,8 +374,8 @@ APB access to a pixel register that starts within  order free: it ends with apb_
 12 pclk cycles after rst_pix_n rises               served; it never hangs. A later access is served
 APB access in the first cycle after rst_bond_n     taken normally
 rises
-APB access in the first cycle after rst_apb_n      taken normally
-rises
+APB access in the first cycle after rst_apb_n      taken, with one wait state when its setup cycle ends at the
+rises                                              first rising edge of pclk after the rise
 FIFO full when a beat arrives                      the beat is dropped; DROP_COUNT and dropped_beat count it
 row ends while the read side still sends the       the next row's entries wait in the FIFO; beats that overflow it
 other buffer                                       are dropped and later read as stale words
@@ -402,8 +407,9 @@ after two edges of its domain's clock. In test mode the ports act directly.
   until a frame start. Both FIFO pointers are reset, so entries not yet read are
   lost. A beat sampled at the first clk_bond edge after ``rst_bond_n`` rises is
   ignored and not counted; from the second edge on, beats are dropped and
-  counted until a frame start. The pixel side keeps its state: its open row is closed by the next
-  frame's first entry (a short row).
+  counted until a frame start. Drops that no entry has carried yet are lost
+  and not counted. The pixel side keeps its state: its open row is closed by
+  the next frame's first entry (a short row).
 * rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
   reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
   set, and an APB access to a pixel register ends with ``apb_pslverr``. An
@@ -412,7 +418,9 @@ after two edges of its domain's clock. In test mode the ports act directly.
   effect, or is served (the order is free). It is never left without
   ``apb_pready``. A later access is served. After the release, the banks are
   cleared for 256 cycles, and entries are then discarded until one with a
-  frame start.
+  frame start. The beats lost around the reset and the entries discarded
+  after it may or may not count in DROP_COUNT and dropped_beat. Their parity
+  errors are not counted.
 * rst_apb_n. IRQ_ENABLE returns to 0 and an access in flight is abandoned with
   no response. The pixel side and the defect table are untouched.
 

@@ -329,9 +329,10 @@ outcome, but checks that the access ends, that a served one matches the model
 and that one ending with pslverr had no effect. On the RTL, accesses starting
 in cycles 1 to 7 ended with pslverr and those from cycle 8 on were served.
 
-The interface says that beats in the two clk_bond cycles of a bond-reset
-release are ignored and not counted. The bench checks the first of them with a frame start beat and keeps
-the bus idle in the second, because the design counts a beat there as dropped.
+The interface (Resets) says that the beat sampled at the first clk_bond edge
+after ``rst_bond_n`` rises is ignored and not counted, and that from the second
+edge on beats are dropped and counted until a frame start. The bench sends a
+frame start beat at the first edge and keeps the bus idle at the second.
 
 Results
 -------
