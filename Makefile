@@ -303,7 +303,12 @@ path-classes: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 # the constraints that lacks the gates' bound, and must fail, since the test
 # enables are then timed at the edge relation of scan_clk and the fast clocks.
 SE_BOUND_PS := 7823.5
-class_gates = $(if $(CLOCK_GATES),CLOCK_GATES=1 CLASS_SE_BOUND=$(SE_BOUND_PS) CLASS_TEST_MODES_BY_CASE=1)
+class_gates = $(if $(CLOCK_GATES),CLOCK_GATES=1 CLASS_SE_BOUND=$(SE_BOUND_PS) CLASS_TEST_MODES_BY_CASE=1)$(class_reset_hold)
+
+# Release 1.4 keeps the resets' hold check into the domains on scan_clk in
+# both test modes. The self-test then also reads shift with a copy of the
+# constraints that cuts it, and must fail.
+class_reset_hold = $(if $(filter spare,$(GRADE)), CLASS_HOLD_CLASSES="test-mode resets into scan_clk")
 
 .PHONY: path-classes-self-test
 path-classes-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
@@ -316,6 +321,16 @@ path-classes-self-test: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_DIR)/settings.txt
 	  echo "path classes passed gate test enables without their bound"; exit 1; \
 	fi
 	grep -E '^ERROR: capture, .*slack -[0-9.]+ ps from test_se' build/path_classes/capture.log | head -3
+ifeq ($(GRADE),spare)
+	python3 tests/cases/reset_hold_cut.py $(SDC_DIR) build/path_classes/reset_cut
+	if CLASS_MODE=shift CLASS_SDC=build/path_classes/reset_cut/shift.sdc CLASS_DB=$(RESULTS)/6_final.odb \
+	  CLASS_SPEF=$(FINAL_DIR)/$(DESIGN).spef CLASS_SETTINGS=$(FLOW_DIR)/settings.txt \
+	  CLASS_OUT=build/path_classes/reset_cut.tsv $(class_gates) \
+	  $(PNR_RUN) scripts/path_classes.tcl > build/path_classes/reset_cut.log 2>&1; then \
+	  echo "path classes passed the resets with their hold check cut"; exit 1; \
+	fi
+	grep -E '^ERROR: shift, test-mode resets into scan_clk: no hold path' build/path_classes/reset_cut.log
+endif
 
 # CLOCK PAIRS
 # For each mode, the endpoints timed between each launch and capture clock, by

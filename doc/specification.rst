@@ -1548,8 +1548,9 @@ APB inputs to the pclk domain             6.0 ns    next ``scan_clk`` edge at 10
 registers to the raster and APB outputs   5.5 ns    6.0 ns from an edge to the tester's read,
                                                     less 0.5 ns for the scan_clk tree (0.31 ns
                                                     in release 1.3)
-APB inputs and ``rst_apb_n`` to the APB   2.0 ns    4.0 ns in and 4.0 ns out, as in capture
-outputs
+APB inputs to the APB outputs             2.0 ns    4.0 ns in and 4.0 ns out, as in capture
+``rst_apb_n`` to the APB outputs          6.0 ns    the same, counted from the port edge with the
+                                                    reset's 4.0 ns input delay in
 ========================================= ========= ============================================
 
 * The hold check goes because the D input is not selected while ``test_se``
@@ -1568,7 +1569,22 @@ outputs
   launches.
 * Release 1.3's shift constraints otherwise stay, the case value on each
   controller's join included, and its func and capture constraints stay as
-  they are.
+  they are, but for the resets below.
+
+The tester may change a reset as early as the ``scan_clk`` edge itself, in the
+same period as ``test_se`` (interface, Test protocol), and in capture of the
+pclk domain that edge is a capture edge. In shift and capture the three resets
+are therefore referred to scan_clk at the port, with 4.0 ns and 0 ns of input
+delay as ``test_si`` is, and every domain that scan_clk clocks keeps its hold
+and removal checks from them: all three domains in shift, the pclk domain in
+capture. Hold repair pads these paths. The bounds count from the port edge,
+with the input delay in: 10 ns to the domains on scan_clk and, in capture,
+7.82 ns to clk_pix and 11.0 ns to clk_bond. Only the hold checks into clk_pix
+and clk_bond are cut. Their capture pulses come 7.82 ns or more after the edge
+that a change follows, and the next ``scan_clk`` rising edge, after which a
+reset may change again, comes after both pulses. Releases 1.0 to 1.3 have no
+input delay on the resets in test mode and cut every hold check from them, as
+released.
 
 Targets
 ~~~~~~~

@@ -169,6 +169,13 @@ proc describe {path_end} {
     [get_full_name [get_property $path_end endpoint]] $depth [format "%s %.0f" $step_pin $step]]
 }
 
+# CLASS_HOLD_CLASSES names classes that must keep a hold check in the test
+# modes (release 1.4: the resets, which the tester may change at a capture edge).
+set hold_classes {}
+if {[info exists ::env(CLASS_HOLD_CLASSES)] && $mode ne "func"} {
+  set hold_classes [split $::env(CLASS_HOLD_CLASSES) ","]
+}
+
 set out [open $::env(CLASS_OUT) a]
 set failed 0
 foreach {class options} $classes {
@@ -179,6 +186,9 @@ foreach {class options} $classes {
       # Hold is cut on the crossings and on inputs that are static in each pulse.
       if {$check eq "setup"} {
         puts "ERROR: $mode, $class: no setup path"
+        set failed 1
+      } elseif {$class in $hold_classes} {
+        puts "ERROR: $mode, $class: no hold path"
         set failed 1
       }
       puts $out [join [list $mode $class $check $corner 0 "no path"] "\t"]

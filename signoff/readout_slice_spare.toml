@@ -146,6 +146,7 @@ reason = "register request fields and response, held while the request or the ac
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n", "rst_bond_n", "rst_apb_n"]
+to = ["u_reset_pix.release_stages", "u_reset_bond.release_stages", "u_reset_apb.release_stages", "u_reset_fifo_write.release_stages", "u_reset_fifo_read.release_stages"]
 reason = "asynchronous reset ports, released through two-flop reset synchronizers; the FIFO's pair takes both rst_pix_n and rst_bond_n"
 
 [[crossing]]

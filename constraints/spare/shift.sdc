@@ -65,8 +65,10 @@ set_max_delay 5500 -ignore_clock_latency -to $functional_outputs
 # The APB inputs and rst_apb_n also reach apb_prdata, apb_pready and
 # apb_pslverr through logic alone. Set at most 4.0 ns after the edge in which
 # test_se falls, or for the reset after any edge, and read 4.0 ns before the
-# next, such a path has 2.0 ns, as in capture.
-set_max_delay 2000 -ignore_clock_latency -from [concat $apb_inputs $reset_inputs] -to $apb_outputs
+# next, such a path has 2.0 ns, as in capture. The reset's bound counts from
+# the port edge, with its input delay in.
+set_max_delay 2000 -ignore_clock_latency -from $apb_inputs -to $apb_outputs
+set_max_delay 6000 -ignore_clock_latency -from $reset_inputs -to $apb_outputs
 
 # No hold check on these ports in shift. The inputs reach only the APB
 # outputs and the D inputs of scan flops, which are not selected while

@@ -38,21 +38,28 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports test_occ_bond]
 set_false_path -hold -from [get_ports {test_occ_pix test_occ_bond}]
 
 # RESET INPUTS
-# No input delay: the tester changes the resets on scan_clk, and each one
-# reaches domains on other clocks too. As unclocked inputs they keep the bound
-# below on every path.
+# The tester changes the resets within 4.0 ns after a scan_clk rising edge at
+# the port, as early as the edge itself and in the same period as test_se
+# (interface, Test protocol). Like test_si, they are referred to scan_clk at
+# the port, so every domain that scan_clk clocks keeps a hold check from them,
+# which hold repair pads.
 set reset_inputs [get_ports {rst_pix_n rst_bond_n rst_apb_n}]
+set_input_delay -clock scan_clk -max 4000 $reset_inputs
+set_input_delay -clock scan_clk -min 0 $reset_inputs
 
 # In test mode the reset synchronizers are bypassed and the ports drive the
-# domain resets. The tester changes them at most 4.0 ns after a scan_clk
-# rising edge (interface, Test protocol). Each bound is the time from there
-# to the first edge that can clock the domain: the next scan_clk edge at
+# domain resets. Each bound counts from the port edge, with the input delay
+# in, to the first edge that can clock the domain: the next scan_clk edge at
 # 10 ns, and in capture the first clk_pix pulse at 7.82 ns or the first
 # clk_bond pulse at 11.0 ns. In shift the fast clocks reach only the clock
 # controllers, which the resets do not touch, so those two bounds serve
-# capture alone. The resets are static through each pulse, so they have no
-# hold check.
-set_max_delay 6000 -ignore_clock_latency -from $reset_inputs -to [get_clocks scan_clk]
-set_max_delay 3823.5 -ignore_clock_latency -from $reset_inputs -to [get_clocks clk_pix]
-set_max_delay 7000 -ignore_clock_latency -from $reset_inputs -to [get_clocks clk_bond]
-set_false_path -hold -from $reset_inputs
+# capture alone.
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs -to [get_clocks scan_clk]
+set_max_delay 7823.5 -ignore_clock_latency -from $reset_inputs -to [get_clocks clk_pix]
+set_max_delay 11000 -ignore_clock_latency -from $reset_inputs -to [get_clocks clk_bond]
+
+# The fast domains' capture pulses come 7.82 ns or more after the scan_clk edge
+# that a change follows, and the next rising edge of scan_clk, after which the
+# resets may change again, comes after both pulses. No clk_pix or clk_bond
+# edge meets a change, so those two clocks have no hold check from the resets.
+set_false_path -hold -from $reset_inputs -to [get_clocks {clk_pix clk_bond}]
