@@ -109,12 +109,13 @@ eqcheck: $(EQ_NETLIST)
 # under a second. PIX_PERIOD_NS is the clk_pix period: 0.941176 for releases
 # 1.0 and 1.1, 0.833333 for the 1,200 MHz grade.
 CONTROLLER_SIM_DIR ?= $(CURDIR)/build/clock_controller
+CONTROLLER_RTL_DIR ?= $(CURDIR)/rtl
 PIX_PERIOD_NS ?= 0.941176
 
 .PHONY: controller-sim
-controller-sim:
+controller-sim: $(CONTROLLER_SOURCES)
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(SIM_TOOL) sim --threads 4" BUILD_DIR=$(CONTROLLER_SIM_DIR) \
-	  tests/run_clock_controller.sh --self-test
+	  RTL_DIR=$(CONTROLLER_RTL_DIR) tests/run_clock_controller.sh --self-test
 
 # RELEASE 1.3 MODULES
 # The register-gated modules of release 1.3 against release 1.1's RTL, each
