@@ -38,6 +38,9 @@ GRADE_CTS_HOOKS := flow/lp/clock_tree_setup.tcl flow/lp/clock_tree_balance.tcl $
 GRADE_ROUTE_HOOKS := flow/spare/route_finish.tcl flow/lp/clock_trim.tcl flow/timing_modes.tcl
 CLOCK_GATES := 1
 SPARE_CELLS := 1
+CONTROLLER_RTL_DIR := $(CURDIR)/build/spare/source/rtl
+CONTROLLER_SIM_DIR := $(CURDIR)/build/spare/clock_controller
+CONTROLLER_SOURCES := spare-source
 else
 RTL_LIST := rtl/files.f
 SDC_DIR := constraints
@@ -881,7 +884,7 @@ endif
 # Release 1.3's patched copy with the revision code on top, in a copy of its own
 SPARE_SOURCE := build/spare/source
 SPARE_SUMS := build/spare/sums
-SPARE_PATCHES := spare/rtl.patch
+SPARE_PATCHES := spare/rtl.patch spare/clock_start.patch spare/fifo_reset.patch spare/frame_start.patch
 
 $(SPARE_SUMS)/source.sum: $(LP_SOURCE)/applied FORCE
 	@mkdir -p $(SPARE_SUMS)
@@ -1167,3 +1170,28 @@ spare-early:
 .PHONY: grade-early
 grade-early:
 	$(MAKE) --no-print-directory GRADE=1200 check-early
+
+# RESET PATHS
+# Every path on which an asynchronously asserted reset reaches, through logic
+# alone, a register or macro pin that it does not reset, on the synthesized
+# netlist. The self-test synthesizes a copy whose FIFO takes its write reset
+# straight into full again, and must see the bond receiver's drop count fail.
+RESET_PATHS_DIR := $(FLOW_DIR)/reset_paths
+reset_paths = RESET_NETLIST=$(1)/$(DESIGN).v RESET_SETTINGS=$(1)/settings.txt RESET_MODULE_PATHS=$(1)/module_paths.tsv \
+  $(PNR_RUN) scripts/reset_paths.tcl
+
+.PHONY: reset-paths reset-paths-self-test
+reset-paths: $(SYNTH_DIR)/$(DESIGN).v
+	$(call reset_paths,$(SYNTH_DIR)) | tee $(SYNTH_DIR)/reset_paths.log
+
+reset-paths-self-test: $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(RESET_PATHS_DIR) && mkdir -p $(RESET_PATHS_DIR)/source
+	cp -r $(dir $(RTL_LIST)) $(RESET_PATHS_DIR)/source/rtl
+	patch -p1 -s -d $(RESET_PATHS_DIR)/source < tests/cases/reset_path_full_direct.patch
+	sed -i 's:^$(dir $(RTL_LIST)):$(RESET_PATHS_DIR)/source/rtl/:' $(RESET_PATHS_DIR)/source/rtl/files.f
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RESET_PATHS_DIR)/synth RTL_LIST=$(RESET_PATHS_DIR)/source/rtl/files.f \
+	  SUMS=$(RESET_PATHS_DIR)/sums NOTES=$(RESET_PATHS_DIR)/notes
+	if $(call reset_paths,$(RESET_PATHS_DIR)/synth) > $(RESET_PATHS_DIR)/check.log 2>&1; then \
+	  echo "reset path check passed the FIFO's write reset straight into full"; exit 1; \
+	fi
+	grep -E '^FAIL: .* reaches u_bond_receiver.pending_dropped/D' $(RESET_PATHS_DIR)/check.log

@@ -195,7 +195,12 @@ defect table names it while the walker is active, or when its beat was lost
 Rows leave in the order they were received. Within a frame, a row lost as a
 whole is sent in its place as four lines of stale words (all codes 0 unless
 corrected from other stale words, which also gives 0). Rows before the first
-received row of a frame are sent the same way. After a pixel-domain reset the
+received row of a frame are sent the same way. A frame start beat that the
+full FIFO drops passes its marker to the next beat that the slice keeps, so
+every frame with a kept beat leaves as its own frame, with
+``raster_frame_start`` on its row 0, and a frame lost as a whole is not sent
+(release 1.4; in releases 1.0 to 1.3 two such lost frame starts can join the
+next frame's rows to the open row of the frame before). After a pixel-domain reset the
 slice waits for a frame start before it takes any entry.
 
 With ``raster_ready`` held high and no beat lost, a row's 1,024 beats leave in

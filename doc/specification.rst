@@ -68,6 +68,13 @@ an entry is written into the crossing FIFO.
   increments the row number.
 * ``bond_frame_start`` on a valid beat makes it beat 0 of row 0 of a new frame
   and toggles the frame bit. It implies a row start.
+* A frame start whose beat the full FIFO drops stays pending, as the drop
+  count and the long-row mark do, and the next entry written carries the
+  frame start marker, whatever its row and beat (release 1.4). Beats that the
+  receiver discards leave it pending. A reset of the bond domain clears it,
+  and so does the FIFO's write reset, so that after a pixel reset the pixel
+  side waits for the next frame start and sends that frame whole. In releases 1.0 to 1.3 the marker is lost with its beat, so two lost
+  frame starts leave the frame bit as it was.
 * Other valid beats count up. A beat past 1,023 (a long row) is dropped and
   counted, and the next entry written carries the long-row mark.
 * After a reset of the bond domain, every beat is dropped and counted until a
@@ -87,7 +94,14 @@ Four ``fakeregfile_64x64`` side by side make one 64 × 256 FIFO with Gray
 pointers and two-flop synchronizers. A full FIFO drops the beat and the bond
 receiver counts it. The read side presents its head entry with a valid flag and
 pops on request. A reset of either domain resets both pointers: each side's
-reset is taken into the other domain by its own reset synchronizer.
+reset is taken into the other domain by its own reset synchronizer. The write
+side's reset asserts at once, on either reset, and in release 1.4 ``full`` and
+the macros' write enable take it from a register on clk_bond, so that it
+reaches the bond receiver's drop count and long-row mark, which only the bond
+domain's reset clears, and the macros' write enables only at a clk_bond edge.
+In releases 1.0 to 1.3 it reaches them directly, and a pixel reset that
+asserts in their setup window can corrupt the drops that the next entry
+carries.
 
 Defect walker (clk_pix)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +267,11 @@ injection masks, sticky status and counters live on the clk_pix side and are
 reached through a four-phase request/acknowledge crossing, so a reset of either
 domain alone never leaves two copies that disagree. The sticky status bits are
 taken into pclk by two-flop synchronizers for the interrupt only. A reset of the
-pixel domain sets the sticky status bit ``pixel_reset``.
+pixel domain sets the sticky status bit ``pixel_reset``. In release 1.4 the
+request fields and the held response load on the start of an access without
+the reset term, and only the request and the response flag take the reset, so
+a reset of the APB domain that meets a clock edge cannot leave a request with
+a mix of old and new fields.
 
 Clock controllers and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +287,14 @@ releasing after two clock edges. In test mode each is bypassed, so the reset
 ports drive the domain resets directly. Datapath and control registers take a
 synchronous reset from their domain's synchronizer, so every flop but the
 synchronizers' and the controllers' has a scan twin in ASAP7.
+
+Because each domain reset asserts asynchronously, it must reach a register
+that it does not reset, or a macro pin, only through a register clocked in
+that register's domain. ``make GRADE=spare reset-paths`` checks this on
+release 1.4's synthesized netlist: for each synchronizer's output and each
+reset port, every register and macro pin that it reaches through logic alone
+must be held by it (the timer's constant propagation holds the D, or the
+clear, at its reset value) or be a synchronizer's.
 
 Memories
 --------
@@ -318,7 +344,13 @@ flop of the controller, so a mode's case analysis stops at that flop and never
 holds an ICG enable at a constant (the timer then passes no edge through an
 ASAP7 ICG).
 
-* In func the fast gate is open, whatever the domain's reset.
+* In func the fast gate is open, whatever the domain's reset. In release 1.4
+  its enable flop is set asynchronously while test_mode is low, and the
+  synchronizer that takes test_mode, the select and the scan gate enable is
+  held clear, so the gate passes the first fast edge after power-up. In
+  releases 1.0 to 1.3 the enable has no defined power-up state and is loaded
+  one to three fast edges after the clock starts, so those first edges may
+  not reach the domain.
 * In shift only the scan_clk gate is open.
 * In capture, when the domain is selected, a counter on the free-running fast
   clock opens the fast gate for exactly two cycles, once, after test_se falls.
@@ -499,6 +531,9 @@ cycle the head entry is compared with the open row (row number and frame bit):
   stays at the head. In a later cycle it opens the next row, once the read side
   has released the buffer.
 * The entry with beat 1,023 closes its row after its write.
+* An entry with the frame start marker is never written into the open row.
+  It closes that row as short and opens its frame's first received row,
+  whatever its row number, beat and frame bit.
 
 The compare is made as an entry enters the head, against the row that is open
 from then on, and kept in a flop. The open row only changes when the head is

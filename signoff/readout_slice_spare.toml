@@ -180,16 +180,20 @@ reason = "a slot pointer holds a code past the last slot only before its reset; 
 
 # FAULTS
 # Paths are relative, so the scan chain fault edits the copied netlist only.
+# Release 1.4's controller is its own, so these faults edit its patched copy
+# and the simulation runs on that copy as it stands.
 [[fault]]
 name = "controller_one_pulse"
-patch = "tests/cases/clock_controller_one_pulse.patch"
-command = "make GRADE=spare controller-sim"
+build = "patch -p1 -s -d build/spare/source < tests/cases/clock_controller_one_pulse.1.4.patch"
+needs = ["build/spare/source/rtl/clock_controller.sv"]
+command = "make GRADE=spare controller-sim CONTROLLER_SOURCES="
 says = "got 1 fast pulses with test_occ 1"
 
 [[fault]]
 name = "controller_test_se_direct"
-patch = "tests/cases/clock_controller_test_se_direct.patch"
-command = "make GRADE=spare controller-sim"
+build = "patch -p1 -s -d build/spare/source < tests/cases/clock_controller_test_se_direct.1.4.patch"
+needs = ["build/spare/source/rtl/clock_controller.sv"]
+command = "make GRADE=spare controller-sim CONTROLLER_SOURCES="
 says = "capture_pix: pattern 0 capture: domain 0 got 0 fast pulses with test_occ 1"
 
 [[fault]]

@@ -3,6 +3,7 @@
   "files": [
     "build/spare/source/rtl/readout_pkg.sv",
     "build/spare/source/rtl/sync_bits.sv",
+    "build/spare/source/rtl/sync_bits_clear.sv",
     "build/spare/source/rtl/clock_gate.sv",
     "build/spare/source/rtl/clock_controller.sv",
     "build/spare/source/rtl/test_clock_select.sv",

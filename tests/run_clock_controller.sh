@@ -3,6 +3,8 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BUILD_DIR:-$root/build/clock_controller}
+# RTL_DIR is the RTL folder whose controller is simulated, rtl/ by default.
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 # SIMULATE is the simulator's command line, given by the make include in tools/. It takes
 # "-f LIST --top TOP +ARGS", compiles, runs and exits nonzero on an error.
 simulate=${SIMULATE:-}
@@ -22,6 +24,7 @@ period=$(awk -v value="${PIX_PERIOD_NS:-0.941176}" \
   exit 1
 }
 echo "clk_pix period $period ns"
+echo "RTL $rtl"
 
 if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7/verilog/stdcell" ]; then
   echo "FAIL: FLOW_HOME does not hold the kit's cell models" >&2
@@ -93,6 +96,10 @@ $2/clock_gate.sv
 $2/clock_controller.sv
 $2/reset_synchronizer.sv
 LIST
+    # The controller that opens its fast gate from power-up clears its synchronizer.
+    if [ -f "$2/sync_bits_clear.sv" ]; then
+      echo "$2/sync_bits_clear.sv" >> "$dir/files.f"
+    fi
   fi
   log=$dir/$3_seed_$4.log
   if timeout "$time_limit" $simulate -f "$dir/files.f" --top clock_controller_tb "+case=$3" "+seed=$4" \
@@ -109,7 +116,7 @@ printf '%-14s %-92s %s\n' case checks result
 for name in $cases; do
   failed=""
   for seed in $seeds; do
-    run_case design "$root/rtl" "$name" "$seed" || failed="$failed $seed"
+    run_case design "$rtl" "$name" "$seed" || failed="$failed $seed"
   done
   if [ -z "$failed" ]; then
     result="PASS"
@@ -138,20 +145,35 @@ done
 # Only a bench that ends with its FAIL line counts, never a crash or a time-out. A patch
 # with a line "fails at clk_pix periods under N ns" must instead pass every case at a
 # period of N ns or more, where its fault does not show.
+# A patch named clock_controller_NAME.RELEASE.patch plants the same fault in a later
+# release's controller. The first of a fault's patches that applies to the RTL is taken.
 if [ $self_test -eq 1 ]; then
   found=0
   printf '%-36s %-6s %s\n' "broken controller" result "cases that fail it, seeds $self_test_seeds"
-  for patch_file in "$root"/tests/cases/clock_controller_*.patch; do
-    [ -f "$patch_file" ] || continue
+  for first_patch in "$root"/tests/cases/clock_controller_*.patch; do
+    [ -f "$first_patch" ] || continue
+    name=$(basename "$first_patch" .patch)
+    case $name in
+      *.*) continue ;;
+    esac
     found=1
-    name=$(basename "$patch_file" .patch)
     copy=$out/$name/source
-    mkdir -p "$copy"
-    cp -r "$root/rtl" "$copy/"
-    if ! patch -s -N -p1 -r - -d "$copy" < "$patch_file" > "$out/$name/patch.log" 2>&1; then
-      printf '%-36s %-6s %s\n' "$name" FAIL "the patch does not apply"
+    mkdir -p "$copy/rtl"
+    cp -r "$rtl"/. "$copy/rtl/"
+    patch_file=""
+    for candidate in "$first_patch" "$root/tests/cases/$name".*.patch; do
+      if [ -f "$candidate" ] && patch -s -N -p1 --dry-run -r - -d "$copy" < "$candidate" > /dev/null 2>&1; then
+        patch_file=$candidate
+        break
+      fi
+    done
+    if [ -z "$patch_file" ] || ! patch -s -N -p1 -r - -d "$copy" < "$patch_file" > "$out/$name/patch.log" 2>&1; then
+      printf '%-36s %-6s %s\n' "$name" FAIL "no patch of this fault applies"
       status=1
       continue
+    fi
+    if [ "$patch_file" != "$first_patch" ]; then
+      name=$(basename "$patch_file" .patch)
     fi
     limit=$(sed -n 's/^fails at clk_pix periods under \([0-9.]*\) ns$/\1/p' "$patch_file")
     if [ -n "$limit" ] && awk -v period="$period" -v limit="$limit" 'BEGIN { exit !(period >= limit) }'; then
