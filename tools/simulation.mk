@@ -32,6 +32,17 @@ reset-x-sim: $(NETLIST)
 	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/reset_x_rtl \
 	  tests/run_reset_x.sh --rtl
 
+# POWER-UP
+# Release 1.4's RTL from random flop states, 24 seeds: raster_valid low and
+# every fast edge at its domain's root from the first clk_pix edge in reset.
+POWER_UP_RTL ?= build/spare/source/rtl
+
+.PHONY: power-up-sim
+power-up-sim: $(POWER_UP_SOURCES)
+	PIX_PERIOD_NS=$(PIX_PERIOD_NS) SIMULATE="$(GATE_SIMULATE)" BUILD_DIR=$(SIM_DIR)/power_up \
+	  RANDOM_START="--two-state=random:SEED --two-state-module readout_slice" \
+	  tests/run_power_up.sh $(POWER_UP_RTL)
+
 # CONTROLLER ON THE NETLIST
 # Edges at every flop's clock pin in func, shift and capture, with one flop moved
 # onto the free-running clk_pix branch for the self-test. FLOP_LIST, if given, names
