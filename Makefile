@@ -41,6 +41,7 @@ SPARE_CELLS := 1
 CONTROLLER_RTL_DIR := $(CURDIR)/build/spare/source/rtl
 CONTROLLER_SIM_DIR := $(CURDIR)/build/spare/clock_controller
 CONTROLLER_SOURCES := spare-source
+POWER_UP_SOURCES := spare-source
 else
 RTL_LIST := rtl/files.f
 SDC_DIR := constraints
@@ -817,7 +818,7 @@ SPARE_CELLS_DYNAMIC_MAX := 12.90
 SPARE_CHECKS = clock-report-self-test check-layout check-layout-self-test check-floorplan check-floorplan-self-test \
   path-classes path-classes-self-test controller-sim controller-netlist-sim controller-netlist-self-test \
   scan-shift-sim reset-x-sim picture check-straps check-straps-self-test spare-gate-check revision-ties-self-test spare-cells spare-cells-self-test \
-  spare-checks-self-test
+  spare-checks-self-test power-up-sim reset-paths reset-paths-self-test
 ifeq ($(GRADE),spare)
 export SPARE_CELLS := 1
 endif
@@ -884,7 +885,7 @@ endif
 # Release 1.3's patched copy with the revision code on top, in a copy of its own
 SPARE_SOURCE := build/spare/source
 SPARE_SUMS := build/spare/sums
-SPARE_PATCHES := spare/rtl.patch spare/clock_start.patch spare/fifo_reset.patch spare/frame_start.patch
+SPARE_PATCHES := spare/rtl.patch spare/clock_start.patch spare/fifo_reset.patch spare/frame_start.patch spare/walker_seek.patch spare/tb.patch spare/model.patch
 
 $(SPARE_SUMS)/source.sum: $(LP_SOURCE)/applied FORCE
 	@mkdir -p $(SPARE_SUMS)
@@ -1148,6 +1149,7 @@ ci:
 	$(MAKE) GRADE=lp place
 	$(MAKE) GRADE=lp lp-module-equivalence lp-module-equivalence-self-test
 	$(MAKE) GRADE=spare flow
+	$(MAKE) GRADE=spare power-up-sim reset-paths reset-paths-self-test
 	$(MAKE) -j 3 --output-sync=recurse ci-early SIGNOFF_JOBS=5
 
 ci-function: check-function eco-check-function spare-check-function

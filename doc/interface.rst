@@ -246,7 +246,7 @@ address      name               side   access and meaning
 0x120        PARITY_COUNT       pixel  RO [15:0]: codes with a parity error in the beats that the walker takes; any write clears
 0x124        DROP_COUNT         pixel  RO [15:0]: bond beats dropped; any write clears
 0x128        STALE_COUNT        pixel  RO [15:0]: stale words sent; any write clears
-0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears
+0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears (release 1.4: entries passed by a seek count too, at up to three a cycle after it)
 0x130        CORRECTED_COUNT    pixel  RO [23:0]: pixels that the median replaced in the last frame sent
 ============ ================== ====== ==========================================================
 
@@ -267,7 +267,9 @@ bit   name                  set by
 6     uncorrectable_entry   a table entry read with a double-bit error, and skipped; it sets this bit only, not
                             skipped_entry or SKIP_COUNT. The entry is skipped, and the bit set, as soon as it reaches
                             the head of the active walker's queue while a beat waits, whatever its key, so also
-                            when the stream never reaches its key. A TABLE_DATA read never sets it
+                            when the stream never reaches its key. A TABLE_DATA read never sets it. In release 1.4 an
+                            entry that a seek passes over (specification, Defect walker) never reaches the head: it
+                            counts in SKIP_COUNT and skipped_entry and does not set this bit
 7     pixel_reset           a reset of the clk_pix domain (reset value 1)
 16    walker_active         RO: the walker's effective state
 17    table_full            RO: TABLE_COUNT is 4,096

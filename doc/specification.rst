@@ -140,9 +140,30 @@ matching lanes and advances the queue by zero, one or two:
   single-bit error is corrected.
 * Entries past the loaded count are never used.
 
-Without dropped beats the walker never holds a beat, whatever the defect
-density. A beat that starts a frame rewinds the walker to entry 0: the beat is
-held for the few cycles that the queue needs to refill.
+Within a row that arrives whole the walker never holds a beat, whatever the
+defect density. A beat that starts a frame rewinds the walker to entry 0: the
+beat is held for the few cycles that the queue needs to refill.
+
+Entries that the stream has passed by, those of dropped beats, of the missing
+tail of a short row or of rows that never arrived, form a backlog behind the
+next beat. In release 1.4 the first eight entries of a backlog are skipped
+linearly, two a cycle, as above. When eight entries behind one beat have been
+skipped and the next entry is still behind it or has a double-bit error, the
+walker seeks. It stops reading ahead and probes one entry at a time, each probe
+taking three cycles: at a step from the last entry proven behind, doubling the
+step until a probe reads an entry at or above the beat's first half-beat key,
+a double-bit error or a place at or past the loaded count, then halving it
+back to the first such entry, where its queues restart as after a rewind.
+Keys are strictly increasing, so every entry passed by a seek is behind the
+beat. Each is counted in SKIP_COUNT and skipped_entry, a double-bit one
+included, which a seek never reads, and the count is reported at up to three
+entries a cycle. A backlog of B entries, 9 to 4,096, holds the beat for at
+most 12 + 6 × floor(log2(B − 7)) clk_pix cycles, 78 cycles (73.4 ns) at most,
+in which at most 37 beats arrive, so with ``raster_ready`` high a backlog that
+no dropped beat caused never makes the 64-entry FIFO drop a beat. A short row
+that leaves the 512 entries of a dead line behind holds the next row's first
+beat for 60 cycles. In releases 1.0 to 1.3 every entry is skipped linearly, so
+that case holds the beat for 256 cycles and about 60 beats are dropped.
 A beat starts a frame when it carries ``bond_frame_start`` or when its frame
 bit differs from that of the beat before it, so a frame whose start beat was
 lost is still walked from entry 0.

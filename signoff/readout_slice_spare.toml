@@ -256,6 +256,15 @@ top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/register_gates_check.sv"]
 plusargs = ["+test=workload", "+test=random_ready", "+test=dense_defects", "+test=rows", "+test=resets", "+test=test_modes"]
 
+# Every input of a clk_bond register that the pixel reset does not reset, and
+# the FIFO's full and write enable, change only at a clk_bond edge, with the
+# pixel reset asserted at phases spread over the clk_bond period while drops
+# are pending. The locked bench's gate-level runs cannot reach these names.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/fifo_reset_check.sv"]
+plusargs = ["+test=fifo_reset", "+test=resets"]
+
 # A window slot's line gate opened by the next slot's load, in release 1.4's copy
 [[fault]]
 name = "slot_gate_wrong_enable"

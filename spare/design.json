@@ -86,7 +86,9 @@
       "+test=resets",
       "+test=table_reload",
       "+test=test_modes",
-      "+test=corrected_count"
+      "+test=corrected_count",
+      "+test=frame_start_lost",
+      "+test=short_row_backlog"
     ]
   },
   "spec": "doc/specification.rst",
