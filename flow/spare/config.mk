@@ -18,9 +18,19 @@ export SLEW_MARGIN = 5
 export POST_GLOBAL_PLACE_TCL = $(SPARE_FLOW_DIR)/place_stitch.tcl
 
 # CLOCK TREE
+# The flops are aimed at the middle of their window, 325 ps (specification,
+# Clocks and modes, Insertion budget), and not at the ISP's 320 ps, which
+# their mean keeps within 10 ps: the routed tree of run sp03 spread over
+# 38.5 ps, and at a mean of 316 ps its earliest flops and its earliest bank
+# fell below their windows.
+export CLOCK_FLOP_INSERTION = clk_pix 325
 # The spare flops are kept once the tree builder has hung them on its leaves.
 export POST_CTS_TCL = $(SPARE_FLOW_DIR)/cts_balance.tcl
 
 # DETAILED ROUTE
+# After the trim, a leaf whose flops lie more than this ahead of the domain's
+# mean is slowed, so that the routed spread stays within about 25 ps of the
+# flops' 40 ps window (specification, Clocks and modes, Insertion budget).
+export CLOCK_LEAF_EARLY = 12
 # The hold pass with the flow's don't-use list
 export POST_DETAIL_ROUTE_TCL = $(SPARE_FLOW_DIR)/route_finish.tcl

@@ -2,6 +2,58 @@
 set lp_dir [file join [file dirname [info script]] .. lp]
 source [file join $lp_dir clock_trim.tcl]
 
+# EARLY LEAVES
+# The routed tree can leave a subtree of a domain's flops further ahead of the
+# rest than the estimate showed, and the root trim moves every flop together.
+# Each leaf buffer whose flops' mean lies more than CLOCK_LEAF_EARLY ps ahead
+# of the domain's mean is slowed a flavor at a time, as the macro branches
+# are, while that brings its flops nearer the mean. The controllers' flops
+# keep their own cell.
+proc leaf_mean {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+foreach {clock target} $::env(CLOCK_FLOP_INSERTION) {
+  set mean [mean_arrival $clock]
+  set leaves [dict create]
+  foreach pin [flop_clock_pins $clock] {
+    set name [get_full_name $pin]
+    if {[string match "u_clock_controller_*" $name] || [clock_arrival $pin $clock] eq ""} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
+  }
+  set slowed 0
+  dict for {net_name pins} $leaves {
+    set before [leaf_mean $pins $clock]
+    if {$mean - $before <= $::env(CLOCK_LEAF_EARLY)} {
+      continue
+    }
+    set leaf [[[$block findNet $net_name] getFirstOutput] getInst]
+    set arrival $before
+    set index [lsearch $flavors [flavor $leaf]]
+    while {$index >= 0 && $index < [llength $flavors] - 1} {
+      set_flavor $leaf [lindex $flavors [expr {$index + 1}]]
+      set trial [leaf_mean $pins $clock]
+      if {abs($trial - $mean) >= abs($arrival - $mean)} {
+        set_flavor $leaf [lindex $flavors $index]
+        break
+      }
+      set arrival $trial
+      incr index
+    }
+    utl::info FLW 966 "$clock: [llength $pins] flops on [$leaf getName] [format %.1f [expr {$mean - $before}]] ps early,\
+      now [format %.1f [expr {$mean - $arrival}]] ps in [flavor $leaf]."
+    incr slowed
+  }
+  utl::info FLW 967 "$clock: $slowed early leaves slowed."
+}
+
 # CLOCK REPORT AFTER THE TRIM
 # The hold pass below is the last change of timing, so the trimmed tree must
 # already meet its window: a miss stops the stage here.
