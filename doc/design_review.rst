@@ -1187,3 +1187,85 @@ after release 1.4's part.
        netlist and parasitics. Run sp01's session rebuilt release 1.3 byte
        for byte with ``make GRADE=lp final``; the clean ``make signoff`` of
        run sp02 was stopped before it reached release 1.3.
+
+Release 1.4 before its release
+------------------------------
+
+These findings are on release 1.4's RTL and constraints after runs sp01 and
+sp02, before the release. Each input is legal by the interface. The fixes are
+patches of release 1.4's copy, and the layout of run sp03 carries all of them.
+Releases 1.0 to 1.3 keep each fault as released (README, Status).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two frame starts lost to a full FIFO leave the frame bit as it was, so
+       the next frame's entries are written into the old frame's open row and
+       sent as part of it, without ``raster_frame_start``.
+     - critical
+     - The bond receiver holds a dropped frame start's marker and puts it on
+       the next entry that it writes, whatever its row and beat. A marked
+       entry never joins the open row. A start dropped while the FIFO's write
+       side is in reset is not carried, so the first frame after a pixel reset
+       is still sent whole.
+     - the run ``frame_start_lost`` (an extra bench of release 1.4), which
+       failed before the fix with A's row holding C's beats, and the model's
+       new rule
+   * - F2
+     - A short row leaves the 512 entries of a dead line behind the next row's
+       first beat. The walker holds that beat for 256 cycles while it skips
+       them two a cycle, and 61 beats are dropped with ``raster_ready`` high.
+     - serious
+     - After eight entries skipped linearly, the walker seeks through the
+       table, doubling and then halving its step, and restarts its queues at
+       the first entry at or above the beat. A backlog holds the beat for at
+       most 78 cycles (specification, Defect walker).
+     - the run ``short_row_backlog`` (SKIP_COUNT 512, DROP_COUNT 0, backlogs
+       of 9 to 76 entries that end just before used entries, and the longest
+       backlog of 2,046 entries), with a checker that holds every beat's wait
+       for the walker to 78 cycles
+   * - F3
+     - The clock controllers' fast gate enable and their test_mode
+       synchronizer have no power-up state. In about one start in four the
+       clk_pix domain misses its first edges, and ``raster_valid`` stays high
+       into the second clk_pix edge of reset.
+     - serious
+     - The enable flop is set asynchronously while test_mode is low, and the
+       synchronizer is held clear. A gate on test_mode in the enable was not
+       taken, since the timer then passes no edge through the ICG.
+     - ``make GRADE=spare power-up-sim`` (24 random starts; 22 failed before
+       the fix), and the controller simulation on release 1.4's controller
+   * - F4
+     - The FIFO's write reset, asserted by either reset, reaches the bond
+       receiver's pending drops and long-row mark, which only the bond reset
+       clears, and the FIFO macros' write enables, with no register between.
+       A pixel reset in their setup window can corrupt DROP_COUNT and
+       long_row. The APB side's request fields load on an enable that holds
+       the pclk domain's reset in the same way.
+     - serious
+     - ``full`` and the write enable take the reset from a register on
+       clk_bond. The APB request fields load on the access start alone. The
+       sign-off crossing entry of the reset ports names the synchronizers
+       that its reason covers.
+     - ``make GRADE=spare reset-paths``, which failed on 11 groups before the
+       fix and passes after it, with its self-test, and a checker on the RTL
+       (the extra bench with the runs ``fifo_reset`` and ``resets``)
+   * - F5
+     - In shift and capture the resets have no input delay and no hold
+       check, although the tester may change one 0 ns after a pclk-domain
+       capture edge, so a capture pattern can take the new value one edge
+       early.
+     - serious
+     - The resets are referred to scan_clk at the port with 4.0 ns and 0 ns
+       of input delay and keep their hold and removal checks into every
+       domain on scan_clk. Only the checks into clk_pix and clk_bond stay cut.
+     - sign-off's slack check in shift and capture, and the path classes,
+       which fail if the class of the resets into scan_clk has no hold path
+       (their self-test reads a copy that cuts it)

@@ -256,10 +256,24 @@ top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/register_gates_check.sv"]
 plusargs = ["+test=workload", "+test=random_ready", "+test=dense_defects", "+test=rows", "+test=resets", "+test=test_modes"]
 
-# Every input of a clk_bond register that the pixel reset does not reset, and
-# the FIFO's full and write enable, change only at a clk_bond edge, with the
-# pixel reset asserted at phases spread over the clk_bond period while drops
-# are pending. The locked bench's gate-level runs cannot reach these names.
+# Release 1.4's runs of its own, since the main bench holds the limit's number
+# of runs already. Two frame starts lost to a full FIFO:
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv"]
+plusargs = ["+test=frame_start_lost"]
+
+# Table backlogs that short rows leave, passed by the walker's seek, with each
+# beat's hold by the walker held to the specification's bound of 78 cycles.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
+plusargs = ["+test=short_row_backlog"]
+
+# The FIFO's full and write enable and the bond receiver's drop terms change
+# only at a clk_bond edge, with the pixel reset asserted at phases spread over
+# the clk_bond period while drops are pending. The checks bind into the two
+# modules, which only the RTL has.
 [[extra_bench]]
 top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/fifo_reset_check.sv"]

@@ -86,9 +86,7 @@
       "+test=resets",
       "+test=table_reload",
       "+test=test_modes",
-      "+test=corrected_count",
-      "+test=frame_start_lost",
-      "+test=short_row_backlog"
+      "+test=corrected_count"
     ]
   },
   "spec": "doc/specification.rst",
