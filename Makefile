@@ -285,7 +285,7 @@ clock-report-self-test: $(PLACE_DIR)/$(DESIGN).v $(FLOW_DIR)/settings.txt
 	  > build/clock_report/placed.log 2>&1; then \
 	  echo "clock report passed a layout without a clock tree"; exit 1; \
 	fi
-	grep -E '^FAIL' build/clock_report/placed.log | head -5
+	grep -m 5 -E '^FAIL' build/clock_report/placed.log
 
 # WORST PATHS BY CLASS
 # Setup at the slow corner and hold at the fast one, in each mode, with the

@@ -178,10 +178,10 @@ write_probes() {
   awk -v probes="$2/controller_probes.svh" -v names="$2/probes.tsv" -v list="$flop_list" \
       -v gate_table="$2/gates.tsv" -v spare_table="$2/spare_domains.tsv" -v spare_required="${SPARE_CELLS:-}" '
     # The FIFO macros write on clk_bond, so a gate named for their write clock is a
-    # clk_bond gate.
+    # clk_bond gate. Release 1.4 holds the write reset in a clk_bond flop too.
     function domain_of(name) {
       if (name ~ /^u_(bond_receiver|reset_bond|reset_fifo_write)\./ \
-          || name ~ /^u_crossing_fifo\.(u_sync_read_pointer\.|write_pointer|write_gray)/ \
+          || name ~ /^u_crossing_fifo\.(u_sync_read_pointer\.|write_pointer|write_gray|write_reset_held)/ \
           || name ~ /^u_crossing_fifo\.u_fifo_ram_[0-9]+\.[^.]*write/) {
         return 1
       } else if (name ~ /^u_(apb_registers|reset_apb)\./) {
