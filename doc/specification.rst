@@ -1642,6 +1642,19 @@ reset may change again, comes after both pulses. Releases 1.0 to 1.3 have no
 input delay on the resets in test mode and cut every hold check from them, as
 released.
 
+Clock tree
+~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's tree, trim and macro branches, with two
+changes in its own hooks. The root trim aims the clk_pix flops at 325 ps, the
+middle of their window in the insertion budget, rather than at the ISP's
+320 ps, which their mean keeps within 10 ps. After the trim, on the extracted
+routes, each leaf buffer whose flops lie more than 12 ps ahead of the flops'
+mean is slowed a threshold flavor at a time while that brings them nearer
+the mean. A flavor keeps the cell's footprint, so no wire moves. A subtree
+that the estimate at the tree stage does not show as early, but routing
+leaves early, is thereby brought back into the window.
+
 Targets
 ~~~~~~~
 

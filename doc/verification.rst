@@ -1213,9 +1213,12 @@ Release 1.4
 -----------
 
 Release 1.4 has release 1.1's model and bench, locked, and its own RTL: the
-copy of release 1.3's patched RTL with ``spare/rtl.patch`` in
-build/spare/source, which ``spare/design.json`` names. The patch adds the
-revision code wrapper, 16 tie cells that drive the ID's low byte; the ID reads
+copy of release 1.3's patched RTL with the patches of spare/ in
+build/spare/source, which ``spare/design.json`` names. ``spare/rtl.patch``
+adds the revision code wrapper, 16 tie cells that drive the ID's low byte;
+four more mend faults of release 1.4's RTL (below), and ``spare/tb.patch``
+and ``spare/model.patch`` add runs to the bench's copy and the changed rules
+to the model's. The ID reads
 0x5244_0101 as in release 1.3, and every other register reads as release
 1.3's. Sign-off runs the bench, the gate-level runs, coverage and mutants on
 this copy, with release 1.3's extra benches (the register gate checkers among
@@ -1223,6 +1226,41 @@ them), and the project's simulations take it from ``make GRADE=spare``. The
 spare cells are not in the RTL: the flow places them after the floorplan, so
 every check of the netlist must take cells that are in no chain and drive
 nothing.
+
+Faults mended before the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test failed on release 1.4 before its mend and passes on run sp03's RTL
+(design review, rows F1 to F5; run record sp03).
+
+=============================== ======================================================================
+test                            what it drives and checks
+=============================== ======================================================================
+``frame_start_lost``            frames X, A, B and C with ``raster_ready`` low until C's frame start,
+(extra bench)                   so that the starts of B and C are dropped; the whole raster stream
+                                against the model, which carries a dropped start to the next beat
+                                kept, and the counters. The beats within 20 of each overflow edge
+                                are zeros that the model takes as maybe lost
+``short_row_backlog``           a dead line that a 600-beat row leaves behind (SKIP_COUNT 512,
+(extra bench)                   DROP_COUNT 0, STALE_COUNT 424), backlogs of 9, 10, 75 and 76
+                                entries that end just before entries of the next row's first beats,
+                                and the longest backlog without a dropped beat (2,046 entries);
+                                tests/walker_hold_check.sv holds each beat's wait for the walker to
+                                78 cycles
+``power-up-sim``                24 random two-state starts of the RTL with the resets and test_mode
+                                low before the clocks start: ``raster_valid`` low, the bond
+                                receiver in its reset state and every fast edge at its domain's
+                                root from the first edge
+tests/fifo_reset_check.sv       bound into the FIFO and the bond receiver: ``full``, the write
+(extra bench, ``fifo_reset``    enable and the bond receiver's drop terms change only at a clk_bond
+and ``resets``)                 edge, with the pixel reset asserted at 0.1 to 1.9 ns after an edge
+                                while drops are pending
+``reset-paths``                 the reset paths of the synthesized netlist (specification, Reset
+                                synchronizers); its self-test plants the old ``full``
+path classes                    the class of the test-mode resets into scan_clk must have a hold
+                                path in shift and capture; the self-test reads a copy of the
+                                constraints that cuts it
+=============================== ======================================================================
 
 Spare cells and revision code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1232,8 +1270,8 @@ check                           what it shows, and its failing case
 =============================== ======================================================================
 ``spare-cells``                 each cluster on the routed layout with its place, its 17 cells, its
                                 ties, its flops' clock and the distance to the farthest register
-                                that it serves (70 clusters, every register within 21.9 µm in run
-                                sp01); its self-test leaves one spare input open on a copy and
+                                that it serves (70 clusters, every register within 23.1 µm in run
+                                sp03); its self-test leaves one spare input open on a copy and
                                 sees ``FAIL: input spare_... is open``
 ``spare-checks-self-test``      three broken copies, each failing the check that must catch it: a
                                 spare flop stitched into a chain (the floorplan check), one clocked
@@ -1246,8 +1284,8 @@ check                           what it shows, and its failing case
 floorplan check                 no spare flop in a scan chain, every chain whole
 clock report                    the spare flops listed apart against their domain's window, and
                                 counted in each domain's mean and skew
-``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.166 mW of
-                                12.525 mW in run sp01), against 12.90 mW
+``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.167 mW of
+                                12.992 mW in run sp03, over the 12.90 mW; open)
 =============================== ======================================================================
 
 Netlist
@@ -1257,9 +1295,9 @@ Netlist
 check                           on release 1.4's routed netlist
 =============================== ======================================================================
 equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0,
-                                the spares' open outputs reaching nothing: EQUIVALENT (run sp01)
+                                the spares' open outputs reaching nothing: EQUIVALENT (runs sp01, sp03)
 gatesim                         the twelve runs on the synthesized and the routed netlist, 24 of 24
-                                (run sp01)
+                                (runs sp01, sp03)
 ``scan-shift-sim``              every chain, each RTL gate's functional enable held at 0, with the
                                 bond, raster_ready and APB inputs changing at random times
                                 throughout shift, some at scan_clk's rising edge, so that every bit
@@ -1273,10 +1311,11 @@ gatesim                         the twelve runs on the synthesized and the route
 ``clock-pairs``                 each mode's endpoints by launch and capture clock against release
                                 1.3 (a report): func and capture pair for pair as release 1.3's, in
                                 shift 442 endpoints from and to the functional ports bounded with
-                                their hold checks cut (run record sp01)
+                                their hold checks cut (run record sp01); in run sp03 the resets keep their hold
+                                checks into the domains on scan_clk
 ``hold-buffers``                the route stage's pass by group, before and after, in every mode at
                                 both corners, with the count under the margin (13 buffers in run
-                                sp01), and its two self-tests
+                                sp01, 15 in run sp03), and its two self-tests
 ``hold-cells``                  every hold cell of the layout by the register, macro or port that it
                                 serves, with area, power and stage (a report)
 ``spare-trial``                 the metal-only trial, judged by sign-off's frozen check with

@@ -376,3 +376,17 @@ its own in this folder.
      - 0
      - 45,034 placed
      - 6,680
+   * - sp03
+     - 462c572
+     - release 1.4 with its four RTL mends and the resets' hold checks, laid
+       out anew in the working tree, with early leaves slowed after the trim
+       and the flops aimed at 325 ps; SIGNOFF PASS (31 passed), every own
+       check and the trial passing but the cells' dynamic power (12.99 mW
+       against 12.90, open)
+     - +61.4 (SS, all modes)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 45,540 placed
+     - 6,769
