@@ -131,8 +131,15 @@ Release run
 -----------
 
 ``signoff run signoff/readout_slice_spare.toml --release -j 14 --out
-build/signoff/sp03_release`` on the same build: see the README's Release 1.4
-section for its verdict.
+build/signoff/sp03_release`` on the same build, about 37 minutes::
+
+  PASS  lock         3 of 3 items passed, 6 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS readout_slice_spare: 32 passed; not applicable: antenna, levels
+
+signoff/pending held only the project's own row for the power split, which
+sign-off does not judge; it had no row of a sign-off check and no 'tool:'
+row.
 
 Not run
 -------

@@ -101,14 +101,15 @@ eco04's, and the grade's are in grade04's.
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
 - Release 1.4 (spare cells, metal-programmable revision byte, hold padding
-  from need) is in work, not released: its layout (runs sp01 and sp02) has
-  SIGNOFF PASS in its sign-off in a clean `make signoff` and in its release
-  run, with every own check and the metal-only trial passing, but that
-  `make signoff` was stopped after release 1.4's part, so the one clean run
-  of releases 1.0 to 1.4 is still to be done. On the same build, releases
-  1.3, 1.1 and 1.2 were then rebuilt byte for byte and signed off again
-  (SIGNOFF PASS each; the own checks of 1.3 and 1.1 passing, those of 1.2
-  stopped unfinished) outside that run (run record sp02), below.
+  from need) is in work, not released. Four faults of its RTL and a cut hold
+  check of its test-mode constraints were mended and laid out anew in run
+  sp03, below: its sign-off gave SIGNOFF PASS (31 passed) and its release run
+  on the same build SIGNOFF PASS (32 passed), and every own check and the
+  metal-only trial passed but the cells' dynamic power, 12.99 mW against the
+  specification's 12.90 mW, which stands open in signoff/pending. Run sp03
+  was built in the working tree, not in a clean `make signoff`, and the one
+  clean run of releases 1.0 to 1.4 is still to be done. Runs sp01 and sp02
+  signed off the layout before the mends (run record sp02).
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
@@ -237,8 +238,10 @@ its layout is now run sp03's, built in the working tree at the content of
 commit 462c572. Its sign-off gave SIGNOFF PASS (31 passed), and every one of
 the project's own checks and the metal-only trial passed but one: the cells'
 dynamic power, 12.99 mW against the specification's 12.90 mW, which stands
-open in signoff/pending. It is not yet released: releases 1.0 to 1.4 have
-not been signed off in one clean `make signoff` (Status).
+open in signoff/pending. `signoff run signoff/readout_slice_spare.toml
+--release` on the same build then gave SIGNOFF PASS (32 passed). It is not
+yet released: releases 1.0 to 1.4 have not been signed off in one clean
+`make signoff` (Status).
 
 What changed against release 1.3:
 
