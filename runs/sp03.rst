@@ -146,3 +146,10 @@ Not run
 
 The clean ``make signoff`` of releases 1.0 to 1.4 was not run: releases 1.1
 to 1.3 were not rebuilt on this machine in this run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 6d08a63 with an empty HOME, alone on
+this machine, passed (exit 0) in 20 minutes 36 seconds, with release 1.4's
+power-up simulation and reset-path check among its steps.
