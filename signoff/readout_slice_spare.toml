@@ -279,6 +279,20 @@ top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/fifo_reset_check.sv"]
 plusargs = ["+test=fifo_reset", "+test=resets"]
 
+# Backlogs that hold double-bit entries at probes' places and just past their
+# end, with each hold by the walker given three more cycles per probe that reads one.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
+plusargs = ["+test=seek_double_bit"]
+
+# A bond reset that takes the beat for which the walker has rewound out of the
+# FIFO, after which the next frame must still be walked from entry 0.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv"]
+plusargs = ["+test=bond_reset_rewind"]
+
 # A window slot's line gate opened by the next slot's load, in release 1.4's copy
 [[fault]]
 name = "slot_gate_wrong_enable"
