@@ -269,7 +269,8 @@ bit   name                  set by
                             the head of the active walker's queue while a beat waits, whatever its key, so also
                             when the stream never reaches its key. A TABLE_DATA read never sets it. In release 1.4 an
                             entry that a seek passes over (specification, Defect walker) never reaches the head: it
-                            counts in SKIP_COUNT and skipped_entry and does not set this bit
+                            counts in SKIP_COUNT and skipped_entry and does not set this bit. A seek's read of an
+                            entry, double-bit or not, sets no bit
 7     pixel_reset           a reset of the clk_pix domain (reset value 1)
 16    walker_active         RO: the walker's effective state
 17    table_full            RO: TABLE_COUNT is 4,096
@@ -416,7 +417,9 @@ after two edges of its domain's clock. In test mode the ports act directly.
   ignored and not counted; from the second edge on, beats are dropped and
   counted until a frame start. Drops that no entry has carried yet are lost
   and not counted. The pixel side keeps its state: its open row is closed by
-  the next frame's first entry (a short row).
+  the next frame's first entry (a short row), and that entry rewinds the
+  defect walker to the table's first entry, also where the walker had
+  rewound for an entry that the reset took out of the FIFO.
 * rst_pix_n. The raster port holds ``raster_valid`` low. Both FIFO pointers are
   reset. Every pixel register returns to its reset value, STATUS.pixel_reset is
   set, and an APB access to a pixel register ends with ``apb_pslverr``. An

@@ -151,22 +151,31 @@ linearly, two a cycle, as above. When eight entries behind one beat have been
 skipped and the next entry is still behind it or has a double-bit error, the
 walker seeks. It stops reading ahead and probes one entry at a time, each probe
 taking three cycles: at a step from the last entry proven behind, doubling the
-step until a probe reads an entry at or above the beat's first half-beat key,
-a double-bit error or a place at or past the loaded count, then halving it
-back to the first such entry, where its queues restart as after a rewind.
-Keys are strictly increasing, so every entry passed by a seek is behind the
-beat. Each is counted in SKIP_COUNT and skipped_entry, a double-bit one
-included, which a seek never reads, and the count is reported at up to three
-entries a cycle. A backlog of B entries, 9 to 4,096, holds the beat for at
-most 12 + 6 × floor(log2(B − 7)) clk_pix cycles, 78 cycles (73.4 ns) at most,
-in which at most 37 beats arrive, so with ``raster_ready`` high a backlog that
-no dropped beat caused never makes the 64-entry FIFO drop a beat. A short row
+step until a probe reads an entry at or above the beat's first half-beat key
+or a place at or past the loaded count, then halving it back to the first
+such entry, where its queues restart as after a rewind. A probe that reads a
+double-bit error decides nothing, and the seek probes the entry after it
+instead, at the same step. Keys are strictly increasing, so every entry below
+one proven behind is behind the beat too, whatever its stored bits, and every
+entry passed by a seek is behind the beat. Each is counted in SKIP_COUNT and
+skipped_entry, a double-bit one included, and the count is reported at up to
+three entries a cycle. A probe's read sets no status bit. A seek stops short
+of the first entry at or above the key only at a run of double-bit entries,
+which the walk then skips. A backlog of B entries, 9 to 4,096, holds the beat
+for at most 12 + 6 × floor(log2(B − 7)) + 3 × D clk_pix cycles, D being the
+probes that read a double-bit error. With none that is 78 cycles (73.4 ns) at
+most, in which at most 37 beats arrive, and with eight it is 102 cycles
+(96.0 ns), in which at most 49 beats arrive. So with ``raster_ready`` high a
+backlog that no dropped beat caused, with at most eight probes that read a
+double-bit error, never makes the 64-entry FIFO drop a beat. A short row
 that leaves the 512 entries of a dead line behind holds the next row's first
 beat for 60 cycles. In releases 1.0 to 1.3 every entry is skipped linearly, so
 that case holds the beat for 256 cycles and about 60 beats are dropped.
 A beat starts a frame when it carries ``bond_frame_start`` or when its frame
 bit differs from that of the beat before it, so a frame whose start beat was
-lost is still walked from entry 0.
+lost is still walked from entry 0. A bond reset can empty the FIFO while the
+walker holds a beat for which it has rewound. The next beat that starts a
+frame then rewinds it again.
 
 The walker is active only while enabled. Clearing the enable takes effect on the
 next beat. Setting it takes effect at the next beat that starts a frame. The effective state
@@ -1305,7 +1314,10 @@ Release 1.4, spare cells and a revision code
 No release so far has cells that a fix after tape-out could use, so a fault
 found on silicon would need every mask again. Release 1.4 is release 1.3's
 function, clocks and gating at 1,062.5 MHz (ID 0x5244_0101, the same
-registers, bench and model), laid out anew with spare cells spread through
+registers), with the mends that the sections above give for release 1.4 (the
+carried frame start, the walker's seek, the FIFO's write reset and the clock
+controllers' power-up state) and the bench runs and model rules that test
+them, laid out anew with spare cells spread through
 the logic and with an ID revision byte that metal alone can change. A later
 fix can then be made in the metal and via layers of release 1.4's routed
 database. The same layout drops the hold padding that release 1.3's records
@@ -1321,8 +1333,9 @@ What changes and what stays
 ======================================= =================================== ===================================
 item                                    release 1.3                         release 1.4
 ======================================= =================================== ===================================
-function, registers, bench, model, ID   release 1.1's, ID 0x5244_0101       release 1.3's, the same ID, its low
-                                                                            byte drawn from tie cells
+function, registers, bench, model, ID   release 1.1's, ID 0x5244_0101       release 1.3's with four mends and
+                                                                            their tests, the same registers and
+                                                                            ID, its low byte drawn from tie cells
 clocks, modes, uncertainty, derates,    release 1.1's                       the same
 insertion window, skew, SLVT, layers
 outline, pins, pin order, supply        release 1.0's                       release 1.0's
@@ -1331,7 +1344,7 @@ budgets of the bond, raster and APB     every mode                          func
 ports
 power on the workload at TT             59.0 mW (lp08), goal at most        goal at most 59.6 mW
                                         78.7 mW
-cells' dynamic power                    12.65 mW, limit 18.04 mW            at most 12.90 mW
+cells' dynamic power                    12.65 mW, limit 18.04 mW            at most 13.06 mW
 hold at FF                              +12.7 ps                            not below +5.4 ps
 hold buffers                            1,591 from the route stage's pass,  only where a check of the function
                                         and 1,401 on the bond inputs for    needs them
@@ -1500,7 +1513,11 @@ clock edit, which is the hardest part of a metal-only change.
   (11.3 mW over 8,980 flops, data included) 140 flops would take 0.18 mW,
   and with their data held we estimate about 0.15 mW. That is 1.2% of
   release 1.3's cells' dynamic power and 60% of the 0.25 mW between release
-  1.3's 12.65 mW and the limit of 12.90 mW.
+  1.3's 12.65 mW and 12.90 mW, release 1.3's figure plus 2%.
+* The mends of release 1.4's function add 123 registers (9,103 against
+  8,980 in synthesis), most of them the walker's seek and its skip report.
+  At the same 1.26 µW a flop they take 0.16 mW, so the limit on the cells'
+  dynamic power is 12.90 + 0.16 = 13.06 mW.
 * The padding on the bond inputs that release 1.4 drops took about 0.2 mW in
   run lp07, so the cells' dynamic power is expected near release 1.3's. The
   gates and ties only leak, at about 1 nW a cell (0.04 mW over 46,229 cells
@@ -1675,8 +1692,9 @@ static IR drop                      the block's 2.5% share per rail, on release 
                                     1.0's grid
 power on the locked workload, TT    at most 59.6 mW, 1% above release 1.3's      the locked goal
                                     59.0 mW (run lp08)
-cells' dynamic power                at most 12.90 mW, release 1.3's 12.65 mW     the power split
-                                    plus 2%
+cells' dynamic power                at most 13.06 mW, release 1.3's 12.65 mW     the power split
+                                    plus 2%, and 0.16 mW for the mends'
+                                    123 registers
 row time and latency                1,024 cycles a row, 32 cycles                the locked bench
 controller simulations              release 1.3's cases at 941.2 ps, the held    the controller simulations
                                     gate outputs of the test modes included
