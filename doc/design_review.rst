@@ -1191,9 +1191,10 @@ after release 1.4's part.
 Release 1.4 before its release
 ------------------------------
 
-These findings are on release 1.4's RTL and constraints after runs sp01 and
-sp02, before the release. Each input is legal by the interface. The fixes are
-patches of release 1.4's copy, and the layout of run sp03 carries all of them.
+These findings are on release 1.4's RTL and constraints before the release,
+F1 to F5 after runs sp01 and sp02 and F6 and F7 after run sp03. Each input is
+legal by the interface. The fixes are patches of release 1.4's copy, and the
+layout of run sp04 carries all of them.
 Releases 1.0 to 1.3 keep each fault as released (README, Status).
 
 .. list-table::
@@ -1225,8 +1226,8 @@ Releases 1.0 to 1.3 keep each fault as released (README, Status).
      - serious
      - After eight entries skipped linearly, the walker seeks through the
        table, doubling and then halving its step, and restarts its queues at
-       the first entry at or above the beat. A backlog holds the beat for at
-       most 78 cycles (specification, Defect walker).
+       the first entry at or above the beat. The hold's bound is in the
+       specification (Defect walker).
      - the run ``short_row_backlog`` (SKIP_COUNT 512, DROP_COUNT 0, backlogs
        of 9 to 76 entries that end just before used entries, and the longest
        backlog of 2,046 entries), with a checker that holds every beat's wait
@@ -1269,3 +1270,25 @@ Releases 1.0 to 1.3 keep each fault as released (README, Status).
      - sign-off's slack check in shift and capture, and the path classes,
        which fail if the class of the resets into scan_clk has no hold path
        (their self-test reads a copy that cuts it)
+   * - F6
+     - A seek takes a probe that reads a double-bit error for an entry not
+       behind the beat and ends there. Double-bit entries at the probes'
+       places in a dead line (entries 262, 396 and 466) make the walker seek
+       four times behind one beat, which waits about 175 cycles, and 28 beats
+       are dropped with ``raster_ready`` high.
+     - serious
+     - Such a probe decides nothing, and the seek probes the entry after it
+       at the same step. Keys are strictly increasing, so an entry between
+       two proven behind is behind whatever its stored bits.
+     - the run ``seek_double_bit`` (an extra bench), which gave DROP_COUNT 28
+       and SKIP_COUNT 509 before the fix, with the walker hold check that
+       allows three cycles for each such probe
+   * - F7
+     - A bond reset that empties the FIFO while the walker holds a beat for
+       which it has rewound leaves the rewind mark set, so the next frame
+       start does not rewind the walker and the frame is walked from the
+       entries after those skipped: its flagged pixels are not corrected.
+     - critical
+     - The mark also clears while no head beat is valid.
+     - the run ``bond_reset_rewind`` (an extra bench), in which frame Z's
+       flagged pixels left uncorrected before the fix

@@ -1216,7 +1216,7 @@ Release 1.4 has release 1.1's model and bench, locked, and its own RTL: the
 copy of release 1.3's patched RTL with the patches of spare/ in
 build/spare/source, which ``spare/design.json`` names. ``spare/rtl.patch``
 adds the revision code wrapper, 16 tie cells that drive the ID's low byte;
-four more mend faults of release 1.4's RTL (below), and ``spare/tb.patch``
+six more mend faults of release 1.4's RTL (below), and ``spare/tb.patch``
 and ``spare/model.patch`` add runs to the bench's copy and the changed rules
 to the model's. The ID reads
 0x5244_0101 as in release 1.3, and every other register reads as release
@@ -1230,8 +1230,8 @@ nothing.
 Faults mended before the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each test failed on release 1.4 before its mend and passes on run sp03's RTL
-(design review, rows F1 to F5; run record sp03).
+Each test failed on release 1.4 before its mend and passes on run sp04's RTL
+(design review, rows F1 to F7; run records sp03 and sp04).
 
 =============================== ======================================================================
 test                            what it drives and checks
@@ -1246,7 +1246,21 @@ test                            what it drives and checks
                                 entries that end just before entries of the next row's first beats,
                                 and the longest backlog without a dropped beat (2,046 entries);
                                 tests/walker_hold_check.sv holds each beat's wait for the walker to
-                                78 cycles
+                                78 cycles and three more for each probe that read a double-bit error
+``seek_double_bit``             the same dead line with entries 262, 396 and 466 stored with a
+(extra bench)                   double-bit error, then with the pairs 262, 263 and 392, 393, at
+                                probes' places while the step doubles and while it halves:
+                                DROP_COUNT 0, SKIP_COUNT 512, uncorrectable_entry clear. Then a
+                                double-bit entry just past backlogs of 9, 22, 75 and 134 entries,
+                                which the walk meets: SKIP_COUNT the backlog's size,
+                                uncorrectable_entry set, the next beat's flags against the model.
+                                With the walker hold check
+``bond_reset_rewind``           frame Y's start dropped by the full FIFO and carried to a later
+(extra bench)                   beat, for which the walker rewinds and which it holds, then a bond
+                                reset of 30 ns that takes it out of the FIFO, and frame Z against
+                                the model. Z waits about 710 clk_bond cycles more than the 20 idle
+                                ones, for the rows ahead of it to leave, so that none of its beats
+                                is dropped
 ``power-up-sim``                24 random two-state starts of the RTL with the resets and test_mode
                                 low before the clocks start: ``raster_valid`` low, the bond
                                 receiver in its reset state and every fast edge at its domain's
@@ -1270,8 +1284,8 @@ check                           what it shows, and its failing case
 =============================== ======================================================================
 ``spare-cells``                 each cluster on the routed layout with its place, its 17 cells, its
                                 ties, its flops' clock and the distance to the farthest register
-                                that it serves (70 clusters, every register within 23.1 µm in run
-                                sp03); its self-test leaves one spare input open on a copy and
+                                that it serves (70 clusters, every register within 23.4 µm in run
+                                sp04); its self-test leaves one spare input open on a copy and
                                 sees ``FAIL: input spare_... is open``
 ``spare-checks-self-test``      three broken copies, each failing the check that must catch it: a
                                 spare flop stitched into a chain (the floorplan check), one clocked
@@ -1285,7 +1299,7 @@ floorplan check                 no spare flop in a scan chain, every chain whole
 clock report                    the spare flops listed apart against their domain's window, and
                                 counted in each domain's mean and skew
 ``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.167 mW of
-                                12.992 mW in run sp03, over the 12.90 mW; open)
+                                12.921 mW in run sp04, within 13.06 mW)
 =============================== ======================================================================
 
 Netlist
@@ -1295,9 +1309,10 @@ Netlist
 check                           on release 1.4's routed netlist
 =============================== ======================================================================
 equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0,
-                                the spares' open outputs reaching nothing: EQUIVALENT (runs sp01, sp03)
+                                the spares' open outputs reaching nothing: EQUIVALENT (runs sp01, sp03,
+                                sp04)
 gatesim                         the twelve runs on the synthesized and the routed netlist, 24 of 24
-                                (runs sp01, sp03)
+                                (runs sp01, sp03, sp04)
 ``scan-shift-sim``              every chain, each RTL gate's functional enable held at 0, with the
                                 bond, raster_ready and APB inputs changing at random times
                                 throughout shift, some at scan_clk's rising edge, so that every bit
@@ -1311,11 +1326,11 @@ gatesim                         the twelve runs on the synthesized and the route
 ``clock-pairs``                 each mode's endpoints by launch and capture clock against release
                                 1.3 (a report): func and capture pair for pair as release 1.3's, in
                                 shift 442 endpoints from and to the functional ports bounded with
-                                their hold checks cut (run record sp01); in run sp03 the resets keep their hold
+                                their hold checks cut (run record sp01); from run sp03 on the resets keep their hold
                                 checks into the domains on scan_clk
 ``hold-buffers``                the route stage's pass by group, before and after, in every mode at
                                 both corners, with the count under the margin (13 buffers in run
-                                sp01, 15 in run sp03), and its two self-tests
+                                sp01, 15 in run sp03, 3 in run sp04), and its two self-tests
 ``hold-cells``                  every hold cell of the layout by the register, macro or port that it
                                 serves, with area, power and stage (a report)
 ``spare-trial``                 the metal-only trial, judged by sign-off's frozen check with
