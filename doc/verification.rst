@@ -1276,6 +1276,17 @@ path classes                    the class of the test-mode resets into scan_clk 
                                 constraints that cuts it
 =============================== ======================================================================
 
+The walker hold check binds into the RTL's ``defect_walker``, which the
+sign-off command's mutant runs do not build, so there it checks nothing. A
+seek that is right but slow must therefore show at the ports: the last case
+of ``seek_double_bit`` puts double-bit entries where only a seek that keeps
+doubling probes, and probes again, so that such a seek holds the beat for
+168 cycles and the FIFO drops beats. In run sp04 that run catches the two
+walker mutants that the main bench leaves (30 of 30 and 20 of 20 with the
+extra benches, 29 of 30 and 19 of 20 without). A seek that probes two
+entries ahead of a double-bit probe instead of one passes every run; it
+passes exactly the same entries, so it differs in timing only.
+
 Spare cells and revision code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -390,3 +390,18 @@ its own in this folder.
      - 0
      - 45,540 placed
      - 6,769
+   * - sp04
+     - e0c2245
+     - release 1.4 with two more walker faults mended (a probe that reads a
+       double-bit error, the rewind mark after a bond reset), laid out anew
+       in the working tree; SIGNOFF PASS (31 passed), every own check and
+       the trial passing, the cells' dynamic power 12.92 mW within the
+       limit of 13.06 mW; then release 1.4's release run, SIGNOFF PASS
+       (32 passed)
+     - +83.7 (SS, all modes)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 45,344 placed
+     - 6,735
