@@ -163,3 +163,11 @@ Not run
 
 The clean ``make signoff`` of releases 1.0 to 1.4 was not run: releases 1.1
 to 1.3 were not rebuilt on this machine in this run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 4cdac18 with an empty HOME, alone on
+this machine, passed (exit 0) in 21 minutes 21 seconds, with release 1.4's
+bench and its extra benches, the two new runs among them, in its function
+check.
