@@ -267,10 +267,11 @@ bit   name                  set by
 6     uncorrectable_entry   a table entry read with a double-bit error, and skipped; it sets this bit only, not
                             skipped_entry or SKIP_COUNT. The entry is skipped, and the bit set, as soon as it reaches
                             the head of the active walker's queue while a beat waits, whatever its key, so also
-                            when the stream never reaches its key. A TABLE_DATA read never sets it. In release 1.4 an
-                            entry that a seek passes over (specification, Defect walker) never reaches the head: it
-                            counts in SKIP_COUNT and skipped_entry and does not set this bit. A seek's read of an
-                            entry, double-bit or not, sets no bit
+                            when the stream never reaches its key. A TABLE_DATA read never sets it. In release 1.4 a
+                            seek (specification, Defect walker) passes such an entry in one of two ways. Below the
+                            last entry that it proves behind, the entry counts in SKIP_COUNT and skipped_entry and
+                            does not set this bit. Between that entry and the one where the queues restart, it is
+                            skipped as at the head and sets this bit. A seek's read of an entry sets no bit
 7     pixel_reset           a reset of the clk_pix domain (reset value 1)
 16    walker_active         RO: the walker's effective state
 17    table_full            RO: TABLE_COUNT is 4,096

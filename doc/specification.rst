@@ -140,36 +140,58 @@ matching lanes and advances the queue by zero, one or two:
   single-bit error is corrected.
 * Entries past the loaded count are never used.
 
-Within a row that arrives whole the walker never holds a beat, whatever the
-defect density. A beat that starts a frame rewinds the walker to entry 0: the
+Within a row that arrives whole the walker holds a beat only for entries with
+a double-bit error, whatever the defect density. A beat that starts a frame rewinds the walker to entry 0: the
 beat is held for the few cycles that the queue needs to refill.
 
 Entries that the stream has passed by, those of dropped beats, of the missing
 tail of a short row or of rows that never arrived, form a backlog behind the
-next beat. In release 1.4 the first eight entries of a backlog are skipped
-linearly, two a cycle, as above. When eight entries behind one beat have been
-skipped and the next entry is still behind it or has a double-bit error, the
-walker seeks. It stops reading ahead and probes one entry at a time, each probe
-taking three cycles: at a step from the last entry proven behind, doubling the
-step until a probe reads an entry at or above the beat's first half-beat key
-or a place at or past the loaded count, then halving it back to the first
-such entry, where its queues restart as after a rewind. A probe that reads a
-double-bit error decides nothing, and the seek probes the entry after it
-instead, at the same step. Keys are strictly increasing, so every entry below
-one proven behind is behind the beat too, whatever its stored bits, and every
-entry passed by a seek is behind the beat. Each is counted in SKIP_COUNT and
-skipped_entry, a double-bit one included, and the count is reported at up to
-three entries a cycle. A probe's read sets no status bit. A seek stops short
-of the first entry at or above the key only at a run of double-bit entries,
-which the walk then skips. A backlog of B entries, 9 to 4,096, holds the beat
-for at most 12 + 6 × floor(log2(B − 7)) + 3 × D clk_pix cycles, D being the
-probes that read a double-bit error. With none that is 78 cycles (73.4 ns) at
-most, in which at most 37 beats arrive, and with eight it is 102 cycles
-(96.0 ns), in which at most 49 beats arrive. So with ``raster_ready`` high a
-backlog that no dropped beat caused, with at most eight probes that read a
-double-bit error, never makes the 64-entry FIFO drop a beat. A short row
-that leaves the 512 entries of a dead line behind holds the next row's first
-beat for 60 cycles. In releases 1.0 to 1.3 every entry is skipped linearly, so
+next beat. In release 1.4 the first eight entries skipped behind one beat are
+skipped linearly, two a cycle, as above. If the next entry is still behind the
+beat or has a double-bit error, the walker seeks. It stops reading ahead and
+probes the table instead:
+
+* A probe reads both tables from its place on, two entries a cycle. It is
+  decided by the first entry there that has no double-bit error, lies at or
+  past the loaded count, or lies at the lowest place already known not to be
+  behind. The decision comes three cycles after the probe's first read, and
+  one cycle later for each further pair of entries that it reads.
+* If the deciding entry has no double-bit error and its key is below the
+  beat's first half-beat key, it and every entry in front of it are behind the
+  beat, since keys are strictly increasing, whatever the stored bits of the
+  entries between. Otherwise the probe's place is not behind.
+* The step from the last entry proven behind starts at one and doubles until
+  a probe is not behind. The gap up to the lowest place known not to be
+  behind is then halved until it closes. A probe never reads past that place,
+  so no entry decides or is passed by two probes behind one beat.
+* The queues restart, as after a rewind, at the entry that decided the
+  closing place. That is the first entry at or above the beat's key without a
+  double-bit error, or the count, so a beat sees one seek at most.
+
+Every entry up to the last one proven behind is counted in SKIP_COUNT and
+skipped_entry, a double-bit one included, at up to three entries a cycle
+after the seek. The double-bit entries between that entry and the restart are
+skipped as the walk skips them, and set uncorrectable_entry alone. A probe's
+read sets no status bit.
+
+Let B be the entries from the walker's place up to the first entry at or
+above the beat's first half-beat key without a double-bit error, or up to the
+count. Let D be the double-bit entries among the first 3 × B − 16 entries from
+the walker's place, with the run of double-bit entries that directly follows
+them, since the seek's doubling probes stay within those entries. A beat with B
+from 9 to 4,096 is held for at most 12 + 6 × floor(log2(B − 7)) + floor(D /
+2) clk_pix cycles, so a run of double-bit entries costs one cycle for every
+two, as in the walk. With D = 0 that is 78 cycles (73.4 ns) at most.
+
+A hold of at most 120 clk_pix cycles (112.9 ns) that begins with the FIFO
+drained never makes it drop a beat with ``raster_ready`` high. The beat
+reaches the walker within 4 clk_pix cycles of its write, and its pop reaches
+the write side's full flag within 3 clk_bond cycles. So at most 62 beats are
+in the FIFO before the flag sees room, and 64 fit. A backlog that
+no dropped beat caused is therefore passed without a drop whenever its bound
+is within 120 cycles, as with B = 4,096 and D up to 85. A short row that
+leaves the 512 entries of a dead line behind holds the next row's first beat
+for 60 cycles. In releases 1.0 to 1.3 every entry is skipped linearly, so
 that case holds the beat for 256 cycles and about 60 beats are dropped.
 A beat starts a frame when it carries ``bond_frame_start`` or when its frame
 bit differs from that of the beat before it, so a frame whose start beat was
