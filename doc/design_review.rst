@@ -1192,9 +1192,9 @@ Release 1.4 before its release
 ------------------------------
 
 These findings are on release 1.4's RTL and constraints before the release,
-F1 to F5 after runs sp01 and sp02 and F6 and F7 after run sp03. Each input is
-legal by the interface. The fixes are patches of release 1.4's copy, and the
-layout of run sp04 carries all of them.
+F1 to F5 after runs sp01 and sp02, F6 and F7 after run sp03 and F8 after run
+sp04. Each input is legal by the interface. The fixes are patches of release
+1.4's copy, and the layout of run sp05 carries all of them.
 Releases 1.0 to 1.3 keep each fault as released (README, Status).
 
 .. list-table::
@@ -1277,12 +1277,13 @@ Releases 1.0 to 1.3 keep each fault as released (README, Status).
        four times behind one beat, which waits about 175 cycles, and 28 beats
        are dropped with ``raster_ready`` high.
      - serious
-     - Such a probe decides nothing, and the seek probes the entry after it
-       at the same step. Keys are strictly increasing, so an entry between
-       two proven behind is behind whatever its stored bits.
+     - A probe reads on, two entries a cycle, to the first entry without a
+       double-bit error, and that entry decides it. Keys are strictly
+       increasing, so an entry in front of one proven behind is behind
+       whatever its stored bits. The fix of F8 replaced this row's first fix,
+       which read on one entry a probe.
      - the run ``seek_double_bit`` (an extra bench), which gave DROP_COUNT 28
-       and SKIP_COUNT 509 before the fix, with the walker hold check that
-       allows three cycles for each such probe
+       and SKIP_COUNT 509 before the fix, with the walker hold check
    * - F7
      - A bond reset that empties the FIFO while the walker holds a beat for
        which it has rewound leaves the rewind mark set, so the next frame
@@ -1292,3 +1293,20 @@ Releases 1.0 to 1.3 keep each fault as released (README, Status).
      - The mark also clears while no head beat is valid.
      - the run ``bond_reset_rewind`` (an extra bench), in which frame Z's
        flagged pixels left uncorrected before the fix
+   * - F8
+     - A run of double-bit entries is probed one entry every three cycles,
+       and again by each later seek behind the same beat, since a seek that
+       proves nothing behind ends where it began. A run of 49 such entries
+       at beats 153 to 201 holds beat 153 for about 450 cycles, and 153
+       beats are dropped with ``raster_ready`` high. A dead line whose last
+       21 entries hold double-bit errors drops 105 beats of the next row.
+     - serious
+     - A probe reads both tables, two entries a cycle, and never past the
+       lowest place known not to be behind. The seek ends only at the first
+       entry at or above the beat without a double-bit error, where the
+       queues restart, and the double-bit entries in front of that entry are
+       skipped as by the walk. A run costs one cycle for every two entries,
+       and the hold's bound counts the table's double-bit entries.
+     - the run ``seek_double_bit_run`` (an extra bench), which failed before
+       the fix, with the walker hold check, which also fails an entry read
+       twice behind one beat

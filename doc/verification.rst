@@ -1230,8 +1230,8 @@ nothing.
 Faults mended before the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each test failed on release 1.4 before its mend and passes on run sp04's RTL
-(design review, rows F1 to F7; run records sp03 and sp04).
+Each test failed on release 1.4 before its mend and passes on run sp05's RTL
+(design review, rows F1 to F8; run records sp03 to sp05).
 
 =============================== ======================================================================
 test                            what it drives and checks
@@ -1246,7 +1246,8 @@ test                            what it drives and checks
                                 entries that end just before entries of the next row's first beats,
                                 and the longest backlog without a dropped beat (2,046 entries);
                                 tests/walker_hold_check.sv holds each beat's wait for the walker to
-                                78 cycles and three more for each probe that read a double-bit error
+                                78 cycles and one more for every two double-bit entries that the
+                                seek examined, and fails an entry examined twice in one hold
 ``seek_double_bit``             the same dead line with entries 262, 396 and 466 stored with a
 (extra bench)                   double-bit error, then with the pairs 262, 263 and 392, 393, at
                                 probes' places while the step doubles and while it halves:
@@ -1255,6 +1256,14 @@ test                            what it drives and checks
                                 which the walk meets: SKIP_COUNT the backlog's size,
                                 uncorrectable_entry set, the next beat's flags against the model.
                                 With the walker hold check
+``seek_double_bit_run``         runs of double-bit entries from a held beat's own entry: 49, 83 and
+(extra bench)                   95 entries at beats 153 on of a 512-entry table, and entries 39 to
+                                99 of a 120-entry table (SKIP_COUNT 0, uncorrectable_entry set).
+                                The dead line with its last 21 or 48 entries double-bit (SKIP_COUNT
+                                491 or 464, uncorrectable_entry set), and with entries 100 to 219
+                                double-bit (SKIP_COUNT 512, uncorrectable_entry clear). DROP_COUNT 0
+                                and the raster stream against the model in each, with the walker
+                                hold check
 ``bond_reset_rewind``           frame Y's start dropped by the full FIFO and carried to a later
 (extra bench)                   beat, for which the walker rewinds and which it holds, then a bond
                                 reset of 30 ns that takes it out of the FIFO, and frame Z against

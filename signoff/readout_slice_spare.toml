@@ -264,7 +264,8 @@ files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/rea
 plusargs = ["+test=frame_start_lost"]
 
 # Table backlogs that short rows leave, passed by the walker's seek, with each
-# beat's hold by the walker held to the specification's bound of 78 cycles.
+# hold by the walker within the specification's bound of 78 cycles for a backlog
+# without double-bit entries, and no entry examined twice in a hold.
 [[extra_bench]]
 top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
@@ -280,11 +281,19 @@ files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/rea
 plusargs = ["+test=fifo_reset", "+test=resets"]
 
 # Backlogs that hold double-bit entries at probes' places and just past their
-# end, with each hold by the walker given three more cycles per probe that reads one.
+# end, with each hold by the walker given one more cycle for every two
+# double-bit entries that the seek examines.
 [[extra_bench]]
 top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
 plusargs = ["+test=seek_double_bit"]
+
+# Runs of double-bit entries that the seek reads two a cycle, from a held beat's
+# own entry, at the end of a dead line's backlog and inside it.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
+plusargs = ["+test=seek_double_bit_run"]
 
 # A bond reset that takes the beat for which the walker has rewound out of the
 # FIFO, after which the next frame must still be walked from entry 0.
