@@ -34,3 +34,7 @@ export POST_CTS_TCL = $(SPARE_FLOW_DIR)/cts_balance.tcl
 export CLOCK_LEAF_EARLY = 12
 # The hold pass with the flow's don't-use list
 export POST_DETAIL_ROUTE_TCL = $(SPARE_FLOW_DIR)/route_finish.tcl
+# A routed path under this setup slack, over every mode and corner, takes the
+# low threshold flavor in its logic cells ahead of the hold pass: the walker's
+# table read into its queue routed 3.4 ps short in run sp05's first try.
+export SETUP_FLAVOR_MARGIN = 10

@@ -108,6 +108,61 @@ proc worst_hold {} {
 }
 utl::info FLW 983 "Hold before the pass: [worst_hold] ps over every mode and corner."
 
+# SETUP PASS
+# Routing can leave a path a few ps short that the estimate met, such as the
+# walker's table read into its queue. The logic cells of each path under
+# SETUP_FLAVOR_MARGIN go from the regular to the low threshold flavor, which
+# keeps their footprint and pins, so no wire changes. Flops, macros and the
+# clock tree, the trim's, keep their cells. The paths are found again after
+# each round, up to ten rounds.
+proc data_cell {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $master]} {
+    return ""
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [llength [get_property [sta_pin $term] clocks]]} {
+      return ""
+    }
+  }
+  return $inst
+}
+
+set flavor_swaps 0
+for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] * 1e12 < $::env(SETUP_FLAVOR_MARGIN)} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end slack] * 1e12 >= $::env(SETUP_FLAVOR_MARGIN)} {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      set inst [data_cell $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regsub {_75t_R$} $name {_75t_L} faster]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $faster]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  if {!$swapped} {
+    break
+  }
+  incr flavor_swaps $swapped
+}
+utl::info FLW 972 "Setup pass: $flavor_swaps cells to the low flavor, worst setup slack\
+  [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps over every mode and corner."
+
 set start [dict create]
 set held_insts {}
 foreach inst [$block getInsts] {
