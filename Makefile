@@ -541,7 +541,7 @@ ifeq ($(GRADE),lp)
 VIEWS_RUN := $(LP_VIEWS_RUN)
 VIEWS_DIR := build/lp/views
 endif
-SPARE_VIEWS_RUN := sp04
+SPARE_VIEWS_RUN := sp05
 ifeq ($(GRADE),spare)
 VIEWS_RUN := $(SPARE_VIEWS_RUN)
 VIEWS_DIR := build/spare/views
