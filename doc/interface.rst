@@ -246,7 +246,7 @@ address      name               side   access and meaning
 0x120        PARITY_COUNT       pixel  RO [15:0]: codes with a parity error in the beats that the walker takes; any write clears
 0x124        DROP_COUNT         pixel  RO [15:0]: bond beats dropped; any write clears
 0x128        STALE_COUNT        pixel  RO [15:0]: stale words sent; any write clears
-0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears (release 1.4: entries passed by a seek count too, at up to three a cycle after it)
+0x12C        SKIP_COUNT         pixel  RO [15:0]: table entries skipped behind the stream; any write clears (release 1.4: entries that a seek proves behind count too, double-bit ones included, at up to three a cycle after it)
 0x130        CORRECTED_COUNT    pixel  RO [23:0]: pixels that the median replaced in the last frame sent
 ============ ================== ====== ==========================================================
 

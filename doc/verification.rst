@@ -1287,14 +1287,14 @@ path classes                    the class of the test-mode resets into scan_clk 
 
 The walker hold check binds into the RTL's ``defect_walker``, which the
 sign-off command's mutant runs do not build, so there it checks nothing. A
-seek that is right but slow must therefore show at the ports: the last case
-of ``seek_double_bit`` puts double-bit entries where only a seek that keeps
-doubling probes, and probes again, so that such a seek holds the beat for
-168 cycles and the FIFO drops beats. In run sp04 that run catches the two
-walker mutants that the main bench leaves (30 of 30 and 20 of 20 with the
-extra benches, 29 of 30 and 19 of 20 without). A seek that probes two
-entries ahead of a double-bit probe instead of one passes every run; it
-passes exactly the same entries, so it differs in timing only.
+seek that is right but slow must therefore show at the ports, where the
+FIFO drops beats: the last case of ``seek_double_bit`` puts double-bit
+entries where only a seek that keeps doubling reads them, and the cases of
+``seek_double_bit_run`` hold beats close to the FIFO's window. In run sp05
+the main bench alone caught every drawn mutant (30 of 30 and 20 of 20). A
+seek that reads one entry a cycle passes the ports in the case with the
+dead line's last 48 entries double-bit, and only the hold check fails it
+there (108 cycles against a limit of 102).
 
 Spare cells and revision code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1304,8 +1304,8 @@ check                           what it shows, and its failing case
 =============================== ======================================================================
 ``spare-cells``                 each cluster on the routed layout with its place, its 17 cells, its
                                 ties, its flops' clock and the distance to the farthest register
-                                that it serves (70 clusters, every register within 23.4 µm in run
-                                sp04); its self-test leaves one spare input open on a copy and
+                                that it serves (70 clusters, every register within 22.8 µm in run
+                                sp05); its self-test leaves one spare input open on a copy and
                                 sees ``FAIL: input spare_... is open``
 ``spare-checks-self-test``      three broken copies, each failing the check that must catch it: a
                                 spare flop stitched into a chain (the floorplan check), one clocked
@@ -1319,7 +1319,7 @@ floorplan check                 no spare flop in a scan chain, every chain whole
 clock report                    the spare flops listed apart against their domain's window, and
                                 counted in each domain's mean and skew
 ``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.167 mW of
-                                12.921 mW in run sp04, within 13.06 mW)
+                                13.107 mW in run sp05, within 13.17 mW)
 =============================== ======================================================================
 
 Netlist
@@ -1330,9 +1330,9 @@ check                           on release 1.4's routed netlist
 =============================== ======================================================================
 equivalence step                the routed netlist against the patched RTL with ``test_se`` at 0,
                                 the spares' open outputs reaching nothing: EQUIVALENT (runs sp01, sp03,
-                                sp04)
+                                sp04, sp05)
 gatesim                         the twelve runs on the synthesized and the routed netlist, 24 of 24
-                                (runs sp01, sp03, sp04)
+                                (runs sp01, sp03, sp04, sp05)
 ``scan-shift-sim``              every chain, each RTL gate's functional enable held at 0, with the
                                 bond, raster_ready and APB inputs changing at random times
                                 throughout shift, some at scan_clk's rising edge, so that every bit
@@ -1350,7 +1350,7 @@ gatesim                         the twelve runs on the synthesized and the route
                                 checks into the domains on scan_clk
 ``hold-buffers``                the route stage's pass by group, before and after, in every mode at
                                 both corners, with the count under the margin (13 buffers in run
-                                sp01, 15 in run sp03, 3 in run sp04), and its two self-tests
+                                sp01, 15 in run sp03, 3 in run sp04, 31 in run sp05), and its two self-tests
 ``hold-cells``                  every hold cell of the layout by the register, macro or port that it
                                 serves, with area, power and stage (a report)
 ``spare-trial``                 the metal-only trial, judged by sign-off's frozen check with

@@ -405,3 +405,18 @@ its own in this folder.
      - 0
      - 45,344 placed
      - 6,735
+   * - sp05
+     - 3fbf918
+     - release 1.4 with the seek reading runs of double-bit entries two a
+       cycle, laid out anew in the working tree, with late macro branches
+       built again and a setup pass of threshold flavors; SIGNOFF PASS (31
+       passed), every own check and the trial passing, the cells' dynamic
+       power 13.11 mW within the limit restated for 212 registers (13.17
+       mW); then release 1.4's release run, SIGNOFF PASS (32 passed)
+     - +41.0 (SS, all modes)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 47,115 placed
+     - 6,895

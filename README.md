@@ -32,32 +32,32 @@ Figures name the run that made them (the runs table in runs/). Figures that rest
 kit's typical-only SRAM views are estimates. Release 1.1 is run eco04 and its grade at
 1,200 MHz, release 1.2, is run grade04 (table in the Release 1.2 section); release
 1.0's figures are in the Release 1.1 section's table. Release 1.3's are run lp07's
-layout, which the release run lp08 rebuilt (Release 1.3 section). Release 1.4's are run sp04's
+layout, which the release run lp08 rebuilt (Release 1.3 section). Release 1.4's are run sp05's
 layout (Release 1.4 section).
 
-| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) | release 1.4, sp04 (941.2 ps) |
+| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) | release 1.4, sp05 (941.2 ps) |
 |---|---|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps | +83.7 ps |
-| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) | +29.8 ps (SS), +7.4 ps (FF) |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps | flops 310.7 to 339.9 ps, spare flops 312.0 to 330.9 ps, macros 292.7 to 302.8 ps |
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps | +41.0 ps |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) | +29.7 ps (SS), +9.1 ps (FF) |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps | flops 313.7 to 339.7 ps, spare flops 314.7 to 339.0 ps, macros 291.2 to 301.8 ps |
 | insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) | (laid out anew) | (laid out anew) |
-| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps | 323.8 ps (aimed at 325 ps, Release 1.4) |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps | 151.6 to 161.7 ps, FIFO macros to 172.7 ps |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps | clk_pix 47.2 ps with the macros (flops 29.2 ps), clk_bond 21.1 ps with the FIFO macros; under scan_clk pix 46.2, bond 21.1, pclk 4.9 ps |
-| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% | 4.3% |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps | 323.1 ps (aimed at 325 ps, Release 1.4) |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps | 158.1 to 171.2 ps, FIFO macros 153.3 to 176.7 ps |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps | clk_pix 48.5 ps with the macros (flops 26.0 ps), clk_bond 23.4 ps with the FIFO macros; under scan_clk pix 48.5, bond 23.4, pclk 5.5 ps |
+| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% | 3.3% |
 | outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 |
-| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) | release 1.0's outline (56.3% routed) |
+| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) | release 1.0's outline (56.5% routed) |
 | signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same | the same | the same |
-| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% | VDD 2.07%, VSS 1.96% |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW | 59.3 mW, 46.3 mW of it in the macros (estimate); goal at most 59.6 mW; cells' dynamic 12.92 mW, limit 13.06 mW |
+| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% | VDD 2.08%, VSS 1.97% |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW | 59.5 mW, 46.3 mW of it in the macros (estimate); goal at most 59.6 mW; cells' dynamic 13.11 mW, limit 13.17 mW |
 | raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 |
 | last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 | 21 | 21 |
 | ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) | (laid out anew) | (laid out anew); metal-only trial: 0 added, 0 moved, 13 routed again |
 | release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
 | controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps | the same at 941.2 ps, and the held gate outputs of the test modes | the same at 941.2 ps, with the held gate outputs and the spare flops by clock root, on release 1.4's own controller; power-up from 24 random starts |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same | the same (lines 99.9%, branches 99.2% by the main bench alone) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 with the extra benches; 29 of 30 and 19 of 20 by the main bench alone; `seek_double_bit` catches the two others, a seek that never stops doubling and one whose step changes on a double-bit probe |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized | 45,344 placed (1,190 spare), 34,227 synthesized |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same | the same (lines 99.9%, branches 99.0% by the main bench alone) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20, each by the main bench alone |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized | 47,115 placed (1,190 spare), 34,868 synthesized |
 
 Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
 1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
@@ -101,15 +101,16 @@ eco04's, and the grade's are in grade04's.
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
 - Release 1.4 (spare cells, metal-programmable revision byte, hold padding
-  from need) is in work, not released. Six faults of its RTL and a cut hold
-  check of its test-mode constraints are mended, and its layout is run
-  sp04, below: its sign-off gave SIGNOFF PASS (31 passed) and its release
-  run on the same build SIGNOFF PASS (32 passed), and every own check
-  and the metal-only trial passed. Run sp04 was built in the working tree,
-  not in a clean `make signoff`, and the one clean run of releases 1.0 to
-  1.4 is still to be done. Runs sp01 and sp02 signed off the layout before
-  the mends (run record sp02), and run sp03 the layout before the last two
-  (run record sp03).
+  from need) is in work, not released. Seven faults of its RTL and a cut
+  hold check of its test-mode constraints are mended, and its layout is run
+  sp05, below: its sign-off gave SIGNOFF PASS (31 passed) and its release
+  run on the same build SIGNOFF PASS (32 passed), and every own check and the
+  metal-only trial passed. Run sp05 was built in the working tree, not in
+  a clean `make signoff`, and the one clean run of releases 1.0 to 1.4 is
+  still to be done. Runs sp01 and sp02 signed off the layout before the
+  mends (run record sp02), run sp03 the layout before the last three (run
+  record sp03) and run sp04 the layout before the last one (run record
+  sp04).
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
@@ -198,8 +199,8 @@ eco04's, and the grade's are in grade04's.
     released pass added 1,591, from the same extraction (its trim SPEF has
     the flow's SHA-256). The one buffer's cause was not traced.
   - Releases 1.0 to 1.3 keep, as released, the faults that release 1.4
-    mends (design review, rows F1 to F5 and F7; F6 lies in release 1.4's
-    seek): two frame starts lost to a full FIFO join the next frame to the
+    mends (design review, rows F1 to F5 and F7; F6 and F8 lie in release
+    1.4's seek): two frame starts lost to a full FIFO join the next frame to the
     old frame's open row; a short row's table backlog can drop beats with
     `raster_ready` high; the fast clock gates have no power-up state; the
     FIFO's write reset reaches bond-domain registers and the FIFO macros
@@ -208,7 +209,8 @@ eco04's, and the grade's are in grade04's.
     beat for which the walker has rewound leaves the next frame walked from
     the wrong entry.
   - Release 1.4: the runs `frame_start_lost`, `short_row_backlog`,
-    `seek_double_bit` and `bond_reset_rewind` are extra benches, since the
+    `seek_double_bit`, `seek_double_bit_run` and `bond_reset_rewind` are
+    extra benches, since the
     main bench holds sign-off's limit of 12 runs, so sign-off does not run
     them on the netlists and does not count them at a release.
   - Release 1.4: the walker hold check (tests/walker_hold_check.sv) binds
@@ -226,12 +228,18 @@ eco04's, and the grade's are in grade04's.
   - Release 1.4: after a seek, SKIP_COUNT reports the passed entries at up
     to three a cycle, so it can read low for up to about 1,365 clk_pix
     cycles.
-  - Release 1.4: each seek probe that reads a double-bit error adds three
-    cycles to a backlog's hold, so the specification's guarantee of no
-    dropped beat holds for a backlog with at most eight such probes
-    (specification, Defect walker).
-  - Release 1.4: the clk_pix flops' mean is 323.8 ps, aimed at the middle of
-    their window, 3.8 ps above the ISP's 320 ps.
+  - Release 1.4: with `raster_ready` high no beat is dropped for a backlog
+    whose hold bound lies within the FIFO's 120-cycle window (specification,
+    Defect walker). A longer one can still drop beats, such as 200
+    double-bit entries inside a dead line (a bound of 160 cycles, held 143
+    cycles in a trial run of the bench). At the walk's two entries a
+    cycle the window holds about 240 such entries.
+  - Release 1.4: the clk_pix flops' mean is 323.1 ps, aimed at the middle of
+    their window, 3.1 ps above the ISP's 320 ps.
+  - Release 1.4: the cells' dynamic power limit, 13.17 mW, is the
+    project's own, release 1.3's figure plus 2% and the mends' 212
+    registers at 1.26 µW each (specification, Release 1.4); the locked goal
+    is the 59.6 mW total.
 
 ## Release 1.4
 
@@ -239,11 +247,11 @@ Release 1.4 is release 1.3's function, registers, ID (0x5244_0101), clocks
 and gating at 1,062.5 MHz, laid out anew as a drop-in for release 1.0 with 70
 clusters of spare cells through the logic and an ID revision byte that metal
 alone can change, and without the hold padding that served no check of the
-function (specification, Release 1.4; run records sp01 to sp04). Before its
-release six faults of its RTL and a cut hold check of its test-mode
+function (specification, Release 1.4; run records sp01 to sp05). Before its
+release seven faults of its RTL and a cut hold check of its test-mode
 constraints were mended (design review, Release 1.4 before its release), and
-its layout is now run sp04's, built in the working tree from the RTL of
-commit e0c2245. Its sign-off gave SIGNOFF PASS (31 passed), and every one of
+its layout is now run sp05's, built in the working tree from the RTL of
+commit 3fbf918. Its sign-off gave SIGNOFF PASS (31 passed), and every one of
 the project's own checks and the metal-only trial passed.
 `signoff run signoff/readout_slice_spare.toml --release` on the same build
 then gave SIGNOFF PASS (32 passed). It is not yet released: releases
@@ -252,7 +260,7 @@ then gave SIGNOFF PASS (32 passed). It is not yet released: releases
 What changed against release 1.3:
 
 - Mends of release 1.4's own faults, each a patch of its copy with a test
-  that failed before it (run records sp03 and sp04): a frame start that the full FIFO
+  that failed before it (run records sp03 to sp05): a frame start that the full FIFO
   drops is carried to the next entry written, so no frame joins another's
   open row (spare/frame_start.patch, run `frame_start_lost`); the walker
   seeks through a table backlog longer than eight entries, so a short row
@@ -263,9 +271,12 @@ What changed against release 1.3:
   FIFO macros only through a clk_bond register, and the APB request fields
   load without the reset term (spare/fifo_reset.patch, `make GRADE=spare
   reset-paths` and a checker on the RTL); in shift and capture the resets
-  keep their hold checks into the domains on scan_clk; a seek probe that
-  reads a double-bit error probes the next entry instead of ending the
-  seek there (spare/walker_probe.patch, run `seek_double_bit`); and a bond
+  keep their hold checks into the domains on scan_clk; a seek probe reads
+  on, two entries a cycle, to the first entry without a double-bit error,
+  never past the lowest place known not to be behind, and the seek ends
+  there, so a run of double-bit entries costs a cycle for every two and is
+  read once (spare/walker_scan.patch, runs `seek_double_bit` and
+  `seek_double_bit_run`); and a bond
   reset that takes a beat for which the walker has rewound out of the FIFO
   clears the rewind mark, so the next frame start rewinds it again
   (spare/walker_rewound.patch, run `bond_reset_rewind`).
@@ -279,8 +290,8 @@ What changed against release 1.3:
   the flow on fixed sites before global placement in proportion to each
   region's registers: 4 at the APB edge, 12 in the west band, 43 in the two
   quad channels and the walker channel, 3 and 3 in the north strips and 5
-  in the south strip. Every one of the 9,103 registers lies within 23.4 µm
-  of a cluster (`make GRADE=spare spare-cells`, limit 25 µm, run sp04). Every spare
+  in the south strip. Every one of the 9,192 registers lies within 22.8 µm
+  of a cluster (`make GRADE=spare spare-cells`, limit 25 µm, run sp05). Every spare
   input is on its cluster's ties, every output open, no spare is in a scan
   chain, and each spare flop's clock pin is on its region's ungated clock:
   126 on clk_pix, 6 on clk_bond and 8 on pclk, each inside its domain's
@@ -295,11 +306,11 @@ What changed against release 1.3:
   holds the 16 ties and the eight bit nets (run record sp02).
 - Hold padding from need: the route stage's hold pass applies the flow's
   don't-use list and pads only the endpoints under its 10 ps margin (13
-  buffers against lp07's 1,591 in run sp01, 3 in run sp04, no `HB1xp67`
+  buffers against lp07's 1,591 in run sp01, 31 in run sp05, no `HB1xp67`
   or other `xp` cell in the netlist), and in shift the bond, raster and APB
   ports are unclocked and bounded from the test protocol, so the bond
-  inputs carry 1,017 buffers against lp07's 2,435 (`make hold-cells`, run
-  sp04). Replayed from release 1.3's
+  inputs carry 1,254 buffers against lp07's 2,435 (`make hold-cells`, run
+  sp05). Replayed from release 1.3's
   state before its pass, the pass saw no endpoint of the 1,555 under its
   margin in any mode or corner; it padded them because the router keeps
   slack in hand on endpoints that already meet the margin once the
@@ -309,49 +320,49 @@ What changed against release 1.3:
   and no hold check, which the scan shift simulation with the functional
   inputs toggling covers (specification, Release 1.4, Test modes).
 
-The figures are run sp04's layout against release 1.3 (run lp07), with run
+The figures are run sp05's layout against release 1.3 (run lp07), with run
 sp01's, the layout before the mends, beside them. Power is on the locked
 workload at TT; every macro figure rests on the kit's typical-only SRAM views
 and is an estimate.
 
-| figure | release 1.3 (lp07) | release 1.4 before the mends (sp01) | release 1.4 (sp04) |
+| figure | release 1.3 (lp07) | release 1.4 before the mends (sp01) | release 1.4 (sp05) |
 |---|---|---|---|
-| power, sign-off's figure on the kit's views (goal at most 59.6 mW) | 59.0 mW | 58.9 mW | 59.3 mW |
+| power, sign-off's figure on the kit's views (goal at most 59.6 mW) | 59.0 mW | 58.9 mW | 59.5 mW |
 | macros, with their leakage | 46.3 mW | 46.3 mW | 46.3 mW |
-| cells' dynamic power: clock network, flops, logic, spare flops (limit 13.06 mW) | 12.6 mW (3.4, 5.6, 3.6, -) | 12.5 mW (3.4, 5.6, 3.4, 0.17) | 12.92 mW (3.60, 5.79, 3.37, 0.17) |
-| setup, SS, every mode (sign-off) | +68.1 ps | +60.1 ps | +83.7 ps |
-| hold, SS and FF (sign-off) | +36.0 ps, +12.7 ps | +20.1 ps, +8.7 ps | +29.8 ps, +7.4 ps |
-| clk_pix insertion, func and capture: flops, spare flops, macros | 305.9 to 330.4 ps, -, 287.4 to 297.0 ps | 308.5 to 335.7 ps, 307.6 to 335.2 ps, 290.5 to 298.7 ps | 310.7 to 339.9 ps, 312.0 to 330.9 ps, 292.7 to 302.8 ps |
-| clk_pix mean insertion | 318.2 ps | 318.7 ps | 323.8 ps |
-| clk_bond insertion, with the FIFO macros | 151.1 to 178.4 ps | 149.0 to 177.9 ps | 151.6 to 172.7 ps |
-| skew per domain: clk_pix, clk_bond; under scan_clk pix, bond, pclk | 43.0, 27.3; 43.0, 27.3, 2.2 ps | 45.2, 29.0; 45.2, 29.0, 5.0 ps | 47.2, 21.1; 46.2, 21.1, 4.9 ps |
-| IR drop, VDD and VSS, on release 1.0's grid (the block's share: 2.5%) | 2.08%, 1.97% | 2.08%, 1.97% | 2.07%, 1.96% |
-| clock slew, worst (sign-off) | 40.3 ps | 38.4 ps | 39.8 ps |
-| cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% | 45,344, 4.3% |
-| registers, synthesized cells | 8,980, 33,388 | 8,980, 33,457 | 9,103, 34,227 |
-| cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% | 6,735 µm², 56.3% |
-| spare cells | none | 1,190 in 70 clusters, 149.0 µm² | the same; farthest register 23.4 µm |
-| hold cells, all stages (`make hold-cells`) | 7,960, 628.7 µm², 0.48 mW | 5,822, 495.8 µm², 0.26 mW | 5,358, 453.7 µm², 0.24 mW |
-| buffers behind the bond inputs (of them hold cells) | 2,435 (2,224) | 997 (788) | 1,017 (806) |
-| hold cells of the route stage's pass | 1,591 | 13 | 3 |
-| wire length | 515,297 µm | 507,548 µm | 515,078 µm |
-| timed endpoints, exceptions | 79,121, 50 | 79,122, 57 | 80,106, 58 |
+| cells' dynamic power: clock network, flops, logic, spare flops (limit 13.17 mW) | 12.6 mW (3.4, 5.6, 3.6, -) | 12.5 mW (3.4, 5.6, 3.4, 0.17) | 13.11 mW (3.62, 5.93, 3.39, 0.17) |
+| setup, SS, every mode (sign-off) | +68.1 ps | +60.1 ps | +41.0 ps |
+| hold, SS and FF (sign-off) | +36.0 ps, +12.7 ps | +20.1 ps, +8.7 ps | +29.7 ps, +9.1 ps |
+| clk_pix insertion, func and capture: flops, spare flops, macros | 305.9 to 330.4 ps, -, 287.4 to 297.0 ps | 308.5 to 335.7 ps, 307.6 to 335.2 ps, 290.5 to 298.7 ps | 313.7 to 339.7 ps, 314.7 to 339.0 ps, 291.2 to 301.8 ps |
+| clk_pix mean insertion | 318.2 ps | 318.7 ps | 323.1 ps |
+| clk_bond insertion, with the FIFO macros | 151.1 to 178.4 ps | 149.0 to 177.9 ps | 153.3 to 176.7 ps |
+| skew per domain: clk_pix, clk_bond; under scan_clk pix, bond, pclk | 43.0, 27.3; 43.0, 27.3, 2.2 ps | 45.2, 29.0; 45.2, 29.0, 5.0 ps | 48.5, 23.4; 48.5, 23.4, 5.5 ps |
+| IR drop, VDD and VSS, on release 1.0's grid (the block's share: 2.5%) | 2.08%, 1.97% | 2.08%, 1.97% | 2.08%, 1.97% |
+| clock slew, worst (sign-off) | 40.3 ps | 38.4 ps | 37.6 ps |
+| cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% | 47,115, 3.3% |
+| registers, synthesized cells | 8,980, 33,388 | 8,980, 33,457 | 9,192, 34,868 |
+| cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% | 6,895 µm², 56.5% |
+| spare cells | none | 1,190 in 70 clusters, 149.0 µm² | the same; farthest register 22.8 µm |
+| hold cells, all stages (`make hold-cells`) | 7,960, 628.7 µm², 0.48 mW | 5,822, 495.8 µm², 0.26 mW | 6,192, 504.1 µm², 0.29 mW |
+| buffers behind the bond inputs (of them hold cells) | 2,435 (2,224) | 997 (788) | 1,254 (1,042) |
+| hold cells of the route stage's pass | 1,591 | 13 | 31 |
+| wire length | 515,297 µm | 507,548 µm | 516,049 µm |
+| timed endpoints, exceptions | 79,121, 50 | 79,122, 57 | 80,818, 58 |
 | views | views/1.3 | (replaced) | views/1.4 |
 
 The trial of a metal-only fix (`make GRADE=spare spare-trial`, runs sp01
-to sp04), on a copy of the routed database: revision bit 1 moved from its TIELO to its
+to sp05), on a copy of the routed database: revision bit 1 moved from its TIELO to its
 TIEHI (ID 0x5244_0103), and the flop, NOR2, two inverters and AOI22 of the
-nearest pclk cluster (spare_02 in run sp04, 45.2 µm away) return
-IRQ_ENABLE bit 0, one pclk cycle late, at read bit 8 of 0x004. In run sp04
-13 nets were routed again (51.1 µm of wire before, 160.4 µm after), no cell
+nearest pclk cluster (spare_02 in run sp05, 48.7 µm away) return
+IRQ_ENABLE bit 0, one pclk cycle late, at read bit 8 of 0x004. In run sp05
+13 nets were routed again (77.4 µm of wire before, 201.1 µm after), no cell
 was added, removed, moved or resized, and sign-off's frozen check with
 `base_layers` against release 1.4 passed; routing, slack and electrical
-checks in every mode passed (setup +83.7 ps, hold +7.4 ps, as release
+checks in every mode passed (setup +41.0 ps, hold +9.1 ps, as release
 1.4's), and so did the clock report. The trial's function was not
 simulated.
 
 - Where it lives: `make GRADE=spare` builds it in build/spare from release
-  1.3's patched copy with the patches of spare/ (the revision code, the six
+  1.3's patched copy with the patches of spare/ (the revision code, the seven
   RTL mends, and the bench's and model's changes), with constraints/spare,
   flow/spare and its sign-off configuration
   (signoff/readout_slice_spare.toml, with a frozen table against release
@@ -361,16 +372,16 @@ simulated.
   cell check and its self-test, the revision tie hook's self-test,
   the spare checks' self-test, the hold pass's buffers in every mode and
   corner, the clock pairs against release 1.3, the power split against
-  13.06 mW, the equivalence of the routed netlist with the patched RTL, the
+  13.17 mW, the equivalence of the routed netlist with the patched RTL, the
   power-up simulation, the reset-path check and its self-test, and the
   metal-only trial.
 - CI runs release 1.4's function checks, its placement, equivalence and
   early sign-off in release 1.3's place, and still places release 1.3 on
   its own constraints (Test command).
 
-![Routed layout of release 1.4](runs/sp04.png)
+![Routed layout of release 1.4](runs/sp05.png)
 
-The routed layout of release 1.4, run sp04: the 70 spare clusters in green,
+The routed layout of release 1.4, run sp05: the 70 spare clusters in green,
 the revision tie pairs in violet at the west edge beside the APB read data
 pins, and the 26 RTL clock gates in red.
 
@@ -690,7 +701,7 @@ report and views and runs the sign-off command on its configuration, then,
 on its layout, the own checks that release 1.3 has, with the spare cell check, the
 revision tie and spare checks' self-tests, the power-up simulation, the
 reset-path check and its self-test, the power split against
-13.06 mW, the hold pass's buffers, the clock pairs, the equivalence of its
+13.17 mW, the hold pass's buffers, the clock pairs, the equivalence of its
 routed netlist with the patched RTL and the metal-only trial
 (`make GRADE=spare spare-trial`). Then it makes the ECO on release 1.0's
 routed database (`make eco`), writes release 1.1's clock report and views,
