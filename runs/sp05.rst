@@ -189,3 +189,9 @@ build/signoff/sp05_release`` on the same build, 32.2 minutes::
 Not run: the clean ``make signoff`` of releases 1.0 to 1.4. Run sp05 was
 built in the working tree, with release 1.0's layout in the same build
 folder.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 9999991 with an empty HOME passed in
+20 minutes 18 seconds on this machine.
