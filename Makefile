@@ -887,7 +887,7 @@ endif
 # Release 1.3's patched copy with the revision code on top, in a copy of its own
 SPARE_SOURCE := build/spare/source
 SPARE_SUMS := build/spare/sums
-SPARE_PATCHES := spare/rtl.patch spare/clock_start.patch spare/fifo_reset.patch spare/frame_start.patch spare/walker_seek.patch spare/walker_rewound.patch spare/walker_scan.patch spare/tb.patch spare/model.patch
+SPARE_PATCHES := spare/rtl.patch spare/clock_start.patch spare/fifo_reset.patch spare/frame_start.patch spare/walker_seek.patch spare/walker_rewound.patch spare/walker_scan.patch spare/walker_runs.patch spare/tb.patch spare/model.patch
 
 $(SPARE_SUMS)/source.sum: $(LP_SOURCE)/applied FORCE
 	@mkdir -p $(SPARE_SUMS)

@@ -1192,9 +1192,10 @@ Release 1.4 before its release
 ------------------------------
 
 These findings are on release 1.4's RTL and constraints before the release,
-F1 to F5 after runs sp01 and sp02, F6 and F7 after run sp03 and F8 after run
-sp04. Each input is legal by the interface. The fixes are patches of release
-1.4's copy, and the layout of run sp05 carries all of them.
+F1 to F5 after runs sp01 and sp02, F6 and F7 after run sp03, F8 after run
+sp04 and F9 after run sp05. Each input is legal by the interface. The fixes
+are patches of release 1.4's copy, and the layout of run sp06 carries all of
+them.
 Releases 1.0 to 1.3 keep each fault as released (README, Status).
 
 .. list-table::
@@ -1310,3 +1311,20 @@ Releases 1.0 to 1.3 keep each fault as released (README, Status).
      - the run ``seek_double_bit_run`` (an extra bench), which failed before
        the fix, with the walker hold check, which also fails an entry read
        twice behind one beat
+   * - F9
+     - A seek whose last doubling probe reads a run of double-bit entries
+       above the place where a lower probe then closes it forgets the run.
+       The beat that reaches the run later holds while the walk skips eight
+       of its entries and a second seek reads the rest again. Behind a row of
+       one beat, a run of 70 such entries two beats into the next row gives
+       holds of 105 and 43 cycles one cycle apart, and the FIFO drops 10
+       beats with ``raster_ready`` high.
+     - serious
+     - The walker keeps each run that a probe read above the closing place,
+       up to 12 a seek, and each table's read-ahead and the head step over
+       it, so the entry after it follows without a wait. Past the first
+       eight entries behind a beat the walk skips double-bit entries itself,
+       and only an entry behind the beat starts a seek.
+     - the run ``seek_run_ahead`` (an extra bench), which failed before the
+       fix, with the walker hold check, which also fails a double-bit entry
+       that a probe read and the walk or a later probe reads again

@@ -271,7 +271,9 @@ bit   name                  set by
                             seek (specification, Defect walker) passes such an entry in one of two ways. Below the
                             last entry that it proves behind, the entry counts in SKIP_COUNT and skipped_entry and
                             does not set this bit. Between that entry and the one where the queues restart, it is
-                            skipped as at the head and sets this bit. A seek's read of an entry sets no bit
+                            skipped as at the head and sets this bit. A run that a seek keeps past the
+                            restart is passed later without a read: the walk's pass sets this bit, and a later
+                            seek counts the run as above. A seek's read of an entry sets no bit
 7     pixel_reset           a reset of the clk_pix domain (reset value 1)
 16    walker_active         RO: the walker's effective state
 17    table_full            RO: TABLE_COUNT is 4,096

@@ -147,9 +147,10 @@ beat is held for the few cycles that the queue needs to refill.
 Entries that the stream has passed by, those of dropped beats, of the missing
 tail of a short row or of rows that never arrived, form a backlog behind the
 next beat. In release 1.4 the first eight entries skipped behind one beat are
-skipped linearly, two a cycle, as above. If the next entry is still behind the
-beat or has a double-bit error, the walker seeks. It stops reading ahead and
-probes the table instead:
+skipped linearly, two a cycle, as above. After them the walk goes on skipping
+double-bit entries two a cycle, and an entry behind the beat without a
+double-bit error makes the walker seek. It stops reading ahead and probes the
+table instead:
 
 * A probe reads both tables from its place on, two entries a cycle. It is
   decided by the first entry there that has no double-bit error, lies at or
@@ -174,6 +175,27 @@ after the seek. The double-bit entries between that entry and the restart are
 skipped as the walk skips them, and set uncorrectable_entry alone. A probe's
 read sets no status bit.
 
+A probe that is not behind may read a run of double-bit entries above the
+place where the seek closes, when a lower probe then closes it. The walker
+keeps each such run, up to 12 at a time, and no walk or later seek reads it
+again:
+
+* Each table's read-ahead steps over a kept run, and so does the head, so the
+  entry after the run follows the entry in front of it without a wait. The
+  entry in front of the run leaves the queue alone in its cycle. Passing the
+  run sets uncorrectable_entry alone, as the walk's skips of its entries
+  would. Where two kept runs lie a few entries apart, the read-ahead waits at
+  the second until the head has passed the first.
+* A later seek's probe that lies at or past the nearest kept run is moved to
+  the run's first entry and reads on from the entry after the run, a cycle
+  later. A probe that reads up to the run goes on at the entry after it. The
+  decision by that entry takes the run out of the list, since the seek then
+  holds what is known of it, and the next kept run becomes the nearest. A
+  seek therefore never passes a kept run unread, and the runs that it keeps
+  lie below those still listed.
+
+A rewind drops the kept runs.
+
 Let B be the entries from the walker's place up to the first entry at or
 above the beat's first half-beat key without a double-bit error, or up to the
 count. Let D be the double-bit entries among the first 3 × B − 16 entries from
@@ -182,6 +204,11 @@ them, since the seek's doubling probes stay within those entries. A beat with B
 from 9 to 4,096 is held for at most 12 + 6 × floor(log2(B − 7)) + floor(D /
 2) clk_pix cycles, so a run of double-bit entries costs one cycle for every
 two, as in the walk. With D = 0 that is 78 cycles (73.4 ns) at most.
+The beats after the held one pay nothing for a run that the seek read, so
+the backlog's runs cost only what this bound counts. A seek that meets runs
+kept by an earlier one can take up to 4 cycles more for each, a moved probe
+and the cycle that moves it, where the bound counts a run of L entries at
+floor(L / 2) cycles, so the bound holds for kept runs of 8 entries or more.
 
 A hold of at most 120 clk_pix cycles (112.9 ns) that begins with the FIFO
 drained never makes it drop a beat with ``raster_ready`` high. The beat
