@@ -1247,7 +1247,10 @@ test                            what it drives and checks
                                 and the longest backlog without a dropped beat (2,046 entries);
                                 tests/walker_hold_check.sv holds each beat's wait for the walker to
                                 78 cycles and one more for every two double-bit entries that the
-                                seek examined, and fails an entry examined twice in one hold
+                                seek examined or the walk skipped past its first eight, and fails
+                                an entry examined twice in one hold. Until a rewind it also fails
+                                a double-bit entry that a probe examined and that the walk pops or
+                                a later seek examines again
 ``seek_double_bit``             the same dead line with entries 262, 396 and 466 stored with a
 (extra bench)                   double-bit error, then with the pairs 262, 263 and 392, 393, at
                                 probes' places while the step doubles and while it halves:
@@ -1264,6 +1267,16 @@ test                            what it drives and checks
                                 double-bit (SKIP_COUNT 512, uncorrectable_entry clear). DROP_COUNT 0
                                 and the raster stream against the model in each, with the walker
                                 hold check
+``seek_run_ahead``              row 0 sent as one beat, so that row 1's first beat is held behind
+(extra bench)                   up to 2,046 entries, with runs of double-bit entries among row 1's
+                                first entries: the fault's case (70 entries after 2 beats), runs of
+                                64, 78 and 96 after 0 to 3 beats, runs that the walk meets with 58
+                                entries ahead of the part a probe read, and two runs kept by one
+                                seek, up to one entry apart. Then row 1 as a short row of one beat
+                                and row 2, whose seek passes, stops below, between or past the
+                                kept runs, or keeps a new run in front of them. DROP_COUNT 0, the
+                                raster stream against the model, exact SKIP_COUNT and
+                                uncorrectable_entry in all 27 cases, with the walker hold check
 ``bond_reset_rewind``           frame Y's start dropped by the full FIFO and carried to a later
 (extra bench)                   beat, for which the walker rewinds and which it holds, then a bond
                                 reset of 30 ns that takes it out of the FIFO, and frame Z against

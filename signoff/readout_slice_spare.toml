@@ -295,6 +295,14 @@ top = "readout_slice_tb"
 files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
 plusargs = ["+test=seek_double_bit_run"]
 
+# Runs of double-bit entries that a seek's probes read above the place where
+# the seek closes, which the walker keeps and passes without reading them
+# again, behind the longest backlog and shorter ones.
+[[extra_bench]]
+top = "readout_slice_tb"
+files = ["build/spare/source/model/readout_model.sv", "build/spare/source/tb/readout_slice_tb.sv", "tests/walker_hold_check.sv"]
+plusargs = ["+test=seek_run_ahead"]
+
 # A bond reset that takes the beat for which the walker has rewound out of the
 # FIFO, after which the next frame must still be walked from entry 0.
 [[extra_bench]]
