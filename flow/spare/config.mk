@@ -26,6 +26,11 @@ export POST_GLOBAL_PLACE_TCL = $(SPARE_FLOW_DIR)/place_stitch.tcl
 export CLOCK_FLOP_INSERTION = clk_pix 325
 # The spare flops are kept once the tree builder has hung them on its leaves.
 export POST_CTS_TCL = $(SPARE_FLOW_DIR)/cts_balance.tcl
+# Leaves take at most 40 flops. Left to itself the builder hung up to 64 on a
+# leaf in run sp06's first layout (235 leaves, 44.9 ps of slew at a register),
+# and the tree came out 7.6 ps past its target with no delay at the root,
+# where earlier layouts' leaves drove 25 to 40 flops.
+export CTS_ARGS += -sink_clustering_size 40
 
 # DETAILED ROUTE
 # After the trim, a leaf whose flops lie more than this ahead of the domain's
