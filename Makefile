@@ -541,7 +541,7 @@ ifeq ($(GRADE),lp)
 VIEWS_RUN := $(LP_VIEWS_RUN)
 VIEWS_DIR := build/lp/views
 endif
-SPARE_VIEWS_RUN := sp05
+SPARE_VIEWS_RUN := sp06
 ifeq ($(GRADE),spare)
 VIEWS_RUN := $(SPARE_VIEWS_RUN)
 VIEWS_DIR := build/spare/views
@@ -811,12 +811,12 @@ LP_CELLS_DYNAMIC_MAX := 18.04
 
 # RELEASE 1.4
 # Its routed layout, configuration and own checks, and the limit on the cells'
-# dynamic power, release 1.3's 12.65 mW (run lp08) plus 2%, and 0.27 mW for
-# the 212 registers that the mends of its function add, at release 1.1's
+# dynamic power, release 1.3's 12.65 mW (run lp08) plus 2%, and 0.70 mW for
+# the 558 registers that the mends of its function add, at release 1.1's
 # 1.26 uW a flop
 SPARE_FINAL_DIR := build/spare/flow/final
 SPARE_CONFIG := signoff/$(DESIGN)_spare.toml
-SPARE_CELLS_DYNAMIC_MAX := 13.17
+SPARE_CELLS_DYNAMIC_MAX := 13.60
 SPARE_CHECKS = clock-report-self-test check-layout check-layout-self-test check-floorplan check-floorplan-self-test \
   path-classes path-classes-self-test controller-sim controller-netlist-sim controller-netlist-self-test \
   scan-shift-sim reset-x-sim picture check-straps check-straps-self-test spare-gate-check revision-ties-self-test spare-cells spare-cells-self-test \

@@ -1393,7 +1393,7 @@ budgets of the bond, raster and APB     every mode                          func
 ports
 power on the workload at TT             59.0 mW (lp08), goal at most        goal at most 59.6 mW
                                         78.7 mW
-cells' dynamic power                    12.65 mW, limit 18.04 mW            at most 13.17 mW
+cells' dynamic power                    12.65 mW, limit 18.04 mW            at most 13.60 mW
 hold at FF                              +12.7 ps                            not below +5.4 ps
 hold buffers                            1,591 from the route stage's pass,  only where a check of the function
                                         and 1,401 on the bond inputs for    needs them
@@ -1563,10 +1563,17 @@ clock edit, which is the hardest part of a metal-only change.
   and with their data held we estimate about 0.15 mW. That is 1.2% of
   release 1.3's cells' dynamic power and 60% of the 0.25 mW between release
   1.3's 12.65 mW and 12.90 mW, release 1.3's figure plus 2%.
-* The mends of release 1.4's function add 212 registers (9,192 against
-  8,980 in synthesis), most of them the walker's seek, its pair reads and
-  its skip report. At the same 1.26 µW a flop they take 0.27 mW, so the
-  limit on the cells' dynamic power is 12.90 + 0.27 = 13.17 mW.
+* The mends of release 1.4's function add 558 registers (9,538 against
+  8,980 in synthesis), most of them the walker's seek, its pair reads, its
+  skip report and the runs that it keeps. At the same 1.26 µW a flop they
+  take 0.70 mW, so the limit on the cells' dynamic power is
+  12.90 + 0.70 = 13.60 mW.
+* The seek's registers and the list of kept runs load only while a seek
+  runs or the list moves, and each group takes its clock through a gate of
+  its own (``u_seek_clock_gate`` and ``u_run_clock_gate`` in the walker).
+  Clocked every cycle, their clock pins took about 0.4 mW more and the
+  block reached 59.9 mW, past its 59.6 mW goal, in the first layout of the
+  kept runs.
 * The padding on the bond inputs that release 1.4 drops took about 0.2 mW in
   run lp07, so the cells' dynamic power is expected near release 1.3's. The
   gates and ties only leak, at about 1 nW a cell (0.04 mW over 46,229 cells
@@ -1741,9 +1748,9 @@ static IR drop                      the block's 2.5% share per rail, on release 
                                     1.0's grid
 power on the locked workload, TT    at most 59.6 mW, 1% above release 1.3's      the locked goal
                                     59.0 mW (run lp08)
-cells' dynamic power                at most 13.17 mW, release 1.3's 12.65 mW     the power split
-                                    plus 2%, and 0.27 mW for the mends'
-                                    212 registers
+cells' dynamic power                at most 13.60 mW, release 1.3's 12.65 mW     the power split
+                                    plus 2%, and 0.70 mW for the mends'
+                                    558 registers
 row time and latency                1,024 cycles a row, 32 cycles                the locked bench
 controller simulations              release 1.3's cases at 941.2 ps, the held    the controller simulations
                                     gate outputs of the test modes included
