@@ -1230,8 +1230,8 @@ nothing.
 Faults mended before the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each test failed on release 1.4 before its mend and passes on run sp05's RTL
-(design review, rows F1 to F8; run records sp03 to sp05).
+Each test failed on release 1.4 before its mend and passes on run sp06's RTL
+(design review, rows F1 to F9; run records sp03 to sp06).
 
 =============================== ======================================================================
 test                            what it drives and checks
@@ -1274,9 +1274,12 @@ test                            what it drives and checks
                                 entries ahead of the part a probe read, and two runs kept by one
                                 seek, up to one entry apart. Then row 1 as a short row of one beat
                                 and row 2, whose seek passes, stops below, between or past the
-                                kept runs, or keeps a new run in front of them. DROP_COUNT 0, the
-                                raster stream against the model, exact SKIP_COUNT and
-                                uncorrectable_entry in all 27 cases, with the walker hold check
+                                kept runs, or keeps a new run in front of them. Last, an odd kept
+                                run whose entry in front the walk skips as the first of a pair, and
+                                two kept runs one entry apart, in either table, before a later
+                                seek. DROP_COUNT 0, the raster stream against the model, exact
+                                SKIP_COUNT and uncorrectable_entry in all 30 cases, with the walker
+                                hold check
 ``bond_reset_rewind``           frame Y's start dropped by the full FIFO and carried to a later
 (extra bench)                   beat, for which the walker rewinds and which it holds, then a bond
                                 reset of 30 ns that takes it out of the FIFO, and frame Z against
@@ -1303,11 +1306,16 @@ sign-off command's mutant runs do not build, so there it checks nothing. A
 seek that is right but slow must therefore show at the ports, where the
 FIFO drops beats: the last case of ``seek_double_bit`` puts double-bit
 entries where only a seek that keeps doubling reads them, and the cases of
-``seek_double_bit_run`` hold beats close to the FIFO's window. In run sp05
-the main bench alone caught every drawn mutant (30 of 30 and 20 of 20). A
-seek that reads one entry a cycle passes the ports in the case with the
-dead line's last 48 entries double-bit, and only the hold check fails it
-there (108 cycles against a limit of 102).
+``seek_double_bit_run`` hold beats close to the FIFO's window. A seek that
+reads one entry a cycle passes the ports in the case with the dead line's
+last 48 entries double-bit, and only the hold check fails it there (108
+cycles against a limit of 102). Likewise a walker that drops its kept runs
+at the next seek passes every case of ``seek_run_ahead`` at the ports,
+since reading a run again drops no beat there, and only the hold check
+fails it. In run sp06 the main bench alone caught 28 of 30 and 17 of 20
+drawn mutants, which passes the release bars. Each one that it let through
+lies in the kept-run logic, which only ``seek_run_ahead`` runs, and with the
+extra benches every drawn mutant was caught (30 of 30 and 20 of 20).
 
 Spare cells and revision code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1317,8 +1325,8 @@ check                           what it shows, and its failing case
 =============================== ======================================================================
 ``spare-cells``                 each cluster on the routed layout with its place, its 17 cells, its
                                 ties, its flops' clock and the distance to the farthest register
-                                that it serves (70 clusters, every register within 22.8 µm in run
-                                sp05); its self-test leaves one spare input open on a copy and
+                                that it serves (70 clusters, every register within 22.7 µm in run
+                                sp06); its self-test leaves one spare input open on a copy and
                                 sees ``FAIL: input spare_... is open``
 ``spare-checks-self-test``      three broken copies, each failing the check that must catch it: a
                                 spare flop stitched into a chain (the floorplan check), one clocked
@@ -1332,7 +1340,7 @@ floorplan check                 no spare flop in a scan chain, every chain whole
 clock report                    the spare flops listed apart against their domain's window, and
                                 counted in each domain's mean and skew
 ``power-parts``                 the spare flops' clock pins in the cells' dynamic power (0.167 mW of
-                                13.107 mW in run sp05, within 13.17 mW)
+                                12.997 mW in run sp06, within 13.60 mW)
 =============================== ======================================================================
 
 Netlist

@@ -420,3 +420,18 @@ its own in this folder.
      - 0
      - 47,115 placed
      - 6,895
+   * - sp06
+     - f1c40a1
+     - release 1.4 keeping the runs of double-bit entries that a seek reads
+       past its close, with the seek's registers and the list behind clock
+       gates of their own and clock tree leaves of at most 40 flops, laid out
+       anew in the working tree; SIGNOFF PASS (31 passed), every own check and
+       the trial passing, the cells' dynamic power 13.00 mW within 13.60 mW;
+       then release 1.4's release run, SIGNOFF PASS (32 passed)
+     - +45.2 (SS, all modes)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 50,950 placed
+     - 7,388

@@ -61,16 +61,16 @@ readout_slice_lp,timed_endpoints,79121
 readout_slice_lp,wire_length_um,515297
 readout_slice_spare,bench_row_cycles,1024
 readout_slice_spare,bench_row_latency_cycles,21
-readout_slice_spare,cell_area_um2,6894.95
+readout_slice_spare,cell_area_um2,7387.5
 readout_slice_spare,core_area_um2,65751.8
 readout_slice_spare,die_area_um2,67963.4
-readout_slice_spare,excepted_endpoints,22117
+readout_slice_spare,excepted_endpoints,22870
 readout_slice_spare,exceptions,58
-readout_slice_spare,hold_slack_ns,0.009067
+readout_slice_spare,hold_slack_ns,0.009584
 readout_slice_spare,max_delays_ns,75.9705
 readout_slice_spare,period_ns,0.941176
-readout_slice_spare,power_mw,59.464
-readout_slice_spare,setup_slack_ns,0.040992
-readout_slice_spare,synth_cells,34868
-readout_slice_spare,timed_endpoints,80818
-readout_slice_spare,wire_length_um,516049
+readout_slice_spare,power_mw,59.3693
+readout_slice_spare,setup_slack_ns,0.045182
+readout_slice_spare,synth_cells,36798
+readout_slice_spare,timed_endpoints,83596
+readout_slice_spare,wire_length_um,526686

@@ -32,32 +32,32 @@ Figures name the run that made them (the runs table in runs/). Figures that rest
 kit's typical-only SRAM views are estimates. Release 1.1 is run eco04 and its grade at
 1,200 MHz, release 1.2, is run grade04 (table in the Release 1.2 section); release
 1.0's figures are in the Release 1.1 section's table. Release 1.3's are run lp07's
-layout, which the release run lp08 rebuilt (Release 1.3 section). Release 1.4's are run sp05's
+layout, which the release run lp08 rebuilt (Release 1.3 section). Release 1.4's are run sp06's
 layout (Release 1.4 section).
 
-| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) | release 1.4, sp05 (941.2 ps) |
+| target | limit | release 1.1, eco04 (941.2 ps) | release 1.2, grade04 (833.3 ps) | release 1.3, lp07 (941.2 ps) | release 1.4, sp06 (941.2 ps) |
 |---|---|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps | +41.0 ps |
-| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) | +29.7 ps (SS), +9.1 ps (FF) |
-| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps | flops 313.7 to 339.7 ps, spare flops 314.7 to 339.0 ps, macros 291.2 to 301.8 ps |
+| setup, every mode, SS, 5% OCV | 0 ps | +63.2 ps | +61.0 ps | +68.1 ps | +45.2 ps |
+| hold at SS and FF, every mode | 0 ps, and at FF not below release 1.1's +5.4 ps | +31.6 ps (SS), +5.4 ps (FF) | +33.5 ps (SS), +12.2 ps (FF) | +36.0 ps (SS), +12.7 ps (FF) | +28.0 ps (SS), +9.6 ps (FF) |
+| clk_pix insertion, func and capture | 280 to 350 ps | flops 307.4 to 332.2 ps, macros 291.9 to 296.1 ps | flops 313.8 to 334.1 ps, macros 295.6 to 300.9 ps | flops 305.9 to 330.4 ps, macros 287.4 to 297.0 ps; behind the register gates 307.6 to 330.4 ps | flops 314.6 to 340.4 ps, spare flops 319.5 to 339.6 ps, macros 294.7 to 305.4 ps |
 | insertion of the ECO's new flops | 280 to 350 ps, skew at most 80 ps | 307.4 to 319.7 ps, 12.3 ps apart | (laid out anew) | (laid out anew) | (laid out anew) |
-| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps | 323.1 ps (aimed at 325 ps, Release 1.4) |
-| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps | 158.1 to 171.2 ps, FIFO macros 153.3 to 176.7 ps |
-| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps | clk_pix 48.5 ps with the macros (flops 26.0 ps), clk_bond 23.4 ps with the FIFO macros; under scan_clk pix 48.5, bond 23.4, pclk 5.5 ps |
-| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% | 3.3% |
+| clk_pix mean insertion | near 320 ps | 319.2 ps | 322.4 ps | 318.2 ps | 327.3 ps (aimed at 325 ps, Release 1.4) |
+| clk_bond insertion | at most 350 ps | 138.6 to 155.9 ps | 142.7 to 159.0 ps | 151.1 to 167.4 ps, FIFO macros to 178.4 ps | 172.2 to 176.3 ps, FIFO macros 150.7 to 166.4 ps |
+| skew per domain, every mode | at most 80 ps | clk_pix 40.4 ps, clk_bond 17.3 ps | clk_pix 38.5 ps, clk_bond 16.3 ps; under scan_clk pix 38.5, bond 16.3, pclk 1.5 ps | clk_pix 43.0 ps, clk_bond 27.3 ps with the FIFO macros; under scan_clk pix 43.0, bond 27.3, pclk 2.2 ps | clk_pix 45.7 ps with the macros (flops 25.8 ps), clk_bond 25.6 ps with the FIFO macros; under scan_clk pix 45.7, bond 25.6, pclk 6.0 ps |
+| SLVT share of cells | at most 25% | 2.9% | 5.1% | 2.4% | 4.0% |
 | outline | about 3:2, at most 68,200 µm² | 314.2 × 209.2 µm core, 1.50; die 67,963 µm², release 1.0's | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 | the same, held by the frozen check against release 1.0 |
-| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) | release 1.0's outline (56.5% routed) |
+| starting utilization | 53% (release 1.2: release 1.0's outline) | 53.1% (55.4% routed) | 53.2% (55.5% routed) | release 1.0's outline (55.9% routed) | release 1.0's outline (56.9% routed) |
 | signal and supply layers | M1–M7, M8–M9 | held by the floorplan check and the sign-off routing check | the same | the same | the same |
-| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% | VDD 2.08%, VSS 1.97% |
-| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW | 59.5 mW, 46.3 mW of it in the macros (estimate); goal at most 59.6 mW; cells' dynamic 13.11 mW, limit 13.17 mW |
+| static IR drop per rail | 3% (release 1.2: the block's share, 2.5%) | VDD 2.93%, VSS 2.78% | VDD 1.81%, VSS 1.79% | VDD 2.08%, VSS 1.97% | VDD 2.07%, VSS 1.95% |
+| power, workload, TT | none | 98.4 mW, 78.3 mW of it in the macros (estimate) | 109.8 mW, 87.5 mW of it in the macros (estimate) | 59.0 mW, 46.3 mW of it in the macros (estimate); goal at most 78.7 mW | 59.4 mW, 46.3 mW of it in the macros (estimate); goal at most 59.6 mW; cells' dynamic 13.00 mW, limit 13.60 mW |
 | raster time per row, ready high | 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 |
 | last beat to first raster pixel | 32 clk_pix cycles | 21 | 21 | 21 | 21 |
 | ECO: cells added, moved, nets routed again | at most 820, 0 and 976 (from the trial eco01) | 644, 0, 816 | (laid out anew) | (laid out anew) | (laid out anew); metal-only trial: 0 added, 0 moved, 13 routed again |
 | release 1.0's ports, pins, pin order, outline | unchanged | unchanged, with every cell's place (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
 | controller simulation | two full-period pulses per capture, none in shift, none under half a period | RTL: passes, 8 cases; every flop of both routed netlists: passes, 6 cases | the same at 833.3 ps, half a period 416.7 ps | the same at 941.2 ps, and the held gate outputs of the test modes | the same at 941.2 ps, with the held gate outputs and the spare flops by clock root, on release 1.4's own controller; power-up from 24 random starts |
-| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same | the same (lines 99.9%, branches 99.0% by the main bench alone) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20, each by the main bench alone |
-| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized | 47,115 placed (1,190 spare), 34,868 synthesized |
+| coverage | 90% of lines and branches | lines 100%, branches 100% (99.7% without the extra benches) | the same | the same | lines 99.7%, branches 99.3% (97.5% and 94.9% by the main bench alone) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (19 of 20 without the extra benches) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (28 and 17 by the main bench alone, which binds at a release) |
+| planned size | about 40,000 placed cells (specification, Frame-slice banks) | 40,402 placed, 33,410 synthesized, limit 80,000 | 40,731 placed, 33,355 synthesized | 46,229 placed, 33,388 synthesized | 50,950 placed (1,190 spare), 36,798 synthesized |
 
 Eco04 ran `make signoff` on a clean clone of commit 1efe945. It rebuilt release
 1.0 (SIGNOFF PASS, its figures identical to route07's), made the ECO on that
@@ -101,16 +101,16 @@ eco04's, and the grade's are in grade04's.
   scan enable tree, clock trees from our own hooks, routing, fill and the
   hand-off views, and the ECO scripts of release 1.1.
 - Release 1.4 (spare cells, metal-programmable revision byte, hold padding
-  from need) is in work, not released. Seven faults of its RTL and a cut
+  from need) is in work, not released. Eight faults of its RTL and a cut
   hold check of its test-mode constraints are mended, and its layout is run
-  sp05, below: its sign-off gave SIGNOFF PASS (31 passed) and its release
-  run on the same build SIGNOFF PASS (32 passed), and every own check and the
-  metal-only trial passed. Run sp05 was built in the working tree, not in
+  sp06, below: its sign-off gave SIGNOFF PASS (31 passed) and its release
+  run SIGNOFF PASS (32 passed), and every own check and the metal-only
+  trial passed. Run sp06 was built in the working tree, not in
   a clean `make signoff`, and the one clean run of releases 1.0 to 1.4 is
   still to be done. Runs sp01 and sp02 signed off the layout before the
-  mends (run record sp02), run sp03 the layout before the last three (run
-  record sp03) and run sp04 the layout before the last one (run record
-  sp04).
+  mends (run record sp02), run sp03 the layout before the last four (run
+  record sp03), run sp04 the layout before the last two (run record sp04)
+  and run sp05 the layout before the last one (run record sp05).
 - Release 1.3 is run lp08 (commit 2a23895), below: the power recovery
   of release 1.1 with clock gates, laid out anew in release 1.0's outline,
   with its test modes constrained by case analysis at the clock controllers.
@@ -199,7 +199,7 @@ eco04's, and the grade's are in grade04's.
     released pass added 1,591, from the same extraction (its trim SPEF has
     the flow's SHA-256). The one buffer's cause was not traced.
   - Releases 1.0 to 1.3 keep, as released, the faults that release 1.4
-    mends (design review, rows F1 to F5 and F7; F6 and F8 lie in release
+    mends (design review, rows F1 to F5 and F7; F6, F8 and F9 lie in release
     1.4's seek): two frame starts lost to a full FIFO join the next frame to the
     old frame's open row; a short row's table backlog can drop beats with
     `raster_ready` high; the fast clock gates have no power-up state; the
@@ -209,14 +209,35 @@ eco04's, and the grade's are in grade04's.
     beat for which the walker has rewound leaves the next frame walked from
     the wrong entry.
   - Release 1.4: the runs `frame_start_lost`, `short_row_backlog`,
-    `seek_double_bit`, `seek_double_bit_run` and `bond_reset_rewind` are
-    extra benches, since the
+    `seek_double_bit`, `seek_double_bit_run`, `seek_run_ahead` and
+    `bond_reset_rewind` are extra benches, since the
     main bench holds sign-off's limit of 12 runs, so sign-off does not run
     them on the netlists and does not count them at a release.
   - Release 1.4: the walker hold check (tests/walker_hold_check.sv) binds
     into the RTL's walker, which sign-off's mutant runs do not build, so
     there it checks nothing; `seek_double_bit` shows a slow seek at the
-    ports by the beats that it drops.
+    ports by the beats that it drops. In `seek_run_ahead` the check alone
+    fails the seven later-seek cases on a walker that drops its kept runs
+    at the next seek, since reading them again drops no beat there.
+  - Release 1.4: a later seek that meets runs kept by an earlier one can
+    take up to 4 cycles more for each (a moved probe and the cycle that
+    moves it), where the hold bound counts a run of L entries at
+    floor(L / 2) cycles; for kept runs under 8 entries the bound can be
+    passed by that much (specification, Defect walker). No case of the
+    bench keeps a run that short and meets it with a later seek.
+  - Release 1.4: the kept-run logic is run only by the extra bench
+    `seek_run_ahead`, since the locked bench has no table that makes a seek
+    keep a run. At a release, where the main bench alone binds, sign-off
+    counts 28 of 30 and 17 of 20 mutants and 97.5% of lines and 94.9% of
+    branches (run record sp06); with the extra benches 30 of 30 and 20 of
+    20.
+  - Release 1.4: the list of kept runs keeps a branch for a run kept and a
+    run taken off by one decision, which the seek's rules exclude;
+    coverage lists its lines as never run.
+  - Release 1.4: the walker keeps 12 runs at a time. A 13th drops the
+    farthest, which the walk or a later seek then reads again; the
+    assertion `runs_kept_fit` marks it in simulation, and no case of the
+    bench reaches it.
   - Release 1.4: `bond_reset_rewind` starts frame Z about 710 clk_bond
     cycles later than the 20 idle cycles of the case that found the fault,
     so that no beat of Z is dropped while the rows ahead of it leave.
@@ -234,12 +255,17 @@ eco04's, and the grade's are in grade04's.
     double-bit entries inside a dead line (a bound of 160 cycles, held 143
     cycles in a trial run of the bench). At the walk's two entries a
     cycle the window holds about 240 such entries.
-  - Release 1.4: the clk_pix flops' mean is 323.1 ps, aimed at the middle of
-    their window, 3.1 ps above the ISP's 320 ps.
-  - Release 1.4: the cells' dynamic power limit, 13.17 mW, is the
-    project's own, release 1.3's figure plus 2% and the mends' 212
+  - Release 1.4: the clk_pix flops' mean is 327.3 ps, aimed at the middle of
+    their window, 7.3 ps above the ISP's 320 ps.
+  - Release 1.4: the cells' dynamic power limit, 13.60 mW, is the
+    project's own, release 1.3's figure plus 2% and the mends' 558
     registers at 1.26 µW each (specification, Release 1.4); the locked goal
-    is the 59.6 mW total.
+    is the 59.6 mW total. Most of those registers now take a gated clock,
+    so the split reads 13.00 mW.
+  - Release 1.4: the cells placed rose by 3,835 against run sp05, 1,930
+    from synthesis and 1,787 hold cells, most on the transpose registers'
+    scan inputs, and the clk_bond flops came out about 13 ps later; neither
+    was traced (run record sp06).
 
 ## Release 1.4
 
@@ -247,20 +273,23 @@ Release 1.4 is release 1.3's function, registers, ID (0x5244_0101), clocks
 and gating at 1,062.5 MHz, laid out anew as a drop-in for release 1.0 with 70
 clusters of spare cells through the logic and an ID revision byte that metal
 alone can change, and without the hold padding that served no check of the
-function (specification, Release 1.4; run records sp01 to sp05). Before its
-release seven faults of its RTL and a cut hold check of its test-mode
+function (specification, Release 1.4; run records sp01 to sp06). Before its
+release eight faults of its RTL and a cut hold check of its test-mode
 constraints were mended (design review, Release 1.4 before its release), and
-its layout is now run sp05's, built in the working tree from the RTL of
-commit 3fbf918. Its sign-off gave SIGNOFF PASS (31 passed), and every one of
+its layout is now run sp06's, built in the working tree from the RTL of
+commit f1c40a1. Its sign-off gave SIGNOFF PASS (31 passed), and every one of
 the project's own checks and the metal-only trial passed.
-`signoff run signoff/readout_slice_spare.toml --release` on the same build
-then gave SIGNOFF PASS (32 passed). It is not yet released: releases
+`signoff run signoff/readout_slice_spare.toml --release` on the same build,
+at commit b8f5fa3's content, then gave SIGNOFF PASS (32 passed). Commit
+614e085 then added one bench case, with which sign-off's mutation check
+caught every drawn mutant; the release run was not repeated at that commit.
+It is not yet released: releases
 1.0 to 1.4 have not been signed off in one clean `make signoff` (Status).
 
 What changed against release 1.3:
 
 - Mends of release 1.4's own faults, each a patch of its copy with a test
-  that failed before it (run records sp03 to sp05): a frame start that the full FIFO
+  that failed before it (run records sp03 to sp06): a frame start that the full FIFO
   drops is carried to the next entry written, so no frame joins another's
   open row (spare/frame_start.patch, run `frame_start_lost`); the walker
   seeks through a table backlog longer than eight entries, so a short row
@@ -274,9 +303,12 @@ What changed against release 1.3:
   keep their hold checks into the domains on scan_clk; a seek probe reads
   on, two entries a cycle, to the first entry without a double-bit error,
   never past the lowest place known not to be behind, and the seek ends
-  there, so a run of double-bit entries costs a cycle for every two and is
-  read once (spare/walker_scan.patch, runs `seek_double_bit` and
-  `seek_double_bit_run`); and a bond
+  there, so a run of double-bit entries costs a cycle for every two
+  (spare/walker_scan.patch, runs `seek_double_bit` and
+  `seek_double_bit_run`); a run that a probe read above the place where the
+  seek closes is kept, and the read-ahead, the head and any later seek step
+  over it, so it is read once and the beats after the held one pay nothing
+  for it (spare/walker_runs.patch, run `seek_run_ahead`); and a bond
   reset that takes a beat for which the walker has rewound out of the FIFO
   clears the rewind mark, so the next frame start rewinds it again
   (spare/walker_rewound.patch, run `bond_reset_rewind`).
@@ -286,12 +318,12 @@ What changed against release 1.3:
 
 - Spare cells: 70 clusters of 17 cells (two SDFHx1 scan flops, NAND2, NOR2,
   three inverters, AOI22, OAI22, XOR2, a buffer and a TIEHI and TIELO of
-  their own), 1,190 cells and 149.0 µm², 2.23% of the cell area, placed by
+  their own), 1,190 cells and 149.0 µm², 2.02% of the cell area, placed by
   the flow on fixed sites before global placement in proportion to each
-  region's registers: 4 at the APB edge, 12 in the west band, 43 in the two
+  region's registers: 4 at the APB edge, 14 in the west band, 41 in the two
   quad channels and the walker channel, 3 and 3 in the north strips and 5
-  in the south strip. Every one of the 9,192 registers lies within 22.8 µm
-  of a cluster (`make GRADE=spare spare-cells`, limit 25 µm, run sp05). Every spare
+  in the south strip. Every one of the 9,538 registers lies within 22.7 µm
+  of a cluster (`make GRADE=spare spare-cells`, limit 25 µm, run sp06). Every spare
   input is on its cluster's ties, every output open, no spare is in a scan
   chain, and each spare flop's clock pin is on its region's ungated clock:
   126 on clk_pix, 6 on clk_bond and 8 on pclk, each inside its domain's
@@ -306,11 +338,11 @@ What changed against release 1.3:
   holds the 16 ties and the eight bit nets (run record sp02).
 - Hold padding from need: the route stage's hold pass applies the flow's
   don't-use list and pads only the endpoints under its 10 ps margin (13
-  buffers against lp07's 1,591 in run sp01, 31 in run sp05, no `HB1xp67`
+  buffers against lp07's 1,591 in run sp01, 8 in run sp06, no `HB1xp67`
   or other `xp` cell in the netlist), and in shift the bond, raster and APB
   ports are unclocked and bounded from the test protocol, so the bond
-  inputs carry 1,254 buffers against lp07's 2,435 (`make hold-cells`, run
-  sp05). Replayed from release 1.3's
+  inputs carry 1,388 buffers against lp07's 2,435 (`make hold-cells`, run
+  sp06). Replayed from release 1.3's
   state before its pass, the pass saw no endpoint of the 1,555 under its
   margin in any mode or corner; it padded them because the router keeps
   slack in hand on endpoints that already meet the margin once the
@@ -320,49 +352,49 @@ What changed against release 1.3:
   and no hold check, which the scan shift simulation with the functional
   inputs toggling covers (specification, Release 1.4, Test modes).
 
-The figures are run sp05's layout against release 1.3 (run lp07), with run
+The figures are run sp06's layout against release 1.3 (run lp07), with run
 sp01's, the layout before the mends, beside them. Power is on the locked
 workload at TT; every macro figure rests on the kit's typical-only SRAM views
 and is an estimate.
 
-| figure | release 1.3 (lp07) | release 1.4 before the mends (sp01) | release 1.4 (sp05) |
+| figure | release 1.3 (lp07) | release 1.4 before the mends (sp01) | release 1.4 (sp06) |
 |---|---|---|---|
-| power, sign-off's figure on the kit's views (goal at most 59.6 mW) | 59.0 mW | 58.9 mW | 59.5 mW |
+| power, sign-off's figure on the kit's views (goal at most 59.6 mW) | 59.0 mW | 58.9 mW | 59.4 mW |
 | macros, with their leakage | 46.3 mW | 46.3 mW | 46.3 mW |
-| cells' dynamic power: clock network, flops, logic, spare flops (limit 13.17 mW) | 12.6 mW (3.4, 5.6, 3.6, -) | 12.5 mW (3.4, 5.6, 3.4, 0.17) | 13.11 mW (3.62, 5.93, 3.39, 0.17) |
-| setup, SS, every mode (sign-off) | +68.1 ps | +60.1 ps | +41.0 ps |
-| hold, SS and FF (sign-off) | +36.0 ps, +12.7 ps | +20.1 ps, +8.7 ps | +29.7 ps, +9.1 ps |
-| clk_pix insertion, func and capture: flops, spare flops, macros | 305.9 to 330.4 ps, -, 287.4 to 297.0 ps | 308.5 to 335.7 ps, 307.6 to 335.2 ps, 290.5 to 298.7 ps | 313.7 to 339.7 ps, 314.7 to 339.0 ps, 291.2 to 301.8 ps |
-| clk_pix mean insertion | 318.2 ps | 318.7 ps | 323.1 ps |
-| clk_bond insertion, with the FIFO macros | 151.1 to 178.4 ps | 149.0 to 177.9 ps | 153.3 to 176.7 ps |
-| skew per domain: clk_pix, clk_bond; under scan_clk pix, bond, pclk | 43.0, 27.3; 43.0, 27.3, 2.2 ps | 45.2, 29.0; 45.2, 29.0, 5.0 ps | 48.5, 23.4; 48.5, 23.4, 5.5 ps |
-| IR drop, VDD and VSS, on release 1.0's grid (the block's share: 2.5%) | 2.08%, 1.97% | 2.08%, 1.97% | 2.08%, 1.97% |
-| clock slew, worst (sign-off) | 40.3 ps | 38.4 ps | 37.6 ps |
-| cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% | 47,115, 3.3% |
-| registers, synthesized cells | 8,980, 33,388 | 8,980, 33,457 | 9,192, 34,868 |
-| cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% | 6,895 µm², 56.5% |
-| spare cells | none | 1,190 in 70 clusters, 149.0 µm² | the same; farthest register 22.8 µm |
-| hold cells, all stages (`make hold-cells`) | 7,960, 628.7 µm², 0.48 mW | 5,822, 495.8 µm², 0.26 mW | 6,192, 504.1 µm², 0.29 mW |
-| buffers behind the bond inputs (of them hold cells) | 2,435 (2,224) | 997 (788) | 1,254 (1,042) |
-| hold cells of the route stage's pass | 1,591 | 13 | 31 |
-| wire length | 515,297 µm | 507,548 µm | 516,049 µm |
-| timed endpoints, exceptions | 79,121, 50 | 79,122, 57 | 80,818, 58 |
+| cells' dynamic power: clock network, flops, logic, spare flops (limit 13.60 mW) | 12.6 mW (3.4, 5.6, 3.6, -) | 12.5 mW (3.4, 5.6, 3.4, 0.17) | 13.00 mW (3.76, 5.71, 3.36, 0.17) |
+| setup, SS, every mode (sign-off) | +68.1 ps | +60.1 ps | +45.2 ps |
+| hold, SS and FF (sign-off) | +36.0 ps, +12.7 ps | +20.1 ps, +8.7 ps | +28.0 ps, +9.6 ps |
+| clk_pix insertion, func and capture: flops, spare flops, macros | 305.9 to 330.4 ps, -, 287.4 to 297.0 ps | 308.5 to 335.7 ps, 307.6 to 335.2 ps, 290.5 to 298.7 ps | 314.6 to 340.4 ps, 319.5 to 339.6 ps, 294.7 to 305.4 ps |
+| clk_pix mean insertion | 318.2 ps | 318.7 ps | 327.3 ps |
+| clk_bond insertion, with the FIFO macros | 151.1 to 178.4 ps | 149.0 to 177.9 ps | 150.7 to 176.3 ps |
+| skew per domain: clk_pix, clk_bond; under scan_clk pix, bond, pclk | 43.0, 27.3; 43.0, 27.3, 2.2 ps | 45.2, 29.0; 45.2, 29.0, 5.0 ps | 45.7, 25.6; 45.7, 25.6, 6.0 ps |
+| IR drop, VDD and VSS, on release 1.0's grid (the block's share: 2.5%) | 2.08%, 1.97% | 2.08%, 1.97% | 2.07%, 1.95% |
+| clock slew, worst (sign-off) | 40.3 ps | 38.4 ps | 37.0 ps |
+| cells placed, SLVT share | 46,229, 2.4% | 45,034, 1.7% | 50,950, 4.0% |
+| registers, synthesized cells | 8,980, 33,388 | 8,980, 33,457 | 9,538, 36,798 |
+| cell area, routed utilization | 6,695 µm², 55.9% | 6,680 µm², 56.2% | 7,388 µm², 56.9% |
+| spare cells | none | 1,190 in 70 clusters, 149.0 µm² | the same; farthest register 22.7 µm |
+| hold cells, all stages (`make hold-cells`) | 7,960, 628.7 µm², 0.48 mW | 5,822, 495.8 µm², 0.26 mW | 7,979, 694.0 µm², 0.27 mW |
+| buffers behind the bond inputs (of them hold cells) | 2,435 (2,224) | 997 (788) | 1,388 (1,179) |
+| hold cells of the route stage's pass | 1,591 | 13 | 8 |
+| wire length | 515,297 µm | 507,548 µm | 526,686 µm |
+| timed endpoints, exceptions | 79,121, 50 | 79,122, 57 | 83,596, 58 |
 | views | views/1.3 | (replaced) | views/1.4 |
 
 The trial of a metal-only fix (`make GRADE=spare spare-trial`, runs sp01
-to sp05), on a copy of the routed database: revision bit 1 moved from its TIELO to its
+to sp06), on a copy of the routed database: revision bit 1 moved from its TIELO to its
 TIEHI (ID 0x5244_0103), and the flop, NOR2, two inverters and AOI22 of the
-nearest pclk cluster (spare_02 in run sp05, 48.7 µm away) return
-IRQ_ENABLE bit 0, one pclk cycle late, at read bit 8 of 0x004. In run sp05
-13 nets were routed again (77.4 µm of wire before, 201.1 µm after), no cell
+nearest pclk cluster (spare_02 in run sp06, 31.6 µm away) return
+IRQ_ENABLE bit 0, one pclk cycle late, at read bit 8 of 0x004. In run sp06
+14 nets were routed again (35.9 µm of wire before, 148.4 µm after), no cell
 was added, removed, moved or resized, and sign-off's frozen check with
 `base_layers` against release 1.4 passed; routing, slack and electrical
-checks in every mode passed (setup +41.0 ps, hold +9.1 ps, as release
-1.4's), and so did the clock report. The trial's function was not
+checks in every mode passed (setup +45.1 ps, hold +9.6 ps, against release
+1.4's +45.2 and +9.6 ps), and so did the clock report. The trial's function was not
 simulated.
 
 - Where it lives: `make GRADE=spare` builds it in build/spare from release
-  1.3's patched copy with the patches of spare/ (the revision code, the seven
+  1.3's patched copy with the patches of spare/ (the revision code, the eight
   RTL mends, and the bench's and model's changes), with constraints/spare,
   flow/spare and its sign-off configuration
   (signoff/readout_slice_spare.toml, with a frozen table against release
@@ -372,18 +404,18 @@ simulated.
   cell check and its self-test, the revision tie hook's self-test,
   the spare checks' self-test, the hold pass's buffers in every mode and
   corner, the clock pairs against release 1.3, the power split against
-  13.17 mW, the equivalence of the routed netlist with the patched RTL, the
+  13.60 mW, the equivalence of the routed netlist with the patched RTL, the
   power-up simulation, the reset-path check and its self-test, and the
   metal-only trial.
 - CI runs release 1.4's function checks, its placement, equivalence and
   early sign-off in release 1.3's place, and still places release 1.3 on
   its own constraints (Test command).
 
-![Routed layout of release 1.4](runs/sp05.png)
+![Routed layout of release 1.4](runs/sp06.png)
 
-The routed layout of release 1.4, run sp05: the 70 spare clusters in green,
+The routed layout of release 1.4, run sp06: the 70 spare clusters in green,
 the revision tie pairs in violet at the west edge beside the APB read data
-pins, and the 26 RTL clock gates in red.
+pins, and the 28 RTL clock gates in red.
 
 ## Release 1.3
 
@@ -701,7 +733,7 @@ report and views and runs the sign-off command on its configuration, then,
 on its layout, the own checks that release 1.3 has, with the spare cell check, the
 revision tie and spare checks' self-tests, the power-up simulation, the
 reset-path check and its self-test, the power split against
-13.17 mW, the hold pass's buffers, the clock pairs, the equivalence of its
+13.60 mW, the hold pass's buffers, the clock pairs, the equivalence of its
 routed netlist with the patched RTL and the metal-only trial
 (`make GRADE=spare spare-trial`). Then it makes the ECO on release 1.0's
 routed database (`make eco`), writes release 1.1's clock report and views,
