@@ -204,3 +204,11 @@ that one bench case.
 Not run: the clean ``make signoff`` of releases 1.0 to 1.4. Run sp06 was
 built in the working tree, with release 1.0's layout rebuilt in the same
 build folder for the frozen and strap checks.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit b8f5fa3 with an empty HOME passed in
+44 minutes 34 seconds on this machine, 14 minutes of it beside the
+mutation check above. It was not run again on the later commits, which add
+one bench case (run in that mutation check) and documents.

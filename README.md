@@ -748,7 +748,7 @@ on it, with the strap check against release 1.0's DEF and its self-test, the
 register gate checkers, the path classes' self-test, the power split
 (`make power-parts`, which fails if the cells' dynamic power exceeds
 18.04 mW), the hold pass's buffers by group and its self-test, and the clock
-pairs of each mode. Run sp02 reached the end of release 1.4's part in 1 hour 34 minutes, with its flows on 8 threads and its sign-off at 8 jobs; run lp08 took 2 hours 21 minutes for four releases on an earlier machine. `make signoff` now runs each sign-off at 14 jobs (`SIGNOFF_JOBS`), at which release 1.4's sign-off took 38.7 minutes and its own checks and the metal-only trial 11.9 more (run sp04). It runs outside
+pairs of each mode. Run sp02 reached the end of release 1.4's part in 1 hour 34 minutes, with its flows on 8 threads and its sign-off at 8 jobs; run lp08 took 2 hours 21 minutes for four releases on an earlier machine. `make signoff` now runs each sign-off at 14 jobs (`SIGNOFF_JOBS`), at which release 1.4's sign-off took 45.8 minutes and its own checks and the metal-only trial 18.5 more (run sp06). It runs outside
 CI. `make
 eco-trial` runs the ECO's join and placement alone and judges them by the
 frozen check, and `make grade-ir-trial` runs the IR trial of release 1.1's
